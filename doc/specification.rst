@@ -1,0 +1,316 @@
+Lomond-DPDO specification
+=========================
+
+Lomond-DPDO is the predistortion observer of the wideband transmitter. It captures the transmitted reference and the
+undersampled feedback of one transmit chain at four interleaved phases, forms a pruned 28-term band-limited Volterra
+basis for every feedback instant, and accumulates the Hermitian covariance upper triangle and the cross-correlation
+vector that firmware needs to fit the predistorter. It also applies the current coefficients to the same regressors and
+accumulates the residual power of each phase, so firmware can vet a fit before the predistorter takes it. Firmware does
+the solve.
+
+The block is one flat ASAP7 design, top module ``lomond_dpdo``, with four clocks, two modes and 13 SRAM macros. What is
+seen at the ports and registers is given in the interface document (``doc/interface.rst``). This note gives the
+function exactly enough to build a reference model from, the schedule that the RTL follows, and the unit boundaries.
+
+Sizes
+-----
+
+The lane count ``LANES`` (``lomond_pkg::LANES``) sets the slot length ``SLOT = ceil(434 / LANES)``.
+
+========= ====== ============ ================= ======
+LANES     SLOT   macros       fit (instants)    note
+========= ====== ============ ================= ======
+4         109    12           111,616
+5         87     13           89,088            chosen
+6         73     14           74,752
+========= ====== ============ ================= ======
+
+A fit has four phases of 256 feedback instants, so 1024 instants. The lanes add one trailing slot and a short drain,
+and every phase needs its capture, so a fit at 5 lanes takes about 89,800 cycles (the workload run gives the figure).
+
+Data formats
+------------
+
+All values are two's complement. A complex value has an in-phase part (I) and a quadrature part (Q).
+
+============== ======== ================================================================================
+value          bits     packing
+============== ======== ================================================================================
+reference      12 + 12  ``ref_data[23:0]`` older sample, ``ref_data[47:24]`` newer; I in bits 11:0 of a sample
+feedback       14 + 14  ``obs_data[27:0]`` older sample, ``obs_data[55:28]`` newer; I in bits 13:0 of a sample
+raw term       16 + 16  I in bits 15:0, Q in bits 31:16
+regressor      16 + 16  as a raw term
+filter tap     16       real
+coefficient    14 + 14  I in bits 13:0, Q in bits 27:14 of a macro word
+accumulator    32 + 32  I and Q read as two registers
+residual power 48       unsigned, read as two registers
+============== ======== ================================================================================
+
+A reference sample x is scaled to 16 bits as X = x * 16, and a feedback sample as Y = y * 4. Taps are Q1.15 and
+coefficients are Q2.12.
+
+Arithmetic
+----------
+
+``sat16(v)`` clips v to -32768..32767, ``sat32(v)`` to -2^31..2^31-1. ``>>>`` is an arithmetic shift right (floor).
+Products of 16-bit complex values are rounded to 16 bits:
+
+- ``mul(a, b)``: I = sat16((aI*bI - aQ*bQ + 2^14) >>> 15), Q = sat16((aI*bQ + aQ*bI + 2^14) >>> 15)
+- ``mulc(a, b)``, a times the conjugate of b: I = sat16((aI*bI + aQ*bQ + 2^14) >>> 15),
+  Q = sat16((aQ*bI - aI*bQ + 2^14) >>> 15)
+
+Basis
+~~~~~
+
+The basis is the Volterra series with symmetric kernel terms counted once (Digital distortion compensation for wideband
+direct digitization RF receiver, section III.D). For every reference sample s the basis forms
+
+- the pair products P0(s) = mul(X(s), X(s)), P1(s) = mul(X(s), X(s-1)), P2(s) = mul(X(s), X(s-2))
+- the envelope chain A1(s) = mulc(X(s), X(s)), A2(s) = mul(A1(s), A1(s)), A3(s) = mul(A2(s), A1(s))
+
+and the 28 raw terms b_k(s):
+
+======== =========================================== ==============================================
+k        term                                        raw value b_k(s)
+======== =========================================== ==============================================
+0..7     x(s-l), l = k                               X(s-l)
+8..25    x(s-l1) x(s-l2) conj(x(s-l3))               mulc(P[l2-l1](s-l1), X(s-l3))
+26       x(s) abs(x(s))^4                            mul(X(s), A2(s))
+27       x(s) abs(x(s))^6                            mul(X(s), A3(s))
+======== =========================================== ==============================================
+
+For the cubic terms, k = 8 + 3*q + l3 with l3 = 0..2 and q indexing the pairs (l1, l2) in the order (0,0), (0,1),
+(0,2), (1,1), (1,2), (2,2).
+
+Band-limiting filter
+~~~~~~~~~~~~~~~~~~~~
+
+One programmable filter with eight real taps f_0..f_7 band-limits every term, as the same document proposes (section
+III.D.2). The regressor of term k at reference sample m is
+
+    phi_k(m) = ( sat16((sum_t f_t * b_k(m-t).I + 2^14) >>> 15), sat16((sum_t f_t * b_k(m-t).Q + 2^14) >>> 15) )
+
+with t = 0..7. The sums are exact (35 bits).
+
+Instants and windows
+~~~~~~~~~~~~~~~~~~~~
+
+Each phase p stores 1024 reference samples r_p(0..1023) and 256 feedback samples y_p(0..255). Feedback instant n of
+phase p lines up with reference sample m = 4n + p, so its regressors are phi_k(4n + p) computed over r_p, and its
+feedback value is Y = 4 * y_p(n). A regressor needs reference samples m-14..m. Instants 0 to 3 of each phase only prime
+the sample window and the filter history, so only instants 4..255 are accumulated: 252 a phase, 1008 a fit. Reference
+samples with a negative index never reach an accumulated instant, and the RTL reads them as zero.
+
+Covariance and cross-correlation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Entry e = 0..405 is the upper triangle of the covariance in row order: (i, j) = (0,0), (0,1) .. (0,27), (1,1) .. (27,27).
+Entry e = 406..433 is the cross-correlation with i = e - 406 and the feedback in place of phi_j. For every accumulated
+instant, with a = phi_i and b = phi_j (or b = Y):
+
+- the product has 33-bit parts: pI = aI*bI + aQ*bQ, pQ = aQ*bI - aI*bQ
+- the shifted product is p >>> SHIFT, with SHIFT = 0..15 from ``CONFIG``
+- the entry becomes sat32(entry + shifted product) in each part, and any clipping sets the sticky saturation flag
+- the first accumulated instant of a fit (phase 0, instant 4) writes sat32(shifted product), so no clearing pass is
+  needed
+
+Residual power
+~~~~~~~~~~~~~~
+
+The coefficient bank chosen at start (``CTRL.COEF_BANK``) holds c_0..c_27. For every accumulated instant:
+
+- est = sum_k mulfull(c_k, phi_k), with exact complex products (cI*aI - cQ*aQ, cI*aQ + cQ*aI) and an exact sum
+- estimate E = (est + 2^11) >>> 12 in each part, error e = Y - E (exact, 24 bits)
+- the power of phase p grows by (eI^2 + eQ^2) >>> 8
+
+The four phase powers are 48-bit sums. They are cleared at start and cannot overflow (252 * 2^40 < 2^48).
+
+Capture
+-------
+
+Reference window
+~~~~~~~~~~~~~~~~
+
+The reference is timed on core_clk and needs no handshake. Define the trigger cycle T as the core_clk cycle in which
+``cap_trigger`` is high at the port. The reference word at the port in cycle T + k holds samples 2k (low) and 2k + 1
+(high) of the trigger's time base. Stored sample 0 of phase p is sample ``ALIGN`` of that base, where ``ALIGN`` is the
+signed sample count from ``CONFIG``. An odd ``ALIGN`` makes the capture re-pair samples, so stored word w always holds
+stored samples 2w (low) and 2w + 1 (high).
+
+The window is the port words that hold stored samples 0..1023: 512 words for an even ``ALIGN`` and 513 for an odd
+one, because the last stored word takes the low sample of the word after the window's 512th. A negative ``ALIGN`` opens
+the window before the trigger. Every port word inside the window must have ``ref_valid`` high; a low ``ref_valid`` there ends the fit with
+error REF_GAP. Outside the window ``ref_valid`` and ``ref_data`` are ignored.
+
+Words 0..255 go to the lower 256x64 macro and words 256..511 to the upper one, one word a cycle. Both macros have one
+port, so the capture and the basis never use one macro in the same cycle:
+
+- phase 0 starts its basis only once the lower macro is full, and reads it while the capture fills the upper one
+- the capture of phase p + 1 fills the lower macro while phase p reads its upper half, and enters the upper macro only
+  after the basis has read words 510 and 511 of phase p
+- the basis of phase p + 1 starts on the full lower macro, and reads the upper macro only once the capture has left it
+
+The sequencer launches phase p + 1 from a fixed point of phase p's schedule, given below, so this order holds at every
+alignment. The RTL carries an assertion that no macro sees a read and a write in one cycle.
+
+Feedback window
+~~~~~~~~~~~~~~~
+
+The receiver holds ``obs_valid`` low between bursts, raises it with the first word of the burst that a trigger starts,
+and keeps it high for at least 128 words. It must raise it no later than ``TIMEOUT`` core_clk cycles after the trigger,
+and the block relies on that (see Resets and errors). The feedback window is the 128 words from the rising edge of
+``obs_valid``; word w holds samples 2w (low) and 2w + 1 (high) of the phase.
+
+The fb_clk writer of phase p is armed by the sequencer with a four-phase level handshake that carries the phase tag:
+
+1. the sequencer raises ``arm`` with the tag held stable
+2. the writer, in fb_clk, samples ``obs_valid``: if it is low it raises ``ack``; if it is high it raises ``ack`` and
+   ``done`` at once with status EARLY_BURST
+3. the writer waits for the rising edge of ``obs_valid`` and writes 128 words into the phase's macro, one per fb_clk cycle
+4. after the last word it raises ``done`` with status OK, or at once with status BURST_GAP if ``obs_valid`` fell earlier
+5. the sequencer takes a ``done`` whose tag is its own, and withdraws ``arm``; a done with another tag is dropped
+6. the writer drops ``ack`` and ``done`` when ``arm`` falls, whatever state it is in, and stops writing
+
+Ending a fit withdraws ``arm`` at once, and the writer acknowledges that in step 6. The core reads a capture macro only
+after the done of its phase.
+
+Schedule
+--------
+
+Slots
+~~~~~
+
+The datapath runs in slots of ``SLOT`` cycles, with slot cycle c = 0..SLOT-1. Slot j of a fit carries basis instant j
+(global instant g = 256p + n) for j = 0..1023 and lane instant j - 1 for j = 1..1024, so a fit has 1025 slots. Once a
+slot starts it runs all its cycles. A slot starts only when its basis instant is ready:
+
+- reference: the capture of the instant's phase has written the macro half that the instant reads, in full (word 256
+  for instants 0..127, all 512 words for 128..255)
+- feedback: for instants 4..255, the done of the phase has arrived
+
+Between slots the pipeline may wait. After instant 4 of a phase the slots of that phase run back to back in practice,
+because the feedback window is complete by then.
+
+The regressor bank has two banks. In slot j the basis and filter write bank ``j mod 2`` and the lanes and residual read
+the other one.
+
+Phase launch
+~~~~~~~~~~~~
+
+The launch of phase p starts its reference window and its trigger. With k0 = floor(ALIGN / 2):
+
+- for k0 >= 0 the trigger is the cycle after the launch and the window starts k0 words later
+- for k0 < 0 the window starts the cycle after the launch and the trigger follows -k0 cycles later
+
+Phase 0 is launched once its writer has acknowledged the arm. Phase p + 1 is launched when the basis of phase p
+reaches position ``LAUNCH_POS = 255*SLOT - 256 - max(k0, 0)`` (position = n*SLOT + c of the basis), and not before its
+writer has acknowledged; a late acknowledge only delays the launch, which is always safe. With this position the
+capture enters the upper macro at least one cycle after the last basis read of phase p at every ``ALIGN``. The arm of
+phase p + 1 is raised 64 cycles before ``LAUNCH_POS``, after phase p's handshake has closed, so the receiver's previous
+burst has long ended.
+
+Time-out
+~~~~~~~~
+
+A done must arrive within ``TIMEOUT`` cycles of its trigger, else the fit ends with error TIMEOUT.
+
+Datapath timing
+---------------
+
+Basis and filter (slot of basis instant n of phase p):
+
+- cycles 0 and 1: read reference words 2n and 2n + 1, and feedback word n >> 1 of macro p
+- the sample window shifts in four new samples (4n..4n+3) and selects m = 4n + p; reference samples m-10..m feed the basis
+- two complex multipliers make the 104 products of the instant in 52 issue cycles: pair products and the envelope chain
+  first, then the cubic terms term by term, four samples a term
+- the filter takes one term every two cycles (I then Q, eight real multipliers), reading the term's four old raw values
+  from the history macro and writing its four new ones to the other half; terms 0..7 first, then 8..25, then 26 and 27
+- every phi_k and Y are written into the bank before the slot ends, at every accepted lane count (73 cycles at 6 lanes)
+
+The history macro keeps b_k(m-7..m-4) of term k in words 4k + 2h and 4k + 2h + 1, two raw values a word (older in the
+low half), where h alternates with the instant: the filter reads half h and writes half 1-h (112 words used).
+
+Lanes (slot of lane instant n):
+
+- in slot cycle c lane l takes entry e = c*LANES + l, if e < 434, and keeps it in word c of its own macro
+- the regressor bank sends each lane its own operand pair from registers, and each lane registers it on arrival, so the
+  broadcast that turns the corner of the L has a whole cycle
+- the read address of word c is issued in cycle t, the 218 ps read and the 32-bit add finish in cycle t + 1, and the sum
+  is written in cycle t + 2; the same word is read again one slot later, so no read meets an unfinished write
+- the lanes carry no bypass
+
+Residual (slot of lane instant n, accumulated instants only): coefficient c_k is read in cycle k (k = 0..27) from word
+k of bank 0 or word 32 + k of bank 1; the power of the phase is updated before the slot ends. APB coefficient accesses
+use slot cycles 28..SLOT-1, or any cycle when no fit runs.
+
+The sequencer ends the fit after the last slot and a drain of the lane and residual pipelines; it then withdraws the
+arm, sets STATUS and the DONE interrupt status.
+
+Resets and errors
+-----------------
+
+Each domain has its own reset pin (``core_rst_n``, ``fb_rst_n``, ``apb_rst_n``, active low). A pin is sampled by a
+two-flop synchronizer of its domain, and every flip-flop uses a synchronous reset, because the ASAP7 scan flops have no
+reset pin. A reset pulse must last at least three cycles of its own domain's clock.
+
+Once asserted, a domain's internal reset is held until every domain that receives it has returned it through its own
+synchronizers, and only then released. A short pulse is therefore always seen by every partner. The synchronized reset
+is ORed into every clock-gate enable of its domain, so gated registers are reset too.
+
+============ ========================================================================================================
+reset        effect
+============ ========================================================================================================
+core alone   clears every core register, the coefficient and accumulator contents stay; a running fit ends and the
+             APB domain records RESET_STATUS.CORE_RESET; the writer's handshake and the bridge's request are cleared;
+             a pending APB access ends with ``apb_pslverr``
+fb alone     clears the writer; a running fit ends with error FB_RESET; captured words stay
+apb alone    clears the bridge and RESET_STATUS; a running fit ends with error APB_RESET; an access in flight is
+             either completed with its own address and data or not performed, because the bridge's address, data and
+             write registers are never reset
+============ ========================================================================================================
+
+No port takes a transfer while the logic behind it is in reset: reference and feedback words are dropped, an APB access
+to a core resource returns ``apb_pslverr`` while core_clk's domain is in reset, and the APB port holds ``apb_pready`` low
+while its own domain is in reset.
+
+After a fit that ended with an error, and after a core reset, the sequencer arms no writer until ``TIMEOUT`` cycles have
+passed since the last trigger (or since the reset ended). A late burst from the ended fit has then risen, so it is
+either over, or still high at the arm, which gives EARLY_BURST; it is never taken as the next fit's feedback.
+
+Clocks and scan
+---------------
+
+Each functional clock passes a ``lomond_clock_mux`` that selects ``scan_clk`` when ``test_mode`` is 1. Clock gates are
+ICG cells behind ``lomond_clock_gate`` with the test enable on ``scan_en``. Crossings:
+
+- core to fb: ``arm`` through ``lomond_sync``, tag held stable while ``arm`` is high (qualified)
+- fb to core: ``ack`` and ``done`` through ``lomond_sync``, tag and status held while ``done`` is high (qualified)
+- apb to core: request through ``lomond_sync``, address, data and write flag held while it is high (qualified)
+- core to apb: acknowledge through ``lomond_sync``, read data and error held while it is high (qualified)
+- reset carries, the core's interrupt line and the core's busy level, through ``lomond_sync``
+- the two-clock capture macros, written on fb_clk and read on core_clk only after their phase's done
+
+Scan has 16 chains: 14 on core_clk registers, one on fb_clk and one on apb_clk, none crossing domains and none ending
+on a synchronizer's first stage. The RTL carries ``scan_in[15:0]``, ``scan_out[15:0]`` (tied low), ``scan_en`` and
+``test_mode``; the flow swaps flip-flops to scan flops and stitches the chains.
+
+Units
+-----
+
+=========================== ======== =====================================================================
+unit                        clock    memory
+=========================== ======== =====================================================================
+``lomond_ref_capture``      core     ``u_ram_lo``, ``u_ram_hi`` (``lomond_ram_256x64``)
+``lomond_obs_capture``      fb, core ``gen_phase[p].u_ram`` (``lomond_regfile_128x64``, write fb, read core)
+``lomond_sequencer``        core
+``lomond_basis``            core
+``lomond_bl_filter``        core     ``u_history`` (``lomond_regfile_128x64``)
+``lomond_regressor_bank``   core
+``lomond_lane``             core     ``u_acc_ram`` (``lomond_regfile_128x64``) in each ``gen_lane[l].u_lane``
+``lomond_residual``         core     ``u_coef_ram`` (``lomond_ram_64x28``)
+``lomond_apb_bridge``       apb,core
+``lomond_csr``              core
+=========================== ======== =====================================================================
+
+The wrappers are ``lomond_clock_gate``, ``lomond_clock_mux``, ``lomond_sync``, ``lomond_reset_sync`` and one per macro
+type, whose macro instance is always ``u_macro``. The unit ports are listed in ``doc/units.rst``.

@@ -1,0 +1,2090 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of Lomond-DPDO, with a bit-exact scoreboard of the fit.
+module lomond_dpdo_tb;
+
+  // REGISTER MAP
+  localparam logic [13:0] ADDR_ID             = 14'h0000;
+  localparam logic [13:0] ADDR_CTRL           = 14'h0004;
+  localparam logic [13:0] ADDR_CONFIG         = 14'h0008;
+  localparam logic [13:0] ADDR_TIMEOUT        = 14'h000C;
+  localparam logic [13:0] ADDR_TAPS           = 14'h0010;
+  localparam logic [13:0] ADDR_STATUS         = 14'h0020;
+  localparam logic [13:0] ADDR_IRQ_STATUS     = 14'h0024;
+  localparam logic [13:0] ADDR_IRQ_ENABLE     = 14'h0028;
+  localparam logic [13:0] ADDR_FIT_CYCLES     = 14'h002C;
+  localparam logic [13:0] ADDR_COMPUTE_CYCLES = 14'h0030;
+  localparam logic [13:0] ADDR_RESIDUAL       = 14'h0040;
+  localparam logic [13:0] ADDR_RESET_STATUS   = 14'h0080;
+  localparam logic [13:0] ADDR_COEF           = 14'h0100;
+  localparam logic [13:0] ADDR_ACC            = 14'h1000;
+  localparam logic [13:0] ADDR_CAP            = 14'h2000;
+
+  localparam logic [31:0] ID_BASE             = 32'h4C44_5000;
+  localparam logic [31:0] IRQ_DONE            = 32'h0000_0001;
+  localparam logic [31:0] IRQ_ERROR           = 32'h0000_0002;
+  localparam logic [31:0] IRQ_SATURATION      = 32'h0000_0004;
+  localparam logic [31:0] RESET_CORE          = 32'h0000_0001;
+  localparam logic [31:0] RESET_CORE_ENABLE   = 32'h0000_0100;
+  localparam logic [31:0] RESET_CORE_IN_RESET = 32'h0001_0000;
+  localparam logic [31:0] STATUS_CHECKED      = 32'h0000_1F01;  // BUSY, ERROR and SATURATED
+  localparam logic [31:0] STATUS_PHASE        = 32'h0000_0030;
+
+  // SIZES
+  localparam int TERMS     = 28;
+  localparam int ENTRIES   = 434;
+  localparam int TRIANGLE  = 406;
+  localparam int INSTANTS  = 256;
+  localparam int SAMPLES   = 1024;
+  localparam int WORDS     = 128;
+  localparam int PRIME     = 4;
+  localparam int HISTORY   = 16;                    // zero samples ahead of a stored window
+  localparam int BANK_WORDS = 32;
+
+  // END CODES
+  localparam int CODE_NONE        = 0;
+  localparam int CODE_REF_GAP     = 1;
+  localparam int CODE_EARLY_BURST = 2;
+  localparam int CODE_BURST_GAP   = 3;
+  localparam int CODE_TIMEOUT     = 4;
+  localparam int CODE_FB_RESET    = 5;
+  localparam int CODE_APB_RESET   = 6;
+
+  // RECEIVER BURST KINDS
+  localparam int BURST_NORMAL = 0;
+  localparam int BURST_DROP   = 1;
+  localparam int BURST_NONE   = 2;
+
+  // RANDOM STREAMS
+  localparam int STREAM_REFERENCE = 1;
+  localparam int STREAM_FEEDBACK  = 2;
+  localparam int STREAM_VALID     = 3;
+  localparam int STREAM_CHOICE    = 4;
+  localparam int STREAM_BUS       = 5;
+  localparam int STREAM_CLOCK     = 6;
+
+  localparam int APB_WAIT_LIMIT = 1000;             // apb_clk cycles an access may take
+  localparam int VECTOR_WORDS   = 6033;
+  localparam int VECTOR_COEF    = 8;
+  localparam int VECTOR_REF     = 36;
+  localparam int VECTOR_OBS     = 4132;
+  localparam int VECTOR_ACC     = 5156;
+  localparam int VECTOR_POWER   = 6024;
+  localparam int VECTOR_FLAGS   = 6032;
+
+  // PORTS
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        ref_valid = 1'b0;
+  logic [47:0] ref_data = '0;
+  logic        cap_trigger;
+  logic [1:0]  cap_phase;
+  logic        fb_clk = 1'b0;
+  logic        fb_rst_n = 1'b0;
+  logic        obs_valid = 1'b0;
+  logic [55:0] obs_data = '0;
+  logic        apb_clk = 1'b0;
+  logic        apb_rst_n = 1'b0;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [13:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0]  apb_pstrb = '0;
+  logic [2:0]  apb_pprot = '0;
+  logic        apb_pready;
+  logic [31:0] apb_prdata;
+  logic        apb_pslverr;
+  logic        irq;
+  logic        scan_clk = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  lomond_dpdo dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .ref_valid   (ref_valid),
+    .ref_data    (ref_data),
+    .cap_trigger (cap_trigger),
+    .cap_phase   (cap_phase),
+    .fb_clk      (fb_clk),
+    .fb_rst_n    (fb_rst_n),
+    .obs_valid   (obs_valid),
+    .obs_data    (obs_data),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_pprot   (apb_pprot),
+    .apb_pready  (apb_pready),
+    .apb_prdata  (apb_prdata),
+    .apb_pslverr (apb_pslverr),
+    .irq         (irq),
+    .scan_clk    (scan_clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name = "";
+  string case_name = "seed1";
+  int    seed = 1;
+  real   core_period = 1.0;
+  real   fb_period = 4.0;
+  real   apb_period = 10.0;
+  real   scan_period = 10.0;
+  real   fb_phase = 0.0;
+  real   apb_phase = 0.0;
+  real   watchdog_ns = 2.0e6;
+  bit    bench_ready = 1'b0;
+  bit    outputs_live = 1'b0;                       // set once the power-up reset has acted
+  int    lanes = 5;
+  int    slot = 87;
+
+  // FAILURES
+  int    failures = 0;
+  string first_failure = "";
+
+  // RANDOM NUMBERS
+  // Every value is a hash of the seed, a stream and an index, so a stream does not depend on how the others are used.
+  longint unsigned choice_index = 0;
+  longint unsigned bus_index = 0;
+  longint unsigned feedback_index = 0;
+
+  // COUNTERS AND LOGS
+  longint      core_cycle = 0;
+  longint      fb_edge = 0;
+  logic [47:0] ref_log[$];                          // word at the port in each core cycle
+  int          core_reset_cycles = 0;
+  int          apb_reset_cycles = 0;
+  bit          trigger_last = 1'b0;
+  int          irq_rises = 0;
+  bit          irq_last = 1'b0;
+  realtime     irq_rise_time = 0;
+  realtime     apb_setup_time = 0;
+  realtime     apb_aligned_time = -1.0;             // time just past an apb_clk edge, where an access may start at once
+
+  // FIT RECORD
+  int          fit_number = 0;
+  bit          fit_open = 1'b0;
+  int          fit_align = 0;
+  int          fit_shift = 0;
+  int          fit_bank = 0;
+  int          fit_taps[8];
+  int          fit_coef_i[TERMS];
+  int          fit_coef_q[TERMS];
+  longint      fit_trigger[4];
+  int          trigger_count = 0;
+  logic [55:0] fit_burst[4][WORDS];
+  int          burst_words[4];
+  realtime     fit_start_time = 0;
+  int          irq_rises_at_start = 0;
+
+  // REGISTER SHADOWS
+  logic [27:0] shadow_coef[64];
+  logic [31:0] shadow_taps[4];
+  int          shadow_align = 0;
+  int          shadow_shift = 0;
+  int          shadow_timeout = 4096;
+  logic [31:0] shadow_irq_enable = '0;
+
+  // STIMULUS CONTROLS
+  int          ref_amplitude = 700;
+  int          obs_amplitude = 3000;
+  bit          ref_full_scale = 1'b0;
+  bit          obs_full_scale = 1'b0;
+  bit          ref_drop_enable = 1'b0;
+  int          ref_gap_phase = -1;
+  int          ref_gap_offset = 0;
+  longint      ref_gap_cycle = -1;
+  bit          vector_mode = 1'b0;
+  logic [31:0] vector_words[VECTOR_WORDS];
+
+  // RECEIVER PLAN AND STATE
+  typedef struct packed {
+    longint start_edge;
+    int     phase;
+    int     fit;
+    int     kind;
+    int     length;
+    int     drop_word;
+    int     drop_length;
+  } burst_t;
+
+  int          plan_latency[4];
+  int          plan_kind[4];
+  int          plan_length[4];
+  int          plan_drop_word[4];
+  int          plan_drop_length[4];
+  burst_t      rx_queue[$];
+  burst_t      rx_burst;
+  bit          rx_active = 1'b0;
+  int          rx_word = 0;
+  int          rx_drop_left = 0;
+  bit          rx_drop_taken = 1'b0;
+  longint      rx_end_edge = -10;
+  bit          rx_force_high = 1'b0;
+
+  // MODEL STATE
+  int          entry_row[ENTRIES];
+  int          entry_col[ENTRIES];                  // TERMS stands for Y
+  int          pair_first[6] = '{0, 0, 0, 1, 1, 2};
+  int          pair_second[6] = '{0, 1, 2, 1, 2, 2};
+  int          x_i[HISTORY + SAMPLES];
+  int          x_q[HISTORY + SAMPLES];
+  int          pair_i[3][HISTORY + SAMPLES];
+  int          pair_q[3][HISTORY + SAMPLES];
+  int          env2_i[HISTORY + SAMPLES];
+  int          env2_q[HISTORY + SAMPLES];
+  int          env3_i[HISTORY + SAMPLES];
+  int          env3_q[HISTORY + SAMPLES];
+  int          raw_i[TERMS][HISTORY + SAMPLES];
+  int          raw_q[TERMS][HISTORY + SAMPLES];
+  int          phi_i[INSTANTS][TERMS + 1];
+  int          phi_q[INSTANTS][TERMS + 1];
+  longint      expect_acc_i[ENTRIES];
+  longint      expect_acc_q[ENTRIES];
+  longint      expect_power[4];
+  bit          expect_saturated = 1'b0;
+
+  // TASKS
+  // Every task is a static method of one class, because Verilator inlines module tasks at each call and the bench
+  // then grows past what a compiler takes.
+  class Bench;
+
+    // FAILURES
+    static function automatic void fail(input string text);
+      failures++;
+      if (failures == 1) begin
+        first_failure = text;
+      end
+      if (failures <= 40) begin
+        $display("%0.3f ns: check failed: %s", $realtime, text);
+      end
+    endfunction
+
+    static function automatic void note(input string text);
+      $display("%0.3f ns: %s", $realtime, text);
+    endfunction
+
+    // RANDOM NUMBERS
+    static function automatic longint unsigned mix(input longint unsigned value);
+      longint unsigned result;
+      result = value + 64'h9E37_79B9_7F4A_7C15;
+      result = (result ^ (result >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      result = (result ^ (result >> 27)) * 64'h94D0_49BB_1331_11EB;
+      return result ^ (result >> 31);
+    endfunction
+
+    static function automatic longint unsigned draw(input int stream, input longint unsigned index);
+      longint unsigned key;
+      key = mix({32'(seed), 32'(stream)});
+      return mix(key ^ index);
+    endfunction
+
+    static function automatic int pick(input int low, input int high);
+      longint unsigned value;
+      value = draw(STREAM_CHOICE, choice_index);
+      choice_index++;
+      return low + int'(value % 64'(high - low + 1));
+    endfunction
+
+    // SAMPLE GENERATORS
+    static function automatic int signed_part(input longint unsigned value, input int amplitude, input int bits,
+                                              input bit full);
+      int top;
+      top = (1 << (bits - 1)) - 1;
+      if (full) begin
+        return value[40] ? top - int'(value[5:0]) : -top - 1 + int'(value[5:0]);
+      end
+      return int'(value % 64'(2 * amplitude + 1)) - amplitude;
+    endfunction
+
+    static function automatic logic [47:0] make_ref_word(input longint cycle);
+      logic [47:0] word;
+      bit          full;
+      full = ref_full_scale && ((cycle >> 7) % 6 == 2);
+      for (int part = 0; part < 4; part++) begin
+        word[12 * part +: 12] = 12'(signed_part(draw(STREAM_REFERENCE, 4 * cycle + part), ref_amplitude, 12, full));
+      end
+      return word;
+    endfunction
+
+    static function automatic logic [55:0] make_obs_word(input int word_number);
+      logic [55:0] word;
+      bit          full;
+      full = obs_full_scale && (((word_number >> 4) & 3) == 1);
+      for (int part = 0; part < 4; part++) begin
+        word[14 * part +: 14] = 14'(signed_part(draw(STREAM_FEEDBACK, feedback_index), obs_amplitude, 14, full));
+        feedback_index++;
+      end
+      return word;
+    endfunction
+
+    // Vector mode drives the file's stored samples around each trigger and zero elsewhere, as the case file assumes.
+    static function automatic logic [23:0] vector_sample(input longint cycle, input int half);
+      int stored;
+      int phase;
+      if (trigger_count == 0) begin
+        return '0;
+      end
+      phase = trigger_count - 1;
+      stored = 2 * int'(cycle - fit_trigger[phase]) + half - fit_align;
+      if (stored < 0 || stored >= SAMPLES) begin
+        return '0;
+      end
+      return vector_words[VECTOR_REF + SAMPLES * phase + stored][23:0];
+    endfunction
+
+    static function automatic logic [55:0] vector_obs_word(input int phase, input int word);
+      if (word >= WORDS) begin
+        return '0;
+      end
+      return {vector_words[VECTOR_OBS + INSTANTS * phase + 2 * word + 1][27:0],
+              vector_words[VECTOR_OBS + INSTANTS * phase + 2 * word][27:0]};
+    endfunction
+
+    // REFERENCE DRIVER AND TRIGGER MONITOR
+    // This runs just after each core_clk edge, so the trigger seen then is the one of this cycle, and the word driven
+    // now is the word at the port in this cycle.
+    static function automatic bit outside_windows(input longint cycle);
+      int     first_word;
+      longint first;
+      if (!fit_open) begin
+        return 1'b1;
+      end
+      first_word = fit_align >>> 1;
+      if (first_word < 0) begin
+        return 1'b0;
+      end
+      if (trigger_count == 0) begin
+        return 1'b1;
+      end
+      first = fit_trigger[trigger_count - 1] + first_word;
+      return cycle < first || cycle > first + 512;
+    endfunction
+
+    static function automatic void take_trigger();
+      int     phase;
+      burst_t burst;
+      phase = int'(cap_phase);
+      if (trigger_last) begin
+        fail($sformatf("cap_trigger high for more than one cycle at cycle %0d", core_cycle));
+      end
+      if (core_reset_cycles > 4) begin
+        fail($sformatf("cap_trigger high while core_rst_n is low, cycle %0d", core_cycle));
+      end
+      if (!fit_open) begin
+        fail($sformatf("cap_trigger outside a fit at cycle %0d (phase %0d)", core_cycle, phase));
+      end else if (trigger_count > 3 || phase != trigger_count) begin
+        fail($sformatf("trigger %0d of fit %0d has cap_phase %0d", trigger_count, fit_number, phase));
+      end else begin
+        fit_trigger[phase] = core_cycle;
+        trigger_count++;
+        if (phase == ref_gap_phase) begin
+          ref_gap_cycle = core_cycle + ref_gap_offset;
+        end
+      end
+      burst.start_edge  = fb_edge + plan_latency[phase];
+      burst.phase       = phase;
+      burst.fit         = fit_number;
+      burst.kind        = plan_kind[phase];
+      burst.length      = plan_length[phase];
+      burst.drop_word   = plan_drop_word[phase];
+      burst.drop_length = plan_drop_length[phase];
+      rx_queue.push_back(burst);
+    endfunction
+
+    static function automatic void core_cycle_step();
+      logic [47:0] word;
+      bit          valid;
+      if (!core_rst_n) begin
+        core_reset_cycles++;
+      end else begin
+        core_reset_cycles = 0;
+      end
+      if (outputs_live && cap_trigger) begin
+        take_trigger();
+      end
+      if (outputs_live && scan_out !== 16'h0) begin
+        fail($sformatf("scan_out is %04h in functional mode", scan_out));
+      end
+      trigger_last = outputs_live && cap_trigger;
+
+      word = make_ref_word(core_cycle);
+      if (vector_mode) begin
+        word = {vector_sample(core_cycle, 1), vector_sample(core_cycle, 0)};
+      end
+      valid = 1'b1;
+      if (core_cycle == ref_gap_cycle) begin
+        valid = 1'b0;
+      end else if (ref_drop_enable && outside_windows(core_cycle) && draw(STREAM_VALID, core_cycle)[2:0] == 3'd0) begin
+        valid = 1'b0;
+      end
+      ref_valid = valid;
+      ref_data = word;
+      ref_log.push_back(word);
+    endfunction
+
+    // FEEDBACK RECEIVER
+    static function automatic void feedback_step();
+      logic [55:0] word;
+      if (!rx_active && rx_queue.size() > 0 && fb_edge >= rx_queue[0].start_edge && fb_edge >= rx_end_edge + 2) begin
+        rx_burst = rx_queue.pop_front();
+        rx_word = 0;
+        rx_drop_left = 0;
+        rx_drop_taken = 1'b0;
+        rx_active = rx_burst.kind != BURST_NONE;
+      end
+
+      if (rx_active && rx_drop_left > 0) begin
+        obs_valid = 1'b0;
+        obs_data = make_obs_word(0);
+        rx_drop_left--;
+      end else if (rx_active && rx_burst.kind == BURST_DROP && rx_word == rx_burst.drop_word && !rx_drop_taken) begin
+        obs_valid = 1'b0;
+        obs_data = make_obs_word(0);
+        rx_drop_taken = 1'b1;
+        rx_drop_left = rx_burst.drop_length - 1;
+      end else if (rx_active) begin
+        word = vector_mode ? vector_obs_word(rx_burst.phase, rx_word) : make_obs_word(rx_word);
+        obs_valid = 1'b1;
+        obs_data = word;
+        if (rx_burst.fit == fit_number && rx_word < WORDS) begin
+          fit_burst[rx_burst.phase][rx_word] = word;
+          burst_words[rx_burst.phase]++;
+        end
+        rx_word++;
+        if (rx_word == rx_burst.length) begin
+          rx_active = 1'b0;
+          rx_end_edge = fb_edge;
+        end
+      end else if (rx_force_high) begin
+        obs_valid = 1'b1;
+        obs_data = make_obs_word(0);
+      end else begin
+        obs_valid = 1'b0;
+        obs_data = make_obs_word(0);
+      end
+    endfunction
+
+    // APB AND INTERRUPT MONITOR
+    static function automatic void apb_monitor_step();
+      if (outputs_live) begin
+        if (irq && !irq_last) begin
+          irq_rises++;
+          irq_rise_time = $realtime - apb_period / 2.0;
+        end
+        if (apb_reset_cycles > 3 && apb_pready !== 1'b0) begin
+          fail("apb_pready high while apb_rst_n is low");
+        end
+      end
+      irq_last = irq;
+    endfunction
+
+    // APB MASTER
+    static task automatic apb_transfer(input bit write, input logic [13:0] address, input logic [31:0] data,
+                                       input logic [3:0] strobe, output logic [31:0] read_data, output bit error);
+      int waits;
+      if ($realtime != apb_aligned_time) begin
+        @(posedge apb_clk);
+        #1;
+      end
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write;
+      apb_paddr = address;
+      apb_pwdata = write ? data : 32'(draw(STREAM_BUS, bus_index));
+      apb_pstrb = write ? strobe : 4'h0;
+      apb_pprot = 3'(draw(STREAM_BUS, bus_index + 1));
+      bus_index += 2;
+      @(posedge apb_clk);
+      apb_setup_time = $realtime;
+      #1;
+      apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(negedge apb_clk);
+        if (apb_pready) begin
+          break;
+        end
+        waits++;
+        if (waits == APB_WAIT_LIMIT) begin
+          break;
+        end
+      end
+      read_data = apb_prdata;
+      error = apb_pslverr;
+      if (!apb_pready) begin
+        fail($sformatf("no apb_pready within %0d cycles for an access to %04h", APB_WAIT_LIMIT, address));
+        read_data = '0;
+        error = 1'b1;
+      end
+      @(posedge apb_clk);
+      #1;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_paddr = 14'(draw(STREAM_BUS, bus_index));
+      bus_index++;
+    endtask
+
+    static task automatic apb_write(input logic [13:0] address, input logic [31:0] data);
+      logic [31:0] unused;
+      bit          error;
+      apb_transfer(1'b1, address, data, 4'hF, unused, error);
+      if (error) begin
+        fail($sformatf("write of %08h to %04h returned apb_pslverr", data, address));
+      end
+    endtask
+
+    static task automatic apb_read(input logic [13:0] address, output logic [31:0] data);
+      bit error;
+      apb_transfer(1'b0, address, '0, 4'h0, data, error);
+      if (error) begin
+        fail($sformatf("read of %04h returned apb_pslverr", address));
+      end
+    endtask
+
+    static task automatic expect_read(input logic [13:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                                      input string what);
+      logic [31:0] data;
+      apb_read(address, data);
+      if ((data & mask) !== (expected & mask)) begin
+        fail($sformatf("%s: address %04h expected %08h got %08h (mask %08h)", what, address, expected & mask,
+                       data & mask, mask));
+      end
+    endtask
+
+    static task automatic expect_error_read(input logic [13:0] address, input string what);
+      logic [31:0] data;
+      bit          error;
+      apb_transfer(1'b0, address, '0, 4'h0, data, error);
+      if (!error) begin
+        fail($sformatf("%s: read of %04h expected apb_pslverr, got data %08h", what, address, data));
+      end else if (data !== '0) begin
+        fail($sformatf("%s: read of %04h with apb_pslverr expected zero, got %08h", what, address, data));
+      end
+    endtask
+
+    static task automatic expect_error_write(input logic [13:0] address, input logic [31:0] data,
+                                             input logic [3:0] strobe, input string what);
+      logic [31:0] unused;
+      bit          error;
+      apb_transfer(1'b1, address, data, strobe, unused, error);
+      if (!error) begin
+        fail($sformatf("%s: write of %08h to %04h (strobe %h) expected apb_pslverr", what, data, address, strobe));
+      end
+    endtask
+
+    // WAITS
+    static task automatic wait_core(input int cycles);
+      repeat (cycles) @(posedge core_clk);
+    endtask
+
+    static task automatic wait_apb(input int cycles);
+      repeat (cycles) @(posedge apb_clk);
+    endtask
+
+    static task automatic wait_trigger(input int count, input longint limit, input string what);
+      longint deadline;
+      deadline = core_cycle + limit;
+      while (trigger_count < count && core_cycle < deadline) begin
+        @(posedge apb_clk);
+      end
+      if (trigger_count < count) begin
+        fail($sformatf("%s: only %0d triggers within %0d cycles, expected %0d", what, trigger_count, limit, count));
+      end
+    endtask
+
+    static task automatic wait_burst(input int phase, input int words, input longint limit, input string what);
+      longint deadline;
+      deadline = core_cycle + limit;
+      while (burst_words[phase] < words && core_cycle < deadline) begin
+        @(posedge fb_clk);
+      end
+      if (burst_words[phase] < words) begin
+        fail($sformatf("%s: burst of phase %0d reached only %0d words", what, phase, burst_words[phase]));
+      end
+    endtask
+
+    // The end of a fit is seen by polling STATUS, sooner when irq rises.
+    static task automatic wait_fit_end(input longint limit, output logic [31:0] status);
+      longint deadline;
+      int     rises;
+      int     polls;
+      int     phase;
+      deadline = core_cycle + limit;
+      status = 32'h1;
+      phase = 0;
+      while (status[0] && core_cycle < deadline) begin
+        rises = irq_rises;
+        polls = 0;
+        while (irq_rises == rises && polls < 200 && core_cycle < deadline) begin
+          @(posedge apb_clk);
+          polls++;
+        end
+        apb_read(ADDR_STATUS, status);
+        if (status[0] && int'(status[5:4]) < phase) begin
+          fail($sformatf("STATUS.PHASE went back from %0d to %0d during fit %0d", phase, status[5:4], fit_number));
+        end
+        phase = int'(status[5:4]);
+      end
+      if (status[0]) begin
+        fail($sformatf("fit %0d still busy after %0d cycles", fit_number, limit));
+      end
+      fit_open = 1'b0;
+    endtask
+
+    static task automatic wait_core_ready(input string what);
+      logic [31:0] data;
+      int          polls;
+      data = RESET_CORE_IN_RESET;
+      polls = 0;
+      while (data[16] && polls < 100) begin
+        apb_read(ADDR_RESET_STATUS, data);
+        polls++;
+      end
+      if (data[16]) begin
+        fail($sformatf("%s: RESET_STATUS.CORE_IN_RESET still set", what));
+      end
+    endtask
+
+    // RESET PULSES
+    static task automatic pulse_core_reset(input int cycles);
+      @(posedge core_clk);
+      #(core_period * 0.1);
+      core_rst_n = 1'b0;
+      repeat (cycles) @(posedge core_clk);
+      #(core_period * 0.1);
+      core_rst_n = 1'b1;
+    endtask
+
+    static task automatic pulse_fb_reset(input int cycles);
+      @(posedge fb_clk);
+      #(0.5);
+      fb_rst_n = 1'b0;
+      repeat (cycles) @(posedge fb_clk);
+      #(0.5);
+      fb_rst_n = 1'b1;
+    endtask
+
+    static task automatic pulse_apb_reset(input int cycles);
+      @(posedge apb_clk);
+      #1;
+      apb_rst_n = 1'b0;
+      repeat (cycles) @(posedge apb_clk);
+      #1;
+      apb_rst_n = 1'b1;
+      apb_aligned_time = $realtime;
+    endtask
+
+    // The write is held through the reset, as by a requester on another reset, and the next access may start at once.
+    static task automatic apb_reset_during_write(input logic [13:0] address, input logic [31:0] data, input real delay,
+                                                 input int cycles);
+      @(posedge apb_clk);
+      #1;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b1;
+      apb_paddr = address;
+      apb_pwdata = data;
+      apb_pstrb = 4'hF;
+      @(posedge apb_clk);
+      #1;
+      apb_penable = 1'b1;
+      #(delay);
+      apb_rst_n = 1'b0;
+      repeat (cycles) @(posedge apb_clk);
+      #1;
+      apb_rst_n = 1'b1;
+      apb_penable = 1'b0;
+      apb_aligned_time = $realtime;
+    endtask
+
+    // A write cut by a reset is done with its own address and data or not at all.
+    static task automatic check_coefficients_after(input int word, input logic [27:0] value, input string what);
+      logic [31:0] data;
+      for (int w = 0; w < 64; w++) begin
+        if (w % BANK_WORDS < TERMS) begin
+          apb_read(ADDR_COEF + 14'(4 * w), data);
+          if (w == word && data[27:0] === value) begin
+            shadow_coef[w] = value;
+          end else if (data !== {4'h0, shadow_coef[w]}) begin
+            fail($sformatf("%s: coefficient word %0d expected %07h got %08h", what, w, shadow_coef[w], data));
+            shadow_coef[w] = data[27:0];
+          end
+        end
+      end
+    endtask
+
+    // A core reset clears every core register, so the shadows return to their reset values.
+    static function automatic void core_registers_reset();
+      shadow_taps[0] = 32'h0000_7FFF;
+      shadow_taps[1] = '0;
+      shadow_taps[2] = '0;
+      shadow_taps[3] = '0;
+      shadow_align = 0;
+      shadow_shift = 0;
+      shadow_timeout = 4096;
+      shadow_irq_enable = '0;
+    endfunction
+
+    static task automatic check_irq(input string what);
+      logic [31:0] status;
+      logic [31:0] enable;
+      logic [31:0] reset_status;
+      bit          expected;
+      wait_apb(6);
+      apb_read(ADDR_IRQ_STATUS, status);
+      apb_read(ADDR_IRQ_ENABLE, enable);
+      apb_read(ADDR_RESET_STATUS, reset_status);
+      expected = |(status[2:0] & enable[2:0]) || (reset_status[0] && reset_status[8]);
+      if (enable[2:0] !== shadow_irq_enable[2:0]) begin
+        fail($sformatf("%s: IRQ_ENABLE expected %0h got %0h", what, shadow_irq_enable[2:0], enable[2:0]));
+      end
+      if (irq !== expected) begin
+        fail($sformatf("%s: irq expected %0d got %0d (IRQ_STATUS %0h, IRQ_ENABLE %0h, RESET_STATUS %05h)", what,
+                       expected, irq, status[2:0], enable[2:0], reset_status));
+      end
+    endtask
+
+    // POWER-UP
+    static task automatic power_up();
+      logic [31:0] data;
+      int          order;
+      core_rst_n = 1'b0;
+      fb_rst_n = 1'b0;
+      apb_rst_n = 1'b0;
+      wait_apb(6);
+      order = pick(0, 2);
+      for (int count = 0; count < 3; count++) begin
+        case ((order + count) % 3)
+          0: begin
+            @(posedge core_clk);
+            #(core_period * 0.1);
+            core_rst_n = 1'b1;
+          end
+          1: begin
+            @(posedge fb_clk);
+            #(0.5);
+            fb_rst_n = 1'b1;
+          end
+          default: begin
+            @(posedge apb_clk);
+            #1;
+            apb_rst_n = 1'b1;
+          end
+        endcase
+        wait_core(pick(0, 40));
+      end
+      outputs_live = 1'b1;
+      wait_core_ready("power-up");
+
+      // R5: irq and cap_trigger low once reset has acted
+      if (irq !== 1'b0 || cap_trigger !== 1'b0) begin
+        fail($sformatf("after reset irq is %0d and cap_trigger is %0d", irq, cap_trigger));
+      end
+      apb_read(ADDR_ID, data);
+      lanes = int'(data[7:0]);
+      slot = (ENTRIES + lanes - 1) / lanes;
+      if (data[31:8] !== ID_BASE[31:8] || lanes < 4 || lanes > 6) begin
+        fail($sformatf("ID reads %08h", data));
+      end
+      core_registers_reset();
+    endtask
+
+    // CONFIGURATION
+    static task automatic write_taps(input int taps[8]);
+      for (int w = 0; w < 4; w++) begin
+        shadow_taps[w] = {16'(taps[2 * w + 1]), 16'(taps[2 * w])};
+        apb_write(ADDR_TAPS + 14'(4 * w), shadow_taps[w]);
+      end
+    endtask
+
+    static task automatic program_taps_random();
+      int taps[8];
+      taps[0] = pick(12000, 20000);
+      for (int t = 1; t < 8; t++) begin
+        taps[t] = pick(-3000, 3000);
+      end
+      write_taps(taps);
+    endtask
+
+    static task automatic write_coef(input int word, input logic [27:0] value);
+      apb_write(ADDR_COEF + 14'(4 * word), {4'h0, value});
+      shadow_coef[word] = value;
+    endtask
+
+    static function automatic logic [27:0] random_coef(input int amplitude);
+      logic [13:0] part_i;
+      logic [13:0] part_q;
+      part_i = 14'(pick(-amplitude, amplitude));
+      part_q = 14'(pick(-amplitude, amplitude));
+      return {part_q, part_i};
+    endfunction
+
+    static task automatic program_coefficients_random();
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int k = 0; k < TERMS; k++) begin
+          write_coef(BANK_WORDS * bank + k, random_coef(2000));
+        end
+      end
+    endtask
+
+    static task automatic program_config(input int align, input int shift, input int timeout);
+      shadow_align = align;
+      shadow_shift = shift;
+      shadow_timeout = timeout;
+      apb_write(ADDR_CONFIG, {5'h0, 11'(align), 12'h0, 4'(shift)});
+      apb_write(ADDR_TIMEOUT, 32'(timeout));
+    endtask
+
+    static task automatic set_irq_enable(input logic [31:0] enable);
+      shadow_irq_enable = enable;
+      apb_write(ADDR_IRQ_ENABLE, enable);
+    endtask
+
+    static task automatic clear_irq_status();
+      apb_write(ADDR_IRQ_STATUS, IRQ_DONE | IRQ_ERROR | IRQ_SATURATION);
+    endtask
+
+    static task automatic plan_bursts(input int latency_low, input int latency_high);
+      for (int p = 0; p < 4; p++) begin
+        plan_latency[p] = pick(latency_low, latency_high);
+        plan_kind[p] = BURST_NORMAL;
+        plan_length[p] = WORDS;
+        plan_drop_word[p] = 0;
+        plan_drop_length[p] = 0;
+      end
+    endtask
+
+    // START
+    static task automatic open_fit_record(input int bank);
+      fit_number++;
+      trigger_count = 0;
+      ref_gap_cycle = -1;
+      for (int p = 0; p < 4; p++) begin
+        burst_words[p] = 0;
+        fit_trigger[p] = -1;
+      end
+      fit_align = shadow_align;
+      fit_shift = shadow_shift;
+      fit_bank = bank;
+      for (int t = 0; t < 8; t++) begin
+        fit_taps[t] = int'($signed(shadow_taps[t / 2][16 * (t % 2) +: 16]));
+      end
+      for (int k = 0; k < TERMS; k++) begin
+        fit_coef_i[k] = int'($signed(shadow_coef[BANK_WORDS * bank + k][13:0]));
+        fit_coef_q[k] = int'($signed(shadow_coef[BANK_WORDS * bank + k][27:14]));
+      end
+      fit_open = 1'b1;
+      irq_rises_at_start = irq_rises;
+    endtask
+
+    static task automatic start_fit(input int bank);
+      open_fit_record(bank);
+      apb_write(ADDR_CTRL, {27'h0, 1'(bank), 3'h0, 1'b1});
+      fit_start_time = apb_setup_time;
+      note($sformatf("fit %0d started: ALIGN %0d, SHIFT %0d, bank %0d, TIMEOUT %0d", fit_number, fit_align, fit_shift,
+                     bank, shadow_timeout));
+    endtask
+
+    static task automatic start_accepted(input int bank, input string what);
+      logic [31:0] status;
+      start_fit(bank);
+      apb_read(ADDR_STATUS, status);
+      // a fit that fails early may already be over, which still shows that the start was taken
+      if (!status[0] && status[11:8] == 0 && trigger_count == 0) begin
+        fail($sformatf("%s: START not accepted, STATUS %08h", what, status));
+      end
+      if (status[0] && (status[11:8] != 0 || status[12])) begin
+        fail($sformatf("%s: START did not clear STATUS.ERROR and SATURATED, STATUS %08h", what, status));
+      end
+    endtask
+
+    // MODEL
+    static function automatic int clip16(input longint value);
+      if (value > 32767) begin
+        return 32767;
+      end
+      if (value < -32768) begin
+        return -32768;
+      end
+      return int'(value);
+    endfunction
+
+    static function automatic longint clip32(input longint value);
+      if (value > 64'sh7FFF_FFFF) begin
+        expect_saturated = 1'b1;
+        return 64'sh7FFF_FFFF;
+      end
+      if (value < -64'sh8000_0000) begin
+        expect_saturated = 1'b1;
+        return -64'sh8000_0000;
+      end
+      return value;
+    endfunction
+
+    static function automatic int round15(input longint value);
+      return clip16((value + 16384) >>> 15);
+    endfunction
+
+    static function automatic void entry_table();
+      int e;
+      e = 0;
+      for (int i = 0; i < TERMS; i++) begin
+        for (int j = i; j < TERMS; j++) begin
+          entry_row[e] = i;
+          entry_col[e] = j;
+          e++;
+        end
+      end
+      for (int i = 0; i < TERMS; i++) begin
+        entry_row[TRIANGLE + i] = i;
+        entry_col[TRIANGLE + i] = TERMS;
+      end
+    endfunction
+
+    // Stored windows come from the recorded port words, so the model sees exactly what the DUT was offered.
+    static function automatic void model_phase(input int phase);
+      int          base;
+      logic [47:0] word;
+      logic [23:0] sample;
+      logic [55:0] obs_word;
+      logic [27:0] obs_sample;
+      int          index;
+      int          l1;
+      int          distance;
+      int          l3;
+      int          k;
+      int          a1_i;
+      int          a1_q;
+      longint      sum_i;
+      longint      sum_q;
+      longint      cycle;
+
+      // samples, pair products and envelope chain
+      for (index = 0; index < HISTORY + SAMPLES; index++) begin
+        if (index < HISTORY) begin
+          x_i[index] = 0;
+          x_q[index] = 0;
+          for (int d = 0; d < 3; d++) begin
+            pair_i[d][index] = 0;
+            pair_q[d][index] = 0;
+          end
+          env2_i[index] = 0;
+          env2_q[index] = 0;
+          env3_i[index] = 0;
+          env3_q[index] = 0;
+          continue;
+        end
+        base = fit_align + index - HISTORY;
+        cycle = fit_trigger[phase] + base / 2 - (base < 0 && base % 2 != 0 ? 1 : 0);
+        word = ref_log[cycle];
+        sample = base[0] ? word[47:24] : word[23:0];
+        x_i[index] = 16 * int'($signed(sample[11:0]));
+        x_q[index] = 16 * int'($signed(sample[23:12]));
+        for (int d = 0; d < 3; d++) begin
+          pair_i[d][index] = round15(longint'(x_i[index]) * x_i[index - d] - longint'(x_q[index]) * x_q[index - d]);
+          pair_q[d][index] = round15(longint'(x_i[index]) * x_q[index - d] + longint'(x_q[index]) * x_i[index - d]);
+        end
+        a1_i = round15(longint'(x_i[index]) * x_i[index] + longint'(x_q[index]) * x_q[index]);
+        a1_q = round15(longint'(x_q[index]) * x_i[index] - longint'(x_i[index]) * x_q[index]);
+        env2_i[index] = round15(longint'(a1_i) * a1_i - longint'(a1_q) * a1_q);
+        env2_q[index] = round15(longint'(a1_i) * a1_q + longint'(a1_q) * a1_i);
+        env3_i[index] = round15(longint'(env2_i[index]) * a1_i - longint'(env2_q[index]) * a1_q);
+        env3_q[index] = round15(longint'(env2_i[index]) * a1_q + longint'(env2_q[index]) * a1_i);
+      end
+
+      // raw terms
+      for (index = 0; index < HISTORY + SAMPLES; index++) begin
+        if (index < HISTORY) begin
+          for (k = 0; k < TERMS; k++) begin
+            raw_i[k][index] = 0;
+            raw_q[k][index] = 0;
+          end
+          continue;
+        end
+        for (k = 0; k < 8; k++) begin
+          raw_i[k][index] = x_i[index - k];
+          raw_q[k][index] = x_q[index - k];
+        end
+        for (int q = 0; q < 6; q++) begin
+          l1 = pair_first[q];
+          distance = pair_second[q] - l1;
+          for (l3 = 0; l3 < 3; l3++) begin
+            k = 8 + 3 * q + l3;
+            raw_i[k][index] = round15(longint'(pair_i[distance][index - l1]) * x_i[index - l3]
+                                      + longint'(pair_q[distance][index - l1]) * x_q[index - l3]);
+            raw_q[k][index] = round15(longint'(pair_q[distance][index - l1]) * x_i[index - l3]
+                                      - longint'(pair_i[distance][index - l1]) * x_q[index - l3]);
+          end
+        end
+        raw_i[26][index] = round15(longint'(x_i[index]) * env2_i[index] - longint'(x_q[index]) * env2_q[index]);
+        raw_q[26][index] = round15(longint'(x_i[index]) * env2_q[index] + longint'(x_q[index]) * env2_i[index]);
+        raw_i[27][index] = round15(longint'(x_i[index]) * env3_i[index] - longint'(x_q[index]) * env3_q[index]);
+        raw_q[27][index] = round15(longint'(x_i[index]) * env3_q[index] + longint'(x_q[index]) * env3_i[index]);
+      end
+
+      // regressors and feedback of every instant
+      for (int n = 0; n < INSTANTS; n++) begin
+        index = HISTORY + 4 * n + phase;
+        for (k = 0; k < TERMS; k++) begin
+          sum_i = 0;
+          sum_q = 0;
+          for (int t = 0; t < 8; t++) begin
+            sum_i += longint'(fit_taps[t]) * raw_i[k][index - t];
+            sum_q += longint'(fit_taps[t]) * raw_q[k][index - t];
+          end
+          phi_i[n][k] = round15(sum_i);
+          phi_q[n][k] = round15(sum_q);
+        end
+        obs_word = fit_burst[phase][n >> 1];
+        obs_sample = n[0] ? obs_word[55:28] : obs_word[27:0];
+        phi_i[n][TERMS] = 4 * int'($signed(obs_sample[13:0]));
+        phi_q[n][TERMS] = 4 * int'($signed(obs_sample[27:14]));
+      end
+    endfunction
+
+    static function automatic void model_fit();
+      bit     first;
+      longint product_i;
+      longint product_q;
+      longint estimate_i;
+      longint estimate_q;
+      longint error_i;
+      longint error_q;
+      int     a_i;
+      int     a_q;
+      int     b_i;
+      int     b_q;
+      expect_saturated = 1'b0;
+      first = 1'b1;
+      for (int phase = 0; phase < 4; phase++) begin
+        model_phase(phase);
+        expect_power[phase] = 0;
+        for (int n = PRIME; n < INSTANTS; n++) begin
+          for (int e = 0; e < ENTRIES; e++) begin
+            a_i = phi_i[n][entry_row[e]];
+            a_q = phi_q[n][entry_row[e]];
+            b_i = phi_i[n][entry_col[e]];
+            b_q = phi_q[n][entry_col[e]];
+            product_i = (longint'(a_i) * b_i + longint'(a_q) * b_q) >>> fit_shift;
+            product_q = (longint'(a_q) * b_i - longint'(a_i) * b_q) >>> fit_shift;
+            expect_acc_i[e] = clip32(first ? product_i : expect_acc_i[e] + product_i);
+            expect_acc_q[e] = clip32(first ? product_q : expect_acc_q[e] + product_q);
+          end
+          first = 1'b0;
+
+          // residual power
+          estimate_i = 0;
+          estimate_q = 0;
+          for (int k = 0; k < TERMS; k++) begin
+            estimate_i += longint'(fit_coef_i[k]) * phi_i[n][k] - longint'(fit_coef_q[k]) * phi_q[n][k];
+            estimate_q += longint'(fit_coef_i[k]) * phi_q[n][k] + longint'(fit_coef_q[k]) * phi_i[n][k];
+          end
+          error_i = longint'(phi_i[n][TERMS]) - ((estimate_i + 2048) >>> 12);
+          error_q = longint'(phi_q[n][TERMS]) - ((estimate_q + 2048) >>> 12);
+          expect_power[phase] += (error_i * error_i + error_q * error_q) >>> 8;
+        end
+      end
+    endfunction
+
+    static function automatic string entry_name(input int e);
+      if (entry_col[e] == TERMS) begin
+        return $sformatf("phi_%0d conj(y)", entry_row[e]);
+      end
+      return $sformatf("phi_%0d conj(phi_%0d)", entry_row[e], entry_col[e]);
+    endfunction
+
+    // RESULT CHECKS
+    static task automatic check_results(input string what);
+      logic [31:0] data_i;
+      logic [31:0] data_q;
+      logic [31:0] low;
+      logic [31:0] high;
+      int          wrong;
+      wrong = 0;
+      for (int p = 0; p < 4; p++) begin
+        apb_read(ADDR_RESIDUAL + 14'(8 * p), low);
+        apb_read(ADDR_RESIDUAL + 14'(8 * p + 4), high);
+        if ({high, low} !== {16'h0, 48'(expect_power[p])}) begin
+          fail($sformatf("%s: residual power of phase %0d expected %0d got %0d (RESIDUAL_HI %08h)", what, p,
+                         expect_power[p], {high[15:0], low}, high));
+        end
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        apb_read(ADDR_ACC + 14'(8 * e), data_i);
+        apb_read(ADDR_ACC + 14'(8 * e + 4), data_q);
+        if (data_i !== 32'(expect_acc_i[e]) || data_q !== 32'(expect_acc_q[e])) begin
+          wrong++;
+          if (wrong <= 8) begin
+            fail($sformatf("%s: entry %0d, %s, expected (%0d, %0d) got (%0d, %0d)", what, e, entry_name(e),
+                           expect_acc_i[e], expect_acc_q[e], $signed(data_i), $signed(data_q)));
+          end
+        end
+      end
+      if (wrong > 0) begin
+        fail($sformatf("%s: %0d of %0d entries differ", what, wrong, ENTRIES));
+      end else begin
+        note($sformatf("%s: 434 entries and 4 residual powers match", what));
+      end
+    endtask
+
+    static task automatic check_capture_words(input int phase, input int first, input int count, input string what);
+      logic [13:0] address;
+      for (int w = first; w < first + count; w++) begin
+        address = ADDR_CAP + 14'(1024 * phase + 8 * w);
+        expect_read(address, fit_burst[phase][w][31:0], 32'hFFFF_FFFF,
+                    $sformatf("%s: CAP_LO(%0d,%0d)", what, phase, w));
+        expect_read(address + 14'd4, {8'h0, fit_burst[phase][w][55:32]}, 32'hF0FF_FFFF,
+                    $sformatf("%s: CAP_HI(%0d,%0d)", what, phase, w));
+      end
+    endtask
+
+    // A completed fit: status, interrupt, counters, then every result against the model.
+    static task automatic check_fit_success(input logic [31:0] irq_status_mask, input string what);
+      logic [31:0] data;
+      if (trigger_count != 4) begin
+        fail($sformatf("%s: %0d triggers in a completed fit", what, trigger_count));
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (burst_words[p] < WORDS) begin
+          fail($sformatf("%s: the burst of phase %0d was %0d words", what, p, burst_words[p]));
+        end
+      end
+      model_fit();
+      expect_read(ADDR_STATUS, {19'h0, expect_saturated, 4'(CODE_NONE), 2'h0, 2'd3, 4'h0},
+                  STATUS_CHECKED | STATUS_PHASE, $sformatf("%s: STATUS", what));
+      expect_read(ADDR_IRQ_STATUS, IRQ_DONE | (expect_saturated ? IRQ_SATURATION : 32'h0), irq_status_mask,
+                  $sformatf("%s: IRQ_STATUS", what));
+      check_irq(what);
+      expect_read(ADDR_COMPUTE_CYCLES, 32'(1025 * slot), 32'hFFFF_FFFF, $sformatf("%s: COMPUTE_CYCLES", what));
+      apb_read(ADDR_FIT_CYCLES, data);
+      if (data < 32'(1025 * slot)) begin
+        fail($sformatf("%s: FIT_CYCLES %0d below the compute cycles", what, data));
+      end
+      check_results(what);
+    endtask
+
+    static task automatic check_fit_error(input int code, input string what);
+      logic [31:0] status;
+      wait_fit_end(200000, status);
+      if (int'(status[11:8]) != code) begin
+        fail($sformatf("%s: STATUS.ERROR expected %0d got %0d", what, code, status[11:8]));
+      end
+      expect_read(ADDR_IRQ_STATUS, IRQ_ERROR, IRQ_DONE | IRQ_ERROR, $sformatf("%s: IRQ_STATUS", what));
+      check_irq(what);
+      note($sformatf("%s: fit %0d ended with code %0d", what, fit_number, status[11:8]));
+    endtask
+
+    // WORKLOAD
+    static task automatic test_workload();
+      logic [31:0] status;
+      logic [31:0] fit_cycles;
+      logic [31:0] compute_cycles;
+      real         measured;
+      int          phase;
+      plan_bursts(2, 10);
+      ref_drop_enable = 1'b1;
+      program_taps_random();
+      program_coefficients_random();
+      program_config(pick(0, 40), pick(5, 7), 4096);
+      set_irq_enable(IRQ_DONE | IRQ_ERROR);
+      clear_irq_status();
+      start_accepted(0, "workload");
+      wait_fit_end(300000, status);
+      check_fit_success(32'h7, "workload");
+
+      // R1: figures at the chosen LANES
+      apb_read(ADDR_FIT_CYCLES, fit_cycles);
+      apb_read(ADDR_COMPUTE_CYCLES, compute_cycles);
+      $display("FIGURE lanes %0d", lanes);
+      $display("FIGURE cycles_per_sample %0.2f", real'(compute_cycles) / 1024.0);
+      $display("FIGURE fit_cycles %0d", fit_cycles);
+
+      // R8: FIT_CYCLES against the fit seen from the START write's setup edge to the rise of irq
+      if (irq_rises == irq_rises_at_start) begin
+        fail("workload: irq did not rise at the end of the fit");
+      end else begin
+        measured = (irq_rise_time - fit_start_time) / core_period;
+        note($sformatf("workload: fit measured at the ports %0.1f core cycles, FIT_CYCLES %0d", measured, fit_cycles));
+        if (measured < real'(fit_cycles) || measured > real'(fit_cycles) + 8.0 * apb_period / core_period) begin
+          fail($sformatf("workload: FIT_CYCLES %0d against %0.1f measured at the ports", fit_cycles, measured));
+        end
+      end
+
+      // feedback captures
+      phase = pick(0, 3);
+      check_capture_words(phase, 0, WORDS, "workload");
+      for (int p = 0; p < 4; p++) begin
+        check_capture_words(p, 0, 1, "workload");
+        check_capture_words(p, WORDS - 1, 1, "workload");
+      end
+    endtask
+
+    // VECTORS
+    static task automatic test_vectors();
+      string       path;
+      logic [31:0] status;
+      int          taps[8];
+      int          bank;
+      int          wrong;
+      logic [23:0] sample;
+      logic [47:0] word;
+      logic [47:0] power;
+      int          base;
+      longint      cycle;
+      path = {"tests/cases/fit_", case_name, ".hex"};
+      for (int w = 0; w < VECTOR_WORDS; w++) begin
+        vector_words[w] = 32'hDEAD_BEEF;
+      end
+      $readmemh(path, vector_words);
+      if (vector_words[VECTOR_FLAGS] === 32'hDEAD_BEEF || vector_words[VECTOR_FLAGS][31:1] !== '0) begin
+        fail($sformatf("vectors: %s did not load", path));
+        return;
+      end
+      note($sformatf("vectors: %s, ALIGN %0d, SHIFT %0d", path, $signed(vector_words[0]), vector_words[1]));
+
+      // configuration from the file
+      for (int t = 0; t < 8; t++) begin
+        taps[t] = int'($signed(vector_words[3 + t / 2][16 * (t % 2) +: 16]));
+      end
+      write_taps(taps);
+      bank = int'(vector_words[7][0]);
+      for (int k = 0; k < TERMS; k++) begin
+        write_coef(BANK_WORDS * bank + k, vector_words[VECTOR_COEF + k][27:0]);
+        write_coef(BANK_WORDS * (1 - bank) + k, random_coef(2000));
+      end
+      program_config(int'($signed(vector_words[0])), int'(vector_words[1]), int'(vector_words[2]));
+      set_irq_enable(IRQ_DONE | IRQ_ERROR);
+      clear_irq_status();
+
+      // one fit on the file's windows and feedback
+      plan_bursts(1, 12);
+      vector_mode = 1'b1;
+      start_accepted(bank, "vectors");
+      wait_fit_end(300000, status);
+      vector_mode = 1'b0;
+
+      // recorded windows against the file
+      wrong = 0;
+      for (int p = 0; p < 4 && trigger_count == 4; p++) begin
+        for (int s = 0; s < SAMPLES; s++) begin
+          base = fit_align + s;
+          cycle = fit_trigger[p] + base / 2 - (base < 0 && base % 2 != 0 ? 1 : 0);
+          word = ref_log[cycle];
+          sample = base[0] ? word[47:24] : word[23:0];
+          if (sample !== vector_words[VECTOR_REF + SAMPLES * p + s][23:0]) begin
+            wrong++;
+          end
+        end
+      end
+      if (wrong > 0) begin
+        fail($sformatf("vectors: %0d stored samples as driven differ from the file", wrong));
+      end
+
+      // scoreboard against the file
+      model_fit();
+      wrong = 0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (32'(expect_acc_i[e]) !== vector_words[VECTOR_ACC + 2 * e] ||
+            32'(expect_acc_q[e]) !== vector_words[VECTOR_ACC + 2 * e + 1]) begin
+          wrong++;
+          if (wrong <= 4) begin
+            fail($sformatf("vectors: scoreboard entry %0d expected by the file (%0d, %0d), scoreboard (%0d, %0d)", e,
+                           $signed(vector_words[VECTOR_ACC + 2 * e]), $signed(vector_words[VECTOR_ACC + 2 * e + 1]),
+                           expect_acc_i[e], expect_acc_q[e]));
+          end
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        power = {vector_words[VECTOR_POWER + 2 * p + 1][15:0], vector_words[VECTOR_POWER + 2 * p]};
+        if (48'(expect_power[p]) !== power) begin
+          wrong++;
+          fail($sformatf("vectors: scoreboard residual power %0d is %0d, the file has %0d", p, expect_power[p], power));
+        end
+      end
+      if (expect_saturated !== vector_words[VECTOR_FLAGS][0]) begin
+        wrong++;
+        fail("vectors: scoreboard saturation flag differs from the file");
+      end
+      if (wrong == 0) begin
+        note("vectors: scoreboard agrees with the file");
+      end
+
+      // DUT against the file
+      for (int e = 0; e < ENTRIES; e++) begin
+        expect_acc_i[e] = longint'($signed(vector_words[VECTOR_ACC + 2 * e]));
+        expect_acc_q[e] = longint'($signed(vector_words[VECTOR_ACC + 2 * e + 1]));
+      end
+      for (int p = 0; p < 4; p++) begin
+        expect_power[p] = longint'({vector_words[VECTOR_POWER + 2 * p + 1][15:0], vector_words[VECTOR_POWER + 2 * p]});
+      end
+      expect_saturated = vector_words[VECTOR_FLAGS][0];
+      expect_read(ADDR_STATUS, {19'h0, expect_saturated, 4'(CODE_NONE), 2'h0, 2'd3, 4'h0},
+                  STATUS_CHECKED | STATUS_PHASE, "vectors: STATUS");
+      expect_read(ADDR_IRQ_STATUS, IRQ_DONE | (expect_saturated ? IRQ_SATURATION : 32'h0), 32'h7,
+                  "vectors: IRQ_STATUS");
+      expect_read(ADDR_COMPUTE_CYCLES, 32'(1025 * slot), 32'hFFFF_FFFF, "vectors: COMPUTE_CYCLES");
+      check_irq("vectors");
+      check_results("vectors");
+    endtask
+
+    // ALIGNMENT
+    // R3: odd, even and negative ALIGN, R10: ALIGN 1023 and -1024, R2: random clock phase and several latencies.
+    static task automatic test_align();
+      int          aligns[2];
+      logic [31:0] status;
+      case (seed)
+        2: aligns = '{1, -301};
+        3: aligns = '{2, -1};
+        4: aligns = '{1023, -1024};
+        default: begin
+          aligns[0] = pick(-1024, 1023);
+          aligns[1] = pick(-1024, 1023);
+        end
+      endcase
+      set_irq_enable(IRQ_DONE | IRQ_ERROR);
+      for (int f = 0; f < 2; f++) begin
+        note($sformatf("align: fit with ALIGN %0d", aligns[f]));
+        if (f == 0) begin
+          plan_bursts(1, 6);
+        end else begin
+          plan_bursts(30, 110);
+        end
+        ref_drop_enable = aligns[f] >= 0;
+        program_taps_random();
+        program_coefficients_random();
+        program_config(aligns[f], pick(5, 7), 4096);
+        clear_irq_status();
+        start_accepted(pick(0, 1), "align");
+        wait_fit_end(300000, status);
+        check_fit_success(32'h7, $sformatf("align %0d", aligns[f]));
+      end
+    endtask
+
+    // TIME-OUT THEN IMMEDIATE RESTART
+    // R4, R11: the late burst of a timed-out fit must never become the next fit's feedback.
+    static task automatic restart_after_timeout();
+      logic [31:0] status;
+      int          lead[2] = '{300, 450};
+      for (int v = 0; v < 2; v++) begin
+        program_config(pick(0, 20), 6, 1200);
+        clear_irq_status();
+        plan_bursts(2, 8);
+        plan_latency[0] = (1200 - lead[v]) / 4;
+        start_accepted(0, "restart");
+        wait_fit_end(20000, status);
+        if (int'(status[11:8]) != CODE_TIMEOUT) begin
+          fail($sformatf("restart: late burst gave code %0d, expected TIMEOUT", status[11:8]));
+        end
+
+        // new start at once, while the late burst is still on its way
+        plan_bursts(2, 8);
+        start_fit(0);
+        wait_fit_end(300000, status);
+        if (int'(status[11:8]) == CODE_EARLY_BURST) begin
+          note($sformatf("restart: burst %0d cycles before the time-out gave EARLY_BURST", lead[v]));
+          expect_read(ADDR_IRQ_STATUS, IRQ_ERROR, IRQ_ERROR, "restart: IRQ_STATUS");
+          while (rx_active || rx_queue.size() > 0) begin
+            @(posedge fb_clk);
+          end
+        end else if (int'(status[11:8]) == CODE_NONE) begin
+          note($sformatf("restart: burst %0d cycles before the time-out was ignored, new fit completed", lead[v]));
+          check_fit_success(IRQ_DONE | IRQ_SATURATION, "restart");
+        end else begin
+          fail($sformatf("restart: new fit ended with code %0d", status[11:8]));
+        end
+      end
+    endtask
+
+    // ERRORS
+    // R2: early burst and gap; R4: every end code followed by a start that is accepted. Seed 5 injects every error in
+    // phase 0, other seeds in a later phase, so the fit is ended with the datapath in full flow.
+    static function automatic int error_phase(input int low);
+      return seed == 5 ? low : pick(low > 1 ? low : 1, 3);
+    endfunction
+
+    static task automatic test_errors();
+      logic [31:0] status;
+      int          phase;
+      plan_bursts(2, 12);
+      program_taps_random();
+      program_coefficients_random();
+      program_config(-200, 6, 1500);
+      set_irq_enable(IRQ_DONE | IRQ_ERROR);
+      clear_irq_status();
+      restart_after_timeout();
+      program_config(-200, 6, 1500);
+      clear_irq_status();
+
+      // REF_GAP inside a window that opened before the trigger
+      ref_gap_phase = error_phase(0);
+      ref_gap_offset = 50;
+      start_accepted(0, "REF_GAP");
+      check_fit_error(CODE_REF_GAP, "REF_GAP");
+      if (trigger_count != ref_gap_phase + 1) begin
+        fail($sformatf("REF_GAP: %0d triggers, expected %0d", trigger_count, ref_gap_phase + 1));
+      end
+      ref_gap_phase = -1;
+      clear_irq_status();
+      check_irq("REF_GAP cleared");
+
+      // BURST_GAP with the error interrupt disabled
+      set_irq_enable(IRQ_DONE);
+      phase = error_phase(0);
+      plan_kind[phase] = BURST_DROP;
+      plan_drop_word[phase] = pick(1, WORDS - 1);
+      plan_drop_length[phase] = pick(1, 3);
+      start_accepted(0, "BURST_GAP");
+      wait_trigger(1, 4000, "BURST_GAP");
+      check_fit_error(CODE_BURST_GAP, "BURST_GAP");
+      set_irq_enable(IRQ_DONE | IRQ_ERROR);
+      check_irq("BURST_GAP enabled");
+      clear_irq_status();
+      check_irq("BURST_GAP cleared");
+      plan_kind[phase] = BURST_NORMAL;
+
+      // EARLY_BURST at the arm of a later phase
+      phase = error_phase(1);
+      start_accepted(1, "EARLY_BURST mid-fit");
+      wait_burst(phase - 1, WORDS, 1100 * slot, "EARLY_BURST mid-fit");
+      repeat (40) @(posedge fb_clk);
+      rx_force_high = 1'b1;
+      check_fit_error(CODE_EARLY_BURST, "EARLY_BURST mid-fit");
+      rx_force_high = 1'b0;
+      if (trigger_count != phase) begin
+        fail($sformatf("EARLY_BURST mid-fit: %0d triggers, expected %0d", trigger_count, phase));
+      end
+      clear_irq_status();
+
+      // TIMEOUT with no burst
+      phase = error_phase(0);
+      plan_kind[phase] = BURST_NONE;
+      start_accepted(0, "TIMEOUT");
+      check_fit_error(CODE_TIMEOUT, "TIMEOUT");
+      plan_kind[phase] = BURST_NORMAL;
+      clear_irq_status();
+
+      // FB_RESET in the middle of a burst
+      phase = error_phase(0);
+      start_accepted(0, "FB_RESET");
+      wait_burst(phase, 40, 1100 * slot, "FB_RESET");
+      pulse_fb_reset(4);
+      check_fit_error(CODE_FB_RESET, "FB_RESET");
+      clear_irq_status();
+
+      // APB_RESET, which also clears RESET_STATUS
+      phase = error_phase(0);
+      apb_write(ADDR_RESET_STATUS, RESET_CORE_ENABLE);
+      start_accepted(0, "APB_RESET");
+      wait_trigger(phase + 1, 1100 * slot, "APB_RESET");
+      wait_core(300);
+      pulse_apb_reset(4);
+      expect_read(ADDR_RESET_STATUS, 32'h0, 32'h0001_0101, "APB_RESET: RESET_STATUS");
+      check_fit_error(CODE_APB_RESET, "APB_RESET");
+      clear_irq_status();
+
+      // core reset, recorded in RESET_STATUS
+      phase = error_phase(0);
+      apb_write(ADDR_RESET_STATUS, RESET_CORE_ENABLE);
+      start_accepted(0, "core reset");
+      wait_trigger(phase + 1, 1100 * slot, "core reset");
+      wait_core(200);
+      pulse_core_reset(5);
+      fit_open = 1'b0;
+      core_registers_reset();
+      wait_core_ready("core reset");
+      expect_read(ADDR_RESET_STATUS, RESET_CORE | RESET_CORE_ENABLE, 32'h0001_0101, "core reset: RESET_STATUS");
+      expect_read(ADDR_STATUS, 32'h0, STATUS_CHECKED, "core reset: STATUS");
+      expect_read(ADDR_IRQ_STATUS, 32'h0, 32'h7, "core reset: IRQ_STATUS");
+      check_irq("core reset");
+      apb_write(ADDR_RESET_STATUS, RESET_CORE | RESET_CORE_ENABLE);
+      expect_read(ADDR_RESET_STATUS, RESET_CORE_ENABLE, 32'h0001_0101, "core reset cleared: RESET_STATUS");
+      check_irq("core reset cleared");
+      program_taps_random();
+      program_config(-200, 6, 1500);
+      set_irq_enable(IRQ_DONE | IRQ_ERROR);
+
+      // EARLY_BURST at the first arm
+      rx_force_high = 1'b1;
+      start_fit(0);
+      check_fit_error(CODE_EARLY_BURST, "EARLY_BURST phase 0");
+      rx_force_high = 1'b0;
+      if (trigger_count != 0) begin
+        fail($sformatf("EARLY_BURST phase 0: %0d triggers, expected none", trigger_count));
+      end
+      clear_irq_status();
+
+      // a good start after the errors runs a whole fit
+      plan_bursts(2, 12);
+      program_config(pick(2, 30), 6, 4096);
+      start_accepted(0, "after errors");
+      wait_fit_end(300000, status);
+      check_fit_success(32'h7, "after errors");
+    endtask
+
+    // RESETS
+    // R4: each reset alone in mid-fit and mid-handshake, and an access in the first cycle after each reset.
+    // R5: irq and cap_trigger low after reset.
+    static task automatic test_resets();
+      logic [31:0] data;
+      logic [27:0] value;
+      bit          error;
+      int          delays[4] = '{1, 4, 12, 35};
+      real         apb_delays[3] = '{1.0, 11.0, 21.0};
+
+      // reset values
+      expect_read(ADDR_ID, ID_BASE + 32'(lanes), 32'hFFFF_FFFF, "reset value ID");
+      expect_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "reset value CTRL");
+      expect_read(ADDR_CONFIG, 32'h0, 32'hFFFF_FFFF, "reset value CONFIG");
+      expect_read(ADDR_TIMEOUT, 32'd4096, 32'hFFFF_FFFF, "reset value TIMEOUT");
+      expect_read(ADDR_TAPS, 32'h0000_7FFF, 32'hFFFF_FFFF, "reset value TAPS01");
+      for (int w = 1; w < 4; w++) begin
+        expect_read(ADDR_TAPS + 14'(4 * w), 32'h0, 32'hFFFF_FFFF, "reset value TAPS");
+      end
+      expect_read(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "reset value STATUS");
+      expect_read(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "reset value IRQ_STATUS");
+      expect_read(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "reset value IRQ_ENABLE");
+      expect_read(ADDR_FIT_CYCLES, 32'h0, 32'hFFFF_FFFF, "reset value FIT_CYCLES");
+      expect_read(ADDR_COMPUTE_CYCLES, 32'h0, 32'hFFFF_FFFF, "reset value COMPUTE_CYCLES");
+      for (int r = 0; r < 8; r++) begin
+        expect_read(ADDR_RESIDUAL + 14'(4 * r), 32'h0, 32'hFFFF_FFFF, "reset value RESIDUAL");
+      end
+      expect_read(ADDR_RESET_STATUS, 32'h0, 32'hFFFF_FFFF, "reset value RESET_STATUS");
+
+      // bus rules
+      expect_error_read(14'h0034, "unlisted register");
+      expect_error_read(14'h0084, "unlisted register");
+      expect_error_read(ADDR_COEF + 14'(4 * 28), "unlisted coefficient word");
+      expect_error_read(ADDR_COEF + 14'(4 * 63), "unlisted coefficient word");
+      expect_error_read(ADDR_ACC + 14'(8 * ENTRIES), "entry past the last");
+      expect_error_read(14'h3000, "unlisted region");
+      expect_error_write(ADDR_ID, 32'h1234_5678, 4'hF, "read-only ID");
+      expect_error_write(ADDR_STATUS, 32'h1, 4'hF, "read-only STATUS");
+      expect_error_write(ADDR_FIT_CYCLES, 32'h1, 4'hF, "read-only FIT_CYCLES");
+      expect_error_write(ADDR_ACC, 32'h1, 4'hF, "read-only accumulator");
+      expect_error_write(ADDR_CAP + 14'h404, 32'h1, 4'hF, "read-only capture");
+      expect_error_write(ADDR_CONFIG, 32'h0005_0003, 4'h7, "partial strobe");
+      expect_error_write(ADDR_TIMEOUT, 32'h0000_0100, 4'h1, "partial strobe");
+      expect_read(ADDR_CONFIG, 32'h0, 32'hFFFF_FFFF, "partial strobe wrote nothing");
+      expect_read(ADDR_TIMEOUT, 32'd4096, 32'hFFFF_FFFF, "partial strobe wrote nothing");
+      apb_write(ADDR_CONFIG + 14'd3, 32'h0002_0005);
+      expect_read(ADDR_CONFIG + 14'd1, 32'h0002_0005, 32'hFFFF_FFFF, "apb_paddr[1:0] ignored");
+      apb_write(ADDR_CONFIG, 32'hF800_FFF0);
+      expect_read(ADDR_CONFIG, 32'h0, 32'hFFFF_FFFF, "unlisted CONFIG bits");
+      apb_write(ADDR_TIMEOUT, 32'h5A5A_0FA0);
+      expect_read(ADDR_TIMEOUT, 32'h0000_0FA0, 32'hFFFF_FFFF, "unlisted TIMEOUT bits");
+      apb_write(ADDR_TIMEOUT, 32'd4096);
+      apb_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFF8);
+      expect_read(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "unlisted IRQ_ENABLE bits");
+      apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
+      expect_read(ADDR_CTRL, 32'h0000_0010, 32'hFFFF_FFFF, "CTRL without START");
+      expect_read(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "CTRL without START starts nothing");
+      apb_write(ADDR_CTRL, 32'h0);
+      apb_write(ADDR_RESET_STATUS, 32'hFFFF_FFFE);
+      expect_read(ADDR_RESET_STATUS, RESET_CORE_ENABLE, 32'hFFFF_FFFF, "unlisted RESET_STATUS bits");
+      apb_write(ADDR_RESET_STATUS, 32'h0);
+      program_coefficients_random();
+      for (int w = 0; w < 64; w++) begin
+        if (w % BANK_WORDS < TERMS) begin
+          expect_read(ADDR_COEF + 14'(4 * w), {4'h0, shadow_coef[w]}, 32'hFFFF_FFFF, "coefficient readback");
+        end
+      end
+
+      // CORE RESET IN MID-FIT, DURING AN ACCESS
+      plan_bursts(2, 10);
+      program_taps_random();
+      program_config(4, 6, 1500);
+      set_irq_enable(IRQ_DONE | IRQ_ERROR);
+      apb_write(ADDR_RESET_STATUS, RESET_CORE_ENABLE);
+      start_accepted(0, "core reset mid-fit");
+      wait_trigger(1, 8000, "core reset mid-fit");
+      wait_core(150);
+      value = ~shadow_coef[BANK_WORDS + 5];
+      fork
+        apb_transfer(1'b1, ADDR_COEF + 14'(4 * (BANK_WORDS + 5)), {4'h0, value}, 4'hF, data, error);
+        begin
+          @(posedge apb_clk);
+          #2;
+          core_rst_n = 1'b0;
+        end
+      join
+      fit_open = 1'b0;
+      if (!error) begin
+        fail("core reset mid-fit: an access pending when the core entered reset completed without apb_pslverr");
+        shadow_coef[BANK_WORDS + 5] = value;
+      end
+
+      // accesses while the core is in reset
+      wait_core(20);
+      expect_error_read(ADDR_CONFIG, "core in reset");
+      expect_error_read(ADDR_ID, "core in reset");
+      expect_error_read(ADDR_ACC + 14'd16, "core in reset");
+      expect_error_write(ADDR_COEF + 14'd12, {4'h0, ~shadow_coef[3]}, 4'hF, "core in reset");
+      expect_error_write(ADDR_TIMEOUT, 32'd100, 4'hF, "core in reset");
+      expect_read(ADDR_RESET_STATUS, RESET_CORE | RESET_CORE_ENABLE | RESET_CORE_IN_RESET, 32'h0001_0101,
+                  "core in reset: RESET_STATUS");
+      wait_apb(4);
+      if (irq !== 1'b1) begin
+        fail("core in reset: irq low with RESET_STATUS.CORE_RESET and its enable set");
+      end
+
+      // release, with an access in the first apb_clk cycle after
+      @(posedge core_clk);
+      #(core_period * 0.1);
+      core_rst_n = 1'b1;
+      core_registers_reset();
+      apb_transfer(1'b0, ADDR_TIMEOUT, '0, 4'h0, data, error);
+      if (error ? data !== 32'h0 : data !== 32'd4096) begin
+        fail($sformatf("first access after core reset: apb_pslverr %0d with data %08h", error, data));
+      end
+      wait_core_ready("core reset mid-fit");
+      expect_read(ADDR_STATUS, 32'h0, STATUS_CHECKED, "after core reset: STATUS");
+      expect_read(ADDR_IRQ_STATUS, 32'h0, 32'h7, "after core reset: IRQ_STATUS");
+      expect_read(ADDR_CONFIG, 32'h0, 32'hFFFF_FFFF, "after core reset: CONFIG");
+      expect_read(ADDR_TIMEOUT, 32'd4096, 32'hFFFF_FFFF, "after core reset: TIMEOUT");
+      expect_read(ADDR_TAPS, 32'h0000_7FFF, 32'hFFFF_FFFF, "after core reset: TAPS01");
+      expect_read(ADDR_COEF + 14'd12, {4'h0, shadow_coef[3]}, 32'hFFFF_FFFF, "coefficient written in core reset");
+      expect_read(ADDR_COEF + 14'(4 * (BANK_WORDS + 5)), {4'h0, shadow_coef[BANK_WORDS + 5]}, 32'hFFFF_FFFF,
+                  "coefficient written as the core entered reset");
+      check_irq("after core reset");
+      apb_write(ADDR_RESET_STATUS, RESET_CORE | RESET_CORE_ENABLE);
+      check_irq("after core reset, status cleared");
+      if (irq !== 1'b0 || cap_trigger !== 1'b0) begin
+        fail("after core reset: irq or cap_trigger high");
+      end
+
+      // core reset at several points of an access already in the core
+      foreach (delays[i]) begin
+        value = ~shadow_coef[7];
+        fork
+          apb_transfer(1'b1, ADDR_COEF + 14'd28, {4'h0, value}, 4'hF, data, error);
+          begin
+            @(posedge apb_clk);
+            @(posedge apb_clk);
+            #(real'(delays[i]));
+            core_rst_n = 1'b0;
+            wait_core(5);
+            #(core_period * 0.1);
+            core_rst_n = 1'b1;
+          end
+        join
+        wait_core_ready("core reset mid-handshake");
+        apb_read(ADDR_COEF + 14'd28, data);
+        if (!error && data[27:0] !== value) begin
+          fail($sformatf("core reset mid-handshake %0d ns: write completed but the word reads %07h", delays[i], data));
+        end else if (error && data[27:0] !== value && data[27:0] !== shadow_coef[7]) begin
+          fail($sformatf("core reset mid-handshake %0d ns: word reads %07h", delays[i], data));
+        end
+        shadow_coef[7] = data[27:0];
+        note($sformatf("core reset %0d ns into the access phase: apb_pslverr %0d, written %0d", delays[i], error,
+                       data[27:0] === value));
+      end
+      apb_write(ADDR_RESET_STATUS, RESET_CORE | RESET_CORE_ENABLE);
+
+      // R12: SHORT CORE RESET OF THREE CYCLES
+      program_taps_random();
+      program_config(4, 6, 1500);
+      set_irq_enable(IRQ_DONE | IRQ_ERROR);
+      start_accepted(0, "short core reset");
+      wait_trigger(1, 8000, "short core reset");
+      wait_core(100);
+      pulse_core_reset(3);
+      fit_open = 1'b0;
+      core_registers_reset();
+      wait_core_ready("short core reset");
+      expect_read(ADDR_RESET_STATUS, RESET_CORE | RESET_CORE_ENABLE, 32'h0001_0101, "short core reset: RESET_STATUS");
+      expect_read(ADDR_STATUS, 32'h0, STATUS_CHECKED, "short core reset: STATUS");
+      check_irq("short core reset");
+      apb_write(ADDR_RESET_STATUS, RESET_CORE);
+      check_irq("short core reset cleared");
+
+      // FB RESET IN MID-FIT, DURING A BURST AND AN ACCESS
+      program_taps_random();
+      program_config(4, 6, 1500);
+      set_irq_enable(IRQ_DONE);
+      start_accepted(0, "fb reset mid-fit");
+      wait_burst(1, 30, 60000, "fb reset mid-fit");
+      fork
+        apb_transfer(1'b0, ADDR_CONFIG, '0, 4'h0, data, error);
+        begin
+          @(posedge apb_clk);
+          #2;
+          fb_rst_n = 1'b0;
+          repeat (30) @(posedge fb_clk);
+          #(0.5);
+          fb_rst_n = 1'b1;
+        end
+      join
+      if (error || data !== {5'h0, 11'd4, 12'h0, 4'd6}) begin
+        fail($sformatf("access during fb reset: apb_pslverr %0d data %08h", error, data));
+      end
+      apb_transfer(1'b0, ADDR_STATUS, '0, 4'h0, data, error);
+      if (error) begin
+        fail("first access after fb reset returned apb_pslverr");
+      end
+      check_fit_error(CODE_FB_RESET, "fb reset mid-fit");
+      check_capture_words(0, 0, 4, "captured words after fb reset");
+      check_capture_words(0, WORDS - 4, 4, "captured words after fb reset");
+      clear_irq_status();
+
+      // APB RESET IN MID-FIT, DURING A COEFFICIENT WRITE
+      apb_write(ADDR_RESET_STATUS, RESET_CORE_ENABLE);
+      set_irq_enable(IRQ_DONE);
+      start_accepted(0, "apb reset mid-fit");
+      wait_trigger(1, 8000, "apb reset mid-fit");
+      wait_core(200);
+      value = ~shadow_coef[BANK_WORDS + 9];
+      apb_reset_during_write(ADDR_COEF + 14'(4 * (BANK_WORDS + 9)), {4'h0, value}, 1.0, 6);
+      apb_transfer(1'b0, ADDR_ID, '0, 4'h0, data, error);
+      if (error || data !== ID_BASE + 32'(lanes)) begin
+        fail($sformatf("first access after apb reset: apb_pslverr %0d data %08h", error, data));
+      end
+      check_coefficients_after(BANK_WORDS + 9, value, "apb reset mid-fit");
+      expect_read(ADDR_RESET_STATUS, 32'h0, 32'h0001_0101, "after apb reset: RESET_STATUS");
+      check_fit_error(CODE_APB_RESET, "apb reset mid-fit");
+      if (irq !== 1'b0) begin
+        fail("after apb reset: irq high with the error interrupt disabled");
+      end
+      clear_irq_status();
+
+      // R13: apb reset at several points of an idle coefficient write
+      foreach (apb_delays[i]) begin
+        value = ~shadow_coef[11];
+        apb_reset_during_write(ADDR_COEF + 14'd44, {4'h0, value}, apb_delays[i], 5);
+        apb_transfer(1'b0, ADDR_COEF + 14'd44, '0, 4'h0, data, error);
+        if (error) begin
+          fail("first access after an idle apb reset returned apb_pslverr");
+        end
+        check_coefficients_after(11, value, $sformatf("apb reset %0.0f ns into a write", apb_delays[i]));
+        if (irq !== 1'b0 || cap_trigger !== 1'b0) begin
+          fail("after idle apb reset: irq or cap_trigger high");
+        end
+      end
+
+      // IDLE RESETS, EACH WITH AN ACCESS IN THE FIRST CYCLE AFTER
+      pulse_apb_reset(3);
+      apb_write(ADDR_TIMEOUT, 32'd1500);
+      expect_read(ADDR_TIMEOUT, 32'd1500, 32'hFFFF_FFFF, "first access after idle apb reset");
+      if (irq !== 1'b0 || cap_trigger !== 1'b0) begin
+        fail("after idle apb reset: irq or cap_trigger high");
+      end
+      pulse_fb_reset(4);
+      apb_transfer(1'b0, ADDR_TIMEOUT, '0, 4'h0, data, error);
+      if (error || data !== 32'd1500) begin
+        fail($sformatf("first access after idle fb reset: apb_pslverr %0d data %08h", error, data));
+      end
+      pulse_core_reset(4);
+      core_registers_reset();
+      apb_transfer(1'b0, ADDR_TIMEOUT, '0, 4'h0, data, error);
+      if (error ? data !== 32'h0 : data !== 32'd4096) begin
+        fail($sformatf("first access after idle core reset: apb_pslverr %0d with data %08h", error, data));
+      end
+      wait_core_ready("idle core reset");
+      check_irq("after idle core reset");
+      if (irq !== 1'b0 || cap_trigger !== 1'b0) begin
+        fail("after idle core reset: irq or cap_trigger high");
+      end
+
+      // a start after all resets runs a whole fit
+      plan_bursts(2, 12);
+      program_taps_random();
+      program_config(pick(-20, 20), 6, 4096);
+      set_irq_enable(IRQ_DONE | IRQ_ERROR);
+      clear_irq_status();
+      start_accepted(0, "after resets");
+      wait_fit_end(300000, data);
+      check_fit_success(32'h7, "after resets");
+    endtask
+
+    // COLLISIONS
+    // R9: coefficient writes to the inactive bank during a fit, with the stored words and the residual powers checked.
+    static task automatic collision_batch(input int round);
+      logic [31:0] data;
+      logic [27:0] value;
+      int          word;
+      int          e;
+
+      // accumulator and capture reads
+      e = pick(0, ENTRIES - 1);
+      expect_error_read(ADDR_ACC + 14'(8 * e + 4 * pick(0, 1)), "accumulator read while BUSY");
+      expect_error_read(ADDR_CAP + 14'(1024 * pick(0, 3) + 8 * pick(0, WORDS - 1) + 4 * pick(0, 1)),
+                        "capture read while BUSY");
+
+      // coefficient reads of both banks
+      word = pick(0, TERMS - 1);
+      expect_read(ADDR_COEF + 14'(4 * word), {4'h0, shadow_coef[word]}, 32'hFFFF_FFFF, "bank 0 read while BUSY");
+      word = pick(0, TERMS - 1);
+      expect_read(ADDR_COEF + 14'(4 * (BANK_WORDS + word)), {4'h0, shadow_coef[BANK_WORDS + word]}, 32'hFFFF_FFFF,
+                  "bank 1 read while BUSY");
+
+      // inactive bank write is performed
+      word = pick(0, TERMS - 1);
+      value = random_coef(8191);
+      write_coef(word, value);
+      expect_read(ADDR_COEF + 14'(4 * word), {4'h0, value}, 32'hFFFF_FFFF, "inactive bank written while BUSY");
+
+      // active bank write is refused
+      word = pick(0, TERMS - 1);
+      expect_error_write(ADDR_COEF + 14'(4 * (BANK_WORDS + word)), {4'h0, ~shadow_coef[BANK_WORDS + word]}, 4'hF,
+                         "active bank write while BUSY");
+      expect_read(ADDR_COEF + 14'(4 * (BANK_WORDS + word)), {4'h0, shadow_coef[BANK_WORDS + word]}, 32'hFFFF_FFFF,
+                  "active bank after a refused write");
+
+      // configuration writes and a second START are refused
+      case (round % 6)
+        0: expect_error_write(ADDR_CTRL, 32'h0000_0011, 4'hF, "second START while BUSY");
+        1: expect_error_write(ADDR_CTRL, 32'h0000_0001, 4'hF, "START with the other bank while BUSY");
+        2: expect_error_write(ADDR_CTRL, 32'h0000_0000, 4'hF, "COEF_BANK change while BUSY");
+        3: expect_error_write(ADDR_CONFIG, {5'h0, 11'(shadow_align + 1), 12'h0, 4'(shadow_shift + 1)}, 4'hF,
+                              "CONFIG write while BUSY");
+        4: expect_error_write(ADDR_TIMEOUT, 32'd7, 4'hF, "TIMEOUT write while BUSY");
+        default: expect_error_write(ADDR_TAPS + 14'(4 * pick(0, 3)), 32'h1234_4321, 4'hF, "TAPS write while BUSY");
+      endcase
+      apb_read(ADDR_STATUS, data);
+      if (!data[0]) begin
+        fail($sformatf("collisions: fit ended during batch %0d", round));
+      end
+    endtask
+
+    static task automatic test_collisions();
+      logic [31:0] status;
+      int          round;
+      plan_bursts(2, 20);
+      program_taps_random();
+      program_coefficients_random();
+      program_config(pick(0, 30), 6, 4096);
+      set_irq_enable(IRQ_DONE | IRQ_ERROR);
+      clear_irq_status();
+
+      // a fit refused at its first arm leaves IRQ_STATUS.ERROR set
+      rx_force_high = 1'b1;
+      start_fit(0);
+      check_fit_error(CODE_EARLY_BURST, "collisions setup");
+      rx_force_high = 1'b0;
+
+      // the fit under test uses bank 1
+      set_irq_enable(IRQ_DONE);
+      start_accepted(1, "collisions");
+      apb_write(ADDR_IRQ_STATUS, IRQ_ERROR);
+      expect_read(ADDR_IRQ_STATUS, 32'h0, 32'h7, "IRQ_STATUS cleared while BUSY");
+      set_irq_enable(IRQ_DONE | IRQ_ERROR);
+      expect_read(ADDR_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR, 32'hFFFF_FFFF, "IRQ_ENABLE written while BUSY");
+
+      round = 0;
+      while (!(trigger_count == 4 && core_cycle > fit_trigger[3] + 200 * slot) && round < 60) begin
+        collision_batch(round);
+        round++;
+        wait_core(pick(200, 2500));
+      end
+      note($sformatf("collisions: %0d batches of colliding accesses", round));
+      wait_fit_end(300000, status);
+      check_fit_success(32'h7, "collisions");
+
+      // refused writes changed nothing
+      expect_read(ADDR_CTRL, 32'h0000_0010, 32'hFFFF_FFFF, "CTRL after the fit");
+      expect_read(ADDR_CONFIG, {5'h0, 11'(shadow_align), 12'h0, 4'(shadow_shift)}, 32'hFFFF_FFFF,
+                  "CONFIG after the fit");
+      expect_read(ADDR_TIMEOUT, 32'(shadow_timeout), 32'hFFFF_FFFF, "TIMEOUT after the fit");
+      for (int w = 0; w < 4; w++) begin
+        expect_read(ADDR_TAPS + 14'(4 * w), shadow_taps[w], 32'hFFFF_FFFF, "TAPS after the fit");
+      end
+      for (int w = 0; w < 64; w++) begin
+        if (w % BANK_WORDS < TERMS) begin
+          expect_read(ADDR_COEF + 14'(4 * w), {4'h0, shadow_coef[w]}, 32'hFFFF_FFFF, "coefficient after the fit");
+        end
+      end
+    endtask
+
+    // SATURATION AND SHIFT RANGE
+    static task automatic test_saturation();
+      logic [31:0] status;
+      logic [31:0] data;
+      int          rises;
+      longint      deadline;
+      int          e;
+
+      // SHIFT 0 with full-scale stretches
+      ref_full_scale = 1'b1;
+      obs_full_scale = 1'b1;
+      plan_bursts(2, 12);
+      program_taps_random();
+      program_coefficients_random();
+      program_config(pick(-40, 40), 0, 4096);
+      set_irq_enable(IRQ_SATURATION | IRQ_ERROR);
+      clear_irq_status();
+      rises = irq_rises;
+      start_accepted(0, "saturation");
+      deadline = core_cycle + 200000;
+      while (irq_rises == rises && core_cycle < deadline) begin
+        @(posedge apb_clk);
+      end
+      apb_read(ADDR_STATUS, status);
+      apb_read(ADDR_IRQ_STATUS, data);
+      if (!status[0] || !status[12] || data[2:0] !== 3'(IRQ_SATURATION)) begin
+        fail($sformatf("saturation: at the rise of irq STATUS %08h, IRQ_STATUS %0h", status, data[2:0]));
+      end
+
+      // SATURATION is set on the first clipping only, so clearing it mid-fit leaves it clear
+      apb_write(ADDR_IRQ_STATUS, IRQ_SATURATION);
+      set_irq_enable(IRQ_DONE | IRQ_ERROR | IRQ_SATURATION);
+      wait_fit_end(300000, status);
+      check_fit_success(IRQ_DONE | IRQ_ERROR, "saturation");
+      if (!expect_saturated) begin
+        fail("saturation: the stimulus did not saturate the model");
+      end
+      expect_read(ADDR_IRQ_STATUS, 32'h0, IRQ_SATURATION, "SATURATION after a mid-fit clear");
+
+      // SHIFT 15 with bursts longer than the window
+      for (int p = 0; p < 4; p++) begin
+        plan_length[p] = WORDS + 32;
+      end
+      program_taps_random();
+      program_config(pick(-40, 40), 15, 4096);
+      clear_irq_status();
+      start_accepted(1, "shift 15");
+      wait_fit_end(300000, status);
+      check_fit_success(32'h7, "shift 15");
+
+      // results stay through idle resets
+      pulse_core_reset(5);
+      core_registers_reset();
+      wait_core_ready("idle core reset");
+      apb_write(ADDR_RESET_STATUS, RESET_CORE);
+      for (int i = 0; i < 16; i++) begin
+        e = pick(0, ENTRIES - 1);
+        expect_read(ADDR_ACC + 14'(8 * e), 32'(expect_acc_i[e]), 32'hFFFF_FFFF, "entry after an idle core reset");
+        expect_read(ADDR_ACC + 14'(8 * e + 4), 32'(expect_acc_q[e]), 32'hFFFF_FFFF, "entry after an idle core reset");
+      end
+      for (int w = 0; w < 64; w++) begin
+        if (w % BANK_WORDS < TERMS) begin
+          expect_read(ADDR_COEF + 14'(4 * w), {4'h0, shadow_coef[w]}, 32'hFFFF_FFFF, "coefficient after a core reset");
+        end
+      end
+      pulse_fb_reset(4);
+      check_capture_words(2, 0, 4, "captured words after an idle fb reset");
+    endtask
+
+  endclass
+
+  // CLOCKS
+  initial begin : core_clock
+    wait (bench_ready);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = 1'b1;
+      core_cycle++;
+      #(core_period * 0.1);
+      Bench::core_cycle_step();
+      #(core_period * 0.4);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin : fb_clock
+    wait (bench_ready);
+    #(fb_phase);
+    forever begin
+      fb_clk = 1'b1;
+      fb_edge++;
+      #(0.5);
+      Bench::feedback_step();
+      #(fb_period / 2.0 - 0.5);
+      fb_clk = 1'b0;
+      #(fb_period / 2.0);
+    end
+  end
+
+  initial begin : apb_clock
+    wait (bench_ready);
+    #(apb_phase);
+    forever begin
+      apb_clk = 1'b1;
+      if (!apb_rst_n) begin
+        apb_reset_cycles++;
+      end else begin
+        apb_reset_cycles = 0;
+      end
+      #(apb_period / 2.0);
+      apb_clk = 1'b0;
+      Bench::apb_monitor_step();
+      #(apb_period / 2.0);
+    end
+  end
+
+  initial begin : scan_clock
+    wait (bench_ready);
+    forever begin
+      #(scan_period / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // MAIN
+  initial begin : watchdog
+    wait (bench_ready);
+    #(watchdog_ns);
+    $display("BENCH FAIL: watchdog at %0.0f ns in test %s", $realtime, test_name);
+    $finish;
+  end
+
+  initial begin : main
+    real period;
+    ref_log.push_back('0);
+    for (int p = 0; p < 4; p++) begin
+      burst_words[p] = 0;
+      fit_trigger[p] = -1;
+    end
+    for (int w = 0; w < 64; w++) begin
+      shadow_coef[w] = '0;
+    end
+    Bench::plan_bursts(2, 8);
+    Bench::entry_table();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "seed1";
+    end
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period = period;
+    end
+    fb_phase = real'(Bench::draw(STREAM_CLOCK, 0) % 64'd4000) / 1000.0;
+    apb_phase = real'(Bench::draw(STREAM_CLOCK, 1) % 64'd10000) / 1000.0;
+    $display("test %s, seed %0d, core_clk %0.3f ns, fb_clk phase %0.3f ns, apb_clk phase %0.3f ns", test_name, seed,
+             core_period, fb_phase, apb_phase);
+    bench_ready = 1'b1;
+
+    Bench::power_up();
+    case (test_name)
+      "workload": Bench::test_workload();
+      "vectors": Bench::test_vectors();
+      "align": Bench::test_align();
+      "errors": Bench::test_errors();
+      "resets": Bench::test_resets();
+      "collisions": Bench::test_collisions();
+      "saturation": Bench::test_saturation();
+      default: Bench::fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failed checks in test %s, first: %s", failures, test_name, first_failure);
+    end
+    $finish;
+  end
+
+endmodule
