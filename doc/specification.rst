@@ -17,16 +17,23 @@ Sizes
 
 The lane count ``LANES`` (``lomond_pkg::LANES``) sets the slot length ``SLOT = ceil(434 / LANES)``.
 
-========= ====== ============ ================= ======
-LANES     SLOT   macros       fit (instants)    note
-========= ====== ============ ================= ======
-4         109    12           111,616
-5         87     13           89,088            chosen
-6         73     14           74,752
-========= ====== ============ ================= ======
+========= ====== ============ ================= ================================
+LANES     SLOT   macros       fit (instants)    first synthesis (cells, area)
+========= ====== ============ ================= ================================
+4         109    12           111,616           122,498 cells, 18,813 um2
+5         87     13           89,088            136,478 cells, 20,715 um2
+6         73     14           74,752            not synthesized
+========= ====== ============ ================= ================================
 
 A fit has four phases of 256 feedback instants, so 1024 instants. The lanes add one trailing slot and a short drain,
-and every phase needs its capture, so a fit at 5 lanes takes about 89,800 cycles (the workload run gives the figure).
+and every phase needs its capture, so a fit at 4 lanes takes about 112,000 cycles (the workload run gives the figure).
+
+We set LANES to 4. The plan sized the block at about 50,000 instances, and the first synthesis of the full RTL gave
+more than twice that at every lane count, so we took the setting nearest the plan. The counts are the cells of the
+synthesized netlist (ORFS synthesis with ``-noabc``, hierarchy kept, clock gates and macros included, no scan, no
+buffers from placement) and the area includes the macros (3,928 um2 at 4 lanes). The 24 real 16x16 multipliers of the
+basis and filter and the operand multiplexers of the regressor bank account for most of the difference: basis 23,530
+cells, filter 18,440, bank 29,591 and each lane 9,568 at 5 lanes. Nothing was cut or padded to move the count.
 
 Data formats
 ------------

@@ -231,6 +231,10 @@ module lomond_dpdo_tb;
   bit          rx_drop_taken = 1'b0;
   longint      rx_end_edge = -10;
   bit          rx_force_high = 1'b0;
+  int          fb_pause_phase = -1;               // fb_clk held across the arm of the phase after this one
+  longint      fb_pause_from = 0;                 // core cycles after the trigger of fb_pause_phase
+  longint      fb_pause_until = 0;
+  bit          fb_stopped = 1'b0;
 
   // MODEL STATE
   int          entry_row[ENTRIES];
@@ -417,6 +421,7 @@ module lomond_dpdo_tb;
         fail($sformatf("scan_out is %04h in functional mode", scan_out));
       end
       trigger_last = outputs_live && cap_trigger;
+      receiver_clock_pause();
 
       word = make_ref_word(core_cycle);
       if (vector_mode) begin
@@ -431,6 +436,19 @@ module lomond_dpdo_tb;
       ref_valid = valid;
       ref_data = word;
       ref_log.push_back(word);
+    endfunction
+
+    // RECEIVER CLOCK PAUSE
+    // fb_clk stops after the handshake of phase fb_pause_phase has closed and before the arm of the next phase, and
+    // restarts well after that phase would have been launched. The acknowledge then comes late, so the first slot of
+    // the next phase waits for its reference after the last slot of this one.
+    static function automatic void receiver_clock_pause();
+      longint elapsed;
+      fb_stopped = 1'b0;
+      if (fb_pause_phase >= 0 && trigger_count > fb_pause_phase) begin
+        elapsed = core_cycle - fit_trigger[fb_pause_phase];
+        fb_stopped = elapsed >= fb_pause_from && elapsed < fb_pause_until;
+      end
     endfunction
 
     // FEEDBACK RECEIVER
@@ -1176,9 +1194,19 @@ module lomond_dpdo_tb;
 
     static task automatic check_fit_error(input int code, input string what);
       logic [31:0] status;
+      logic [31:0] fit_cycles;
+      logic [31:0] compute_cycles;
       wait_fit_end(200000, status);
       if (int'(status[11:8]) != code) begin
         fail($sformatf("%s: STATUS.ERROR expected %0d got %0d", what, code, status[11:8]));
+      end
+
+      // a slot that has started runs all its cycles, also when an error ends the fit
+      apb_read(ADDR_COMPUTE_CYCLES, compute_cycles);
+      apb_read(ADDR_FIT_CYCLES, fit_cycles);
+      if (compute_cycles % 32'(slot) != 0 || compute_cycles > 32'(1025 * slot) || fit_cycles < compute_cycles) begin
+        fail($sformatf("%s: COMPUTE_CYCLES %0d is not a whole number of %0d-cycle slots, FIT_CYCLES %0d", what,
+                       compute_cycles, slot, fit_cycles));
       end
       expect_read(ADDR_IRQ_STATUS, IRQ_ERROR, IRQ_DONE | IRQ_ERROR, $sformatf("%s: IRQ_STATUS", what));
       check_irq(what);
@@ -1340,6 +1368,7 @@ module lomond_dpdo_tb;
 
     // ALIGNMENT
     // R3: odd, even and negative ALIGN, R10: ALIGN 1023 and -1024, R2: random clock phase and several latencies.
+    // The second fit pauses fb_clk across one arm, so that phase is launched late and its first slot waits.
     static task automatic test_align();
       int          aligns[2];
       logic [31:0] status;
@@ -1365,8 +1394,23 @@ module lomond_dpdo_tb;
         program_coefficients_random();
         program_config(aligns[f], pick(5, 7), 4096);
         clear_irq_status();
+        if (f == 1) begin
+          fb_pause_phase = pick(0, 2);
+          fb_pause_from = 250 * slot - 600;
+          fb_pause_until = 258 * slot + 1000;
+        end
         start_accepted(pick(0, 1), "align");
         wait_fit_end(300000, status);
+
+        // late acknowledge
+        if (fb_pause_phase >= 0 && trigger_count == 4) begin
+          note($sformatf("align: fb_clk held across the arm of phase %0d, triggers %0d cycles apart",
+                         fb_pause_phase + 1, fit_trigger[fb_pause_phase + 1] - fit_trigger[fb_pause_phase]));
+          if (fit_trigger[fb_pause_phase + 1] < fit_trigger[fb_pause_phase] + fb_pause_until) begin
+            fail($sformatf("align: phase %0d triggered before its writer could acknowledge", fb_pause_phase + 1));
+          end
+        end
+        fb_pause_phase = -1;
         check_fit_success(32'h7, $sformatf("align %0d", aligns[f]));
       end
     endtask
@@ -1994,6 +2038,7 @@ module lomond_dpdo_tb;
     wait (bench_ready);
     #(fb_phase);
     forever begin
+      wait (!fb_stopped);
       fb_clk = 1'b1;
       fb_edge++;
       #(0.5);
