@@ -264,62 +264,45 @@ module lomond_basis
     endcase
   end
 
-  logic [A_CODES-1:0] a_select;
-  logic [B_CODES-1:0] b_select;
-  logic [10:0]        linear_select;
-  logic               linear_load;
-  logic               issue_conj;
-  logic               issue_half;
-  logic [5:0]         issue_dest;
+  // OPERAND SELECT DECODE
+  logic [A_CODES-1:0] a_next;
+  logic [B_CODES-1:0] b_next;
+  logic [10:0]        linear_next;
+  logic               linear_next_load;
 
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      a_select <= '0;
-      b_select <= '0;
-      linear_select <= '0;
-      linear_load <= 1'b0;
-      issue_dest <= '0;
-    end else begin
-      a_select <= issue ? A_CODES'(1) << a_code : '0;
-      b_select <= issue ? B_CODES'(1) << b_code : '0;
-      linear_load <= issue & (group < 5'd8) & ~half;
-      linear_select <= (issue & (group < 5'd8) & ~half) ? 11'(1) << linear_base : '0;
-      issue_dest <= issue ? dest : '0;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    issue_conj <= conj;
-    issue_half <= half;
-  end
+  assign a_next           = issue ? A_CODES'(1) << a_code : '0;
+  assign b_next           = issue ? B_CODES'(1) << b_code : '0;
+  assign linear_next_load = issue & (group < 5'd8) & ~half;
+  assign linear_next      = linear_next_load ? 11'(1) << linear_base : '0;
 
   // CONTROL PIPELINE
-  logic       operand_conj;
-  logic       operand_half;
-  logic [5:0] operand_dest;
-  logic       partial_half;
-  logic [5:0] partial_dest;
-  logic       product_half;
-  logic [5:0] product_dest;
+  logic [5:0]  issue_dest;
+  logic [5:0]  operand_dest;
+  logic [5:0]  partial_dest;
+  logic        issue_half;
+  logic        operand_half;
+  logic        partial_half;
+  logic [11:0] write_next;                     // store write of half h to destination d in bit 6h+d
 
   always_ff @(posedge gclk) begin
     if (rst) begin
+      issue_dest <= '0;
       operand_dest <= '0;
       partial_dest <= '0;
-      product_dest <= '0;
     end else begin
+      issue_dest <= issue ? dest : '0;
       operand_dest <= issue_dest;
       partial_dest <= operand_dest;
-      product_dest <= partial_dest;
     end
   end
 
   always_ff @(posedge gclk) begin
-    operand_conj <= issue_conj;
+    issue_half <= half;
     operand_half <= issue_half;
     partial_half <= operand_half;
-    product_half <= partial_half;
   end
+
+  assign write_next = partial_half ? {partial_dest, 6'b000000} : {6'b000000, partial_dest};
 
   // PRODUCT STORES
   logic [31:0] pair0 [0:5];                    // P0(m-5..m)
@@ -329,25 +312,50 @@ module lomond_basis
   logic [31:0] env2 [0:3];                     // A2(m-3..m)
   logic [31:0] term [0:3];
   logic [31:0] result [0:1];
+  logic [23:0] store_write [0:1];              // bit 12g+6h+d for the 16-bit part g
 
   // COMPLEX MULTIPLIERS
+  // Every multiplier keeps its own select, conjugate and store-write registers, one copy for each 16-bit part where
+  // they steer data. The keeps stop synthesis from merging the copies back into one flop with a large fanout. The
+  // copies are packed vectors, because yosys drops the keep of a process that writes an unpacked array.
   for (genvar j = 0; j < 2; j++) begin : gen_multiplier
     logic [31:0]        a_choice [A_CODES];
     logic [31:0]        b_choice [B_CODES];
+    logic [1:0][A_CODES-1:0] a_select;         // one copy for each 16-bit part
+    logic [1:0][B_CODES-1:0] b_select;
+    logic [1:0][11:0]        write_enable;
+    logic                    conjugate;
     logic [31:0]        a_pick;
     logic [31:0]        b_pick;
-    logic [31:0]        a_operand;
-    logic [31:0]        b_operand;
-    logic [15:0]        factor_a [4];
-    logic [15:0]        factor_b [4];
-    logic               negate_qq;
-    logic               negate_iq;
-    logic [3:0]         negate;
+    logic signed [16:0] b_q;
+    logic signed [16:0] b_q_conj;
+    logic [3:0][15:0]   factor_a;
+    logic [3:0][16:0]   factor_b;
     logic signed [23:0] high [4];
     logic signed [23:0] low [4];
-    logic signed [31:0] product [4];
     logic signed [32:0] sum_i;
     logic signed [32:0] sum_q;
+
+    // Control copies
+    (* keep *)
+    always_ff @(posedge gclk) begin
+      for (int g = 0; g < 2; g++) begin
+        if (rst) begin
+          a_select[g] <= '0;
+          b_select[g] <= '0;
+          write_enable[g] <= '0;
+        end else begin
+          a_select[g] <= a_next;
+          b_select[g] <= b_next;
+          write_enable[g] <= write_next;
+        end
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge gclk) begin
+      conjugate <= conj;
+    end
 
     // Operand choices
     for (genvar o = 0; o < 5; o++) begin : gen_a_window
@@ -374,63 +382,59 @@ module lomond_basis
       a_pick = '0;
       b_pick = '0;
       for (int c = 0; c < A_CODES; c++) begin
-        a_pick = a_pick | (a_choice[c] & {32{a_select[c]}});
+        a_pick[15:0] = a_pick[15:0] | (a_choice[c][15:0] & {16{a_select[0][c]}});
+        a_pick[31:16] = a_pick[31:16] | (a_choice[c][31:16] & {16{a_select[1][c]}});
       end
       for (int c = 0; c < B_CODES; c++) begin
-        b_pick = b_pick | (b_choice[c] & {32{b_select[c]}});
+        b_pick[15:0] = b_pick[15:0] | (b_choice[c][15:0] & {16{b_select[0][c]}});
+        b_pick[31:16] = b_pick[31:16] | (b_choice[c][31:16] & {16{b_select[1][c]}});
       end
     end
 
+    // Conjugate of b
+    // mulc(a, b) is mul(a, conj(b)), so the conjugate is taken here and the products below always form mul. The
+    // negated Q part has 17 bits, because -(-32768) occurs.
+    assign b_q      = 17'($signed(b_pick[31:16]));
+    assign b_q_conj = conjugate ? -b_q : b_q;
+
+    // Factor registers
+    // Each real product has its own pair of factors, so an operand bit drives one 16x8 pair only.
+    (* keep *)
     always_ff @(posedge gclk) begin
-      a_operand <= a_pick;
-      b_operand <= b_pick;
+      factor_a[II] <= a_pick[15:0];
+      factor_b[II] <= 17'($signed(b_pick[15:0]));
+      factor_a[QQ] <= a_pick[31:16];
+      factor_b[QQ] <= b_q_conj;
+      factor_a[IQ] <= a_pick[15:0];
+      factor_b[IQ] <= b_q_conj;
+      factor_a[QI] <= a_pick[31:16];
+      factor_b[QI] <= 17'($signed(b_pick[15:0]));
     end
 
-    assign factor_a[II] = a_operand[15:0];
-    assign factor_b[II] = b_operand[15:0];
-    assign factor_a[QQ] = a_operand[31:16];
-    assign factor_b[QQ] = b_operand[31:16];
-    assign factor_a[IQ] = a_operand[15:0];
-    assign factor_b[IQ] = b_operand[31:16];
-    assign factor_a[QI] = a_operand[31:16];
-    assign factor_b[QI] = b_operand[15:0];
-
-    // 16x8 halves, the low byte of b unsigned
+    // 16x8 halves, the low byte of b unsigned and the high part signed with nine bits
     always_ff @(posedge gclk) begin
       for (int r = 0; r < 4; r++) begin
-        high[r] <= 24'($signed(factor_a[r]) * $signed(factor_b[r][15:8]));
+        high[r] <= 24'($signed(factor_a[r]) * $signed(factor_b[r][16:8]));
         low[r] <= 24'($signed(factor_a[r]) * $signed({1'b0, factor_b[r][7:0]}));
       end
     end
 
-    // Half sums. QQ is subtracted by mul and IQ by mulc, so the one that is subtracted is negated here as
-    // (~high)*256 + ~low + 257. The rounding constant rides on II and QI, which are always added.
+    // Complex sums
+    // Four halves and the rounding constant in one carry-save add with one carry-propagate add. QQ is always
+    // subtracted, because the conjugate was taken on the operand.
     always_ff @(posedge gclk) begin
-      negate_qq <= ~operand_conj;
-      negate_iq <= operand_conj;
+      sum_i <= (33'(high[II]) <<< 8) + 33'(low[II]) + 33'(ROUND) - (33'(high[QQ]) <<< 8) - 33'(low[QQ]);
+      sum_q <= (33'(high[QI]) <<< 8) + 33'(low[QI]) + 33'(ROUND) + (33'(high[IQ]) <<< 8) + 33'(low[IQ]);
     end
 
-    assign negate[II] = 1'b0;
-    assign negate[QQ] = negate_qq;
-    assign negate[IQ] = negate_iq;
-    assign negate[QI] = 1'b0;
-
-    always_ff @(posedge gclk) begin
-      for (int r = 0; r < 4; r++) begin
-        product[r] <= (32'($signed(high[r] ^ {24{negate[r]}})) <<< 8) + 32'($signed(low[r] ^ {24{negate[r]}}))
-                    + (negate[r] ? 32'sd257 : 32'sd0) + ((r == II || r == QI) ? ROUND : 32'sd0);
-      end
-    end
-
-    // Complex sum, shift and saturation
-    assign sum_i = 33'(product[II]) + 33'(product[QQ]);
-    assign sum_q = 33'(product[QI]) + 33'(product[IQ]);
-    assign result[j] = {saturate(sum_q), saturate(sum_i)};
+    // Shift and saturation
+    assign result[j]      = {saturate(sum_q), saturate(sum_i)};
+    assign store_write[j] = {write_enable[1], write_enable[0]};
   end
 
   // STORE WRITES
-  // Multiplier j writes sample m-3+2j+half. The pair products of the two newest samples move down at the start of
-  // an instant, because the cubic terms of the next instant reach back to them.
+  // Multiplier j writes sample m-3+2j+h. The pair products of the two newest samples move down at the start of an
+  // instant, because the cubic terms of the next instant reach back to them.
   always_ff @(posedge gclk) begin
     if (window_first) begin
       pair0[0] <= window_clear ? '0 : pair0[4];
@@ -438,46 +442,70 @@ module lomond_basis
       pair1[1] <= window_clear ? '0 : pair1[5];
     end
     for (int j = 0; j < 2; j++) begin
-      if (product_dest[TO_PAIR0]) begin
-        pair0[2 + 2*j + int'(product_half)] <= result[j];
-      end
-      if (product_dest[TO_PAIR1]) begin
-        pair1[2 + 2*j + int'(product_half)] <= result[j];
-      end
-      if (product_dest[TO_PAIR2]) begin
-        pair2[2 + 2*j + int'(product_half)] <= result[j];
-      end
-      if (product_dest[TO_ENV1]) begin
-        env1[2*j + int'(product_half)] <= result[j];
-      end
-      if (product_dest[TO_ENV2]) begin
-        env2[2*j + int'(product_half)] <= result[j];
+      for (int h = 0; h < 2; h++) begin
+        for (int g = 0; g < 2; g++) begin
+          if (store_write[j][12*g + 6*h + TO_PAIR0]) begin
+            pair0[2 + 2*j + h][16*g +: 16] <= result[j][16*g +: 16];
+          end
+          if (store_write[j][12*g + 6*h + TO_PAIR1]) begin
+            pair1[2 + 2*j + h][16*g +: 16] <= result[j][16*g +: 16];
+          end
+          if (store_write[j][12*g + 6*h + TO_PAIR2]) begin
+            pair2[2 + 2*j + h][16*g +: 16] <= result[j][16*g +: 16];
+          end
+          if (store_write[j][12*g + 6*h + TO_ENV1]) begin
+            env1[2*j + h][16*g +: 16] <= result[j][16*g +: 16];
+          end
+          if (store_write[j][12*g + 6*h + TO_ENV2]) begin
+            env2[2*j + h][16*g +: 16] <= result[j][16*g +: 16];
+          end
+        end
       end
     end
   end
 
   // TERM REGISTER
-  // Terms 0 to 7 are copied from the window, the others are written half by half by the multipliers.
+  // Terms 0 to 7 are copied from the window, the others are written half by half by the multipliers. Every entry
+  // keeps its own linear select for each 16-bit part.
   logic [31:0] linear_pick [4];
+  logic [1:0]  linear_load [4];
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      linear_pick[i] = '0;
-      for (int b = 0; b < 11; b++) begin
-        linear_pick[i] = linear_pick[i] | (scale_ref(window[b + i]) & {32{linear_select[b]}});
+  for (genvar i = 0; i < 4; i++) begin : gen_term
+    logic [1:0][10:0] linear_select;           // one copy for each 16-bit part
+    logic [1:0]       load;
+
+    (* keep *)
+    always_ff @(posedge gclk) begin
+      for (int g = 0; g < 2; g++) begin
+        if (rst) begin
+          linear_select[g] <= '0;
+          load[g] <= 1'b0;
+        end else begin
+          linear_select[g] <= linear_next;
+          load[g] <= linear_next_load;
+        end
       end
     end
+
+    always_comb begin
+      linear_pick[i] = '0;
+      for (int b = 0; b < 11; b++) begin
+        linear_pick[i] = linear_pick[i] | (scale_ref(window[b + i]) & {{16{linear_select[1][b]}}, {16{linear_select[0][b]}}});
+      end
+    end
+
+    assign linear_load[i] = load;
   end
 
   always_ff @(posedge gclk) begin
-    if (linear_load) begin
-      for (int i = 0; i < 4; i++) begin
-        term[i] <= linear_pick[i];
-      end
-    end
-    for (int j = 0; j < 2; j++) begin
-      if (product_dest[TO_TERM]) begin
-        term[2*j + int'(product_half)] <= result[j];
+    for (int i = 0; i < 4; i++) begin
+      for (int g = 0; g < 2; g++) begin
+        if (linear_load[i][g]) begin
+          term[i][16*g +: 16] <= linear_pick[i][16*g +: 16];
+        end
+        if (store_write[i / 2][12*g + 6*(i % 2) + TO_TERM]) begin
+          term[i][16*g +: 16] <= result[i / 2][16*g +: 16];
+        end
       end
     end
   end

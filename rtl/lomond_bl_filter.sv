@@ -35,8 +35,8 @@ module lomond_bl_filter
   endfunction
 
   // A term that arrives in cycle t reads its old values in cycles t and t+1, writes its new ones in t+1 and t+2,
-  // multiplies its I parts in t+3 and its Q parts in t+4, and leaves as phi in cycle t+8.
-  logic [6:0] live;                            // live[d]: a term arrived d+1 cycles ago
+  // multiplies its I parts in t+3 and its Q parts in t+4, and leaves as phi in cycle t+9.
+  logic [7:0] live;                            // live[d]: a term arrived d+1 cycles ago
 
   // CLOCK GATE
   logic gclk;
@@ -56,7 +56,7 @@ module lomond_bl_filter
     if (rst) begin
       live <= '0;
     end else begin
-      live <= {live[5:0], term_valid};
+      live <= {live[6:0], term_valid};
     end
   end
 
@@ -101,6 +101,18 @@ module lomond_bl_filter
   // read as zero.
   assign history = (basis_instant == '0) ? '0 : history_rdata;
 
+  // TAPS
+  // The taps are copied next to the multipliers, because the register file sits at the far edge of the block. A TAPS
+  // write is refused while a fit runs, and the gate opens with the first term, so the copy is current before the
+  // first multiply.
+  logic [15:0] tap [8];
+
+  always_ff @(posedge gclk) begin
+    for (int t = 0; t < 8; t++) begin
+      tap[t] <= cfg_taps[16*t +: 16];
+    end
+  end
+
   // OPERANDS
   // Tap t multiplies b_k(m-t). The I parts are loaded first and the Q parts one cycle later.
   logic [63:0]  older;                         // b_k(m-7), b_k(m-6)
@@ -140,8 +152,8 @@ module lomond_bl_filter
 
   always_ff @(posedge gclk) begin
     for (int t = 0; t < 8; t++) begin
-      high[t] <= 24'($signed(value[t]) * $signed(cfg_taps[16*t + 8 +: 8]));
-      low[t] <= 24'($signed(value[t]) * $signed({1'b0, cfg_taps[16*t +: 8]}));
+      high[t] <= 24'($signed(value[t]) * $signed(tap[t][15:8]));
+      low[t] <= 24'($signed(value[t]) * $signed({1'b0, tap[t][7:0]}));
     end
   end
 
@@ -156,12 +168,20 @@ module lomond_bl_filter
   end
 
   // ADDER TREE
+  // Two-input adds only, one carry-propagate add a stage.
+  logic signed [32:0] sum_pair [4];            // taps 2i and 2i+1
   logic signed [33:0] sum_near;                // taps 0 to 3
   logic signed [33:0] sum_far;                 // taps 4 to 7
 
   always_ff @(posedge gclk) begin
-    sum_near <= 34'(product[0]) + 34'(product[1]) + 34'(product[2]) + 34'(product[3]);
-    sum_far <= 34'(product[4]) + 34'(product[5]) + 34'(product[6]) + 34'(product[7]);
+    for (int i = 0; i < 4; i++) begin
+      sum_pair[i] <= 33'(product[2*i]) + 33'(product[2*i + 1]);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    sum_near <= 34'(sum_pair[0]) + 34'(sum_pair[1]);
+    sum_far <= 34'(sum_pair[2]) + 34'(sum_pair[3]);
   end
 
   // OUTPUT
@@ -181,9 +201,11 @@ module lomond_bl_filter
     end
     if (live[5]) begin
       index_sum <= index_product;
-      phi_value[15:0] <= total;
     end
     if (live[6]) begin
+      phi_value[15:0] <= total;
+    end
+    if (live[7]) begin
       phi_index <= index_sum;
       phi_value[31:16] <= total;
     end
@@ -193,7 +215,7 @@ module lomond_bl_filter
     if (rst) begin
       phi_valid <= 1'b0;
     end else begin
-      phi_valid <= live[6];
+      phi_valid <= live[7];
     end
   end
 

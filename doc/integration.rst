@@ -1,0 +1,64 @@
+Integration notes
+=================
+
+Lomond-DPDO is delivered as one flat hard block, ``lomond_dpdo``, for the transmit chain's partition of the radio chip.
+The chip carries two of them, each shared by four transmit chains. These notes give what the chip team needs to place,
+connect and time the block. The port list and the register map are in the interface document.
+
+Outline and pins
+----------------
+
+- The outline is an L. The transmit chain's interpolator takes the notch at the northeast corner, 40% of the bounding
+  box wide and 45% high, so the reference path to the block stays short.
+- The die and core are the L polygon itself. No row, pin, wire or obstruction of the block lies in the notch, and the
+  LEF abstract describes the L with an overlap polygon, so the interpolator can be placed and routed there.
+- The reference, trigger and core clock pins sit on the notch's inner edges, the feedback pins on the west edge, and
+  the APB, interrupt, scan and test pins on the south edge.
+- Signal routing uses M1 to M7. Supply pins are on M7.
+
+Clocks and resets
+-----------------
+
+============ ========= ===============================================================================
+clock        period    note
+============ ========= ===============================================================================
+core_clk     1.0 ns    the reference and ``cap_trigger`` are synchronous to it
+fb_clk       4.0 ns    asynchronous to core_clk
+apb_clk      10.0 ns   asynchronous to both
+scan_clk     10.0 ns   shift only; selected for every register when ``test_mode`` is 1
+============ ========= ===============================================================================
+
+- The port budgets of the interface are counted from the mean clock arrival at the block's registers.
+- The three resets are asynchronous at the pins and synchronized inside. Each must be held low for at least three
+  cycles of its own clock. A reset of one domain alone ends a running fit, as the interface document gives.
+- ``test_mode`` is static. It must be 0 in functional operation and 1 for scan shift.
+
+Timing at the ports
+-------------------
+
+=================================== =================== ==================
+ports                               clock               budget
+=================================== =================== ==================
+``ref_valid``, ``ref_data``         core_clk            valid 400 ps after the clock, held 60 ps
+``cap_trigger``, ``cap_phase``      core_clk            500 ps output delay
+``obs_valid``, ``obs_data``         fb_clk              valid 1.8 ns after the clock, held 0.2 ns
+APB inputs                          apb_clk             4.5 ns input delay
+APB outputs and ``irq``             apb_clk             5.0 ns output delay
+every data port in scan shift       scan_clk            4.0 ns in and out
+=================================== =================== ==================
+
+Every input is modeled as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. The SRAM models carry no power, so the block's power figures use estimates
+for them: 2.0 mW for each two-port 128x64 macro, 2.5 mW for each 256x64 and 0.6 mW for the 64x28. Static IR drop stays
+within 2% of the supply inside the block; the chip's grid adds its own share on top.
+
+Scan
+----
+
+There are 16 chains: 14 on core_clk registers, one on fb_clk and one on apb_clk, balanced within each domain. Scan
+flops have only an inverted output, so each chain inverts between ``scan_in`` and ``scan_out``. ``scan_en`` enables
+shift. ``scan_out`` is held low in functional mode.
