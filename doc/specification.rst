@@ -301,6 +301,50 @@ Scan has 16 chains: 14 on core_clk registers, one on fb_clk and one on apb_clk, 
 on a synchronizer's first stage. The RTL carries ``scan_in[15:0]``, ``scan_out[15:0]`` (tied low), ``scan_en`` and
 ``test_mode``; the flow swaps flip-flops to scan flops and stitches the chains.
 
+Floorplan
+---------
+
+The die and the core are one L polygon: the bounding box loses its northeast corner, 40% of the box wide and 45% high,
+to the transmit chain's interpolator. The box follows from the synthesized netlist at 52% utilization of the L, with
+every flip-flop counted at the area of its scan flop:
+
+- cells 15,911 um2 and macros 4,020 um2 (LEF outlines) at four lanes, so the core L needs 38,300 um2
+- the L keeps 1 - 0.40 * 0.45 = 82% of its box, and the core is inset 2.16 um from the die, so the box is 222.48 um
+  and the notch 88.56 x 100.44 um (run place-4)
+- every edge of the outline lies on a 1.08 um grid (four rows, twenty sites), so the notch is within half a step of its
+  shares
+
+The macros are placed from the data flow:
+
+- the four capture macros stand in a column against the west edge with their pins facing east, where the fb_clk
+  writer sits; the feedback pins cross them on M6 between the straps
+- the two reference macros sit under the notch's south inner edge, next to the inner corner and its reference pins
+- the filter history macro and the coefficient macro sit in the middle of the L, south-west of the inner corner, next
+  to the basis, filter, regressor bank and residual unit
+- the lanes are split between the north edge of the west arm and the east part of the south edge, each macro on the
+  die edge with its lane logic in front of its pins; the operand pairs leave the bank in registers and arrive in
+  registers, so the broadcast that turns the corner has a whole cycle
+- macros keep a 2.16 um halo, and the rows are cut there, which also removes slivers between a macro and the core edge
+
+Pins sit on the L's own boundary: reference, trigger, core clock and reset on the notch's inner edges, feedback on the
+west edge, APB, interrupt, scan and test pins on the south edge. The grid has M1 and M2 rails, straps on M5, M6 and M7,
+and block pins on M7; the M5 straps cross the macros' M4 supply pins. Signal routing uses M1 to M7.
+
+Timing budget
+-------------
+
+Every core_clk path has one 1000 ps cycle at the slow corner, less 30 ps of setup uncertainty (3% of the period) and
+5% of derate on every cell and net. The tightest fixed path is the accumulate's read and add:
+
+- 1000 ps, less 30 ps of uncertainty and 80 ps of skew, leaves 890 ps
+- the read takes 218 ps at the typical corner, which is the only view of the macro, and 240 ps with its 10% derate
+- the flop's setup takes about 25 ps, which leaves about 625 ps for the 33-bit add
+
+No offset is needed there, so offsets are only bought where placed or routed timing shows a path that needs them. The
+macro inputs need 50 ps of hold at every corner, and 55 ps with the derate; that is buffer work, budgeted at about 4%
+of cell area inside the 10% limit. Every crossing between the asynchronous clocks is bounded by ``set_max_delay``
+rather than cut, as the constraints give.
+
 Units
 -----
 

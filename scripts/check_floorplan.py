@@ -43,7 +43,7 @@ MACRO_PLACES = [
     ("lane", "south edge of the south arm", "R0", "west"),
     ("reference", "under the notch", "R0", "west"),
     ("history", "middle of the L", "MY", "east"),
-    ("coefficients", "middle of the L", "MY", "east"),
+    ("coefficients", "middle of the L", "R0", "west"),
 ]
 
 # CELL CLASSES
@@ -301,10 +301,12 @@ def check_outline(design, report, _root):
     width_error = abs(notch_width - NOTCH_WIDTH_SHARE * box_width)
     height_error = abs(notch_height - NOTCH_HEIGHT_SHARE * box_height)
     problems = []
-    if width_error > design.site_width:
-        problems.append(f"notch width is {design.microns(width_error):.3f} um off 40%, more than one site")
-    if height_error > design.row_height:
-        problems.append(f"notch height is {design.microns(height_error):.3f} um off 45%, more than one row")
+    # The outline's edges lie on a grid of four rows and twenty sites, so a share can miss by half a step of it.
+    outline_step = 4 * design.row_height
+    if width_error > outline_step / 2:
+        problems.append(f"notch width is {design.microns(width_error):.3f} um off 40%, more than half an outline step")
+    if height_error > outline_step / 2:
+        problems.append(f"notch height is {design.microns(height_error):.3f} um off 45%, more than half an outline step")
     if core is None:
         problems.append(f"the core is {core_reason}")
     else:

@@ -1,0 +1,114 @@
+source [file join [file dirname [info script]] load.tcl]
+load_stage 2_pdn.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# SCAN SWAP
+# Every DFFHQNx<n> becomes the SDFHx<n> of its threshold voltage, with the same name and nets. odb swaps masters only
+# between equal pin lists, so the flop is rebuilt. SE joins scan_en, and SI stays open until the chains are stitched.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  foreach {pin net} $connections {
+    [$scan_flop findITerm $pin] connect $net
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "Scan swap: $swapped flops replaced"
+foreach inst [$block getInsts] {
+  if {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+    error "place: [$inst getName] ([[$inst getMaster] getName]) has no scan twin"
+  }
+}
+global_connect
+
+# SUPPLY CHECK
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "place: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+    }
+  }
+}
+
+# CONSTRAINT CHECK
+# An unconstrained endpoint or input stops the flow. The open SI pins of the unstitched chains are the only endpoints
+# allowed without a constraint.
+utl::redirectStringBegin
+check_setup -verbose
+set findings {}
+foreach line [split [utl::redirectStringEnd] "\n"] {
+  if {[regexp {^\s*$|^Warning: There are \d+ unconstrained endpoints\.$|/SI$} $line]} continue
+  lappend findings $line
+}
+if {[llength $findings]} {
+  puts [join $findings "\n"]
+  error "place: check_setup is not clean"
+}
+
+# SETTINGS
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# PORT BUFFERS
+# buffer_ports leaves out the ports held by case analysis, so test_mode and scan_en get theirs by hand.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+foreach port {test_mode scan_en} {
+  insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port}_input
+}
+
+# The flow leaves scan_en free until the reports, so that repair buffers the enable net, which functional mode holds
+# at 0.
+unset_case_analysis [get_ports scan_en]
+
+# GLOBAL PLACEMENT
+# Neither mode of the placer serves here. Routability mode reads the notch as congested, since net boxes across it put
+# demand on tiles without tracks, and it spent most of a 45 minute run there without change. Timing mode rebuffers the
+# whole netlist at each of its iterations, about 20 minutes each.
+global_placement -density 0.72 -pad_left 1 -pad_right 1
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+
+# DETAILED PLACEMENT
+detailed_placement
+
+# SETUP REPAIR
+# Synthesis leaves buffer chains on wide nets such as the multipliers' sign selects. Repairing the worst path alone
+# took about two minutes and most of the negative slack; a full TNS pass did not finish in ten.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+utl::teeFileBegin $build_dir/3_place.rpt
+report_design_area
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+utl::teeFileEnd
+
+write_stage 3_place.odb

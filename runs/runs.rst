@@ -1,0 +1,79 @@
+Runs
+====
+
+Every run below was made on one machine with 4 threads, from the commit named. Timing is the slow corner (SS, 0.63 V,
+100 C) with the mode's SDC, 5% derates, ideal clocks and placement parasitics; hold is at the same corner before any
+hold repair. Overflow is the global placer's density overflow at its end; no run has reached global routing yet, so no
+routing overflow or DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - synth-5
+     - 368b2e9 with LANES = 5
+     - 5 lanes
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 20,715 (136,478 cells)
+   * - place-1
+     - 368b2e9
+     - 4 lanes
+     - placement, no setup repair
+     - -412.6
+     - -102,249.8
+     - -18.1
+     - 0.10
+     - not run
+     - 20,076
+   * - place-2
+     - fc4d9cf
+     - 4 lanes
+     - placement, setup repair of the worst path
+     - -76.1
+     - -9,178.0
+     - -18.1
+     - 0.10
+     - not run
+     - 20,092
+   * - place-3
+     - cc774b5
+     - 4 lanes, shorter basis and filter paths
+     - placement, setup repair of the worst path
+     - -1.7
+     - -11.6
+     - -18.0
+     - 0.10
+     - not run
+     - 20,358
+   * - place-4
+     - this commit
+     - as place-3
+     - placement, setup repair of the worst path, coefficient macro facing west
+     - -23.1
+     - -29.0
+     - -18.5
+     - 0.10
+     - not run
+     - 20,358
+
+The records of the runs that decided something follow.
+
+.. toctree::
+
+   synth-5
+   place-1
+   place-4
