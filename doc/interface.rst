@@ -54,31 +54,31 @@ not listed read as zero and are ignored on write. An access to an address that i
 location, returns ``apb_pslverr`` and reads zero. A write must have every bit of ``apb_pstrb`` set; any other strobe
 returns ``apb_pslverr`` and writes nothing. ``apb_pprot`` is ignored.
 
-============== ================ ====== ===================================================================
-address        name             access function
-============== ================ ====== ===================================================================
-0x0000         ID               RO     0x4C44_5000 plus LANES
-0x0004         CTRL             RW     bit 0 START (writing 1 starts a fit, reads 0), bit 4 COEF_BANK
-0x0008         CONFIG           RW     bits 3:0 SHIFT, bits 26:16 ALIGN (signed)
-0x000C         TIMEOUT          RW     bits 15:0 feedback time-out in core_clk cycles, reset 4096
-0x0010         TAPS01           RW     bits 15:0 tap 0, bits 31:16 tap 1
-0x0014         TAPS23           RW     taps 2 and 3
-0x0018         TAPS45           RW     taps 4 and 5
-0x001C         TAPS67           RW     taps 6 and 7
-0x0020         STATUS           RO     bit 0 BUSY, bits 5:4 PHASE, bits 11:8 ERROR, bit 12 SATURATED
-0x0024         IRQ_STATUS       W1C    bit 0 DONE, bit 1 ERROR, bit 2 SATURATION
-0x0028         IRQ_ENABLE       RW     bits 2:0, as IRQ_STATUS
-0x002C         FIT_CYCLES       RO     core_clk cycles from START to the end of the last fit
-0x0030         COMPUTE_CYCLES   RO     slot cycles of the last fit
-0x0040 + 8p    RESIDUAL_LO(p)   RO     residual power of phase p, bits 31:0
-0x0044 + 8p    RESIDUAL_HI(p)   RO     residual power of phase p, bits 47:32 in bits 15:0
-0x0080         RESET_STATUS     RW     bit 0 CORE_RESET (W1C), bit 8 CORE_RESET_ENABLE, bit 16 CORE_IN_RESET (RO)
-0x0100 + 4w    COEF(w)          RW     w = 0..27 bank 0, w = 32..59 bank 1; bits 13:0 I, bits 27:14 Q
-0x1000 + 8e    ACC_I(e)         RO     entry e = 0..433, I part
-0x1004 + 8e    ACC_Q(e)         RO     entry e, Q part
-0x2000 + 0x400p + 8w  CAP_LO(p,w) RO   phase p, word w = 0..127, bits 31:0 (older sample)
-0x2004 + 0x400p + 8w  CAP_HI(p,w) RO   bits 63:32 (newer sample); bits 31:28 of CAP_HI are zero
-============== ================ ====== ===================================================================
+====================== ================ ====== ===================================================================
+address                name             access function
+====================== ================ ====== ===================================================================
+0x0000                 ID               RO     0x4C44_5000 plus LANES
+0x0004                 CTRL             RW     bit 0 START (writing 1 starts a fit, reads 0), bit 4 COEF_BANK
+0x0008                 CONFIG           RW     bits 3:0 SHIFT, bits 26:16 ALIGN (signed)
+0x000C                 TIMEOUT          RW     bits 15:0 feedback time-out in core_clk cycles, reset 4096
+0x0010                 TAPS01           RW     bits 15:0 tap 0, bits 31:16 tap 1
+0x0014                 TAPS23           RW     taps 2 and 3
+0x0018                 TAPS45           RW     taps 4 and 5
+0x001C                 TAPS67           RW     taps 6 and 7
+0x0020                 STATUS           RO     bit 0 BUSY, bits 5:4 PHASE, bits 11:8 ERROR, bit 12 SATURATED
+0x0024                 IRQ_STATUS       W1C    bit 0 DONE, bit 1 ERROR, bit 2 SATURATION
+0x0028                 IRQ_ENABLE       RW     bits 2:0, as IRQ_STATUS
+0x002C                 FIT_CYCLES       RO     core_clk cycles from START to the end of the last fit
+0x0030                 COMPUTE_CYCLES   RO     slot cycles of the last fit
+0x0040 + 8p            RESIDUAL_LO(p)   RO     residual power of phase p, bits 31:0
+0x0044 + 8p            RESIDUAL_HI(p)   RO     residual power of phase p, bits 47:32 in bits 15:0
+0x0080                 RESET_STATUS     RW     bit 0 CORE_RESET (W1C), bit 8 CORE_RESET_ENABLE, bit 16 CORE_IN_RESET (RO)
+0x0100 + 4w            COEF(w)          RW     w = 0..27 bank 0, w = 32..59 bank 1; bits 13:0 I, bits 27:14 Q
+0x1000 + 8e            ACC_I(e)         RO     entry e = 0..433, I part
+0x1004 + 8e            ACC_Q(e)         RO     entry e, Q part
+0x2000 + 0x400p + 8w   CAP_LO(p,w)      RO     phase p, word w = 0..127, bits 31:0
+0x2004 + 0x400p + 8w   CAP_HI(p,w)      RO     bits 55:32 in bits 23:0; bits 31:24 read as zero
+====================== ================ ====== ===================================================================
 
 Reset values are zero except TIMEOUT (4096) and TAPS01 (tap 0 = 0x7FFF, so the filter passes the terms through).
 STATUS.PHASE is the phase of the instant that the basis is working on and keeps its value after a fit ends, so it reads
@@ -133,6 +133,7 @@ coefficient write, active bank, BUSY        not performed, ``apb_pslverr``
 CTRL, CONFIG, TIMEOUT or TAPS write, BUSY   not performed, ``apb_pslverr`` (a second START included)
 IRQ_STATUS or IRQ_ENABLE write, BUSY        performed
 any core_clk resource, core in reset        ``apb_pslverr``, reads zero, nothing written
+core reset during a core_clk access         ``apb_pslverr``; a write may or may not have been performed
 any access, apb_clk domain in reset         not accepted, ``apb_pready`` stays low
 =========================================== =====================================================================
 

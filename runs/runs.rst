@@ -70,10 +70,5 @@ routing overflow or DRC count exists.
      - not run
      - 20,358
 
-The records of the runs that decided something follow.
-
-.. toctree::
-
-   synth-5
-   place-1
-   place-4
+The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst`` and ``place-4.rst``, and
+``3_place.rst`` describes the placed database of the current flow.

@@ -1,5 +1,5 @@
 synth-5: first synthesis at five lanes
-=====================================
+======================================
 
 The first synthesis of the complete RTL, at the planned five lanes, gave 136,478 cells and 20,715 um2 with the macros
 (ORFS synthesis, ``-noabc``, hierarchy kept). The plan had estimated about 50,000 instances and 6,900 um2 of cells.
