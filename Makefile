@@ -18,15 +18,15 @@ STAGE_ENV := PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(BUILD) PLATFORM_DIR=$(FLOW
 SDC := constraints/lomond_dpdo.func.sdc constraints/lomond_dpdo.shift.sdc
 STAGE_COMMON := flow/scripts/load.tcl $(BUILD)/libraries.tcl $(SDC)
 
-.PHONY: flow synth floorplan pdn place image clean_flow FORCE
+.PHONY: flow synth floorplan pdn place cts image clean_flow FORCE
 flow: place
 
 # STAMPS
-# A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage reruns on a change of
-# content and never on a date alone.
+# A stamp holds the hashes of a stage's inputs, named relative to the project and build folders, and is rewritten only
+# when they change, so a stage reruns on a change of content and never on a date or a folder's path alone.
 $(BUILD)/%.stamp: FORCE
 	@mkdir -p $(BUILD)
-	@{ echo '$($*_settings)'; sha256sum $($*_inputs); } > $@.new
+	@{ echo '$($*_settings)'; sha256sum $($*_inputs) | sed -e 's|$(BUILD)/||' -e 's|$(PROJECT_ROOT)/||'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 # Synthesis reads only the first clock's period from the SDC.
@@ -35,10 +35,12 @@ synth_settings := $(DONT_USE) $(NUM_CORES) $(RTL_FILES) $(shell grep -m1 create_
 floorplan_inputs := flow/scripts/floorplan.tcl $(STAGE_COMMON) $(BUILD)/1_synth.odb
 pdn_inputs := flow/scripts/pdn.tcl $(STAGE_COMMON) $(BUILD)/2_floorplan.odb
 place_inputs := flow/scripts/place.tcl $(STAGE_COMMON) $(BUILD)/2_pdn.odb
+cts_inputs := flow/scripts/cts.tcl $(STAGE_COMMON) $(BUILD)/3_place.odb
 
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.odb
 $(BUILD)/pdn.stamp: $(BUILD)/2_floorplan.odb
 $(BUILD)/place.stamp: $(BUILD)/2_pdn.odb
+$(BUILD)/cts.stamp: $(BUILD)/3_place.odb
 
 # SYNTHESIS
 synth: $(BUILD)/1_synth.odb
@@ -67,6 +69,12 @@ place: $(BUILD)/3_place.odb
 
 $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 	cd $(BUILD) && $(STAGE_ENV) $(OPENROAD) $(PROJECT_ROOT)/flow/scripts/place.tcl 2>&1 | tee 3_place.log; test $${PIPESTATUS[0]} -eq 0
+
+# CLOCK TREE
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
+	cd $(BUILD) && $(STAGE_ENV) $(OPENROAD) $(PROJECT_ROOT)/flow/scripts/cts.tcl 2>&1 | tee 4_cts.log; test $${PIPESTATUS[0]} -eq 0
 
 # PICTURE
 image_inputs := flow/scripts/image.tcl $(BUILD)/3_place.odb

@@ -69,6 +69,16 @@ routing overflow or DRC count exists.
      - 0.10
      - not run
      - 20,358
+   * - cts-1
+     - 237c796 with the clock tree stage of the next commit
+     - as place-3
+     - clock tree on the place-4 database, propagated clocks, setup repair of the worst path, hold repair at SS and FF
+     - -149.4
+     - -5,847.0
+     - 8.5 (FF, after repair)
+     -
+     - not run
+     - 21,383
 
-The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst`` and ``place-4.rst``, and
-``3_place.rst`` describes the placed database of the current flow.
+The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst`` and
+``cts-1.rst``, and ``3_place.rst`` describes the placed database of the current flow.

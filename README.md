@@ -29,7 +29,7 @@ macros under the notch and the filter history and coefficient macros in the midd
 | clock insertion and skew, offsets | 350 ps, 80 ps, 100 ps | not built yet | |
 | static IR drop | 2% per rail | not run | |
 | hold-buffer share | under 10% of cell area | not run | |
-| SLVT share | at most 35% of cells | not measured | |
+| SLVT share | at most 35% of cells | 25.8% of cells, placed | place-4, this commit |
 | DRC, LVS, GDS, hand-off views | signoff | not built yet | |
 
 The block is **not signed off**. The RTL, its testbench and the flow through placement are complete; the clock trees,
@@ -49,7 +49,13 @@ Closed:
 Open:
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
 - scan stitching, clock trees with their offsets, routing, fill, GDS and the LEF, Liberty and netlist views
-- the whole signoff run, `make signoff`, and the measured IR drop, hold-buffer share, SLVT share and clock figures
+- the whole signoff run, `make signoff`, and the measured IR drop, hold-buffer share and clock figures
+- four mutants survive the bench (the check passes at 28 of 30 and 18 of 20). Each changes nothing that the
+  specification fixes: the reset value of a cycle counter's carry flag, which START overwrites; a stray pipeline valid
+  in the residual during reset; the length of the drain after the last slot, which the specification leaves free; and
+  a clock-gate enable held open, which only costs power
+- the regressor bank's operand-step assertion fires when registers start random, before reset has acted; signoff's RTL
+  runs start at zero, so no check fails on it
 
 ## Using the repository
 
