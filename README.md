@@ -62,7 +62,7 @@ Open:
 `make ci` is the test command. It runs the model and check-script tests, `signoff run --only
 lock,design,bench,mutants`, the flow through placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the
-floorplan and scan target check. It takes about 45 minutes on 4 threads.
+floorplan and scan target check. On a clean clone it took 26 minutes on 4 threads.
 
 | target | what it builds |
 |---|---|
