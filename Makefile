@@ -95,7 +95,7 @@ clean_flow:
 SIGNOFF_CONFIG := signoff/lomond_dpdo.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test bench early floorplan_check ci
+.PHONY: test bench early floorplan_check scan_sim ci
 
 test:
 	python3 -m pytest -q -p no:cacheprovider tests
@@ -109,4 +109,7 @@ early: $(BUILD)/3_place.odb
 floorplan_check: $(BUILD)/3_place.odb
 	openroad -python -no_init -exit scripts/check_floorplan.py -- $(BUILD)/3_place.odb
 
-ci: test bench place early floorplan_check
+scan_sim: $(BUILD)/3_place.odb
+	python3 scripts/scan_shift_sim.py $(BUILD)/3_place.odb --work $(BUILD)/scan_shift
+
+ci: test bench place early floorplan_check scan_sim

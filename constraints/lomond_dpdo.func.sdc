@@ -70,10 +70,6 @@ set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n fb_rst_n ap
 # Hold has no meaning against an asynchronous pin.
 set_false_path -hold -from [get_ports {core_rst_n fb_rst_n apb_rst_n}]
 
-# SCAN OUTPUTS
-# The chain outputs carry no functional data, and nothing at the chip listens to them outside shift.
-set_false_path -to [get_ports {scan_out[*]}]
-
 # CORE AND FEEDBACK CROSSINGS
 # Core to feedback: the arm level and the core reset carry pass lomond_sync, and the phase tag is held from before the
 # arm rises until the writer acknowledges. Bounding the tag to one core_clk period less 200 ps of setup, uncertainty and

@@ -51,6 +51,7 @@ FLOP = re.compile(r"^(ASYNC_)?(DFF|SDF)")
 LATCH = re.compile(r"^(DHL|DLL)x")
 SCAN_FLOP = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICGx")
+OUTPUT_GATE = re.compile(r"^AND2x")
 BUFFER = re.compile(r"^(BUF|INV|HB\d|CKINV)")
 FIRST_STAGES = [("lomond_sync", "sync_stage1"), ("lomond_reset_sync", "pin_stage1")]
 
@@ -634,7 +635,7 @@ class Netlist:
             master = inst.getMaster().getName()
             if FLOP.match(master) and iterm.getMTerm().getName() == "SI":
                 found.append(("flop", inst))
-            elif BUFFER.match(master):
+            elif BUFFER.match(master) or (OUTPUT_GATE.match(master) and self.gated_by_test_mode(inst, iterm)):
                 out = self.output(inst)
                 if out is not None:
                     found += self.loads(out.getNet(), depth + 1)
@@ -642,6 +643,12 @@ class Netlist:
             if bterm.getIoType() == "OUTPUT":
                 found.append(("port", bterm.getName()))
         return found
+
+    def gated_by_test_mode(self, inst, through):
+        # The AND gate that holds scan_out low in functional mode passes the chain when its other input is test_mode.
+        others = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()
+                  and iterm.getMTerm().getName() != through.getMTerm().getName()]
+        return len(others) == 1 and self.drivers(others[0].getNet()) == {"test_mode"}
 
     def drivers(self, net, through=BUFFER, depth=0):
         # Ports and flops that drive a net, through buffers and inverters.

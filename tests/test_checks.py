@@ -218,3 +218,72 @@ def test_reset_sim_compile_failure(tmp_path):
     result = reset_sim(netlist, tmp_path / "work")
     assert result.returncode == 1
     assert "compile failed" in result.stdout
+
+
+# SCAN SHIFT SIMULATION
+
+def scan_netlist(path, open_input=None):
+    # Chain k holds k % 3 + 1 flops. Chain 4 has an inverter between flops and chain 7 a buffer, and the flop named by
+    # open_input has its SI left open.
+    lines = [HEADER, PORTS.split("  wire low")[0], "  wire low;", "  TIELOx1_ASAP7_75t_R u_tie (.L(low));"]
+    for chain in range(16):
+        previous = f"scan_in[{chain}]"
+        for flop in range(chain % 3 + 1):
+            if flop == 1 and chain in (4, 7):
+                cell = "INVx1_ASAP7_75t_R" if chain == 4 else "BUFx2_ASAP7_75t_R"
+                lines.append(f"  {cell} u_between_{chain} (.A({previous}), .Y(between_{chain}));")
+                previous = f"between_{chain}"
+            source = "" if (chain, flop) == open_input else previous
+            lines.append(f"  SDFHx1_ASAP7_75t_R u_flop_{chain}_{flop} (.CLK(scan_clk), .D(low), .SE(scan_en), "
+                         f".SI({source}), .QN(chain_{chain}_{flop}));")
+            previous = f"chain_{chain}_{flop}"
+        lines.append(f"  AND2x2_ASAP7_75t_R u_gate_{chain} (.A({previous}), .B(test_mode), .Y(scan_out[{chain}]));")
+    path.write_text("\n".join(lines) + "\nendmodule\n")
+    return path
+
+
+def scan_shift_sim(netlist, work):
+    command = [sys.executable, str(ROOT / "scripts/scan_shift_sim.py"), str(netlist), "--work", str(work),
+               "--timeout", "60"]
+    return subprocess.run(command, capture_output=True, text=True, timeout=180, cwd=ROOT)
+
+
+def test_scan_shift_stitched_chains_pass(tmp_path):
+    result = scan_shift_sim(scan_netlist(tmp_path / "stitched.v"), tmp_path / "work")
+    assert result.returncode == 0, result.stdout
+    assert len(re.findall(r"^chain +\d+ +length \d+ .* PASS$", result.stdout, re.MULTILINE)) == 16, result.stdout
+    assert re.search(r"^chain +4 +length 2 +inverted +PASS$", result.stdout, re.MULTILINE), result.stdout
+    assert re.search(r"^chain +7 +length 2 +true +PASS$", result.stdout, re.MULTILINE), result.stdout
+    assert re.search(r"^chain +2 +length 3 +inverted +PASS$", result.stdout, re.MULTILINE), result.stdout
+
+
+def test_scan_shift_open_input_fails(tmp_path):
+    result = scan_shift_sim(scan_netlist(tmp_path / "broken.v", open_input=(10, 1)), tmp_path / "work")
+    assert result.returncode == 1, result.stdout
+    assert re.search(r"^chain +10 .*FAIL.*scan_out\[10\] unknown", result.stdout, re.MULTILINE), result.stdout
+    assert len(re.findall(r"PASS$", result.stdout, re.MULTILINE)) == 15, result.stdout
+
+
+def test_scan_shift_enable_missing_fails(tmp_path):
+    # A flop whose SE is tied low loads D in place of SI, which the trace cannot see and the simulation must.
+    netlist = scan_netlist(tmp_path / "no_enable.v")
+    netlist.write_text(netlist.read_text().replace("u_flop_7_1 (.CLK(scan_clk), .D(low), .SE(scan_en)",
+                                                   "u_flop_7_1 (.CLK(scan_clk), .D(low), .SE(low)"))
+    result = scan_shift_sim(netlist, tmp_path / "work")
+    assert result.returncode == 1, result.stdout
+    assert re.search(r"^chain +7 +length 2 .*FAIL", result.stdout, re.MULTILINE), result.stdout
+    assert len(re.findall(r"PASS$", result.stdout, re.MULTILINE)) == 15, result.stdout
+
+
+def test_scan_shift_missing_netlist(tmp_path):
+    result = scan_shift_sim(tmp_path / "absent.v", tmp_path / "work")
+    assert result.returncode == 1
+    assert "missing" in result.stdout
+
+
+def test_scan_shift_compile_failure(tmp_path):
+    netlist = scan_netlist(tmp_path / "broken.v")
+    netlist.write_text(netlist.read_text().replace(".Y(scan_out[3])", ".Z(scan_out[3])"))
+    result = scan_shift_sim(netlist, tmp_path / "work")
+    assert result.returncode == 1
+    assert "compile failed" in result.stdout

@@ -79,6 +79,7 @@ unset_case_analysis [get_ports scan_en]
 # demand on tiles without tracks, and it spent most of a 45 minute run there without change. Timing mode rebuffers the
 # whole netlist at each of its iterations, about 20 minutes each.
 global_placement -density 0.72 -pad_left 1 -pad_right 1
+source $project_root/flow/scripts/stitch.tcl
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
