@@ -69,6 +69,16 @@ routing overflow or DRC count exists.
      - 0.10
      - not run
      - 20,358
+   * - place-5
+     - 7bf2de4
+     - as place-3
+     - placement with the scan chains stitched after global placement
+     - -28.4
+     - -63.9
+     - -15.0
+     - 0.10
+     - not run
+     - 20,359
    * - cts-1
      - 237c796 with the clock tree stage of the next commit
      - as place-3
@@ -80,5 +90,5 @@ routing overflow or DRC count exists.
      - not run
      - 21,383
 
-The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst`` and
-``cts-1.rst``, and ``3_place.rst`` describes the placed database of the current flow.
+The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``,
+``place-5.rst`` and ``cts-1.rst``, and ``3_place.rst`` describes the placed database of place-4.
