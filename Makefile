@@ -18,7 +18,7 @@ STAGE_ENV := PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(BUILD) PLATFORM_DIR=$(FLOW
 SDC := constraints/lomond_dpdo.func.sdc constraints/lomond_dpdo.shift.sdc
 STAGE_COMMON := flow/scripts/load.tcl $(BUILD)/libraries.tcl $(SDC)
 
-.PHONY: flow synth floorplan pdn place cts image clean_flow FORCE
+.PHONY: flow synth floorplan pdn place cts route detail_route finish gds views image clean_flow FORCE
 flow: place
 
 # STAMPS
@@ -36,11 +36,17 @@ floorplan_inputs := flow/scripts/floorplan.tcl $(STAGE_COMMON) $(BUILD)/1_synth.
 pdn_inputs := flow/scripts/pdn.tcl $(STAGE_COMMON) $(BUILD)/2_floorplan.odb
 place_inputs := flow/scripts/place.tcl $(STAGE_COMMON) $(BUILD)/2_pdn.odb
 cts_inputs := flow/scripts/cts.tcl $(STAGE_COMMON) $(BUILD)/3_place.odb
+route_inputs := flow/scripts/route.tcl $(STAGE_COMMON) $(BUILD)/4_cts.odb
+detail_route_inputs := flow/scripts/detail_route.tcl $(STAGE_COMMON) $(BUILD)/5_1_grt.odb
+finish_inputs := flow/scripts/finish.tcl $(STAGE_COMMON) $(BUILD)/5_2_route.odb
 
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.odb
 $(BUILD)/pdn.stamp: $(BUILD)/2_floorplan.odb
 $(BUILD)/place.stamp: $(BUILD)/2_pdn.odb
 $(BUILD)/cts.stamp: $(BUILD)/3_place.odb
+$(BUILD)/route.stamp: $(BUILD)/4_cts.odb
+$(BUILD)/detail_route.stamp: $(BUILD)/5_1_grt.odb
+$(BUILD)/finish.stamp: $(BUILD)/5_2_route.odb
 
 # SYNTHESIS
 synth: $(BUILD)/1_synth.odb
@@ -76,6 +82,84 @@ cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
 	cd $(BUILD) && $(STAGE_ENV) $(OPENROAD) $(PROJECT_ROOT)/flow/scripts/cts.tcl 2>&1 | tee 4_cts.log; test $${PIPESTATUS[0]} -eq 0
 
+# ROUTING
+# Detailed routing is most of the flow's time and runs on more threads. The router's result does not depend on their
+# number, but the count is fixed so that runs repeat.
+ROUTE_CORES := 12
+route: $(BUILD)/5_1_grt.odb
+detail_route: $(BUILD)/5_2_route.odb
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/route.stamp
+	cd $(BUILD) && $(STAGE_ENV) $(OPENROAD) $(PROJECT_ROOT)/flow/scripts/route.tcl 2>&1 | tee 5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/5_2_route.odb: $(BUILD)/detail_route.stamp
+	cd $(BUILD) && $(STAGE_ENV) openroad -no_init -threads $(ROUTE_CORES) -exit $(PROJECT_ROOT)/flow/scripts/detail_route.tcl 2>&1 \
+	  | tee 5_2_route.log; test $${PIPESTATUS[0]} -eq 0
+
+# FINAL DATABASE
+finish: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.odb: $(BUILD)/finish.stamp
+	cd $(BUILD) && $(STAGE_ENV) $(OPENROAD) $(PROJECT_ROOT)/flow/scripts/finish.tcl 2>&1 | tee 6_final.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+
+# GDS
+# KLayout merges the final DEF with the cells' GDS. ORFS gives the platform's LEF and GDS lists and GDS_ALLOW_EMPTY,
+# so the stream-out reads the same files as the flow.
+gds_inputs := flow/scripts/gds.py flow/config.mk $(BUILD)/6_final.def
+$(BUILD)/gds.stamp: $(BUILD)/6_final.def
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.stamp
+	$(ORFS) print-DESIGN_NAME print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-GDS_FILES print-KLAYOUT_TECH_FILE \
+	  print-GDS_LAYER_MAP print-GDS_ALLOW_EMPTY > $(BUILD)/6_gds.vars
+	cd $(BUILD) && klayout -zz -rd def_file=6_final.def -rd gds_file=6_final.gds -rd variables_file=6_gds.vars \
+	  -r $(PROJECT_ROOT)/flow/scripts/gds.py 2>&1 | tee 6_gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# HAND-OFF VIEWS
+# Each view is written from the final database by a session of its own. The constraints and the timing models read
+# the extracted parasitics.
+VIEWS := $(BUILD)/views
+VIEW_SCRIPT := $(PROJECT_ROOT)/flow/scripts/views.tcl
+view_netlist_inputs := flow/scripts/views.tcl $(BUILD)/6_final.odb
+view_def_inputs := flow/scripts/views.tcl $(BUILD)/6_final.odb
+view_spef_inputs := flow/scripts/views.tcl $(BUILD)/6_final.odb
+view_lef_inputs := flow/scripts/views.tcl $(BUILD)/6_final.odb
+view_sdc_inputs := flow/scripts/views.tcl $(BUILD)/6_final.odb $(BUILD)/libraries.tcl $(SDC) $(VIEWS)/lomond_dpdo.spef
+view_liberty_inputs := flow/scripts/views.tcl $(BUILD)/6_final.odb $(BUILD)/libraries.tcl \
+  constraints/lomond_dpdo.func.sdc $(VIEWS)/lomond_dpdo.spef
+
+$(BUILD)/view_netlist.stamp $(BUILD)/view_def.stamp $(BUILD)/view_spef.stamp $(BUILD)/view_lef.stamp: $(BUILD)/6_final.odb
+$(BUILD)/view_sdc.stamp $(BUILD)/view_liberty.stamp: $(BUILD)/6_final.odb $(VIEWS)/lomond_dpdo.spef
+
+views: $(addprefix $(VIEWS)/lomond_dpdo,.v .pg.v .def .spef .lef .func.sdc .shift.sdc _slow.lib _fast.lib)
+
+$(VIEWS)/lomond_dpdo.v: $(BUILD)/view_netlist.stamp
+	cd $(BUILD) && $(STAGE_ENV) VIEW=netlist $(OPENROAD) $(VIEW_SCRIPT) 2>&1 | tee views_netlist.log; test $${PIPESTATUS[0]} -eq 0
+
+$(VIEWS)/lomond_dpdo.pg.v: $(VIEWS)/lomond_dpdo.v
+
+$(VIEWS)/lomond_dpdo.def: $(BUILD)/view_def.stamp
+	cd $(BUILD) && $(STAGE_ENV) VIEW=def $(OPENROAD) $(VIEW_SCRIPT) 2>&1 | tee views_def.log; test $${PIPESTATUS[0]} -eq 0
+
+$(VIEWS)/lomond_dpdo.spef: $(BUILD)/view_spef.stamp
+	cd $(BUILD) && $(STAGE_ENV) VIEW=spef $(OPENROAD) $(VIEW_SCRIPT) 2>&1 | tee views_spef.log; test $${PIPESTATUS[0]} -eq 0
+
+$(VIEWS)/lomond_dpdo.lef: $(BUILD)/view_lef.stamp
+	cd $(BUILD) && $(STAGE_ENV) VIEW=lef $(OPENROAD) $(VIEW_SCRIPT) 2>&1 | tee views_lef.log; test $${PIPESTATUS[0]} -eq 0
+
+# One session for each mode.
+$(VIEWS)/lomond_dpdo.%.sdc: $(BUILD)/view_sdc.stamp
+	cd $(BUILD) && $(STAGE_ENV) VIEW=sdc VIEW_MODE=$* $(OPENROAD) $(VIEW_SCRIPT) 2>&1 | tee views_sdc_$*.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# One session for each corner, which alone is loaded.
+$(VIEWS)/lomond_dpdo_%.lib: $(BUILD)/view_liberty.stamp
+	cd $(BUILD) && $(STAGE_ENV) VIEW=liberty VIEW_CORNER=$* $(OPENROAD) $(VIEW_SCRIPT) 2>&1 | tee views_liberty_$*.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
 # PICTURE
 image_inputs := flow/scripts/image.tcl $(BUILD)/3_place.odb
 $(BUILD)/image.stamp: $(BUILD)/3_place.odb
@@ -95,13 +179,14 @@ clean_flow:
 SIGNOFF_CONFIG := signoff/lomond_dpdo.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test bench early floorplan_check scan_sim ci
+.PHONY: test bench early floorplan_check scan_sim ci signoff final_checks measure clock_tree final_scan_sim reset_sim \
+  abstract_check
 
 test:
 	python3 -m pytest -q -p no:cacheprovider tests
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
 
 early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
@@ -113,3 +198,37 @@ scan_sim: $(BUILD)/3_place.odb
 	python3 scripts/scan_shift_sim.py $(BUILD)/3_place.odb --work $(BUILD)/scan_shift
 
 ci: test bench place early floorplan_check scan_sim
+
+# SIGNOFF
+# Every result from a clean checkout to GDS and the hand-off views, then the whole signoff run and our own scripts on
+# the final database. It runs outside CI. Every check runs even when an earlier one fails, and the target fails if any
+# did.
+OFFSETS := constraints/lomond_dpdo.offsets.csv
+FINAL := $(BUILD)/6_final.odb
+CHECKS_OUT := $(BUILD)/checks
+
+signoff: $(BUILD)/6_final.gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory -k final_checks || status=1; \
+	exit $$status
+
+final_checks: measure clock_tree final_scan_sim reset_sim abstract_check
+
+measure: $(FINAL)
+	openroad -python -no_init -exit scripts/measure_design.py -- $(FINAL)
+
+clock_tree: $(FINAL) $(BUILD)/6_final.spef
+	@mkdir -p $(CHECKS_OUT)
+	python3 scripts/clock_tree.py $(FINAL) --offsets $(OFFSETS) --libraries $(BUILD)/libraries.tcl \
+	  --spef-slow $(BUILD)/6_final.spef --spef-fast $(BUILD)/6_final.spef --report $(CHECKS_OUT)/clock_offsets.rst \
+	  --log $(CHECKS_OUT)/clock_tree.log
+
+final_scan_sim: $(FINAL)
+	python3 scripts/scan_shift_sim.py $(FINAL) --work $(CHECKS_OUT)/scan_shift
+
+reset_sim: $(BUILD)/6_final.v
+	python3 scripts/reset_sim.py $(BUILD)/6_final.v --work $(CHECKS_OUT)/reset_sim
+
+abstract_check: $(VIEWS)/lomond_dpdo.lef
+	openroad -python -no_init -exit scripts/check_floorplan.py -- $(FINAL) --only abstract --lef $<

@@ -62,3 +62,31 @@ Scan
 There are 16 chains: 14 on core_clk registers, one on fb_clk and one on apb_clk, balanced within each domain. Scan
 flops have only an inverted output, so each chain inverts between ``scan_in`` and ``scan_out``. ``scan_en`` enables
 shift. ``scan_out`` is held low in functional mode.
+
+Hand-off views
+--------------
+
+``make views`` writes every view from the final database into ``build/flow/views``, each in a session of its own.
+
+============================== ==============================================================================
+file                           contents
+============================== ==============================================================================
+``lomond_dpdo.gds``            the stream of the final layout (``build/flow/6_final.gds``); the SRAM models have
+                               no layout of their own, so their cells are left empty
+``lomond_dpdo.lef``            the abstract: the L as an overlap polygon, pins on its boundary, obstructions cut
+                               back to the L on M1 to M7, none in the notch
+``lomond_dpdo.v``              the netlist without taps, fillers and decaps
+``lomond_dpdo.pg.v``           the netlist with supply pins and every cell, for LVS
+``lomond_dpdo.def``            the placed and routed design
+``lomond_dpdo.spef``           extracted parasitics; the kit has one set of extraction rules, so the one file
+                               serves the slow and the fast corner
+``lomond_dpdo.func.sdc``       the functional constraints as read on the final layout, port delays resolved
+``lomond_dpdo.shift.sdc``      the same for scan shift
+``lomond_dpdo_slow.lib``,      timing models at SS and FF, each written with only its corner loaded, from
+``lomond_dpdo_fast.lib``       constraints without input drivers; functional mode only
+``lomond_dpdo.offsets.csv``    the scheduled core_clk offsets (``constraints/``), with the slack of their paths
+                               written by ``make clock_tree``
+============================== ==============================================================================
+
+The chip's technology LEF must define ``LAYER OVERLAP TYPE OVERLAP``. The kit's own technology LEF leaves it out, and
+a reader that meets an unknown layer there drops the outline.

@@ -340,10 +340,16 @@ Every core_clk path has one 1000 ps cycle at the slow corner, less 30 ps of setu
 - the read takes 218 ps at the typical corner, which is the only view of the macro, and 240 ps with its 10% derate
 - the flop's setup takes about 25 ps, which leaves about 625 ps for the 33-bit add
 
-No offset is needed there, so offsets are only bought where placed or routed timing shows a path that needs them. The
-macro inputs need 50 ps of hold at every corner, and 55 ps with the derate; that is buffer work, budgeted at about 4%
-of cell area inside the 10% limit. Every crossing between the asynchronous clocks is bounded by ``set_max_delay``
-rather than cut, as the constraints give.
+No offset is needed there for setup alone. The clock tree stage nevertheless schedules every core_clk SRAM clock pin
+about 50 ps ahead of the mean register latency at SS (``constraints/lomond_dpdo.offsets.csv``). The tree builder puts
+all macro clock pins on one tree of their own, which in the first trial (run cts-1) clocked the SRAMs far from their
+registers and cost 8,588 hold buffers. Each SRAM clock pin is therefore driven from the ungated input of its nearest
+clock gate, through buffers added until it is no more than 60 ps early. An early read clock gives the read-and-add
+path the time, and an early write clock gives the macro inputs hold margin. One read clock of the feedback capture
+has no core_clk gate nearby and lands about 50 ps late, which its paths allow. The four fb_clk write clocks take no
+offset and come within 20 ps of fb_clk's mean. The macro inputs need 50 ps of hold at every corner, and 55 ps with
+the derate; that is buffer work, budgeted at about 4% of cell area inside the 10% limit. Every crossing between the
+asynchronous clocks is bounded by ``set_max_delay`` rather than cut, as the constraints give.
 
 Units
 -----

@@ -1,10 +1,12 @@
 Runs
 ====
 
-Every run below was made on one machine with 4 threads, from the commit named. Timing is the slow corner (SS, 0.63 V,
-100 C) with the mode's SDC, 5% derates, ideal clocks and placement parasitics; hold is at the same corner before any
-hold repair. Overflow is the global placer's density overflow at its end; no run has reached global routing yet, so no
-routing overflow or DRC count exists.
+Every run below was made on one machine with 4 threads (detailed routing with 12), from the commit named. Setup is
+the slow corner (SS, 0.63 V, 100 C) with the mode's SDC and 5% derates. Up to placement the clocks are ideal and hold
+is read at SS before any hold repair; from the clock tree on, clocks are propagated and hold is the worse of SS and FF
+after repair. Parasitics are placement estimates up to the clock tree, global routes at global route, and extracted
+after detailed routing. Overflow is the global placer's density overflow up to placement, and the global router's
+overflow from then on. DRC is the detailed router's count of violations at its end.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +62,7 @@ routing overflow or DRC count exists.
      - not run
      - 20,358
    * - place-4
-     - this commit
+     - 541e6c6
      - as place-3
      - placement, setup repair of the worst path, coefficient macro facing west
      - -23.1
@@ -89,6 +91,38 @@ routing overflow or DRC count exists.
      -
      - not run
      - 21,383
+   * - cts-2
+     - this commit
+     - as place-3
+     - clock tree on the place-5 database with the SRAM clocks driven from their nearest clock gates, SLVT tree
+       buffers, setup repair of the worst path, hold repair at SS and FF
+     - -8.2
+     - -15.1
+     - 8.1 (FF, after repair)
+     -
+     - not run
+     - 21,052
+   * - route-1
+     - this commit, stock 25% routing reserve
+     - as place-3
+     - global route, repaired; stopped at fill (DPL-0050), no database
+     - -332.9
+     - -16,399
+     -
+     - 0 after 17 rounds
+     - not run
+     -
+   * - route-2
+     - this commit
+     - as place-3
+     - global route with a 15% reserve, electrical, setup (worst path) and hold repair
+     - -27.9
+     - -272.4
+     - 10.0 (FF)
+     - 0 after 9 rounds
+     - not run
+     - 21,092
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``,
-``place-5.rst`` and ``cts-1.rst``, and ``3_place.rst`` describes the placed database of place-4.
+``place-5.rst``, ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst`` and ``route-2.rst``, and ``3_place.rst`` describes the
+placed database of place-4.

@@ -40,3 +40,43 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [power]
 mode = "func"
 workload = "test=workload"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "APB4 protection attributes are accepted and ignored; the block makes no access depend on them"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_csr.ack", "u_csr.irq_core", "u_obs_capture.ack_level", "u_obs_capture.done_level",
+  "u_reset_ctrl.u_apb_reset_sync.rst", "u_reset_ctrl.u_apb_to_core.q", "u_reset_ctrl.u_core_reset_sync.rst",
+  "u_reset_ctrl.u_core_to_apb.q", "u_reset_ctrl.u_core_to_fb.q", "u_reset_ctrl.u_fb_reset_sync.rst",
+  "u_reset_ctrl.u_fb_to_core.q", "u_sequencer.arm", "u_sequencer.busy"]
+reason = "four-phase handshake levels, the interrupt status and the reset carries, each into a two-stage lomond_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fb_rst_n", "apb_rst_n"]
+reason = "each reset pin is asynchronous and meets only its own domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_obs_capture.fb_status", "u_obs_capture.fb_tag"]
+reason = "the feedback end code and phase tag are held from before the done level rises until the sequencer returns it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.arm_tag"]
+reason = "the phase tag is held from before the arm level rises until the writer acknowledges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.req_write", "u_apb_bridge.req_wdata", "u_apb_bridge.req_strb", "u_apb_bridge.req_addr"]
+reason = "the APB request payload is held from before the request level rises until the core acknowledges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.ack_error", "u_csr.ack_rdata"]
+reason = "the read data and error flag are held from before the acknowledge level rises until the request falls"

@@ -12,64 +12,108 @@ set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
 # The tree builder puts every macro clock pin on one macro tree, which clocks the SRAMs well ahead of their registers
-# and turns the difference into hold buffers at every macro input. The pins leave their nets for the build and join a
-# leaf of their own clock's register tree after it.
+# and turns the difference into hold buffers at every macro input. The pins leave their nets for the build, and each
+# remembers the clock gate of its own clock that lies nearest, whose free input is a branch of the register tree.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend gates [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+}
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
-    lappend macro_clock_pins $iterm [[$iterm getNet] getName]
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    set best_distance inf
+    foreach gate [dict get $gates [[$iterm getNet] getName]] {
+      lassign [$gate getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_gate $gate
+      }
+    }
+    lappend macro_clock_pins [list $iterm $best_gate]
     $iterm disconnect
   }
 }
-puts "SRAM clock pins held out of the tree: [expr {[llength $macro_clock_pins] / 2}]"
+puts "SRAM clock pins held out of the tree: [llength $macro_clock_pins]"
 
 # CLOCK TREE
-# The trees start below the test clock muxes, so scan_clk shares them in shift mode. Non-default rules are left off
-# because repair_timing after the tree has stopped with ODB-0445 on nets that carry them.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_buffer BUFx8_ASAP7_75t_L -repair_clock_nets \
+# The trees start below the test clock muxes, so scan_clk shares them in shift mode. SLVT buffers keep the insertion
+# of the deepest gated branches inside 350 ps at SS. Non-default rules are left off because repair_timing after the
+# tree has stopped with ODB-0445 on nets that carry them.
+set tree_buffer BUFx12_ASAP7_75t_SL
+clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
+  -sink_clustering_enable -sink_clustering_buffer BUFx8_ASAP7_75t_SL -repair_clock_nets \
   -apply_ndr none
 
 # SRAMS ONTO THE REGISTER TREE
-# Each pin takes the ungated leaf net of its own clock whose driver is nearest. The leaves are found by walking the
-# tree buffers down from the root net.
-set leaves {}
-foreach root [lsort -unique [dict values $macro_clock_pins]] {
-  set nets [list [$block findNet $root]]
-  for {set i 0} {$i < [llength $nets]} {incr i} {
-    set net [lindex $nets $i]
-    set has_registers 0
-    foreach load [$net getITerms] {
-      if {[[$load getMTerm] getIoType] ne "INPUT"} continue
-      set master [[$load getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
-        lappend nets [[[$load getInst] getFirstOutput] getNet]
-      } elseif {[string match SDF* [$master getName]]} {
-        set has_registers 1
-      }
-    }
-    if {$has_registers} {
-      lassign [[$net getFirstOutput] getAvgXY] -> x y
-      dict lappend leaves $root [list $net $x $y]
-    }
-  }
+# Each SRAM clock pin gets a buffer beside its clock gate, driven from the gate's own clock net, and further buffers
+# in series until it arrives no more than its allowance ahead of the clock's mean register latency at SS. The core_clk
+# pins are left up to 60 ps early, a scheduled offset that the read-and-add path and the macro input hold both gain
+# from. fb_clk takes no offsets, so its pins come within 20 ps of the mean.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set allowance {core_clk 60e-12 fb_clk 20e-12 apb_clk 20e-12}
+set means {}
+foreach clock [dict keys $allowance] {
+  lassign [::clock_arrival::measure $clock] name pins corner_means
+  dict set means $clock [dict get $corner_means slow]
 }
-foreach {iterm root} $macro_clock_pins {
-  lassign [$iterm getAvgXY] -> pin_x pin_y
-  set best_distance inf
-  foreach leaf [dict get $leaves $root] {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best_net $net
-    }
+set index 0
+set chains {}
+foreach entry $macro_clock_pins {
+  lassign $entry iterm gate
+  lassign [$gate getLocation] x y
+  set net_name macro_clock_[incr index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] ${net_name}_buffer]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$gate findITerm CLK] getNet]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  dict set chains $net_name [list $gate $buffer 1]
+}
+global_connect
+
+# Each round measures every pin and puts one more buffer ahead of those still too early.
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set added 0
+  dict for {net_name chain} $chains {
+    lassign $chain gate head depth
+    set pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set clock [lindex [dict keys $arrivals] 0]
+    set early [expr {[dict get $means $clock] - [dict get $arrivals $clock slow]}]
+    dict set offsets $net_name [list [sta::get_full_name $pin] $clock $depth $early]
+    if {$early <= [dict get $allowance $clock]} continue
+    set clock_net [[$head findITerm A] getNet]
+    lassign [$gate getLocation] x y
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] ${net_name}_delay$depth]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block ${net_name}_$depth]
+    $inner setSigType CLOCK
+    [$head findITerm A] disconnect
+    [$delay findITerm A] connect $clock_net
+    [$delay findITerm Y] connect $inner
+    [$head findITerm A] connect $inner
+    dict set chains $net_name [list $gate $delay [incr depth]]
+    incr added
   }
-  $iterm connect $best_net
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best_net getName],\
-    [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+  global_connect
+  if {!$added} break
+}
+dict for {net_name offset} $offsets {
+  lassign $offset pin clock depth early
+  puts [format "%s (%s): %d buffers, %.1f ps ahead of the mean" $pin $clock $depth [expr {$early * 1e12}]]
 }
 
 # PROPAGATED CLOCKS

@@ -1,0 +1,66 @@
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO lomond_dpdo
+  FOREIGN lomond_dpdo 0 0 ;
+  CLASS BLOCK ;
+  SIZE 21.6 BY 21.6 ;
+  PIN core_clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  12.864 16.188 12.96 16.212 ;
+    END
+  END core_clk
+  PIN ref_valid
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  16.188 11.784 16.212 11.88 ;
+    END
+  END ref_valid
+  PIN fb_clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  0 5.388 0.096 5.412 ;
+    END
+  END fb_clk
+  PIN irq
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  17.268 5.4 17.292 5.496 ;
+    END
+  END irq
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M7 ;
+        RECT  2.0 1.08 2.5 20.52 ;
+    END
+  END VDD
+  OBS
+    LAYER M1 ;
+     RECT  0 0 21.6 11.88 ;
+     RECT  0 11.88 12.96 21.6 ;
+    LAYER M4 ;
+     RECT  0 0 21.6 11.88 ;
+     RECT  0 11.88 12.96 21.6 ;
+    LAYER M7 ;
+     RECT  0 0 21.6 11.88 ;
+     RECT  0 11.88 12.96 21.6 ;
+    LAYER OVERLAP ;
+     POLYGON 0 0 0 21.6 12.96 21.6 12.96 11.88 21.6 11.88 21.6 0 ;
+  END
+END lomond_dpdo
+END LIBRARY
