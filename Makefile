@@ -18,7 +18,7 @@ STAGE_ENV := PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(BUILD) PLATFORM_DIR=$(FLOW
 SDC := constraints/lomond_dpdo.func.sdc constraints/lomond_dpdo.shift.sdc
 STAGE_COMMON := flow/scripts/load.tcl $(BUILD)/libraries.tcl $(SDC)
 
-.PHONY: flow synth floorplan pdn place cts route detail_route finish gds views image clean_flow FORCE
+.PHONY: flow synth floorplan pdn place cts route detail_route finish gds views image routed_image clean_flow FORCE
 flow: place
 
 # STAMPS
@@ -160,14 +160,21 @@ $(VIEWS)/lomond_dpdo_%.lib: $(BUILD)/view_liberty.stamp
 	cd $(BUILD) && $(STAGE_ENV) VIEW=liberty VIEW_CORNER=$* $(OPENROAD) $(VIEW_SCRIPT) 2>&1 | tee views_liberty_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# PICTURE
+# PICTURES
 image_inputs := flow/scripts/image.tcl $(BUILD)/3_place.odb
+routed_image_inputs := flow/scripts/image.tcl $(BUILD)/6_final.odb
 $(BUILD)/image.stamp: $(BUILD)/3_place.odb
+$(BUILD)/routed_image.stamp: $(BUILD)/6_final.odb
 
 image: runs/3_place.png
+routed_image: runs/6_final.png
 
 runs/3_place.png: $(BUILD)/image.stamp
 	cd $(BUILD) && QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) IMAGE_STAGE=3_place IMAGE_FILE=$(PROJECT_ROOT)/$@ \
+	  openroad -no_init -threads $(NUM_CORES) -gui -exit $(PROJECT_ROOT)/flow/scripts/image.tcl
+
+runs/6_final.png: $(BUILD)/routed_image.stamp
+	cd $(BUILD) && QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) IMAGE_STAGE=6_final IMAGE_FILE=$(PROJECT_ROOT)/$@ \
 	  openroad -no_init -threads $(NUM_CORES) -gui -exit $(PROJECT_ROOT)/flow/scripts/image.tcl
 
 clean_flow:

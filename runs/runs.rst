@@ -122,7 +122,28 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - 0 after 9 rounds
      - not run
      - 21,092
+   * - droute-1
+     - a4ec0bf
+     - as place-3
+     - detailed routing of route-2 on 12 threads, fill first; not finished at this commit
+     -
+     -
+     -
+     -
+     - 9,002 at iteration 9, still running
+     -
+   * - place-6
+     - this commit
+     - as place-3
+     - placement with a target density of 0.60, then a global route probe (25% reserve, three rounds)
+     - -4.8
+     - -9.3
+     - -14.9
+     - 143 tracks in 125 tiles (probe)
+     - not run
+     - 20,384
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``,
-``place-5.rst``, ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst`` and ``route-2.rst``, and ``3_place.rst`` describes the
-placed database of place-4.
+``place-5.rst``, ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst`` and ``place-6.rst``;
+``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst`` gives the offset list against
+the route-2 tree.

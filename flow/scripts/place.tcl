@@ -77,8 +77,9 @@ unset_case_analysis [get_ports scan_en]
 # GLOBAL PLACEMENT
 # Neither mode of the placer serves here. Routability mode reads the notch as congested, since net boxes across it put
 # demand on tiles without tracks, and it spent most of a 45 minute run there without change. Timing mode rebuffers the
-# whole netlist at each of its iterations, about 20 minutes each.
-global_placement -density 0.72 -pad_left 1 -pad_right 1
+# whole netlist at each of its iterations, about 20 minutes each. A target density of 0.72 packed the regressor bank
+# until global and detailed routing crowded there; 0.60 spreads it into the free area of the L.
+global_placement -density 0.60 -pad_left 1 -pad_right 1
 source $project_root/flow/scripts/stitch.tcl
 
 # ELECTRICAL REPAIR
