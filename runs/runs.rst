@@ -142,8 +142,28 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - 143 tracks in 125 tiles (probe)
      - not run
      - 20,384
+   * - cts-3
+     - this commit
+     - as place-3
+     - clock tree stage on the place-6 database
+     - -5.3
+     - -8.8
+     - 8.5 (FF, after repair)
+     -
+     - not run
+     - 21,120
+   * - route-3
+     - this commit
+     - as place-3
+     - global route stage on the cts-3 database
+     - -11.3
+     - -63.1
+     - 10.0 (FF)
+     - 0 after 3 rounds
+     - not run
+     - 21,145
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``,
-``place-5.rst``, ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst`` and ``place-6.rst``;
-``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst`` gives the offset list against
-the route-2 tree.
+``place-5.rst``, ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``,
+``cts-3.rst`` and ``route-3.rst``. ``3_place.rst`` describes the placed database of place-4, and
+``offsets-route-2.rst`` gives the offset list against the route-2 tree.

@@ -8,9 +8,9 @@ also applies the current coefficients to the same regressors and accumulates the
 one flat ASAP7 block, `lomond_dpdo`, with core_clk at 1.0 GHz, fb_clk, apb_clk and scan_clk, and 12 SRAM macros at the
 chosen four lanes.
 
-![Placed layout (run place-5)](runs/3_place.png)
+![Placed layout (run place-6)](runs/3_place.png)
 
-The picture shows the placed design of run place-5: the L outline with the notch at the northeast corner, the capture
+The picture shows the placed design of run place-6: the L outline with the notch at the northeast corner, the capture
 column on the west edge, lanes on the north edge of the west arm and the south edge of the south arm, the reference
 macros under the notch and the filter history and coefficient macros in the middle. The colors are placement density.
 
@@ -25,15 +25,15 @@ macros under the notch and the filter history and coefficient macros in the midd
 | line and branch coverage | 90% each | 99.6% of lines, 99.3% of branches | signoff coverage, a4ec0bf |
 | bench, mutants | pass | pass (28 of 30 and 18 of 20 mutants) | signoff --only, a4ec0bf |
 | crossings and netlist structure | signoff | pass, on the clock tree database | cts-2, a4ec0bf |
-| core_clk setup at SS | met | -27.9 ps, TNS -272.4 ps (global route, 20 endpoints in the filter) | route-2, a4ec0bf |
-| hold at SS and FF | met | +18.9 ps (SS), +10.0 ps (FF), global route | route-2, a4ec0bf |
-| core_clk insertion and skew at SS | 350 ps, 80 ps | 369.4 ps mean, 86.0 ps skew (15 SRAM offsets left out): **missed** | route-2, `make clock_tree` with placement parasitics |
+| core_clk setup at SS | met | -11.3 ps, TNS -63.1 ps at global route (-27.9 ps on route-2) | route-3, 7c07a16 |
+| hold at SS and FF | met | +11.7 ps (SS), +10.0 ps (FF) at global route | route-3, 7c07a16 |
+| core_clk insertion and skew at SS | 350 ps, 80 ps | 369.4 ps mean, 86.0 ps skew (15 SRAM offsets left out): **missed** | route-2, `scripts/clock_tree.py` with placement parasitics |
 | fb_clk insertion and skew at SS | 350 ps, 80 ps | 208.4 ps mean, 26.4 ps skew | route-2, as above |
 | scheduled offsets | core_clk only, within 100 ps of the mean | 15 SRAM clock pins, 14 at about -50 ps and one at +48 ps | `constraints/lomond_dpdo.offsets.csv`, route-2 |
 | hold-buffer share | under 10% of cell area | 1.90% (4,444 buffers, 324.0 um2) | route-2 |
 | SLVT share | at most 35% of cells | 26.87% | route-2 |
 | utilization of the L | 52% at the floorplan | 51.5% at the floorplan, 54.5% after global route | place-5, route-2 |
-| routing overflow | none | 0 after 9 rounds | route-2 |
+| routing overflow | none | 0 after 3 rounds (9 on route-2) | route-3 |
 | detailed routing, DRC | no violation | not finished: 9,002 violations after iteration 9, 96 minutes in | droute-1 |
 | static IR drop | 2% per rail | not run (needs the routed database) | |
 | setup and hold, both modes, SS and FF, extracted | signoff | not run (needs the routed database) | |
@@ -58,11 +58,14 @@ Closed:
 
 Open:
 - detailed routing has not converged yet: its violations lie in the regressor bank (x 20 to 80 um, y 80 to 140 um),
-  where global routing also overflowed first; the final database, fill, GDS, hand-off views, `make signoff` and the
-  whole signoff run follow it
-- core_clk misses its insertion (369 ps for 350) and skew (86 ps for 80) limits at SS; the filter's gated clock, with
-  1,482 sinks over the middle of the L, sets both (runs/cts-2.rst)
-- setup at SS misses by 27.9 ps at global route in the band-limiting filter
+  where global routing also overflowed first. The place stage now uses a target density of 0.60, which cut that
+  overflow to a third at global route (place-6); its clock tree (cts-3) reads -5.3 ps of setup, and its global route
+  (route-3) clears overflow in 3 rounds instead of 9 and reads -11.3 ps. The final database, fill, GDS, hand-off
+  views, `make signoff` and the whole signoff run follow a routed database
+- core_clk misses its insertion and skew limits at SS: 369 ps and 86 ps on route-2, 354 ps and 99 ps on cts-3, for
+  350 ps and 80 ps. The band-limiting filter's gated clock, whose sinks spread over the middle of the L, sets both
+  (runs/cts-2.rst, runs/cts-3.rst)
+- setup at SS misses at global route in the band-limiting filter: by 27.9 ps on route-2 and 11.3 ps on route-3
 - RTL freeze is not declared yet; it follows the whole signoff run
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
 - four mutants survive the bench (the check passes at 28 of 30 and 18 of 20). Each changes nothing that the
@@ -74,6 +77,9 @@ Open:
   (`rtl/lomond_csr.sv` lines 185 and 240)
 - the regressor bank's operand-step assertion fires when registers start random, before reset has acted; signoff's RTL
   runs start at zero, so no check fails on it
+- the clock tree stage prints each SRAM clock pin's arrival as measured before the last buffer of its fourth round,
+  so a pin that still needed that buffer shows earlier than it is built; the offset list is checked against the
+  built tree by `scripts/clock_tree.py`
 - hold buffers are counted by the names that repair gives them (`hold<N>`), so buffers added under other names would
   be missed
 
@@ -82,7 +88,8 @@ Open:
 `make ci` is the test command. It runs the model and check-script tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
-database, the floorplan and scan target check, and the shift simulation through every chain. On a clean clone of commit a4ec0bf it took 31 minutes on 4 threads, beside a detailed routing run on 12 threads.
+database, the floorplan and scan target check, and the shift simulation through every chain. On a clean clone of
+commit 7c07a16 it took 31 minutes on 4 threads, beside a detailed routing run on 12 threads.
 
 `make signoff` runs outside CI. It builds every stage from a clean checkout to the GDS and the hand-off views, runs
 the whole `signoff run signoff/lomond_dpdo.toml` (both modes, SS and FF), and then our own scripts on the final
