@@ -21,9 +21,15 @@ iteration violations   minutes
 7         12,560       5.4
 8         11,028       7.5
 9         9,002        8.2
+10        6,341        11.8
+11        5,008        15.6
+12        4,281        21.6
+13        3,817        25.1
 ========= ============ ==================
 
-The run was still going when this record was committed, so no routed database, final view or GDS exists yet.
+After 14 iterations and about 170 minutes the run still had 3,817 violations and each iteration took longer (the
+last four shared the machine with a CI run and the place-6, cts-3 and route-3 runs). It was still going when this
+record was committed, so no routed database, final view or GDS exists yet.
 
 At the fifth iteration 16,759 of the 17,249 violations lay in the regressor bank (x = 20 to 80 um, y = 80 to 140 um),
 the same area where global routing first overflowed. They are shorts, end-of-line keep-outs and cut spacing on M2 to

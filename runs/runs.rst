@@ -130,7 +130,7 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      -
      -
-     - 9,002 at iteration 9, still running
+     - 3,817 at iteration 13, still running
      -
    * - place-6
      - this commit

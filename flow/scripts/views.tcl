@@ -89,7 +89,7 @@ switch $view {
   sdc {
     # CONSTRAINTS
     # Each mode's constraints are written as the timer reads them on the final layout: the reference pins of the port
-    # delays are resolved, and the file no longer needs signoff's helper.
+    # delays are resolved, and the file no longer sources signoff's sdc.tcl.
     set mode $::env(VIEW_MODE)
     read_libraries {slow fast}
     read_timing {slow fast} $project_root/constraints/$design.$mode.sdc

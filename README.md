@@ -34,7 +34,7 @@ macros under the notch and the filter history and coefficient macros in the midd
 | SLVT share | at most 35% of cells | 26.87% | route-2 |
 | utilization of the L | 52% at the floorplan | 51.5% at the floorplan, 54.5% after global route | place-5, route-2 |
 | routing overflow | none | 0 after 3 rounds (9 on route-2) | route-3 |
-| detailed routing, DRC | no violation | not finished: 9,002 violations after iteration 9, 96 minutes in | droute-1 |
+| detailed routing, DRC | no violation | not finished: 3,817 violations after iteration 13, about 170 minutes in | droute-1 |
 | static IR drop | 2% per rail | not run (needs the routed database) | |
 | setup and hold, both modes, SS and FF, extracted | signoff | not run (needs the routed database) | |
 | GDS, LVS, hand-off views | signoff | not built (the steps ran on placed databases only) | |
@@ -64,7 +64,8 @@ Open:
   views, `make signoff` and the whole signoff run follow a routed database
 - core_clk misses its insertion and skew limits at SS: 369 ps and 86 ps on route-2, 354 ps and 99 ps on cts-3, for
   350 ps and 80 ps. The band-limiting filter's gated clock, whose sinks spread over the middle of the L, sets both
-  (runs/cts-2.rst, runs/cts-3.rst)
+  (runs/cts-2.rst, runs/cts-3.rst). Both stand in `signoff/pending`, which gets the rows of the whole signoff run
+  once it has been made
 - setup at SS misses at global route in the band-limiting filter: by 27.9 ps on route-2 and 11.3 ps on route-3
 - RTL freeze is not declared yet; it follows the whole signoff run
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
