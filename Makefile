@@ -185,6 +185,10 @@ clean_flow:
 # check read the placed database.
 SIGNOFF_CONFIG := signoff/lomond_dpdo.toml
 SIGNOFF_OUT := build/signoff
+# The whole run may take more cores than the flow's stages, whose results do not depend on it. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_CORES ?= $(NUM_CORES)
+SIGNOFF_FLAGS ?=
 
 .PHONY: test bench early floorplan_check scan_sim ci signoff final_checks measure clock_tree final_scan_sim reset_sim \
   abstract_check
@@ -216,7 +220,7 @@ CHECKS_OUT := $(BUILD)/checks
 
 signoff: $(BUILD)/6_final.gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory -k final_checks || status=1; \
 	exit $$status
 

@@ -162,8 +162,18 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - 0 after 3 rounds
      - not run
      - 21,145
+   * - cts-4
+     - this commit, clock tree stage with ``flow/scripts/clone_gates.tcl`` sourced ahead of the SRAM clock pins
+     - as place-3
+     - clock tree on the place-6 database with 51 copies of the large clock gates; not taken into the flow
+     - -52.4
+     - -470.0
+     - 6.8 (FF, after repair)
+     -
+     - not run
+     - 21,093
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``,
 ``place-5.rst``, ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``,
-``cts-3.rst`` and ``route-3.rst``. ``3_place.rst`` describes the placed database of place-4, and
+``cts-3.rst``, ``route-3.rst`` and ``cts-4.rst``. ``3_place.rst`` describes the placed database of place-4, and
 ``offsets-route-2.rst`` gives the offset list against the route-2 tree.

@@ -39,7 +39,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # POWER
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # STRUCTURE
 [[allow]]

@@ -101,26 +101,66 @@ module lomond_dpdo_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // PIN DRIVERS
+  // The simulator (Verilator 5.046) evaluates logic that depends only on a variable written by a class method once,
+  // at settle time, and logic that also depends on registers one clock edge late. A module process therefore copies
+  // the variables onto the pins whenever one of them changes.
+  logic core_rst_n_pin;
+  logic ref_valid_pin;
+  logic [47:0] ref_data_pin;
+  logic fb_rst_n_pin;
+  logic obs_valid_pin;
+  logic [55:0] obs_data_pin;
+  logic apb_rst_n_pin;
+  logic apb_psel_pin;
+  logic apb_penable_pin;
+  logic apb_pwrite_pin;
+  logic [13:0] apb_paddr_pin;
+  logic [31:0] apb_pwdata_pin;
+  logic [3:0] apb_pstrb_pin;
+  logic [2:0] apb_pprot_pin;
+
+  initial begin : pin_drivers
+    forever begin
+      core_rst_n_pin = core_rst_n;
+      ref_valid_pin = ref_valid;
+      ref_data_pin = ref_data;
+      fb_rst_n_pin = fb_rst_n;
+      obs_valid_pin = obs_valid;
+      obs_data_pin = obs_data;
+      apb_rst_n_pin = apb_rst_n;
+      apb_psel_pin = apb_psel;
+      apb_penable_pin = apb_penable;
+      apb_pwrite_pin = apb_pwrite;
+      apb_paddr_pin = apb_paddr;
+      apb_pwdata_pin = apb_pwdata;
+      apb_pstrb_pin = apb_pstrb;
+      apb_pprot_pin = apb_pprot;
+      @(core_rst_n or ref_valid or ref_data or fb_rst_n or obs_valid or obs_data or apb_rst_n or apb_psel or
+        apb_penable or apb_pwrite or apb_paddr or apb_pwdata or apb_pstrb or apb_pprot);
+    end
+  end
+
   lomond_dpdo dut (
     .core_clk    (core_clk),
-    .core_rst_n  (core_rst_n),
-    .ref_valid   (ref_valid),
-    .ref_data    (ref_data),
+    .core_rst_n  (core_rst_n_pin),
+    .ref_valid   (ref_valid_pin),
+    .ref_data    (ref_data_pin),
     .cap_trigger (cap_trigger),
     .cap_phase   (cap_phase),
     .fb_clk      (fb_clk),
-    .fb_rst_n    (fb_rst_n),
-    .obs_valid   (obs_valid),
-    .obs_data    (obs_data),
+    .fb_rst_n    (fb_rst_n_pin),
+    .obs_valid   (obs_valid_pin),
+    .obs_data    (obs_data_pin),
     .apb_clk     (apb_clk),
-    .apb_rst_n   (apb_rst_n),
-    .apb_psel    (apb_psel),
-    .apb_penable (apb_penable),
-    .apb_pwrite  (apb_pwrite),
-    .apb_paddr   (apb_paddr),
-    .apb_pwdata  (apb_pwdata),
-    .apb_pstrb   (apb_pstrb),
-    .apb_pprot   (apb_pprot),
+    .apb_rst_n   (apb_rst_n_pin),
+    .apb_psel    (apb_psel_pin),
+    .apb_penable (apb_penable_pin),
+    .apb_pwrite  (apb_pwrite_pin),
+    .apb_paddr   (apb_paddr_pin),
+    .apb_pwdata  (apb_pwdata_pin),
+    .apb_pstrb   (apb_pstrb_pin),
+    .apb_pprot   (apb_pprot_pin),
     .apb_pready  (apb_pready),
     .apb_prdata  (apb_prdata),
     .apb_pslverr (apb_pslverr),

@@ -1,0 +1,89 @@
+# Copies of the large clock gates, for the clock tree stage. Sourced ahead of the tree, after the placed database is
+# loaded and $block is set. Run cts-4 (runs/cts-4.rst) sourced it in a copy of cts.tcl ahead of the SRAM clock pins.
+
+# A unit's clock gate feeds every register of the unit, spread over up to 150 um, and the tree below it sets the
+# deepest branch of core_clk. Each gate with more than 160 registers gets one copy for each group of about 128
+# registers that lie near each other. The copies share the enable and test inputs, so every register sees the same
+# gating.
+proc cluster_sinks {points count} {
+  set step [expr {[llength $points] / $count}]
+  set centers {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend centers [lrange [lindex $points [expr {$i * $step}]] 1 2]
+  }
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set groups [lrepeat $count {}]
+    foreach point $points {
+      lassign $point item x y
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach center $centers {
+        lassign $center cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $index
+        }
+        incr index
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    set centers {}
+    foreach group $groups {
+      if {![llength $group]} {
+        lappend centers {0 0}
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach point $group {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+      }
+      lappend centers [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+  }
+  return [list $groups $centers]
+}
+
+# COPIES
+set clone_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] -> x y
+    lappend points [list $iterm $x $y]
+  }
+  set count [expr {([llength $points] + 127) / 128}]
+  if {[llength $points] <= 160 || $count < 2} continue
+  lassign [cluster_sinks [lsort -integer -index 1 $points] $count] groups centers
+  for {set index 1} {$index < $count} {incr index} {
+    set group [lindex $groups $index]
+    if {![llength $group]} continue
+    lassign [lindex $centers $index] x y
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone$index]
+    $copy setLocation [expr {int($x)}] [expr {int($y)}]
+    $copy setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gated getName]_clone$index]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr clone_count
+  }
+  lassign [lindex $centers 0] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+}
+global_connect
+detailed_placement
+puts "clock gate copies added: $clone_count"
