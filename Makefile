@@ -30,7 +30,7 @@ $(BUILD)/%.stamp: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 # Synthesis reads only the first clock's period from the SDC.
-synth_inputs := flow/config.mk flow/sources.mk $(RTL_PATHS)
+synth_inputs := flow/config.mk flow/sources.mk flow/scripts/synth_canonicalize.tcl $(RTL_PATHS)
 synth_settings := $(DONT_USE) $(NUM_CORES) $(RTL_FILES) $(shell grep -m1 create_clock constraints/lomond_dpdo.func.sdc)
 floorplan_inputs := flow/scripts/floorplan.tcl $(STAGE_COMMON) $(BUILD)/1_synth.odb
 pdn_inputs := flow/scripts/pdn.tcl $(STAGE_COMMON) $(BUILD)/2_floorplan.odb

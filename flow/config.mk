@@ -18,6 +18,8 @@ export CORNER = WC
 # The stock adder map (FAx1, HAxp5) and ABC inside synth give slow carry chains at 1 GHz.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# Register arrays are mapped before synth, so every flop keeps its RTL name.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_canonicalize.tcl
 # The first threshold voltage named gives the flops and the clock buffers.
 export ASAP7_USE_VT = LVT RVT SLVT
 
