@@ -172,8 +172,79 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - not run
      - 21,093
+   * - preview-1
+     - 5b154f8
+     - as place-3
+     - signoff ``--only`` of 19 netlist, layout and timing checks on the route-3 database
+     -
+     -
+     -
+     -
+     - not run
+     -
+   * - droute-2
+     - 5b154f8
+     - as place-3
+     - detailed routing of route-3 on 12 threads; not finished at this commit
+     -
+     -
+     -
+     -
+     - 856 at iteration 15, still running
+     -
+   * - synth-6
+     - cb6db26
+     - as place-3
+     - synthesis with register arrays mapped word by word
+     -
+     -
+     -
+     -
+     -
+     - 18,836 (122,179 cells)
+   * - place-7
+     - cb6db26
+     - as place-3
+     - placement of synth-6 (the placer raised the target density to 0.67)
+     - -4.0
+     - -5.3
+     - -13.7
+     - 1,152 tracks in 889 tiles (probe)
+     - not run
+     - 20,107
+   * - cts-5
+     - cb6db26
+     - as place-3
+     - clock tree stage on place-7
+     - -17.8
+     - -55.8
+     - 7.7 (FF, after repair)
+     -
+     - not run
+     - 20,792
+   * - route-4
+     - cb6db26
+     - as place-3
+     - global route stage on cts-5
+     - -35.4
+     - -301.7
+     - 4.2 (FF)
+     - 0 after 9 rounds
+     - not run
+     - 20,856
+   * - place-8
+     - this commit
+     - as place-3
+     - placement without cell padding, with a 70% partial blockage over the regressor bank during global placement (bank-1)
+     - -4.0
+     - -4.9
+     - -13.8
+     - 156 tracks in 137 tiles (probe)
+     - not run
+     - 20,129
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``,
 ``place-5.rst``, ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``,
-``cts-3.rst``, ``route-3.rst`` and ``cts-4.rst``. ``3_place.rst`` describes the placed database of place-4, and
+``cts-3.rst``, ``route-3.rst``, ``cts-4.rst``, ``preview-1.rst``, ``droute-2.rst``,
+``synth-6.rst`` and ``bank-1.rst``. ``3_place.rst`` describes the placed database of place-4, and
 ``offsets-route-2.rst`` gives the offset list against the route-2 tree.

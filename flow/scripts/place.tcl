@@ -77,9 +77,16 @@ unset_case_analysis [get_ports scan_en]
 # GLOBAL PLACEMENT
 # Neither mode of the placer serves here. Routability mode reads the notch as congested, since net boxes across it put
 # demand on tiles without tracks, and it spent most of a 45 minute run there without change. Timing mode rebuffers the
-# whole netlist at each of its iterations, about 20 minutes each. A target density of 0.72 packed the regressor bank
-# until global and detailed routing crowded there; 0.60 spreads it into the free area of the L.
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+# whole netlist at each of its iterations, about 20 minutes each.
+# The regressor bank's operand multiplexers are the densest logic in pins and local wires, and detailed routing stalled
+# there at the density of the rest of the L. A partial blockage takes 30% of the room over the bank's area, so the
+# bank is spread to about 0.42 while the rest of the L takes 0.60, and cell padding is left off to make that room. The
+# blockage is removed once the cells are spread, because the legalizer stalled on it in a trial (run bank-1).
+set unit [$block getDbUnitsPerMicron]
+set blockage [odb::dbBlockage_create $block [expr {10 * $unit}] [expr {60 * $unit}] [expr {100 * $unit}] [expr {160 * $unit}]]
+$blockage setMaxDensity 70
+global_placement -density 0.60
+odb::dbBlockage_destroy $blockage
 source $project_root/flow/scripts/stitch.tcl
 
 # ELECTRICAL REPAIR

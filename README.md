@@ -8,40 +8,42 @@ also applies the current coefficients to the same regressors and accumulates the
 one flat ASAP7 block, `lomond_dpdo`, with core_clk at 1.0 GHz, fb_clk, apb_clk and scan_clk, and 12 SRAM macros at the
 chosen four lanes.
 
-![Placed layout (run place-6)](runs/3_place.png)
+![Placed layout (run place-8)](runs/3_place.png)
 
-The picture shows the placed design of run place-6: the L outline with the notch at the northeast corner, the capture
+The picture shows the placed design of run place-8: the L outline with the notch at the northeast corner, the capture
 column on the west edge, lanes on the north edge of the west arm and the south edge of the south arm, the reference
-macros under the notch and the filter history and coefficient macros in the middle. The colors are placement density.
+macros under the notch and the filter history and coefficient macros in the middle. The colors are placement density;
+the sparser square in the west arm is the regressor bank, which the place stage spreads (runs/bank-1.rst).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| lanes | 4 to 6 | 4 | bench workload, c9d669c |
-| cycles per feedback sample | 434 / LANES + 1 = 109.5 | 109.11 | bench workload, c9d669c |
-| cycles of a four-phase fit | recorded | 112,040 | bench workload, c9d669c |
-| instances at synthesis | about 50,000 planned, 150,000 at most | 124,514 cells | place-5, 7bf2de4 |
-| line and branch coverage | 90% each | 99.6% of lines, 99.3% of branches | signoff coverage, a4ec0bf |
-| bench, mutants | pass | pass (28 of 30 and 18 of 20 mutants) | signoff --only, a4ec0bf |
-| crossings and netlist structure | signoff | pass, on the clock tree database | cts-2, a4ec0bf |
-| core_clk setup at SS | met | -11.3 ps, TNS -63.1 ps at global route (-27.9 ps on route-2) | route-3, 7c07a16 |
-| hold at SS and FF | met | +11.7 ps (SS), +10.0 ps (FF) at global route | route-3, 7c07a16 |
-| core_clk insertion and skew at SS | 350 ps, 80 ps | 369.4 ps mean, 86.0 ps skew (15 SRAM offsets left out): **missed** | route-2, `scripts/clock_tree.py` with placement parasitics |
-| fb_clk insertion and skew at SS | 350 ps, 80 ps | 208.4 ps mean, 26.4 ps skew | route-2, as above |
-| scheduled offsets | core_clk only, within 100 ps of the mean | 15 SRAM clock pins, 14 at about -50 ps and one at +48 ps | `constraints/lomond_dpdo.offsets.csv`, route-2 |
-| hold-buffer share | under 10% of cell area | 1.90% (4,444 buffers, 324.0 um2) | route-2 |
-| SLVT share | at most 35% of cells | 26.87% | route-2 |
-| utilization of the L | 52% at the floorplan | 51.5% at the floorplan, 54.5% after global route | place-5, route-2 |
-| routing overflow | none | 0 after 3 rounds (9 on route-2) | route-3 |
-| detailed routing, DRC | no violation | not finished: 3,817 violations after iteration 13, about 170 minutes in | droute-1 |
+| lanes | 4 to 6 | 4 | bench workload, aeaf153 |
+| cycles per feedback sample | 434 / LANES + 1 = 109.5 | 109.11 | bench workload, aeaf153 |
+| cycles of a four-phase fit | recorded | 112,082 | bench workload, aeaf153 |
+| instances at synthesis | about 50,000 planned, 150,000 at most | 122,179 cells, 18,836 um2 with macros | synth-6, cb6db26 |
+| line and branch coverage | 90% each | 99.6% of lines, 99.3% of branches | `make bench`, aeaf153 |
+| bench, mutants | pass | pass (28 of 30 and 18 of 20 mutants) | `make bench`, aeaf153 |
+| equivalence, crossings, structure, size | signoff | pass, on the globally routed database | preview-1, 5b154f8 |
+| netlist against the RTL (rtl) | signoff | fail on route-3 (620 registers, packed arrays); pass on the synth-6 database | preview-1, synth-6 |
+| gate-level bench (gatesim) | signoff | fail on route-3, from a bench fault under Verilator; fixed in the bench, the whole check not rerun | preview-1 |
+| core_clk setup at SS | met | -35.4 ps, TNS -301.7 ps at global route | route-4, cb6db26 |
+| hold at SS and FF | met | +18.3 ps (SS), +4.2 ps (FF) at global route | route-4, cb6db26 |
+| core_clk insertion and skew at SS | 350 ps, 80 ps | 364.0 ps mean: **missed**; 66.2 ps skew (15 SRAM offsets left out) | route-4, `scripts/clock_tree.py` with placement parasitics |
+| fb_clk insertion and skew at SS | 350 ps, 80 ps | 181.4 ps mean, 28.6 ps skew | route-4, as above |
+| scheduled offsets | core_clk only, within 100 ps of the mean | 15 SRAM clock pins listed; 3 no longer match the route-4 tree: **missed** | `constraints/lomond_dpdo.offsets.csv`, route-4 |
+| hold-buffer share | under 10% of cell area | 1.86% (4,290 buffers, 312.7 um2) | route-4, `scripts/measure_design.py` |
+| SLVT share | at most 35% of cells | 27.85% | route-4, as above |
+| utilization of the L | 52% at the floorplan | 51.5% at the floorplan, 55.1% after global route | place-5, route-4 |
+| routing overflow | none | 0 after 9 rounds at global route; the place-8 probe cut overflow from 1,152 to 156 tracks | route-4, bank-1 |
+| detailed routing, DRC | no violation | not converged: 856 violations after iteration 15 on route-3, all in the regressor bank | droute-2 |
 | static IR drop | 2% per rail | not run (needs the routed database) | |
 | setup and hold, both modes, SS and FF, extracted | signoff | not run (needs the routed database) | |
-| GDS, LVS, hand-off views | signoff | not built (the steps ran on placed databases only) | |
+| GDS, LVS, hand-off views | signoff | not built (need the routed database) | |
 
-The block is **not signed off**, and the whole signoff run has not been made yet. The flow now has every stage to
-the GDS and the hand-off views, but the first detailed routing (droute-1) had not converged when this was committed,
-so no final database, GDS or whole signoff run exists. Every check that has not been run is listed above as not run.
+The block is **not signed off**, and the whole signoff run has not been made yet: no detailed routing has converged, so
+no final database, GDS or hand-off view exists. Every check that has not been run is listed above as not run.
 
 ## Status
 
@@ -50,24 +52,34 @@ Closed:
 - the full RTL at four lanes, with the bit-exact reference model (`model/`) and the self-checking testbench (`tb/`),
   which passes all twelve runs in signoff, with line and branch coverage and mutants over their bars
 - constraints for the functional and scan shift modes (`constraints/`), and the crossings and the unread APB
-  protection inputs listed in the signoff configuration (signoff's crossings and structure checks pass)
-- synthesis, the L floorplan, macro and pin placement, the power grid, scan flop swap, chain stitching by location,
-  placement, clock trees with scheduled SRAM clock offsets, and global routing with repair (`flow/`)
+  protection inputs listed in the signoff configuration (signoff's crossings, structure and equivalence checks pass)
+- synthesis that keeps every flip-flop's RTL name (signoff's rtl check passes on the synthesized database), the L
+  floorplan, macro and pin placement, the power grid, scan flop swap, chain stitching by location, placement with the
+  regressor bank spread, clock trees with scheduled SRAM clock offsets, global routing with repair, and the detailed
+  routing, finishing, GDS and view stages (`flow/`)
 - our own scripts for utilization, SLVT and hold-buffer shares, clock insertion and skew and the offset list
   (`scripts/measure_design.py`, `scripts/clock_tree.py`), each seen to fail on bad inputs in `tests/`
 
 Open:
-- detailed routing has not converged yet: its violations lie in the regressor bank (x 20 to 80 um, y 80 to 140 um),
-  where global routing also overflowed first. The place stage now uses a target density of 0.60, which cut that
-  overflow to a third at global route (place-6); its clock tree (cts-3) reads -5.3 ps of setup, and its global route
-  (route-3) clears overflow in 3 rounds instead of 9 and reads -11.3 ps. The final database, fill, GDS, hand-off
-  views, `make signoff` and the whole signoff run follow a routed database
-- core_clk misses its insertion and skew limits at SS: 369 ps and 86 ps on route-2, 354 ps and 99 ps on cts-3, for
-  350 ps and 80 ps. The band-limiting filter's gated clock, whose sinks spread over the middle of the L, sets both
-  (runs/cts-2.rst, runs/cts-3.rst). Both stand in `signoff/pending`, which gets the rows of the whole signoff run
-  once it has been made
-- setup at SS misses at global route in the band-limiting filter: by 27.9 ps on route-2 and 11.3 ps on route-3
-- RTL freeze is not declared yet; it follows the whole signoff run
+- detailed routing has not converged on any placement yet. Both trials (droute-1, droute-2) stalled in the regressor
+  bank, whose operand multiplexers are the densest logic in pins and wires; droute-2 still had 856 violations after
+  iteration 15. The place stage now spreads the bank with a partial blockage (place-8, runs/bank-1.rst), which cut the
+  global route probe's overflow by a factor of seven. The final database, GDS, hand-off views, `make signoff` and the
+  whole signoff run follow a routed database
+- core_clk misses its insertion limit at SS: 364.0 ps on route-4 for 350 ps. The unit clock gates drive up to 2,234
+  registers each, and the tree below the deepest of them sets the latency that every other branch is padded to. Copies
+  of the large gates (run cts-4, `flow/scripts/clone_gates.tcl`, not in the flow yet) brought the mean to 315.1 ps but
+  cost 52 ps of setup in the filter and broke the slew limit on an enable; see runs/cts-4.rst
+- three SRAM clock pins no longer match the offset list on the route-4 tree: the filter history clocks at -72.3 and
+  -70.0 ps and the phase 0 feedback read clock at +19.7 ps, against -50 +- 20 ps. The list is redone once the tree
+  settles
+- setup at SS misses at global route: by 35.4 ps on route-4
+- signoff's gatesim failed on the route-3 netlists because the bench wrote the DUT inputs from class methods, which
+  Verilator 5.046 evaluates late (runs/preview-1.rst). The bench now drives its pins from a module process; the
+  failing cases pass in a scratch rebuild, but the whole gatesim check has not run since
+- signoff's rtl check failed on the route-3 netlist; it passes on the synth-6 database, and the routed database will
+  show it once built
+- RTL freeze is not declared yet; it follows the whole signoff run. The RTL is unchanged since cc774b5
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
 - four mutants survive the bench (the check passes at 28 of 30 and 18 of 20). Each changes nothing that the
   specification fixes: the reset value of a cycle counter's carry flag, which START overwrites; a stray pipeline valid
@@ -83,6 +95,8 @@ Open:
   built tree by `scripts/clock_tree.py`
 - hold buffers are counted by the names that repair gives them (`hold<N>`), so buffers added under other names would
   be missed
+- synthesis maps every register array in its first step, so ORFS's memory size guard no longer sees an inferred
+  memory; a large array added to the RTL would not be flagged
 
 ## Using the repository
 
@@ -90,13 +104,14 @@ Open:
 lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
 database, the floorplan and scan target check, and the shift simulation through every chain. On a clean clone of
-commit 7c07a16 it took 31 minutes on 4 threads, beside a detailed routing run on 12 threads.
+commit 6e9b0d1 it took 30 minutes on 4 threads, beside other runs.
 
 `make signoff` runs outside CI. It builds every stage from a clean checkout to the GDS and the hand-off views, runs
 the whole `signoff run signoff/lomond_dpdo.toml` (both modes, SS and FF), and then our own scripts on the final
 database: utilization, SLVT and hold-buffer shares, clock insertion and skew with the offset list, the shift
 simulation through every chain, the four-state reset simulation and the abstract check. Every check runs even when
-an earlier one fails, and the target fails if any did.
+an earlier one fails, and the target fails if any did. `SIGNOFF_CORES` sets the signoff run's cores, and
+`SIGNOFF_FLAGS=--record` writes its figures to `runs/signoff.csv`.
 
 | target | what it builds or runs |
 |---|---|
@@ -121,7 +136,8 @@ routing runs on 12 threads and every other stage on 4.
 
 The project needs the machine's `signoff` command, which is the project's sign-off, and OpenROAD-flow-scripts with
 the ASAP7 platform, Yosys with read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with pytest, and
-GNU make. `.ci/run` checks that the tools are there and installs Icarus Verilog and pytest when they are missing.
+GNU make. `.ci/run` checks that the tools are there and installs Icarus Verilog and pytest when they are missing
+(pytest through pip, or through apt where the system Python takes no pip packages).
 
 ## Layout of the repository
 
