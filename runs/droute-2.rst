@@ -2,8 +2,8 @@ droute-2: detailed routing of route-3
 =====================================
 
 The detailed routing stage ran unchanged on the route-3 database (place-6 at a target density of 0.60, clock tree
-cts-3), on 12 threads, from commit 5b154f8's flow. Against droute-1 on route-2 (density 0.72) it started lower and fell
-faster, but stalled in the same place:
+cts-3), on 12 threads, from commit 5b154f8's flow, and was stopped after iteration 18. Against droute-1 on route-2
+(density 0.72) it started lower and fell faster, but stalled in the same place:
 
 ========= ============ ============
 iteration droute-1     droute-2
@@ -24,13 +24,15 @@ iteration droute-1     droute-2
 13        3,817        1,014
 14                     897
 15                     856
+16                     825
+17                     825
+18                     706
 ========= ============ ============
 
-The first ten iterations took about 90 minutes. From then on each iteration took 15 to 25 minutes and removed 5 to 10%
-of what was left, with the machine mostly idle: the remaining violations lie in a few dense tiles, which the router
-works on with few threads. After about 175 minutes it had 856 violations, and it was still running when this record
-was committed. At that rate it does not converge within a working session, so no routed database, GDS, hand-off view or
-whole signoff run exists yet.
+The first ten iterations took about 90 minutes. From then on each iteration took 15 to 25 minutes and removed up to
+15% of what was left, with the machine mostly idle: the remaining violations lie in a few dense tiles, which the router
+works on with few threads. After about 240 minutes it had 706 violations, and it was stopped there to free the cores
+for droute-3 on the spread placement. No routed database, GDS, hand-off view or whole signoff run exists yet.
 
 At iteration 10 the report had 1,986 violations, all in the regressor bank between x = 20 and 80 um and y = 80 and
 140 um, most of them on M2 to M4::

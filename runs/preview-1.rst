@@ -48,8 +48,18 @@ computed after the fb_clk and core_clk edges that sample them. The captures ran 
 saw a drop (``REF_GAP``), the fit stopped at ``FIT_CYCLES`` 57, and the vectors test found 28 of 434 entries wrong.
 
 The bench now drives the pins from a module process that copies the class's variables whenever one changes
-(``tb/lomond_dpdo_tb.sv``, section PIN DRIVERS). With it, in a scratch rebuild of signoff's gate-level bench, all
-twelve RTL runs passed, as did the final netlist's twelve runs from one random start, its workload run from all ones,
-and the synthesized netlist's vectors and resets runs. The whole gatesim check was not rerun there. signoff's function checks on the new bench (``make bench``) pass, with coverage
-and mutants unchanged (99.6% of lines, 99.3% of branches, 28 of 30 and 18 of 20 mutants). The four-phase fit now
-takes 112,082 cycles instead of 112,040, since the accesses lost their extra wait state.
+(``tb/lomond_dpdo_tb.sv``, section PIN DRIVERS). With it, in a scratch rebuild of signoff's gate-level bench, all twelve
+RTL runs passed, as did the final netlist's twelve runs from one random start, its workload run from all ones, and the
+synthesized netlist's vectors and resets runs. The whole gatesim check was not rerun there. signoff's function checks on
+the new bench (``make bench``) pass, with coverage and mutants unchanged (99.6% of lines, 99.3% of branches, 28 of 30
+and 18 of 20 mutants). The four-phase fit now takes 112,082 cycles instead of 112,040, since the accesses lost their
+extra wait state.
+preview-2
+---------
+
+The same scratch configuration ran ``--only gatesim`` on the same route-3 database with the bench of commit 61a36e0 (4
+threads, 16 minutes)::
+
+    PASS  gatesim      24 of 24 items passed, 963 s
+
+Every bench run passes on the synthesized and the route-3 netlists, from three random starts and from all ones.

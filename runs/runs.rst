@@ -185,12 +185,12 @@ overflow from then on. DRC is the detailed router's count of violations at its e
    * - droute-2
      - 5b154f8
      - as place-3
-     - detailed routing of route-3 on 12 threads; not finished at this commit
+     - detailed routing of route-3 on 12 threads; stopped after iteration 18
      -
      -
      -
      -
-     - 856 at iteration 15, still running
+     - 706 at iteration 18
      -
    * - synth-6
      - cb6db26
@@ -235,16 +235,67 @@ overflow from then on. DRC is the detailed router's count of violations at its e
    * - place-8
      - this commit
      - as place-3
-     - placement without cell padding, with a 70% partial blockage over the regressor bank during global placement (bank-1)
+     - placement without cell padding, with a 70% partial blockage over the regressor bank during global placement
+       (bank-1)
      - -4.0
      - -4.9
      - -13.8
      - 156 tracks in 137 tiles (probe)
      - not run
      - 20,129
+   * - cts-6
+     - 61a36e0
+     - as place-3
+     - clock tree stage on place-8
+     - -9.3
+     - -25.2
+     - 8.1 (FF, after repair)
+     -
+     - not run
+     - 20,830
+   * - cts-7
+     - this commit
+     - as place-3
+     - clock tree stage on place-8 with 24 copies of the large clock gates and electrical repair after them
+     - -28.8
+     - -203.6
+     - 6.7 (FF, after repair)
+     -
+     - not run
+     - 20,769
+   * - preview-2
+     - 61a36e0
+     - as place-3
+     - signoff ``--only gatesim`` on the route-3 database with the bench's pin drivers: pass
+     -
+     -
+     -
+     -
+     - not run
+     -
+   * - route-5
+     - this commit
+     - as place-3
+     - global route stage on cts-7
+     - -43.1
+     - -419.6
+     - 9.6 (FF)
+     - 0 after 4 rounds
+     - not run
+     - 20,819
+   * - droute-3
+     - this commit
+     - as place-3
+     - detailed routing of route-5 on 12 threads; not finished at this commit
+     -
+     -
+     -
+     -
+     - 34,799 at iteration 1, still running
+     -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``,
 ``place-5.rst``, ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``,
-``cts-3.rst``, ``route-3.rst``, ``cts-4.rst``, ``preview-1.rst``, ``droute-2.rst``,
-``synth-6.rst`` and ``bank-1.rst``. ``3_place.rst`` describes the placed database of place-4, and
+``cts-3.rst``, ``route-3.rst``, ``cts-4.rst``, ``preview-1.rst``, ``droute-2.rst``, ``synth-6.rst``, ``bank-1.rst``
+and ``cts-7.rst`` (cts-6 and cts-7). ``3_place.rst`` describes the placed database of place-4, and
 ``offsets-route-2.rst`` gives the offset list against the route-2 tree.

@@ -1,10 +1,7 @@
-# Copies of the large clock gates, for the clock tree stage. Sourced ahead of the tree, after the placed database is
-# loaded and $block is set. Run cts-4 (runs/cts-4.rst) sourced it in a copy of cts.tcl ahead of the SRAM clock pins.
-
 # A unit's clock gate feeds every register of the unit, spread over up to 150 um, and the tree below it sets the
-# deepest branch of core_clk. Each gate with more than 160 registers gets one copy for each group of about 128
+# deepest branch of core_clk. Each gate with more than 320 registers gets one copy for each group of about 256
 # registers that lie near each other. The copies share the enable and test inputs, so every register sees the same
-# gating.
+# gating. Groups of 128 left two copies of one gate up to 84 ps apart (run cts-4).
 proc cluster_sinks {points count} {
   set step [expr {[llength $points] / $count}]
   set centers {}
@@ -58,8 +55,8 @@ foreach inst [$block getInsts] {
     lassign [$iterm getAvgXY] -> x y
     lappend points [list $iterm $x $y]
   }
-  set count [expr {([llength $points] + 127) / 128}]
-  if {[llength $points] <= 160 || $count < 2} continue
+  set count [expr {([llength $points] + 255) / 256}]
+  if {[llength $points] <= 320 || $count < 2} continue
   lassign [cluster_sinks [lsort -integer -index 1 $points] $count] groups centers
   for {set index 1} {$index < $count} {incr index} {
     set group [lindex $groups $index]

@@ -10,6 +10,13 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 # takes, at 19 ohm/um.
 set_wire_rc -clock -layer M5
 
+# CLOCK GATE COPIES
+# The copies share each gate's enable, whose net then spans the unit and breaks the slew limit until it is buffered.
+source [file join [file dirname [info script]] clone_gates.tcl]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # SRAM CLOCK PINS
 # The tree builder puts every macro clock pin on one macro tree, which clocks the SRAMs well ahead of their registers
 # and turns the difference into hold buffers at every macro input. The pins leave their nets for the build, and each

@@ -27,16 +27,16 @@ the sparser square in the west arm is the regressor bank, which the place stage 
 | bench, mutants | pass | pass (28 of 30 and 18 of 20 mutants) | `make bench`, aeaf153 |
 | equivalence, crossings, structure, size | signoff | pass, on the globally routed database | preview-1, 5b154f8 |
 | netlist against the RTL (rtl) | signoff | fail on route-3 (620 registers, packed arrays); pass on the synth-6 database | preview-1, synth-6 |
-| gate-level bench (gatesim) | signoff | fail on route-3, from a bench fault under Verilator; fixed in the bench, the whole check not rerun | preview-1 |
-| core_clk setup at SS | met | -35.4 ps, TNS -301.7 ps at global route | route-4, cb6db26 |
-| hold at SS and FF | met | +18.3 ps (SS), +4.2 ps (FF) at global route | route-4, cb6db26 |
-| core_clk insertion and skew at SS | 350 ps, 80 ps | 364.0 ps mean: **missed**; 66.2 ps skew (15 SRAM offsets left out) | route-4, `scripts/clock_tree.py` with placement parasitics |
-| fb_clk insertion and skew at SS | 350 ps, 80 ps | 181.4 ps mean, 28.6 ps skew | route-4, as above |
-| scheduled offsets | core_clk only, within 100 ps of the mean | 15 SRAM clock pins listed; 3 no longer match the route-4 tree: **missed** | `constraints/lomond_dpdo.offsets.csv`, route-4 |
-| hold-buffer share | under 10% of cell area | 1.86% (4,290 buffers, 312.7 um2) | route-4, `scripts/measure_design.py` |
-| SLVT share | at most 35% of cells | 27.85% | route-4, as above |
-| utilization of the L | 52% at the floorplan | 51.5% at the floorplan, 55.1% after global route | place-5, route-4 |
-| routing overflow | none | 0 after 9 rounds at global route; the place-8 probe cut overflow from 1,152 to 156 tracks | route-4, bank-1 |
+| gate-level bench (gatesim) | signoff | pass (24 of 24) on the route-3 netlists with the bench of 61a36e0; failed before from a bench fault under Verilator | preview-2, preview-1 |
+| core_clk setup at SS | met | -43.1 ps, TNS -419.6 ps at global route, in the filter | route-5, this commit |
+| hold at SS and FF | met | +12.9 ps (SS), +9.6 ps (FF) at global route | route-5 |
+| core_clk insertion and skew at SS | 350 ps, 80 ps | 302.5 ps mean; 85.0 ps skew (15 SRAM offsets left out): **missed**, set by the unlisted phase 2 feedback read clock at -43.3 ps | route-5, `scripts/clock_tree.py` with placement parasitics |
+| fb_clk insertion and skew at SS | 350 ps, 80 ps | 175.7 ps mean, 21.3 ps skew | route-5, as above |
+| scheduled offsets | core_clk only, within 100 ps of the mean | 15 SRAM clock pins listed; 3 do not match the route-5 tree: **missed** | `constraints/lomond_dpdo.offsets.csv`, route-5 |
+| hold-buffer share | under 10% of cell area | 1.56% (3,591 buffers, 261.8 um2) | route-5, `scripts/measure_design.py` |
+| SLVT share | at most 35% of cells | 28.61% | route-5, as above |
+| utilization of the L | 52% at the floorplan | 51.5% at the floorplan, 55.0% after global route | place-5, route-5 |
+| routing overflow | none | 0 after 4 rounds at global route; the place-8 probe cut overflow from 1,152 to 156 tracks | route-5, bank-1 |
 | detailed routing, DRC | no violation | not converged: 856 violations after iteration 15 on route-3, all in the regressor bank | droute-2 |
 | static IR drop | 2% per rail | not run (needs the routed database) | |
 | setup and hold, both modes, SS and FF, extracted | signoff | not run (needs the routed database) | |
@@ -55,30 +55,29 @@ Closed:
   protection inputs listed in the signoff configuration (signoff's crossings, structure and equivalence checks pass)
 - synthesis that keeps every flip-flop's RTL name (signoff's rtl check passes on the synthesized database), the L
   floorplan, macro and pin placement, the power grid, scan flop swap, chain stitching by location, placement with the
-  regressor bank spread, clock trees with scheduled SRAM clock offsets, global routing with repair, and the detailed
-  routing, finishing, GDS and view stages (`flow/`)
+  regressor bank spread, clock trees with copies of the large clock gates and scheduled SRAM clock offsets, global
+  routing with repair, and the detailed routing, finishing, GDS and view stages (`flow/`)
 - our own scripts for utilization, SLVT and hold-buffer shares, clock insertion and skew and the offset list
   (`scripts/measure_design.py`, `scripts/clock_tree.py`), each seen to fail on bad inputs in `tests/`
 
 Open:
 - detailed routing has not converged on any placement yet. Both trials (droute-1, droute-2) stalled in the regressor
-  bank, whose operand multiplexers are the densest logic in pins and wires; droute-2 still had 856 violations after
-  iteration 15. The place stage now spreads the bank with a partial blockage (place-8, runs/bank-1.rst), which cut the
-  global route probe's overflow by a factor of seven. The final database, GDS, hand-off views, `make signoff` and the
-  whole signoff run follow a routed database
-- core_clk misses its insertion limit at SS: 364.0 ps on route-4 for 350 ps. The unit clock gates drive up to 2,234
-  registers each, and the tree below the deepest of them sets the latency that every other branch is padded to. Copies
-  of the large gates (run cts-4, `flow/scripts/clone_gates.tcl`, not in the flow yet) brought the mean to 315.1 ps but
-  cost 52 ps of setup in the filter and broke the slew limit on an enable; see runs/cts-4.rst
-- three SRAM clock pins no longer match the offset list on the route-4 tree: the filter history clocks at -72.3 and
-  -70.0 ps and the phase 0 feedback read clock at +19.7 ps, against -50 +- 20 ps. The list is redone once the tree
+  bank, whose operand multiplexers are the densest logic in pins and wires; droute-2 still had 706 violations after
+  iteration 18. The place stage now spreads the bank with a partial blockage (place-8, runs/bank-1.rst), which cut the
+  global route probe's overflow by a factor of seven, and droute-3 routes that placement (34,799 violations after iteration 1 against 38,494 on droute-2). The final database,
+  GDS, hand-off views, `make signoff` and the whole signoff run follow a routed database
+- core_clk meets its insertion limit since the clock tree stage copies the large unit clock gates (302.5 ps on
+  route-5, 364.0 ps without the copies on route-4; runs/cts-4.rst, runs/cts-7.rst), but misses its skew limit by 5 ps:
+  85.0 ps at SS, set by the phase 2 feedback read clock at -43.3 ps, an SRAM clock pin that the offset list leaves out
+- three listed SRAM clock pins do not match the route-5 tree: the phase 0 feedback read clock at -20.6 ps and the
+  upper reference macro's clock at -25.8 ps, against -50 +- 20 ps, and the phase 3 feedback read clock at -61.2 ps,
+  against +50 +- 20 ps. The clock tree stage only delays a pin that is too early; the list is redone once the tree
   settles
-- setup at SS misses at global route: by 35.4 ps on route-4
-- signoff's gatesim failed on the route-3 netlists because the bench wrote the DUT inputs from class methods, which
-  Verilator 5.046 evaluates late (runs/preview-1.rst). The bench now drives its pins from a module process; the
-  failing cases pass in a scratch rebuild, but the whole gatesim check has not run since
+- setup at SS misses at global route by 43.1 ps on route-5, on the filter's multiply paths from `tap` into `low`,
+  which cross between two copies of the filter's clock gate (runs/cts-7.rst)
 - signoff's rtl check failed on the route-3 netlist; it passes on the synth-6 database, and the routed database will
-  show it once built
+  show it once built. Its gatesim check failed there from a bench fault under Verilator 5.046 and passes with the
+  bench's pin drivers (preview-2)
 - RTL freeze is not declared yet; it follows the whole signoff run. The RTL is unchanged since cc774b5
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
 - four mutants survive the bench (the check passes at 28 of 30 and 18 of 20). Each changes nothing that the
