@@ -163,7 +163,8 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - not run
      - 21,145
    * - cts-4
-     - this commit, clock tree stage with ``flow/scripts/clone_gates.tcl`` sourced ahead of the SRAM clock pins
+     - aeaf153, clock tree stage with ``flow/scripts/clone_gates.tcl`` (groups of 128) sourced ahead of the SRAM
+       clock pins
      - as place-3
      - clock tree on the place-6 database with 51 copies of the large clock gates; not taken into the flow
      - -52.4
@@ -233,7 +234,7 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - not run
      - 20,856
    * - place-8
-     - this commit
+     - 61a36e0
      - as place-3
      - placement without cell padding, with a 70% partial blockage over the regressor bank during global placement
        (bank-1)
@@ -254,7 +255,7 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - not run
      - 20,830
    * - cts-7
-     - this commit
+     - b980b6c
      - as place-3
      - clock tree stage on place-8 with 24 copies of the large clock gates and electrical repair after them
      - -28.8
@@ -274,7 +275,7 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - not run
      -
    * - route-5
-     - this commit
+     - b980b6c
      - as place-3
      - global route stage on cts-7
      - -43.1
@@ -284,18 +285,18 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - not run
      - 20,819
    * - droute-3
-     - this commit
+     - b980b6c
      - as place-3
      - detailed routing of route-5 on 12 threads; not finished at this commit
      -
      -
      -
      -
-     - 34,799 at iteration 1, still running
+     - 1,845 at iteration 7, still running
      -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``,
 ``place-5.rst``, ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``,
-``cts-3.rst``, ``route-3.rst``, ``cts-4.rst``, ``preview-1.rst``, ``droute-2.rst``, ``synth-6.rst``, ``bank-1.rst``
-and ``cts-7.rst`` (cts-6 and cts-7). ``3_place.rst`` describes the placed database of place-4, and
+``cts-3.rst``, ``route-3.rst``, ``cts-4.rst``, ``preview-1.rst``, ``droute-2.rst``, ``synth-6.rst``, ``bank-1.rst``,
+``cts-7.rst`` (cts-6 and cts-7) and ``droute-3.rst``. ``3_place.rst`` describes the placed database of place-4, and
 ``offsets-route-2.rst`` gives the offset list against the route-2 tree.

@@ -28,7 +28,7 @@ the sparser square in the west arm is the regressor bank, which the place stage 
 | equivalence, crossings, structure, size | signoff | pass, on the globally routed database | preview-1, 5b154f8 |
 | netlist against the RTL (rtl) | signoff | fail on route-3 (620 registers, packed arrays); pass on the synth-6 database | preview-1, synth-6 |
 | gate-level bench (gatesim) | signoff | pass (24 of 24) on the route-3 netlists with the bench of 61a36e0; failed before from a bench fault under Verilator | preview-2, preview-1 |
-| core_clk setup at SS | met | -43.1 ps, TNS -419.6 ps at global route, in the filter | route-5, this commit |
+| core_clk setup at SS | met | -43.1 ps, TNS -419.6 ps at global route, in the filter | route-5, b980b6c |
 | hold at SS and FF | met | +12.9 ps (SS), +9.6 ps (FF) at global route | route-5 |
 | core_clk insertion and skew at SS | 350 ps, 80 ps | 302.5 ps mean; 85.0 ps skew (15 SRAM offsets left out): **missed**, set by the unlisted phase 2 feedback read clock at -43.3 ps | route-5, `scripts/clock_tree.py` with placement parasitics |
 | fb_clk insertion and skew at SS | 350 ps, 80 ps | 175.7 ps mean, 21.3 ps skew | route-5, as above |
@@ -37,7 +37,7 @@ the sparser square in the west arm is the regressor bank, which the place stage 
 | SLVT share | at most 35% of cells | 28.61% | route-5, as above |
 | utilization of the L | 52% at the floorplan | 51.5% at the floorplan, 55.0% after global route | place-5, route-5 |
 | routing overflow | none | 0 after 4 rounds at global route; the place-8 probe cut overflow from 1,152 to 156 tracks | route-5, bank-1 |
-| detailed routing, DRC | no violation | not converged: 856 violations after iteration 15 on route-3, all in the regressor bank | droute-2 |
+| detailed routing, DRC | no violation | not converged: 706 violations after iteration 18 on route-3 (stopped); 1,845 after iteration 7 on route-5, still running; all in the regressor bank | droute-2, droute-3 |
 | static IR drop | 2% per rail | not run (needs the routed database) | |
 | setup and hold, both modes, SS and FF, extracted | signoff | not run (needs the routed database) | |
 | GDS, LVS, hand-off views | signoff | not built (need the routed database) | |
@@ -64,8 +64,9 @@ Open:
 - detailed routing has not converged on any placement yet. Both trials (droute-1, droute-2) stalled in the regressor
   bank, whose operand multiplexers are the densest logic in pins and wires; droute-2 still had 706 violations after
   iteration 18. The place stage now spreads the bank with a partial blockage (place-8, runs/bank-1.rst), which cut the
-  global route probe's overflow by a factor of seven, and droute-3 routes that placement (34,799 violations after iteration 1 against 38,494 on droute-2). The final database,
-  GDS, hand-off views, `make signoff` and the whole signoff run follow a routed database
+  global route probe's overflow by a factor of seven, and droute-3 routes that placement (1,845 violations after
+  iteration 7, against 5,512 on droute-2, all still in the bank). The final database, GDS, hand-off views, `make signoff` and the whole
+  signoff run follow a routed database
 - core_clk meets its insertion limit since the clock tree stage copies the large unit clock gates (302.5 ps on
   route-5, 364.0 ps without the copies on route-4; runs/cts-4.rst, runs/cts-7.rst), but misses its skew limit by 5 ps:
   85.0 ps at SS, set by the phase 2 feedback read clock at -43.3 ps, an SRAM clock pin that the offset list leaves out
