@@ -15,11 +15,17 @@ iteration droute-2     droute-3
 5         7,673        3,504
 6         6,616        2,418
 7         5,512        1,845
+8         4,316        1,373
+9         3,320        1,051
+10        1,986        685
+11        1,335        537
+12        1,091        292
 ========= ============ ============
 
 From iteration 4 on, droute-3 has half of droute-2's violations or fewer at each step. The first eight iterations took
-about 55 minutes. At iteration 5, 3,499 of the 3,504 violations are still on the regressor bank's nets, now spread over
-the larger area that the bank takes (x = 20 to 80 um, y = 40 to 120 um), most of them on M2 and M3:
+about 55 minutes, and the first thirteen about 80. At iteration 5, 3,499 of the 3,504 violations are still on the
+regressor bank's nets, now spread over the larger area that the bank takes (x = 20 to 80 um, y = 40 to 120 um), most of
+them on M2 and M3:
 
 ========================== ======
 kind (iteration 5)         count
@@ -32,4 +38,5 @@ Lef58CutSpacingTable       214
 Cut Short                  31
 ========================== ======
 
-Whether it converges is not known yet; droute-2 slowed to 5 to 15% an iteration below about 2,000 violations.
+Whether it converges is not known yet. droute-2 slowed to 5 to 15% an iteration below about 2,000 violations, while
+droute-3 still removed 46% in iteration 12.

@@ -292,7 +292,7 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      -
      -
-     - 1,845 at iteration 7, still running
+     - 292 at iteration 12, still running
      -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``,

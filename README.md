@@ -37,7 +37,7 @@ the sparser square in the west arm is the regressor bank, which the place stage 
 | SLVT share | at most 35% of cells | 28.61% | route-5, as above |
 | utilization of the L | 52% at the floorplan | 51.5% at the floorplan, 55.0% after global route | place-5, route-5 |
 | routing overflow | none | 0 after 4 rounds at global route; the place-8 probe cut overflow from 1,152 to 156 tracks | route-5, bank-1 |
-| detailed routing, DRC | no violation | not converged: 706 violations after iteration 18 on route-3 (stopped); 1,845 after iteration 7 on route-5, still running; all in the regressor bank | droute-2, droute-3 |
+| detailed routing, DRC | no violation | not converged: 706 violations after iteration 18 on route-3 (stopped); 292 after iteration 12 on route-5, still running; all in the regressor bank | droute-2, droute-3 |
 | static IR drop | 2% per rail | not run (needs the routed database) | |
 | setup and hold, both modes, SS and FF, extracted | signoff | not run (needs the routed database) | |
 | GDS, LVS, hand-off views | signoff | not built (need the routed database) | |
@@ -64,8 +64,8 @@ Open:
 - detailed routing has not converged on any placement yet. Both trials (droute-1, droute-2) stalled in the regressor
   bank, whose operand multiplexers are the densest logic in pins and wires; droute-2 still had 706 violations after
   iteration 18. The place stage now spreads the bank with a partial blockage (place-8, runs/bank-1.rst), which cut the
-  global route probe's overflow by a factor of seven, and droute-3 routes that placement (1,845 violations after
-  iteration 7, against 5,512 on droute-2, all still in the bank). The final database, GDS, hand-off views, `make signoff` and the whole
+  global route probe's overflow by a factor of seven, and droute-3 routes that placement (292 violations after
+  iteration 12, against 1,091 on droute-2, all still in the bank). The final database, GDS, hand-off views, `make signoff` and the whole
   signoff run follow a routed database
 - core_clk meets its insertion limit since the clock tree stage copies the large unit clock gates (302.5 ps on
   route-5, 364.0 ps without the copies on route-4; runs/cts-4.rst, runs/cts-7.rst), but misses its skew limit by 5 ps:
