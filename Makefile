@@ -18,7 +18,7 @@ STAGE_ENV := PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(BUILD) PLATFORM_DIR=$(FLOW
 SDC := constraints/lomond_dpdo.func.sdc constraints/lomond_dpdo.shift.sdc
 STAGE_COMMON := flow/scripts/load.tcl $(BUILD)/libraries.tcl $(SDC)
 
-.PHONY: flow synth floorplan pdn place cts route detail_route finish gds views image routed_image clean_flow FORCE
+.PHONY: flow synth floorplan pdn place cts route detail_route eco finish gds views image routed_image clean_flow FORCE
 flow: place
 
 # STAMPS
@@ -38,6 +38,7 @@ place_inputs := flow/scripts/place.tcl $(STAGE_COMMON) $(BUILD)/2_pdn.odb
 cts_inputs := flow/scripts/cts.tcl $(STAGE_COMMON) $(BUILD)/3_place.odb
 route_inputs := flow/scripts/route.tcl $(STAGE_COMMON) $(BUILD)/4_cts.odb
 detail_route_inputs := flow/scripts/detail_route.tcl $(STAGE_COMMON) $(BUILD)/5_1_grt.odb
+eco_inputs := flow/scripts/eco.tcl flow/scripts/extract.tcl $(STAGE_COMMON) $(BUILD)/5_2_route.odb
 finish_inputs := flow/scripts/finish.tcl $(STAGE_COMMON) $(BUILD)/5_2_route.odb
 
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.odb
@@ -46,6 +47,7 @@ $(BUILD)/place.stamp: $(BUILD)/2_pdn.odb
 $(BUILD)/cts.stamp: $(BUILD)/3_place.odb
 $(BUILD)/route.stamp: $(BUILD)/4_cts.odb
 $(BUILD)/detail_route.stamp: $(BUILD)/5_1_grt.odb
+$(BUILD)/eco.stamp: $(BUILD)/5_2_route.odb
 $(BUILD)/finish.stamp: $(BUILD)/5_2_route.odb
 
 # SYNTHESIS
@@ -95,6 +97,18 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/route.stamp
 $(BUILD)/5_2_route.odb: $(BUILD)/detail_route.stamp
 	cd $(BUILD) && $(STAGE_ENV) openroad -no_init -threads $(ROUTE_CORES) -exit $(PROJECT_ROOT)/flow/scripts/detail_route.tcl 2>&1 \
 	  | tee 5_2_route.log; test $${PIPESTATUS[0]} -eq 0
+
+# TIMING ECO
+# The routed database's wires are extracted in a session of their own, and the ECO repairs setup and hold against
+# them and reroutes only the nets that it changed. It is a trial stage: the final database is still made from the
+# detailed route's.
+eco: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
+	cd $(BUILD) && $(STAGE_ENV) EXTRACT_DB=5_2_route.odb EXTRACT_SPEF=5_3_eco_input.spef $(OPENROAD) \
+	  $(PROJECT_ROOT)/flow/scripts/extract.tcl 2>&1 | tee 5_3_extract.log; test $${PIPESTATUS[0]} -eq 0
+	cd $(BUILD) && $(STAGE_ENV) openroad -no_init -threads $(ROUTE_CORES) -exit $(PROJECT_ROOT)/flow/scripts/eco.tcl 2>&1 \
+	  | tee 5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
 
 # FINAL DATABASE
 finish: $(BUILD)/6_final.odb

@@ -308,9 +308,10 @@ The die and the core are one L polygon: the bounding box loses its northeast cor
 to the transmit chain's interpolator. The box follows from the synthesized netlist at 52% utilization of the L, with
 every flip-flop counted at the area of its scan flop:
 
-- cells 15,911 um2 and macros 4,020 um2 (LEF outlines) at four lanes, so the core L needs 38,300 um2
-- the L keeps 1 - 0.40 * 0.45 = 82% of its box, and the core is inset 2.16 um from the die, so the box is 222.48 um
-  and the notch 88.56 x 100.44 um (run place-4)
+- cells 15,656 um2 and macros 4,020 um2 (LEF outlines) at four lanes, so the core L needs 37,840 um2 (run synth-6;
+  the first synthesis, run place-4, gave 15,911 um2 and a box of 222.48 um)
+- the L keeps 1 - 0.40 * 0.45 = 82% of its box, and the core is inset 2.16 um from the die, so the box is 220.32 um
+  and the notch 88.56 x 99.36 um, and the core L holds 37,857 um2 (51.98% utilization)
 - every edge of the outline lies on a 1.08 um grid (four rows, twenty sites), so the notch is within half a step of its
   shares
 
