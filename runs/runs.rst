@@ -292,11 +292,43 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      -
      -
-     - 292 at iteration 12, still running
+     - 292 at iteration 12; stopped by the session's end
+     -
+   * - droute-4
+     - b980b6c
+     - as place-3
+     - detailed routing of route-5 on 12 threads, rerun from iteration 0; stopped in iteration 53
+     -
+     -
+     -
+     -
+     - 1 from iteration 32 to 52
+     -
+   * - finish-0
+     - c672cd2
+     - as place-3
+     - final, GDS and view stages on a copy of the route-5 database: GDS, netlists, DEF and LEF written; constraints
+       and timing models from a SPEF of global-route estimates; extraction stopped the final stage (no detailed routes)
+     -
+     -
+     -
+     -
+     - not run
+     -
+   * - eco-0
+     - c672cd2
+     - as place-3
+     - timing ECO steps up to detailed routing on route-5 with a SPEF of global-route estimates: 17 violating
+       endpoints repaired by 35 resizes, 8 clones and 38 pin swaps, 166 nets to reroute
+     - -32.0 before, -1.2 after
+     - -163.9 before, -1.2 after
+     - 9.1 (FF)
+     -
+     - not run
      -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``,
 ``place-5.rst``, ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``,
 ``cts-3.rst``, ``route-3.rst``, ``cts-4.rst``, ``preview-1.rst``, ``droute-2.rst``, ``synth-6.rst``, ``bank-1.rst``,
-``cts-7.rst`` (cts-6 and cts-7) and ``droute-3.rst``. ``3_place.rst`` describes the placed database of place-4, and
+``cts-7.rst`` (cts-6 and cts-7), ``droute-3.rst`` and ``droute-4.rst``. ``3_place.rst`` describes the placed database of place-4, and
 ``offsets-route-2.rst`` gives the offset list against the route-2 tree.

@@ -20,8 +20,10 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
+# The stage ends after 40 iterations. On route-5 (run droute-4) one violation was left from iteration 32, at 2 h 54 min
+# on 12 threads; the router's later iterations kept it, one of them for 24 minutes, and the run was stopped in the 53rd.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 \
+detailed_route -droute_end_iter 40 -or_seed 1 -verbose 1 \
   -output_drc $build_dir/5_2_route_drc.rpt -drc_report_iter_step 5 -save_guide_updates
 
 # ANTENNAS

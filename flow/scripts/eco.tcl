@@ -109,8 +109,10 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# The rerouting is bounded as the detailed route stage is, since a single violation can hold the router's last
+# iterations for half an hour each.
 if {$changed} {
-  detailed_route -droute_end_iter 64 -or_seed 1 -verbose 1 -output_drc $build_dir/5_3_eco_drc.rpt
+  detailed_route -droute_end_iter 20 -or_seed 1 -verbose 1 -output_drc $build_dir/5_3_eco_drc.rpt
 }
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"

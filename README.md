@@ -37,7 +37,7 @@ the sparser square in the west arm is the regressor bank, which the place stage 
 | SLVT share | at most 35% of cells | 28.61% | route-5, as above |
 | utilization of the L | 52% at the floorplan | 51.5% at the floorplan, 55.0% after global route | place-5, route-5 |
 | routing overflow | none | 0 after 4 rounds at global route; the place-8 probe cut overflow from 1,152 to 156 tracks | route-5, bank-1 |
-| detailed routing, DRC | no violation | not converged: 706 violations after iteration 18 on route-3 (stopped); 292 after iteration 12 on route-5, still running; all in the regressor bank | droute-2, droute-3 |
+| detailed routing, DRC | no violation | not converged: one violation left from iteration 32 on route-5 (2 h 54 min on 12 threads), kept through iteration 52 and stopped in iteration 53; the stage now ends after 40 iterations | droute-4, b980b6c's flow |
 | static IR drop | 2% per rail | not run (needs the routed database) | |
 | setup and hold, both modes, SS and FF, extracted | signoff | not run (needs the routed database) | |
 | GDS, LVS, hand-off views | signoff | not built (need the routed database) | |
@@ -61,21 +61,33 @@ Closed:
   (`scripts/measure_design.py`, `scripts/clock_tree.py`), each seen to fail on bad inputs in `tests/`
 
 Open:
-- detailed routing has not converged on any placement yet. Both trials (droute-1, droute-2) stalled in the regressor
-  bank, whose operand multiplexers are the densest logic in pins and wires; droute-2 still had 706 violations after
-  iteration 18. The place stage now spreads the bank with a partial blockage (place-8, runs/bank-1.rst), which cut the
-  global route probe's overflow by a factor of seven, and droute-3 routes that placement (292 violations after
-  iteration 12, against 1,091 on droute-2, all still in the bank). The final database, GDS, hand-off views, `make signoff` and the whole
-  signoff run follow a routed database
+- detailed routing has not converged yet. droute-4 routed route-5 (place-8 with the regressor bank spread, cts-7) to
+  one violation at iteration 32, an M3 spacing of 15 nm by 1 nm between a bank net and VSS, after 2 h 54 min on 12
+  threads; the router kept it through iteration 52 on one core (iteration 51 took 24 minutes), and the run was stopped
+  after 35 minutes in iteration 53 (runs/droute-4.rst). From iteration 13 to 25 most violations sat in one spot
+  of the bank just south of the place stage's partial blockage. The detailed route stage now ends after 40
+  iterations, so that it ends in about three hours with what is left in its report, and the timing ECO and the final
+  stages follow. The final database, GDS, hand-off views, `make signoff` and the whole signoff run follow a routed
+  database. The final and view stages ran on a copy of the globally routed database (finish-0): the GDS stream, both
+  netlists, the DEF and the LEF abstract were written, and the constraints and both timing models from a SPEF of
+  global-route estimates; extraction, which needs detailed routes, stopped the final stage there, as expected
 - core_clk meets its insertion limit since the clock tree stage copies the large unit clock gates (302.5 ps on
   route-5, 364.0 ps without the copies on route-4; runs/cts-4.rst, runs/cts-7.rst), but misses its skew limit by 5 ps:
   85.0 ps at SS, set by the phase 2 feedback read clock at -43.3 ps, an SRAM clock pin that the offset list leaves out
 - three listed SRAM clock pins do not match the route-5 tree: the phase 0 feedback read clock at -20.6 ps and the
   upper reference macro's clock at -25.8 ps, against -50 +- 20 ps, and the phase 3 feedback read clock at -61.2 ps,
   against +50 +- 20 ps. The clock tree stage only delays a pin that is too early; the list is redone once the tree
-  settles
+  settles. The same tree read with global-route parasitics in place of placement estimates gives other misses (mean
+  314.1 ps, skew 89.6 ps with the phase 2 feedback read clock at -50.8 ps; lane 0's read clock at -29.0 ps and the
+  phase 3 feedback read clock at -55.5 ps off the list), so the list is redone on the extracted final database. The
+  list also leaves out the phase 1 and phase 2 feedback read clocks, which the stage schedules like the others
 - setup at SS misses at global route by 43.1 ps on route-5, on the filter's multiply paths from `tap` into `low`,
   which cross between two copies of the filter's clock gate (runs/cts-7.rst)
+- the timing ECO stage (`make eco`, flow/scripts/eco.tcl) ran only up to its rerouting, on a copy of route-5 with a
+  SPEF of global-route estimates (eco-0): 17 violating endpoints, WNS -32.0 -> -1.2 ps, 166 nets to reroute. Its
+  rerouting and closing extraction have not run, and the final database does not use it yet. The repair reads no
+  parasitics for the nets that it changes (EST-0027, wire load models), so its own figures for them are optimistic
+  until the closing extraction
 - signoff's rtl check failed on the route-3 netlist; it passes on the synth-6 database, and the routed database will
   show it once built. Its gatesim check failed there from a bench fault under Verilator 5.046 and passes with the
   bench's pin drivers (preview-2)
@@ -93,6 +105,8 @@ Open:
 - the clock tree stage prints each SRAM clock pin's arrival as measured before the last buffer of its fourth round,
   so a pin that still needed that buffer shows earlier than it is built; the offset list is checked against the
   built tree by `scripts/clock_tree.py`
+- the detailed route stage ends after 40 iterations whether or not the router has cleared every violation; what is
+  left stands in `build/flow/5_2_route_drc.rpt` and is for signoff's routing and drc checks to show
 - hold buffers are counted by the names that repair gives them (`hold<N>`), so buffers added under other names would
   be missed
 - synthesis maps every register array in its first step, so ORFS's memory size guard no longer sees an inferred
@@ -104,7 +118,7 @@ Open:
 lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
 database, the floorplan and scan target check, and the shift simulation through every chain. On a clean clone of
-commit 6e9b0d1 it took 30 minutes on 4 threads, beside other runs.
+commit c672cd2 it took 34 minutes on 4 threads, beside other runs.
 
 `make signoff` runs outside CI. It builds every stage from a clean checkout to the GDS and the hand-off views, runs
 the whole `signoff run signoff/lomond_dpdo.toml` (both modes, SS and FF), and then our own scripts on the final
@@ -131,7 +145,8 @@ an earlier one fails, and the target fails if any did. `SIGNOFF_CORES` sets the 
 | `make signoff` | everything above to GDS, the whole signoff run and our own scripts |
 
 A stage reruns when the content of one of its inputs changes. `build/` may be a link to a cache folder. Detailed
-routing runs on 12 threads and every other stage on 4.
+routing and the ECO run on 12 threads and every other stage on 4; detailed routing ends after 40 iterations, about three
+hours on route-5.
 
 ## Tools
 
