@@ -315,6 +315,29 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - not run
      -
+   * - route-6a
+     - 150c331
+     - as place-3
+     - global route of cts-7 with M2 and M3 adjustments of 0.5 and 0.4 (0.15 above): overflow 0 after 25 rounds in
+       29 minutes (route-5: 4 rounds, under 2 minutes), wirelength 1,521,620 um (route-5: 1,289,604); setup before
+       repair -1,099.2 ps at 467 endpoints (route-5: -58.4 ps at 194); stopped during setup repair, not adopted
+     - -1,099.2 before repair
+     - -79,144.5 before repair
+     -
+     - 0 after 25 rounds
+     - not run
+     -
+   * - route-6b
+     - 150c331
+     - as place-3
+     - global route of cts-7 with M2 and M3 adjustments of 0.65 and 0.5: still overflowing after 23 rounds
+       (41 minutes); stopped, not adopted
+     -
+     -
+     -
+     - not cleared after 23 rounds
+     - not run
+     -
    * - eco-0
      - c672cd2
      - as place-3
