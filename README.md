@@ -64,15 +64,16 @@ Open:
 - detailed routing has not converged yet. droute-4 routed route-5 (place-8 with the regressor bank spread, cts-7) to
   one violation at iteration 32, an M3 spacing of 15 nm by 1 nm between a bank net and VSS, after 2 h 54 min on 12
   threads; the router kept it through iteration 52 on one core (iteration 51 took 24 minutes), and the run was stopped
-  after 35 minutes in iteration 53 (runs/droute-4.rst). From iteration 13 to 25 most violations sat in one spot
-  of the bank just south of the place stage's partial blockage. Larger M2 and M3 adjustments at global route, to
-  take wires off the layers where those violations were, lengthened the wires by 18% and put setup at -1,099 ps
-  before repair (route-6a; route-6b did not clear overflow in 23 rounds), so the route stage is unchanged. The
-  detailed route stage now ends after 40 iterations, so that it ends in about three hours with what is left in its
-  report, and the timing ECO and the final stages follow. The final database, GDS, hand-off views, `make signoff` and the whole signoff run follow a routed
-  database. The final and view stages ran on a copy of the globally routed database (finish-0): the GDS stream, both
-  netlists, the DEF and the LEF abstract were written, and the constraints and both timing models from a SPEF of
-  global-route estimates; extraction, which needs detailed routes, stopped the final stage there, as expected
+  after 35 minutes in iteration 53 (runs/droute-4.rst). From iteration 13 to 25 most violations sat in one spot of the
+  bank just south of the place stage's partial blockage. Larger M2 and M3 adjustments at global route, to take wires
+  off the layers where those violations were, lengthened the wires by 18% and put setup at -1,099 ps before repair
+  (route-6a; route-6b did not clear overflow in 23 rounds), so the route stage is unchanged. The detailed route stage
+  now ends after 40 iterations, so that it ends in about three hours with what is left in its report, and the timing
+  ECO and the final stages follow. The final database, GDS, hand-off views, `make signoff` and the whole signoff run
+  follow a routed database. The final and view stages ran on a copy of the globally routed database (finish-0): the
+  GDS stream, both netlists, the DEF and the LEF abstract were written, and the constraints and both timing models
+  from a SPEF of global-route estimates; extraction, which needs detailed routes, stopped the final stage there, as
+  expected
 - core_clk meets its insertion limit since the clock tree stage copies the large unit clock gates (302.5 ps on
   route-5, 364.0 ps without the copies on route-4; runs/cts-4.rst, runs/cts-7.rst), but misses its skew limit by 5 ps:
   85.0 ps at SS, set by the phase 2 feedback read clock at -43.3 ps, an SRAM clock pin that the offset list leaves out
