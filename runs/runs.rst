@@ -307,7 +307,7 @@ overflow from then on. DRC is the detailed router's count of violations at its e
    * - finish-0
      - c672cd2
      - as place-3
-     - final, GDS and view stages on a copy of the route-5 database: GDS, netlists, DEF and LEF written; constraints
+     - final, GDS and view stages on a copy of the route-5 database, on 2 and 3 threads: GDS, netlists, DEF and LEF written; constraints
        and timing models from a SPEF of global-route estimates; extraction stopped the final stage (no detailed routes)
      -
      -
@@ -318,7 +318,7 @@ overflow from then on. DRC is the detailed router's count of violations at its e
    * - route-6a
      - 150c331
      - as place-3
-     - global route of cts-7 with M2 and M3 adjustments of 0.5 and 0.4 (0.15 above): overflow 0 after 25 rounds in
+     - global route of cts-7 on 6 threads with M2 and M3 adjustments of 0.5 and 0.4 (0.15 above): overflow 0 after 25 rounds in
        29 minutes (route-5: 4 rounds, under 2 minutes), wirelength 1,521,620 um (route-5: 1,289,604); setup before
        repair -1,099.2 ps at 467 endpoints (route-5: -58.4 ps at 194); stopped during setup repair, not adopted
      - -1,099.2 before repair
@@ -330,7 +330,7 @@ overflow from then on. DRC is the detailed router's count of violations at its e
    * - route-6b
      - 150c331
      - as place-3
-     - global route of cts-7 with M2 and M3 adjustments of 0.65 and 0.5: still overflowing after 23 rounds
+     - global route of cts-7 on 6 threads with M2 and M3 adjustments of 0.65 and 0.5: still overflowing after 23 rounds
        (41 minutes); stopped, not adopted
      -
      -
@@ -341,7 +341,7 @@ overflow from then on. DRC is the detailed router's count of violations at its e
    * - eco-0
      - c672cd2
      - as place-3
-     - timing ECO steps up to detailed routing on route-5 with a SPEF of global-route estimates: 17 violating
+     - timing ECO steps up to detailed routing on route-5 with a SPEF of global-route estimates, on 2 threads: 17 violating
        endpoints repaired by 35 resizes, 8 clones and 38 pin swaps, 166 nets to reroute
      - -32.0 before, -1.2 after
      - -163.9 before, -1.2 after
