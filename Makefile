@@ -38,8 +38,9 @@ place_inputs := flow/scripts/place.tcl $(STAGE_COMMON) $(BUILD)/2_pdn.odb
 cts_inputs := flow/scripts/cts.tcl $(STAGE_COMMON) $(BUILD)/3_place.odb
 route_inputs := flow/scripts/route.tcl $(STAGE_COMMON) $(BUILD)/4_cts.odb
 detail_route_inputs := flow/scripts/detail_route.tcl $(STAGE_COMMON) $(BUILD)/5_1_grt.odb
-eco_inputs := flow/scripts/eco.tcl flow/scripts/extract.tcl $(STAGE_COMMON) $(BUILD)/5_2_route.odb
-finish_inputs := flow/scripts/finish.tcl $(STAGE_COMMON) $(BUILD)/5_2_route.odb
+eco_inputs := flow/scripts/eco.tcl flow/scripts/extract.tcl $(STAGE_COMMON) $(BUILD)/5_2_route.odb \
+  $(BUILD)/5_2_route_drc.rpt
+finish_inputs := flow/scripts/finish.tcl $(STAGE_COMMON) $(BUILD)/5_3_eco.odb
 
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.odb
 $(BUILD)/pdn.stamp: $(BUILD)/2_floorplan.odb
@@ -48,7 +49,7 @@ $(BUILD)/cts.stamp: $(BUILD)/3_place.odb
 $(BUILD)/route.stamp: $(BUILD)/4_cts.odb
 $(BUILD)/detail_route.stamp: $(BUILD)/5_1_grt.odb
 $(BUILD)/eco.stamp: $(BUILD)/5_2_route.odb
-$(BUILD)/finish.stamp: $(BUILD)/5_2_route.odb
+$(BUILD)/finish.stamp: $(BUILD)/5_3_eco.odb
 
 # SYNTHESIS
 synth: $(BUILD)/1_synth.odb
@@ -98,10 +99,12 @@ $(BUILD)/5_2_route.odb: $(BUILD)/detail_route.stamp
 	cd $(BUILD) && $(STAGE_ENV) openroad -no_init -threads $(ROUTE_CORES) -exit $(PROJECT_ROOT)/flow/scripts/detail_route.tcl 2>&1 \
 	  | tee 5_2_route.log; test $${PIPESTATUS[0]} -eq 0
 
+$(BUILD)/5_2_route_drc.rpt: $(BUILD)/5_2_route.odb
+
 # TIMING ECO
 # The routed database's wires are extracted in a session of their own, and the ECO repairs setup and hold against
-# them and reroutes only the nets that it changed. It is a trial stage: the final database is still made from the
-# detailed route's.
+# them and reroutes only the nets that it changed and those that the detailed route left in violation. The final
+# database is made from its result.
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp

@@ -96,6 +96,30 @@ foreach net [$block getNets] {
   }
   incr changed
 }
+# The nets that the detailed route stage left in violation lose their wires too, so the router routes them afresh.
+set drc_report $build_dir/5_2_route_drc.rpt
+if {![file exists $drc_report]} {
+  error "eco: the detailed route stage's violation report $drc_report is missing"
+}
+set drc_nets {}
+set stream [open $drc_report]
+foreach line [split [read $stream] "\n"] {
+  if {![regexp {^\s*srcs:} $line]} continue
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: the violation report names net $name, which the database does not hold"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || $name in $drc_nets} continue
+    lappend drc_nets $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr changed
+    }
+  }
+}
+close $stream
+puts "eco: nets in the detailed route's violations: [llength $drc_nets] ([join $drc_nets {, }])"
 puts "eco: nets to reroute: $changed"
 global_route -end_incremental -congestion_report_file $build_dir/5_3_congestion.rpt
 

@@ -136,7 +136,7 @@ an earlier one fails, and the target fails if any did. `SIGNOFF_CORES` sets the 
 | `make floorplan`, `make pdn`, `make place` | our own OpenROAD stages, one database each |
 | `make cts` | clock trees, SRAM clock offsets, setup and hold repair |
 | `make route`, `make detail_route` | global route with repair, then fill and detailed routing |
-| `make eco` | a trial timing ECO on the routed database (`build/flow/5_3_eco.odb`); the final database does not use it yet |
+| `make eco` | the timing ECO on the routed database (`build/flow/5_3_eco.odb`), which also reroutes the nets that detailed routing left in violation; the final database is made from it |
 | `make finish`, `make gds` | the final database, DEF, netlist and extracted timing report; the GDS |
 | `make views` | the hand-off views in `build/flow/views` (`doc/integration.rst`) |
 | `make image`, `make routed_image` | `runs/3_place.png` and `runs/6_final.png` |
