@@ -40,7 +40,7 @@ route_inputs := flow/scripts/route.tcl $(STAGE_COMMON) $(BUILD)/4_cts.odb
 detail_route_inputs := flow/scripts/detail_route.tcl $(STAGE_COMMON) $(BUILD)/5_1_grt.odb
 eco_inputs := flow/scripts/eco.tcl flow/scripts/extract.tcl $(STAGE_COMMON) $(BUILD)/5_2_route.odb \
   $(BUILD)/5_2_route_drc.rpt
-finish_inputs := flow/scripts/finish.tcl $(STAGE_COMMON) $(BUILD)/5_3_eco.odb
+finish_inputs := flow/scripts/finish.tcl $(STAGE_COMMON) $(BUILD)/5_2_route.odb
 
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.odb
 $(BUILD)/pdn.stamp: $(BUILD)/2_floorplan.odb
@@ -49,7 +49,7 @@ $(BUILD)/cts.stamp: $(BUILD)/3_place.odb
 $(BUILD)/route.stamp: $(BUILD)/4_cts.odb
 $(BUILD)/detail_route.stamp: $(BUILD)/5_1_grt.odb
 $(BUILD)/eco.stamp: $(BUILD)/5_2_route.odb
-$(BUILD)/finish.stamp: $(BUILD)/5_3_eco.odb
+$(BUILD)/finish.stamp: $(BUILD)/5_2_route.odb
 
 # SYNTHESIS
 synth: $(BUILD)/1_synth.odb
@@ -103,8 +103,8 @@ $(BUILD)/5_2_route_drc.rpt: $(BUILD)/5_2_route.odb
 
 # TIMING ECO
 # The routed database's wires are extracted in a session of their own, and the ECO repairs setup and hold against
-# them and reroutes only the nets that it changed and those that the detailed route left in violation. The final
-# database is made from its result.
+# them and reroutes only the nets that it changed and those that the detailed route left in violation. It is a trial
+# stage: the final database is still made from the detailed route's (runs/eco-1.rst).
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
@@ -190,9 +190,11 @@ runs/3_place.png: $(BUILD)/image.stamp
 	cd $(BUILD) && QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) IMAGE_STAGE=3_place IMAGE_FILE=$(PROJECT_ROOT)/$@ \
 	  openroad -no_init -threads $(NUM_CORES) -gui -exit $(PROJECT_ROOT)/flow/scripts/image.tcl
 
+# The routed picture's wires make a large PNG, so ImageMagick cuts it to 16 colors.
 runs/6_final.png: $(BUILD)/routed_image.stamp
 	cd $(BUILD) && QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD) IMAGE_STAGE=6_final IMAGE_FILE=$(PROJECT_ROOT)/$@ \
 	  openroad -no_init -threads $(NUM_CORES) -gui -exit $(PROJECT_ROOT)/flow/scripts/image.tcl
+	convert $@ -colors 16 -strip $@
 
 clean_flow:
 	rm -rf $(BUILD)

@@ -346,8 +346,9 @@ about 50 ps ahead of the mean register latency at SS (``constraints/lomond_dpdo.
 all macro clock pins on one tree of their own, which in the first trial (run cts-1) clocked the SRAMs far from their
 registers and cost 8,588 hold buffers. Each SRAM clock pin is therefore driven from the ungated input of its nearest
 clock gate, through buffers added until it is no more than 60 ps early. An early read clock gives the read-and-add
-path the time, and an early write clock gives the macro inputs hold margin. One read clock of the feedback capture
-has no core_clk gate nearby and lands about 50 ps late, which its paths allow. The four fb_clk write clocks take no
+path the time, and an early write clock gives the macro inputs hold margin. On the final database of run droute-5 the
+list names 16 of the 17 pins, each at -50 +- 20 ps; the phase 1 feedback read clock lands 17.6 ps early, within the
+registers' own spread, and is not listed. The four fb_clk write clocks take no
 offset and come within 20 ps of fb_clk's mean. The macro inputs need 50 ps of hold at every corner, and 55 ps with
 the derate; that is buffer work, budgeted at about 4% of cell area inside the 10% limit. Every crossing between the
 asynchronous clocks is bounded by ``set_max_delay`` rather than cut, as the constraints give.

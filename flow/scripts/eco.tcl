@@ -59,11 +59,15 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Fillers leave so that new and resized cells find room. Hold keeps 5 ps for the step from these wires to signoff's.
+# Rebuffering and cloning are left out, and each repair is bounded at 200 iterations: on the routed database the
+# repair builds trees from the router's updated guides, which for some nets do not reach every pin, and it stopped on
+# them (RSZ-0074 on u_bl_filter/_00498_ with rebuffering or cloning left in, and on u_bl_filter/_05022_ after more
+# iterations with both left out; run eco-1). Sizing, Vt swaps and pin swaps remain.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffering -skip_gate_cloning -max_iterations 200
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -max_iterations 200
 puts "eco: hold buffers added: [expr {[llength [$block getInsts]] - $before_hold}]"
 
 # LEGALIZATION
