@@ -315,6 +315,10 @@ every flip-flop counted at the area of its scan flop:
 - every edge of the outline lies on a 1.08 um grid (four rows, twenty sites), so the notch is within half a step of its
   shares
 
+The RTL is frozen at commit cc774b5 after the first whole signoff run (signoff-1), and this outline is the one it
+fixes: a bounding box of 220.32 x 220.32 um (48,540.9 um2), the notch 88.56 um wide and 99.36 um high, and the L's die
+area 39,741.6 um2. A later RTL change needs a reason from a report, a review or a failing test.
+
 The macros are placed from the data flow:
 
 - the four capture macros stand in a column against the west edge with their pins facing east, where the fb_clk

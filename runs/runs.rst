@@ -349,9 +349,42 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - not run
      -
+   * - droute-5
+     - 150c331
+     - as place-3
+     - detailed routing of route-5 on 12 threads, bounded at 40 iterations; equal to droute-4 at every iteration; 2 h 59 min
+     -
+     -
+     -
+     -
+     - 1 (M3 spacing to VSS)
+     -
+   * - eco-1
+     - ab08c87
+     - as place-3
+     - timing ECO on droute-5 with extracted wires, on 12 threads: three attempts stopped on RSZ-0074; the fourth resized 139
+       cells and added 112 hold buffers, then rerouted 470 nets to 60 violations by iteration 16, where the out-of-memory
+       killer ended it beside signoff-1; no database written, not adopted
+     - -124.0 before, -7.7 estimated
+     - -3,276.6 before, -14.3 estimated
+     - -8.5 (FF) before, +5.0 estimated
+     -
+     - 60 at iteration 16
+     -
+   * - signoff-1
+     - ab08c87
+     - as place-3
+     - final database of droute-5 (finish on 4 threads), GDS, views and the whole signoff run (``make signoff``, 8 cores)
+     - -124.0
+     - -3,277
+     - -8.5 (FF, func); -201.1 (SS, shift)
+     -
+     - 1 (signoff routing)
+     - 20,819
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``,
 ``place-5.rst``, ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``,
 ``cts-3.rst``, ``route-3.rst``, ``cts-4.rst``, ``preview-1.rst``, ``droute-2.rst``, ``synth-6.rst``, ``bank-1.rst``,
-``cts-7.rst`` (cts-6 and cts-7), ``droute-3.rst`` and ``droute-4.rst``. ``3_place.rst`` describes the placed database of place-4, and
+``cts-7.rst`` (cts-6 and cts-7), ``droute-3.rst``, ``droute-4.rst``, ``droute-5.rst``, ``eco-1.rst`` and
+``signoff-1.rst``. ``3_place.rst`` describes the placed database of place-4, and
 ``offsets-route-2.rst`` gives the offset list against the route-2 tree.

@@ -8,14 +8,17 @@ also applies the current coefficients to the same regressors and accumulates the
 one flat ASAP7 block, `lomond_dpdo`, with core_clk at 1.0 GHz, fb_clk, apb_clk and scan_clk, and 12 SRAM macros at the
 chosen four lanes.
 
-![Placed layout (run place-8)](runs/3_place.png)
+![Routed layout (run droute-5, final database)](runs/6_final.png)
 
-The picture shows the placed design of run place-8: the L outline with the notch at the northeast corner, the capture
-column on the west edge, lanes on the north edge of the west arm and the south edge of the south arm, the reference
-macros under the notch and the filter history and coefficient macros in the middle. The colors are placement density;
-the sparser square in the west arm is the regressor bank, which the place stage spreads (runs/bank-1.rst).
+The picture shows the final database: the L outline with the notch at the northeast corner, the capture column on the
+west edge, lanes on the north edge of the west arm and the south edge of the south arm, the reference macros under the
+notch and the filter history and coefficient macros in the middle, with every signal layer from M2 to M7 drawn. The
+dense square in the west arm is the regressor bank. The placed design of run place-8 is in `runs/3_place.png`.
 
 ## Targets and results
+
+The whole signoff run is signoff-1 (`make signoff` on the final database of droute-5, commit ab08c87;
+runs/signoff-1.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -23,27 +26,42 @@ the sparser square in the west arm is the regressor bank, which the place stage 
 | cycles per feedback sample | 434 / LANES + 1 = 109.5 | 109.11 | bench workload, aeaf153 |
 | cycles of a four-phase fit | recorded | 112,082 | bench workload, aeaf153 |
 | instances at synthesis | about 50,000 planned, 150,000 at most | 122,179 cells, 18,836 um2 with macros | synth-6, cb6db26 |
-| line and branch coverage | 90% each | 99.6% of lines, 99.3% of branches | `make bench`, aeaf153 |
-| bench, mutants | pass | pass (28 of 30 and 18 of 20 mutants) | `make bench`, aeaf153 |
-| equivalence, crossings, structure, size | signoff | pass, on the globally routed database | preview-1, 5b154f8 |
-| netlist against the RTL (rtl) | signoff | fail on route-3 (620 registers, packed arrays); pass on the synth-6 database | preview-1, synth-6 |
-| gate-level bench (gatesim) | signoff | pass (24 of 24) on the route-3 netlists with the bench of 61a36e0; failed before from a bench fault under Verilator | preview-2, preview-1 |
-| core_clk setup at SS | met | -43.1 ps, TNS -419.6 ps at global route, in the filter | route-5, b980b6c |
-| hold at SS and FF | met | +12.9 ps (SS), +9.6 ps (FF) at global route | route-5 |
-| core_clk insertion and skew at SS | 350 ps, 80 ps | 302.5 ps mean; 85.0 ps skew (15 SRAM offsets left out): **missed**, set by the unlisted phase 2 feedback read clock at -43.3 ps | route-5, `scripts/clock_tree.py` with placement parasitics |
-| fb_clk insertion and skew at SS | 350 ps, 80 ps | 175.7 ps mean, 21.3 ps skew | route-5, as above |
-| scheduled offsets | core_clk only, within 100 ps of the mean | 15 SRAM clock pins listed; 3 do not match the route-5 tree: **missed** | `constraints/lomond_dpdo.offsets.csv`, route-5 |
-| hold-buffer share | under 10% of cell area | 1.56% (3,591 buffers, 261.8 um2) | route-5, `scripts/measure_design.py` |
-| SLVT share | at most 35% of cells | 28.61% | route-5, as above |
-| utilization of the L | 52% at the floorplan | 51.5% at the floorplan, 55.0% after global route | place-5, route-5 |
-| routing overflow | none | 0 after 4 rounds at global route; the place-8 probe cut overflow from 1,152 to 156 tracks | route-5, bank-1 |
-| detailed routing, DRC | no violation | not converged: one violation left from iteration 32 on route-5 (2 h 54 min on 12 threads), kept through iteration 52 and stopped in iteration 53; the stage now ends after 40 iterations | droute-4, b980b6c's flow |
-| static IR drop | 2% per rail | not run (needs the routed database) | |
-| setup and hold, both modes, SS and FF, extracted | signoff | not run (needs the routed database) | |
-| GDS, LVS, hand-off views | signoff | not built (need the routed database) | |
+| line and branch coverage | 90% each | 99.6% of lines, 99.3% of branches; signoff's coverage check passes | `make bench`, aeaf153; signoff-1 |
+| bench, mutants | pass | pass (28 of 30 and 18 of 20 mutants) | `make bench`, aeaf153; signoff-1 |
+| equivalence, rtl, crossings, structure, size | signoff | pass on the final netlist | signoff-1 |
+| gate-level bench (gatesim) | signoff | pass (24 of 24) on the synthesized and the final netlist | signoff-1 |
+| setup at SS, extracted | met | func: -124.0 ps, 87 of 21,445 endpoints, TNS -3,277 ps: **missed**, worst into a regressor bank clock gate's enable; shift: met | signoff-1 |
+| hold at SS, TT and FF, extracted | met | func: -8.5 ps at FF on 54 endpoints, the worst a bank scan input: **missed**; shift: -201.1 ps at SS on 145 endpoints, and output hold -75.1 ps on 36 of the 54 outputs: **missed** | signoff-1 |
+| clock slew | 60 ps at TT | 102.7 ps on 37 of 10,269 clock pins of the regressor bank: **missed** | signoff-1 |
+| slew and capacitance | Liberty's and the SDC's | 2,701 pins over the 320 ps slew limit at SS (worst 500.7 ps), 25 over capacitance (worst 30.8 fF for 23.04), all in the regressor bank: **missed** | signoff-1 |
+| port buffers | every digital port | 33 ports without a buffer: scan_clk, the 16 scan inputs and the 16 scan outputs: **missed** | signoff-1 |
+| power | recorded | 103.6 mW on the bench workload (macros 74.1 mW, leakage 2.1 mW) | signoff-1 |
+| core_clk insertion and skew at SS | 350 ps, 80 ps | 299.0 ps mean (269.5 to 356.3 ps without the listed pins); skew 86.8 ps with the 16 listed offsets left out: **missed**, set by regressor bank registers behind the bank's clock gates at +57.2 ps | signoff-1, `scripts/clock_tree.py` on the extracted final database |
+| fb_clk insertion and skew at SS | 350 ps, 80 ps | 180.1 ps mean, 31.3 ps skew; apb_clk 164.3 ps mean, 6.3 ps skew | signoff-1, as above |
+| scheduled offsets | core_clk only, within 100 ps of the mean | 16 SRAM clock pins listed at -50 +- 20 ps, all matching the built tree; the phase 1 feedback read clock (-17.6 ps) is not listed | `constraints/lomond_dpdo.offsets.csv`, signoff-1 |
+| four-state reset simulation | no control output unknown after reset | cap_trigger, cap_phase and irq stay unknown after the resets (600 unknown readings in 200 samples), the same on the synthesized netlist: **missed**, cause not found | signoff-1, `scripts/reset_sim.py` on the final netlist |
+| scan chains | 16, shift through every chain | 16 chains pass the shift simulation of the final netlist | signoff-1, `scripts/scan_shift_sim.py` |
+| hold-buffer share | under 10% of cell area | 1.56% (3,591 buffers, 261.8 of 16,799.1 um2) | signoff-1, `scripts/measure_design.py` |
+| SLVT share | at most 35% of cells | 28.61% (37,307 of 130,419) | signoff-1, as above |
+| utilization of the L | 52% at the floorplan | 51.5% at the floorplan, 55.00% final (16,799.1 um2 of cells and taps and 4,020.3 um2 of macros in 37,856.7 um2) | place-5, signoff-1 |
+| routing overflow | none | 0 after 4 rounds at global route | route-5, b980b6c |
+| detailed routing, DRC | no violation | 1 violation after the 40-iteration bound (2 h 59 min on 12 threads): an M3 spacing of 15 nm by 1 nm between a bank net and VSS; signoff's routing check finds that one and no open or short: **missed** | droute-5, 150c331; signoff-1 |
+| static IR drop | 2% per rail | VDD 2.01% (14.1 mV at the coefficient macro): **missed**; VSS 1.81% (12.7 mV) | signoff-1 |
+| GDS, DRC, LVS | signoff | GDS streamed; the kit's DRC deck finds nothing; LVS passes as a trace of the GDS's metal to the cells' pins (the kit has no LVS deck, so no device is extracted) | signoff-1 |
+| hand-off views | built | netlists, DEF, SPEF, LEF abstract, both SDCs and both single-corner timing models written | `make views`, signoff-1 |
+| whole signoff run | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, ir, slack, clocks and electrical fail (the pending rows were written after the run) | signoff-1 |
 
-The block is **not signed off**, and the whole signoff run has not been made yet: no detailed routing has converged, so
-no final database, GDS or hand-off view exists. Every check that has not been run is listed above as not run.
+The block is **not signed off**. Every miss of signoff-1 stands in `signoff/pending` with its figure and cause.
+
+## RTL freeze
+
+The RTL is frozen at commit cc774b5, which last changed `rtl/`, after the first whole pass (signoff-1). At four lanes
+it synthesizes (synth-6) to 122,179 cells: 15,656 um2 of cells with every flip-flop counted at its scan flop's area,
+and 4,020 um2 of macros (LEF outlines). At 52% utilization of the L that fixes the outline: a bounding box of 220.32 x
+220.32 um with a notch of 88.56 um wide by 99.36 um high at the northeast corner, a die area of 48,540.9 um2 for the
+bounding box (39,741.6 um2 for the L), and a core L of 37,857 um2 inset 2.16 um from the die (51.98%). Coverage runs
+in CI (`make ci`, signoff's coverage check). A later RTL change needs a reason from a report, a review or a failing
+test; the setup miss in the regressor bank's select path (signoff-1) is such a report.
 
 ## Status
 
@@ -59,42 +77,46 @@ Closed:
   routing with repair, and the detailed routing, finishing, GDS and view stages (`flow/`)
 - our own scripts for utilization, SLVT and hold-buffer shares, clock insertion and skew and the offset list
   (`scripts/measure_design.py`, `scripts/clock_tree.py`), each seen to fail on bad inputs in `tests/`
+- the first whole pass (signoff-1): the final database of droute-5, the GDS, the hand-off views and the whole signoff
+  run in both modes at SS, TT and FF, with every miss in `signoff/pending`; function, logic, placement, macros, grid,
+  DRC, LVS, parasitics, power and the constraint checks pass, and so does signoff's rtl check on the final netlist
 
-Open:
-- detailed routing has not converged yet. droute-4 routed route-5 (place-8 with the regressor bank spread, cts-7) to
-  one violation at iteration 32, an M3 spacing of 15 nm by 1 nm between a bank net and VSS, after 2 h 54 min on 12
-  threads; the router kept it through iteration 52 on one core (iteration 51 took 24 minutes), and the run was stopped
-  after 35 minutes in iteration 53 (runs/droute-4.rst). From iteration 13 to 25 most violations sat in one spot of the
-  bank just south of the place stage's partial blockage. Larger M2 and M3 adjustments at global route, to take wires
-  off the layers where those violations were, lengthened the wires by 18% and put setup at -1,099 ps before repair
-  (route-6a; route-6b did not clear overflow in 23 rounds), so the route stage is unchanged. The detailed route stage
-  now ends after 40 iterations, so that it ends in about three hours with what is left in its report, and the timing
-  ECO and the final stages follow. The final database, GDS, hand-off views, `make signoff` and the whole signoff run
-  follow a routed database. The final and view stages ran on a copy of the globally routed database (finish-0): the
-  GDS stream, both netlists, the DEF and the LEF abstract were written, and the constraints and both timing models
-  from a SPEF of global-route estimates; extraction, which needs detailed routes, stopped the final stage there, as
-  expected
-- core_clk meets its insertion limit since the clock tree stage copies the large unit clock gates (302.5 ps on
-  route-5, 364.0 ps without the copies on route-4; runs/cts-4.rst, runs/cts-7.rst), but misses its skew limit by 5 ps:
-  85.0 ps at SS, set by the phase 2 feedback read clock at -43.3 ps, an SRAM clock pin that the offset list leaves out
-- three listed SRAM clock pins do not match the route-5 tree: the phase 0 feedback read clock at -20.6 ps and the
-  upper reference macro's clock at -25.8 ps, against -50 +- 20 ps, and the phase 3 feedback read clock at -61.2 ps,
-  against +50 +- 20 ps. The clock tree stage only delays a pin that is too early; the list is redone once the tree
-  settles. The same tree read with global-route parasitics in place of placement estimates gives other misses (mean
-  314.1 ps, skew 89.6 ps with the phase 2 feedback read clock at -50.8 ps; lane 0's read clock at -29.0 ps and the
-  phase 3 feedback read clock at -55.5 ps off the list), so the list is redone on the extracted final database. The
-  list also leaves out the phase 1 and phase 2 feedback read clocks, which the stage schedules like the others
-- setup at SS misses at global route by 43.1 ps on route-5, on the filter's multiply paths from `tap` into `low`,
-  which cross between two copies of the filter's clock gate (runs/cts-7.rst)
-- the timing ECO stage (`make eco`, flow/scripts/eco.tcl) ran only up to its rerouting, on a copy of route-5 with a
-  SPEF of global-route estimates (eco-0): 17 violating endpoints, WNS -32.0 -> -1.2 ps, 166 nets to reroute. Its
-  rerouting and closing extraction have not run, and the final database does not use it yet. The repair reads no
-  parasitics for the nets that it changes (EST-0027, wire load models), so its own figures for them are optimistic
-  until the closing extraction
-- signoff's rtl check failed on the route-3 netlist; it passes on the synth-6 database, and the routed database will
-  show it once built. Its gatesim check failed there from a bench fault under Verilator 5.046 and passes with the
-  bench's pin drivers (preview-2)
-- RTL freeze is not declared yet; it follows the whole signoff run. The RTL is unchanged since cc774b5
+Open (the misses of signoff-1, each in `signoff/pending` with its figure):
+- setup at SS in the functional mode misses by 124.0 ps on 87 endpoints. The worst paths run from the sequencer's
+  `slot_index` through one buffer tree of seven stages across the regressor bank, into the enables of the bank's
+  entry clock gates and into its `res_phi` registers. The gates are clocked near the root of the tree, about 146 ps
+  ahead of the launching flop, and the ICG's setup time is 98 ps. This calls for a timing fix in the bank's select
+  path or in the gates' clock (runs/signoff-1.rst)
+- hold at FF in the functional mode misses by 8.5 ps on 54 endpoints, the worst a scan input of the regressor bank;
+  hold repair at global route had met FF by 9.6 ps with estimated wires
+- hold in the shift mode misses by 201.1 ps at SS on 145 endpoints: functional D inputs that cross from the apb_clk
+  tree into the core_clk tree (the reset carry, the register file's write data). Under scan_clk both trees hang from
+  one clock, and the core_clk tree's insertion is about 265 ps longer; the flow repairs hold only with the functional
+  constraints, where these paths cross between asynchronous clocks. Output hold in the shift mode misses by 75.1 ps on
+  36 APB read data outputs
+- clock slew at TT reaches 102.7 ps on 37 regressor bank register clock pins (limit 60 ps), and 2,701 data pins miss
+  the 320 ps slew limit at SS (25 pins miss capacitance), all in the regressor bank, where repair at global route
+  left slew misses with estimated wires (route-5) and no repair has run on extracted ones
+- static IR drop on VDD is 2.01% (limit 2%), worst at the coefficient macro; VSS is at 1.81%
+- the four-state reset simulation of the final netlist (`scripts/reset_sim.py`, its first run on a design netlist)
+  leaves cap_trigger, cap_phase and irq unknown after the resets are released, and so does the synthesized netlist,
+  so layout is not the cause; the cause is not found yet
+- 33 ports have no buffer (signoff's electrical check): scan_clk, the 16 scan inputs, each straight into its chain's
+  first flop, and the 16 scan outputs, each driven by its AND gate with test_mode. The place stage buffers the ports
+  before it stitches the chains, while the scan ports are still unconnected
+- detailed routing leaves one M3 spacing violation (15 nm by 1 nm) between the bank's net `_08935_` and VSS after its
+  40-iteration bound (droute-5, the same as droute-4 at every iteration). The timing ECO stage now also reroutes the
+  nets that the detailed route leaves in violation; its first run on droute-5 (eco-1) repaired setup and hold with
+  wire load estimates and rerouted 470 nets, but the router had 60 violations left at its sixteenth iteration, where
+  the out-of-memory killer ended it beside the signoff run (runs/eco-1.rst); the final database is still made from
+  the detailed route's, and the ECO stays a trial stage
+- core_clk meets its insertion limit (299.0 ps mean at SS on the extracted final database) but misses its skew limit:
+  86.8 ps with the 16 listed SRAM clock pins left out. The regressor bank's registers behind the bank's clock gates
+  arrive up to 57.2 ps after the mean, and lane 2's registers 29.5 ps before it (`core_clk_skew` in the pending list)
+- the offset list now matches the built tree: the phase 3 feedback read clock, listed at +50 ps, was built at -53.1
+  ps, and the phase 2 feedback read clock, which set the minimum at -46.9 ps, was not listed; both are now listed at
+  -50 +- 20 ps like the other SRAM clock pins. The phase 1 feedback read clock lands at -17.6 ps, within the registers'
+  spread, and stays unlisted
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
 - four mutants survive the bench (the check passes at 28 of 30 and 18 of 20). Each changes nothing that the
   specification fixes: the reset value of a cycle counter's carry flag, which START overwrites; a stray pipeline valid
@@ -124,11 +146,13 @@ database, the floorplan and scan target check, and the shift simulation through 
 commit c672cd2 it took 34 minutes on 4 threads, beside other runs.
 
 `make signoff` runs outside CI. It builds every stage from a clean checkout to the GDS and the hand-off views, runs
-the whole `signoff run signoff/lomond_dpdo.toml` (both modes, SS and FF), and then our own scripts on the final
+the whole `signoff run signoff/lomond_dpdo.toml` (both modes, at SS, TT and FF), and then our own scripts on the final
 database: utilization, SLVT and hold-buffer shares, clock insertion and skew with the offset list, the shift
 simulation through every chain, the four-state reset simulation and the abstract check. Every check runs even when
 an earlier one fails, and the target fails if any did. `SIGNOFF_CORES` sets the signoff run's cores, and
-`SIGNOFF_FLAGS=--record` writes its figures to `runs/signoff.csv`.
+`SIGNOFF_FLAGS=--record` writes its figures to `runs/signoff.csv`. In signoff-1 the signoff run took 48 minutes on 8
+cores, its routing check last; from an empty build folder the stages before it take about four hours, three
+of them in detailed routing.
 
 | target | what it builds or runs |
 |---|---|
@@ -136,7 +160,7 @@ an earlier one fails, and the target fails if any did. `SIGNOFF_CORES` sets the 
 | `make floorplan`, `make pdn`, `make place` | our own OpenROAD stages, one database each |
 | `make cts` | clock trees, SRAM clock offsets, setup and hold repair |
 | `make route`, `make detail_route` | global route with repair, then fill and detailed routing |
-| `make eco` | the timing ECO on the routed database (`build/flow/5_3_eco.odb`), which also reroutes the nets that detailed routing left in violation; the final database is made from it |
+| `make eco` | a trial timing ECO on the routed database (`build/flow/5_3_eco.odb`), which also reroutes the nets that detailed routing left in violation; the final database does not use it yet |
 | `make finish`, `make gds` | the final database, DEF, netlist and extracted timing report; the GDS |
 | `make views` | the hand-off views in `build/flow/views` (`doc/integration.rst`) |
 | `make image`, `make routed_image` | `runs/3_place.png` and `runs/6_final.png` |
@@ -153,10 +177,11 @@ hours on route-5.
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is the project's sign-off, and OpenROAD-flow-scripts with
-the ASAP7 platform, Yosys with read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with pytest, and
-GNU make. `.ci/run` checks that the tools are there and installs Icarus Verilog and pytest when they are missing
-(pytest through pip, or through apt where the system Python takes no pip packages).
+The project needs the machine's `signoff` command, which is the project's sign-off, and OpenROAD-flow-scripts with the
+ASAP7 platform, Yosys with read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with pytest, GNU make,
+and ImageMagick's `convert` for the routed picture. `.ci/run` checks that the tools are there and installs Icarus
+Verilog and pytest when they are missing (pytest through pip, or through apt where the system Python takes no pip
+packages).
 
 ## Layout of the repository
 
