@@ -31,6 +31,9 @@ scan_clk     10.0 ns   shift only; selected for every register when ``test_mode`
 - The port budgets of the interface are counted from the mean clock arrival at the block's registers.
 - The three resets are asynchronous at the pins and synchronized inside. Each must be held low for at least three
   cycles of its own clock. A reset of one domain alone ends a running fit, as the interface document gives.
+- At power-up, hold all three resets low together, with every clock running, for at least eight rising edges of
+  apb_clk, the slowest clock. The synchronizers that return each reset to its domain have no reset of their own, so a
+  core reset released earlier can end before the apb_clk domain has seen it (``runs/reset-1.rst``).
 - ``test_mode`` is static. It must be 0 in functional operation and 1 for scan shift.
 
 Timing at the ports

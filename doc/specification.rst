@@ -264,6 +264,13 @@ Once asserted, a domain's internal reset is held until every domain that receive
 synchronizers, and only then released. A short pulse is therefore always seen by every partner. The synchronized reset
 is ORed into every clock-gate enable of its domain, so gated registers are reset too.
 
+The return synchronizers have no reset, so their power-up values decide a release until the round trip has carried known
+values. At power-up, all three resets are therefore held low together, with every clock running, for at least eight
+rising edges of apb_clk. A core reset held for only a few core_clk cycles from power-up (eight in the simulation), with
+the partner resets held longer, can end before the apb_clk domain has seen it, and the four-state reset simulation of
+that sequence leaves ``cap_trigger``, ``cap_phase`` and ``irq`` unknown (``runs/reset-1.rst``); that sequence is an open
+item.
+
 ============ ========================================================================================================
 reset        effect
 ============ ========================================================================================================

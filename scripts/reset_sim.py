@@ -80,32 +80,39 @@ def main(arguments):
         cells, thresholds = cell_models(netlist_text, work)
         print(f"reset_sim: {netlist}, cell models for {', '.join(thresholds)}")
 
-        # COMPILE
-        image = work / "reset_sim.vvp"
-        image.unlink(missing_ok=True)
-        compile_command = (["iverilog", "-g2012", "-s", "reset_sim_tb", "-o", str(image), str(ROOT / HARNESS)]
-                           + [str(ROOT / model) for model in MACRO_MODELS] + [str(cell) for cell in cells]
-                           + [str(netlist)])
-        result = run(compile_command, 600, work / "compile.log")
-        # Icarus says 'sorry' for the kit's ifnone edge paths and drops only those delay paths.
-        messages = [line for line in (result.stdout + result.stderr).splitlines() if "sorry: ifnone" not in line]
-        if result.returncode != 0 or not image.is_file():
-            print("\n".join(messages[:40]))
-            raise Failure(f"compile failed (exit {result.returncode}), see {work / 'compile.log'}")
+        # SEQUENCES
+        # 'own': each pin is held for RESET_CYCLES of its own clock, the shortest that the interface allows, from
+        # power-up. 'together': the power-up sequence, in which all three pins are held for RESET_CYCLES of apb_clk.
+        # Each is compiled and simulated on its own, and the check passes only if both do.
+        failed = []
+        for sequence, defines in (("own", []), ("together", ["-DRESET_TOGETHER"])):
+            image = work / f"reset_sim_{sequence}.vvp"
+            image.unlink(missing_ok=True)
+            compile_command = (["iverilog", "-g2012", *defines, "-s", "reset_sim_tb", "-o", str(image),
+                                str(ROOT / HARNESS)]
+                               + [str(ROOT / model) for model in MACRO_MODELS] + [str(cell) for cell in cells]
+                               + [str(netlist)])
+            result = run(compile_command, 600, work / f"compile_{sequence}.log")
+            # Icarus says 'sorry' for the kit's ifnone edge paths and drops only those delay paths.
+            messages = [line for line in (result.stdout + result.stderr).splitlines() if "sorry: ifnone" not in line]
+            if result.returncode != 0 or not image.is_file():
+                print("\n".join(messages[:40]))
+                raise Failure(f"compile failed (exit {result.returncode}), see {work / f'compile_{sequence}.log'}")
 
-        # SIMULATE
-        result = run(["vvp", "-n", str(image)], options.timeout, work / "simulate.log")
-        lines = result.stdout.splitlines()
-        for line in lines:
-            if line.startswith(("reset_sim:", "RESET_SIM")):
-                print(line)
-        verdicts = [line for line in lines if line.startswith("RESET_SIM ")]
-        if result.returncode != 0:
-            raise Failure(f"vvp exited {result.returncode}, see {work / 'simulate.log'}")
-        if len(verdicts) != 1:
-            raise Failure(f"the simulation gave no verdict, see {work / 'simulate.log'}")
-        if not verdicts[0].startswith("RESET_SIM PASS"):
-            raise Failure("a control output is unknown after reset")
+            result = run(["vvp", "-n", str(image)], options.timeout, work / f"simulate_{sequence}.log")
+            lines = result.stdout.splitlines()
+            for line in lines:
+                if line.startswith(("reset_sim:", "RESET_SIM")):
+                    print(f"[{sequence}] {line}")
+            verdicts = [line for line in lines if line.startswith("RESET_SIM ")]
+            if result.returncode != 0:
+                raise Failure(f"vvp exited {result.returncode}, see {work / f'simulate_{sequence}.log'}")
+            if len(verdicts) != 1:
+                raise Failure(f"the simulation gave no verdict, see {work / f'simulate_{sequence}.log'}")
+            if not verdicts[0].startswith("RESET_SIM PASS"):
+                failed.append(sequence)
+        if failed:
+            raise Failure(f"a control output is unknown after reset in the sequence {', '.join(failed)}")
     except Failure as error:
         print(f"reset_sim: FAIL: {error}")
         return 1

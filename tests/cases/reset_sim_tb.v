@@ -85,7 +85,18 @@ module reset_sim_tb;
   );
 
   // RESET RELEASE
-  // Each reset is released on a falling edge of its own clock, after RESET_CYCLES rising edges.
+  // Each reset is released on a falling edge of its own clock, after RESET_CYCLES rising edges: of its own clock by
+  // default, and of apb_clk, the slowest, for all three when RESET_TOGETHER is defined (the power-up sequence).
+`ifdef RESET_TOGETHER
+  initial begin
+    repeat (RESET_CYCLES) @(posedge apb_clk);
+    @(negedge core_clk) core_rst_n = 1'b1;
+  end
+  initial begin
+    repeat (RESET_CYCLES) @(posedge apb_clk);
+    @(negedge fb_clk) fb_rst_n = 1'b1;
+  end
+`else
   initial begin
     repeat (RESET_CYCLES) @(posedge core_clk);
     @(negedge core_clk) core_rst_n = 1'b1;
@@ -94,6 +105,7 @@ module reset_sim_tb;
     repeat (RESET_CYCLES) @(posedge fb_clk);
     @(negedge fb_clk) fb_rst_n = 1'b1;
   end
+`endif
   initial begin
     repeat (RESET_CYCLES) @(posedge apb_clk);
     @(negedge apb_clk) apb_rst_n = 1'b1;

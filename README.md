@@ -39,7 +39,7 @@ runs/signoff-1.rst).
 | core_clk insertion and skew at SS | 350 ps, 80 ps | 299.0 ps mean (269.5 to 356.3 ps without the listed pins); skew 86.8 ps with the 16 listed offsets left out: **missed**, set by regressor bank registers behind the bank's clock gates at +57.2 ps | signoff-1, `scripts/clock_tree.py` on the extracted final database |
 | fb_clk insertion and skew at SS | 350 ps, 80 ps | 180.1 ps mean, 31.3 ps skew; apb_clk 164.3 ps mean, 6.3 ps skew | signoff-1, as above |
 | scheduled offsets | core_clk only, within 100 ps of the mean | 16 SRAM clock pins listed at -50 +- 20 ps, all matching the built tree; the phase 1 feedback read clock (-17.6 ps) is not listed | `constraints/lomond_dpdo.offsets.csv`, signoff-1 |
-| four-state reset simulation | no control output unknown after reset | cap_trigger, cap_phase and irq stay unknown after the resets (600 unknown readings in 200 samples), the same on the synthesized netlist: **missed**, cause not found | signoff-1, `scripts/reset_sim.py` on the final netlist |
+| four-state reset simulation | no control output unknown after reset | each pin held 8 cycles of its own clock from power-up: cap_trigger, cap_phase and irq stay unknown (600 unknown readings in 200 samples): **missed**, the core reset's return synchronizers have no reset (`runs/reset-1.rst`); all three pins held 8 apb_clk cycles: none unknown | reset-1, `scripts/reset_sim.py` on the final netlist of droute-5 |
 | scan chains | 16, shift through every chain | 16 chains pass the shift simulation of the final netlist | signoff-1, `scripts/scan_shift_sim.py` |
 | hold-buffer share | under 10% of cell area | 1.56% (3,591 buffers, 261.8 of 16,799.1 um2) | signoff-1, `scripts/measure_design.py` |
 | SLVT share | at most 35% of cells | 28.61% (37,307 of 130,419) | signoff-1, as above |
@@ -98,9 +98,12 @@ Open (the misses of signoff-1, each in `signoff/pending` with its figure):
   the 320 ps slew limit at SS (25 pins miss capacitance), all in the regressor bank, where repair at global route
   left slew misses with estimated wires (route-5) and no repair has run on extracted ones
 - static IR drop on VDD is 2.01% (limit 2%), worst at the coefficient macro; VSS is at 1.81%
-- the four-state reset simulation of the final netlist (`scripts/reset_sim.py`, its first run on a design netlist)
-  leaves cap_trigger, cap_phase and irq unknown after the resets are released, and so does the synthesized netlist,
-  so layout is not the cause; the cause is not found yet
+- the four-state reset simulation of the final netlist (`scripts/reset_sim.py`) leaves cap_trigger, cap_phase and irq
+  unknown when each pin is held for 8 cycles of its own clock from power-up, and so does the synthesized netlist. The
+  core reset is released by reading its return synchronizers, which have no reset, before the apb_clk domain has
+  carried the reset back; in silicon the core reset can then end before that domain has seen it. With all three pins
+  held for 8 apb_clk cycles, the power-up sequence that the integration guide now gives, no control output is unknown
+  (reset-1, `runs/reset-1.rst`). No RTL change has been made for it
 - 33 ports have no buffer (signoff's electrical check): scan_clk, the 16 scan inputs, each straight into its chain's
   first flop, and the 16 scan outputs, each driven by its AND gate with test_mode. The place stage buffers the ports
   before it stitches the chains, while the scan ports are still unconnected
