@@ -34,8 +34,9 @@ synth_inputs := flow/config.mk flow/sources.mk flow/scripts/synth_canonicalize.t
 synth_settings := $(DONT_USE) $(NUM_CORES) $(RTL_FILES) $(shell grep -m1 create_clock constraints/lomond_dpdo.func.sdc)
 floorplan_inputs := flow/scripts/floorplan.tcl $(STAGE_COMMON) $(BUILD)/1_synth.odb
 pdn_inputs := flow/scripts/pdn.tcl $(STAGE_COMMON) $(BUILD)/2_floorplan.odb
-place_inputs := flow/scripts/place.tcl $(STAGE_COMMON) $(BUILD)/2_pdn.odb
-cts_inputs := flow/scripts/cts.tcl $(STAGE_COMMON) $(BUILD)/3_place.odb
+place_inputs := flow/scripts/place.tcl flow/scripts/stitch.tcl $(STAGE_COMMON) $(BUILD)/2_pdn.odb
+cts_inputs := flow/scripts/cts.tcl flow/scripts/clone_gates.tcl flow/scripts/scan_balance.tcl flow/scripts/shift_hold.tcl \
+  $(STAGE_COMMON) $(BUILD)/3_place.odb
 route_inputs := flow/scripts/route.tcl $(STAGE_COMMON) $(BUILD)/4_cts.odb
 detail_route_inputs := flow/scripts/detail_route.tcl $(STAGE_COMMON) $(BUILD)/5_1_grt.odb
 eco_inputs := flow/scripts/eco.tcl flow/scripts/extract.tcl $(STAGE_COMMON) $(BUILD)/5_2_route.odb \
@@ -82,8 +83,11 @@ $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 # CLOCK TREE
 cts: $(BUILD)/4_cts.odb
 
+# The tree and the functional repair, then hold repair with the shift constraints in a session of its own.
 $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
 	cd $(BUILD) && $(STAGE_ENV) $(OPENROAD) $(PROJECT_ROOT)/flow/scripts/cts.tcl 2>&1 | tee 4_cts.log; test $${PIPESTATUS[0]} -eq 0
+	cd $(BUILD) && $(STAGE_ENV) $(OPENROAD) $(PROJECT_ROOT)/flow/scripts/shift_hold.tcl 2>&1 | tee 4_cts_shift.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 
 # ROUTING
 # Detailed routing is most of the flow's time and runs on more threads. The router's result does not depend on their

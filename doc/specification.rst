@@ -295,7 +295,10 @@ Clocks and scan
 ---------------
 
 Each functional clock passes a ``lomond_clock_mux`` that selects ``scan_clk`` when ``test_mode`` is 1. Clock gates are
-ICG cells behind ``lomond_clock_gate`` with the test enable on ``scan_en``. Crossings:
+ICG cells behind ``lomond_clock_gate`` with the test enable on ``scan_en``. In the layout, the scan_clk inputs of the
+fb_clk and apb_clk muxes pass chains of buffers that bring those domains' registers to the mean latency of the
+core_clk registers under scan_clk, since in shift mode the paths between the domains are paths of one clock; the
+functional clocks do not pass these chains. Crossings:
 
 - core to fb: ``arm`` through ``lomond_sync``, tag held stable while ``arm`` is high (qualified)
 - fb to core: ``ack`` and ``done`` through ``lomond_sync``, tag and status held while ``done`` is high (qualified)
@@ -324,7 +327,8 @@ every flip-flop counted at the area of its scan flop:
 
 The RTL is frozen at commit cc774b5 after the first whole signoff run (signoff-1), and this outline is the one it
 fixes: a bounding box of 220.32 x 220.32 um (48,540.9 um2), the notch 88.56 um wide and 99.36 um high, and the L's die
-area 39,741.6 um2. A later RTL change needs a reason from a report, a review or a failing test.
+area 39,741.6 um2. A later RTL change needs a reason from a report, a review or a failing test, and keeps this
+outline: the floorplan stage now draws it as fixed and prints the utilization that the new netlist gives.
 
 The macros are placed from the data flow:
 

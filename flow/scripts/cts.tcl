@@ -123,6 +123,9 @@ dict for {net_name offset} $offsets {
   puts [format "%s (%s): %d buffers, %.1f ps ahead of the mean" $pin $clock $depth [expr {$early * 1e12}]]
 }
 
+# SCAN CLOCK
+source [file join [file dirname [info script]] scan_balance.tcl]
+
 # PROPAGATED CLOCKS
 # The port delays count from the mean arrival at the registers, which is known only now.
 set ::clock_tree_built 1
@@ -220,4 +223,4 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 utl::teeFileEnd
 
-write_stage 4_cts.odb
+write_stage 4_cts_func.odb

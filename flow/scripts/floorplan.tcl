@@ -30,24 +30,16 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core is the L inset by the margin, and its area sets the size: cells and macros fill 52% of it. Every edge lies
-# on a 1.08 um grid, which is four rows and twenty sites.
-set utilization 0.52
-set notch_width_share 0.40
-set notch_height_share 0.45
+# The outline is the one that RTL freeze fixed (RTL commit cc774b5, synth-6): cells and macros filled 52% of the core L
+# at a bounding box of 220.32 um with a notch of 88.56 x 99.36 um. Every edge lies on a 1.08 um grid, which is four rows
+# and twenty sites, and the core is inset two grid steps. Later RTL keeps the outline, and its utilization is printed.
 set grid [expr {round(1.08 * $um)}]
 set margin [expr {2 * $grid}]
-
-set side [expr {round(sqrt(($cell_area + $macro_area) / $utilization / (1 - $notch_width_share * $notch_height_share)))}]
-set side [snap_down $side $grid]
-while {1} {
-  set notch_width [expr {round($notch_width_share * $side / $grid) * $grid}]
-  set notch_height [expr {round($notch_height_share * $side / $grid) * $grid}]
-  set core_side [expr {$side - 2 * $margin}]
-  set core_area [expr {double($core_side) * $core_side - double($notch_width) * $notch_height}]
-  if {($cell_area + $macro_area) / $core_area <= $utilization} break
-  set side [expr {$side + $grid}]
-}
+set side [expr {204 * $grid}]
+set notch_width [expr {82 * $grid}]
+set notch_height [expr {92 * $grid}]
+set core_side [expr {$side - 2 * $margin}]
+set core_area [expr {double($core_side) * $core_side - double($notch_width) * $notch_height}]
 set inner_x [expr {$side - $notch_width}]
 set inner_y [expr {$side - $notch_height}]
 

@@ -23,10 +23,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # MACRO GRID
-# M5 straps cross the macros' horizontal M4 supply pins and join the M6 straps above.
+# M5 straps cross the macros' horizontal M4 supply pins and join the M6 straps above. At a pitch of 2.7 um the
+# coefficient macro, 14.6 um wide and drawing 3.4 mW in signoff's power figures, took 14.1 mV of static drop at its
+# pins, the block's worst (2.01% for a limit of 2%, signoff-1); the pitch of 1.35 um doubles its straps and vias.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64 fakeram7_64x28} \
   -orient {R0 MY} -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -89,6 +89,28 @@ global_placement -density 0.60
 odb::dbBlockage_destroy $blockage
 source $project_root/flow/scripts/stitch.tcl
 
+# SCAN PORT BUFFERS
+# The scan inputs and outputs join their chains only in the stitch, after buffer_ports has run, and the functional
+# constraints hold scan_clk and the scan inputs by case analysis, which buffer_ports skips: signoff-1 found these 33
+# ports with no buffer. Each gets one here: scan_clk and the scan inputs at the port, the scan outputs between their
+# AND gate and the port.
+set scan_ports 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^(scan_clk|scan_in\[\d+\]|scan_out\[\d+\])$} $name]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getITermCount] == 0} {
+    error "place: scan port $name reaches no cell"
+  }
+  set base [string map {[ _ ] {}} $name]
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${base}_port \
+    -net_name ${base}_port
+  incr scan_ports
+}
+if {$scan_ports != 33} {
+  error "place: buffered $scan_ports scan ports, expected 33"
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

@@ -18,7 +18,10 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_1_co
 estimate_parasitics -global_routing
 
 # ELECTRICAL REPAIR
-repair_design
+# Global routes read one slew miss (-59 ps) in the regressor bank after repair, where the extracted wires of the
+# detailed route read 2,701 at SS and 25 capacitance misses (signoff-1): the bank's detours are longer than its global
+# routes. Repair keeps 20% of each limit in hand.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
