@@ -381,10 +381,21 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - 1 (signoff routing)
      - 20,819
+   * - cts-8
+     - c365594 with the flow changes of e5d6173
+     - as place-3
+     - placement and clock tree of the signoff-1 netlist with scan port buffers, scan_clk balance chains (fb_clk 6,
+       apb_clk 8 buffers) and hold repair with the shift constraints (884 buffers); functional figures equal cts-7's
+     - -28.8 (func)
+     - -203.6 (func)
+     - +6.7 (FF, func); shift -68.9 (SS) before, +7.4 after
+     -
+     - not run
+     -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``,
 ``place-5.rst``, ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``,
 ``cts-3.rst``, ``route-3.rst``, ``cts-4.rst``, ``preview-1.rst``, ``droute-2.rst``, ``synth-6.rst``, ``bank-1.rst``,
 ``cts-7.rst`` (cts-6 and cts-7), ``droute-3.rst``, ``droute-4.rst``, ``droute-5.rst``, ``eco-1.rst``,
-``signoff-1.rst`` and ``reset-1.rst``. ``3_place.rst`` describes the placed database of place-4, and
+``signoff-1.rst``, ``reset-1.rst`` and ``cts-8.rst``. ``3_place.rst`` describes the placed database of place-4, and
 ``offsets-route-2.rst`` gives the offset list against the route-2 tree.

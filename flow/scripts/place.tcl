@@ -103,8 +103,10 @@ foreach bterm [$block getBTerms] {
     error "place: scan port $name reaches no cell"
   }
   set base [string map {[ _ ] {}} $name]
-  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${base}_port \
-    -net_name ${base}_port
+  # The buffer and its net get different names: the tool appends the same number to both, and a Verilog netlist
+  # cannot hold an instance and a net of one name.
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${base}_port_buf \
+    -net_name ${base}_port_net
   incr scan_ports
 }
 if {$scan_ports != 33} {
