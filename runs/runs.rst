@@ -392,10 +392,44 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - not run
      -
+   * - route-7
+     - 7160ee8, clean checkout
+     - as place-3
+     - placement, clock tree and global route of signoff-2 from an empty build folder: 33 scan port buffers, scan_clk
+       balance (6 and 7 buffers), shift hold +7.4 / +9.9 ps after the tree with 880 buffers, 674 hold buffers at
+       global route
+     - -41.0
+     - -600.0
+     - +9.2 (FF, func)
+     - 0
+     - not run
+     - 20,984 (design area at global route)
+   * - signoff-2
+     - 7160ee8, clean checkout
+     - as place-3
+     - ``make signoff`` from an empty build folder: detailed routing reached iteration 15 of 40 with 147 violations after
+       3 h 17 min (iterations 13 to 15 over 12 minutes each) and was stopped; no routed database, GDS or signoff run
+     -
+     -
+     -
+     -
+     - 147 at iteration 15
+     -
+   * - bank-2
+     - 7160ee8 with five copies of the bank select (RTL not committed)
+     - five bank select copies
+     - synthesis to global route on 3 threads; core_clk skew after the tree 107.0 ps (69.8 with the committed RTL), from
+       delay buffers ahead of the bank's entry gates; not adopted
+     - -18.7
+     - -67.7
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 15,709 at synthesis
 
-The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``,
-``place-5.rst``, ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``,
-``cts-3.rst``, ``route-3.rst``, ``cts-4.rst``, ``preview-1.rst``, ``droute-2.rst``, ``synth-6.rst``, ``bank-1.rst``,
-``cts-7.rst`` (cts-6 and cts-7), ``droute-3.rst``, ``droute-4.rst``, ``droute-5.rst``, ``eco-1.rst``,
-``signoff-1.rst``, ``reset-1.rst`` and ``cts-8.rst``. ``3_place.rst`` describes the placed database of place-4, and
-``offsets-route-2.rst`` gives the offset list against the route-2 tree.
+The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
+``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
+``route-3.rst``, ``cts-4.rst``, ``preview-1.rst``, ``droute-2.rst``, ``synth-6.rst``, ``bank-1.rst``, ``cts-7.rst``
+(cts-6 and cts-7), ``droute-3.rst``, ``droute-4.rst``, ``droute-5.rst``, ``eco-1.rst``, ``signoff-1.rst``,
+``reset-1.rst``, ``cts-8.rst``, ``signoff-2.rst`` and ``bank-2.rst``. ``3_place.rst`` describes the placed database of
+place-4, and ``offsets-route-2.rst`` gives the offset list against the route-2 tree.

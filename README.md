@@ -53,6 +53,11 @@ runs/signoff-1.rst).
 
 The block is **not signed off**. Every miss of signoff-1 stands in `signoff/pending` with its figure and cause.
 
+The second pass, signoff-2 (`make signoff` from a clean checkout of commit 7160ee8, `runs/signoff-2.rst`), carries
+the shift-mode changes of cts-8 and the frozen outline. It reached global route with no overflow, setup -41.0 ps and
+hold +9.2 ps at FF in the functional mode, and shift hold +7.4 ps after the tree (route-7); its detailed route was
+stopped at iteration 15 of 40 with 147 violations, so no figure in the table above comes from it.
+
 ## RTL freeze
 
 The RTL is frozen at commit cc774b5, which last changed `rtl/`, after the first whole pass (signoff-1). At four lanes
@@ -75,6 +80,10 @@ Closed:
   floorplan, macro and pin placement, the power grid, scan flop swap, chain stitching by location, placement with the
   regressor bank spread, clock trees with copies of the large clock gates and scheduled SRAM clock offsets, global
   routing with repair, and the detailed routing, finishing, GDS and view stages (`flow/`)
+- shift-mode closure in the flow: a buffer on each of the 33 scan ports after the chains are stitched, chains of
+  buffers on the scan_clk inputs of the fb_clk and apb_clk muxes that bring those domains to the core_clk registers'
+  mean latency under scan_clk, and hold repair with the shift constraints in a session of its own after the tree
+  (cts-8, `runs/cts-8.rst`)
 - our own scripts for utilization, SLVT and hold-buffer shares, clock insertion and skew and the offset list
   (`scripts/measure_design.py`, `scripts/clock_tree.py`), each seen to fail on bad inputs in `tests/`
 - the first whole pass (signoff-1): the final database of droute-5, the GDS, the hand-off views and the whole signoff
@@ -86,18 +95,26 @@ Open (the misses of signoff-1, each in `signoff/pending` with its figure):
   `slot_index` through one buffer tree of seven stages across the regressor bank, into the enables of the bank's
   entry clock gates and into its `res_phi` registers. The gates are clocked near the root of the tree, about 146 ps
   ahead of the launching flop, and the ICG's setup time is 98 ps. This calls for a timing fix in the bank's select
-  path or in the gates' clock (runs/signoff-1.rst)
+  path or in the gates' clock (runs/signoff-1.rst). A trial with five equal copies of the bank select (bank-2,
+  `runs/bank-2.rst`; the RTL change is not committed) took setup at global route from -41.0 to -18.7 ps (TNS -600.0
+  to -67.7 ps), but the tree builder's delay buffers ahead of the bank's entry gates raised core_clk's skew after the
+  tree from 69.8 to 107.0 ps, so it waits for a tree that is balanced again
 - hold at FF in the functional mode misses by 8.5 ps on 54 endpoints, the worst a scan input of the regressor bank;
   hold repair at global route had met FF by 9.6 ps with estimated wires
 - hold in the shift mode misses by 201.1 ps at SS on 145 endpoints: functional D inputs that cross from the apb_clk
   tree into the core_clk tree (the reset carry, the register file's write data). Under scan_clk both trees hang from
   one clock, and the core_clk tree's insertion is about 265 ps longer; the flow repairs hold only with the functional
   constraints, where these paths cross between asynchronous clocks. Output hold in the shift mode misses by 75.1 ps on
-  36 APB read data outputs
+  36 APB read data outputs. The flow now balances the fb_clk and apb_clk trees to core_clk under scan_clk and repairs
+  hold with the shift constraints after the tree (cts-8): +7.4 ps at SS and +9.9 ps at FF there with placement
+  estimates (route-7 the same); no whole signoff run has judged it yet
 - clock slew at TT reaches 102.7 ps on 37 regressor bank register clock pins (limit 60 ps), and 2,701 data pins miss
   the 320 ps slew limit at SS (25 pins miss capacitance), all in the regressor bank, where repair at global route
-  left slew misses with estimated wires (route-5) and no repair has run on extracted ones
-- static IR drop on VDD is 2.01% (limit 2%), worst at the coefficient macro; VSS is at 1.81%
+  left slew misses with estimated wires (route-5) and no repair has run on extracted ones. Repair at global route now
+  keeps 20% of the slew and capacitance limits in hand (route-7: worst slew -5.0 ps, no capacitance miss, with
+  estimated wires); not yet judged on extracted wires
+- static IR drop on VDD is 2.01% (limit 2%), worst at the coefficient macro; VSS is at 1.81%. The macro grid's M5
+  straps now stand at 1.35 um in place of 2.7 um; no IR analysis has run on that grid yet
 - the four-state reset simulation of the final netlist (`scripts/reset_sim.py`) leaves cap_trigger, cap_phase and irq
   unknown when each pin is held for 8 cycles of its own clock from power-up, and so does the synthesized netlist. The
   core reset is released by reading its return synchronizers, which have no reset, before the apb_clk domain has
@@ -105,8 +122,9 @@ Open (the misses of signoff-1, each in `signoff/pending` with its figure):
   held for 8 apb_clk cycles, the power-up sequence that the integration guide now gives, no control output is unknown
   (reset-1, `runs/reset-1.rst`). No RTL change has been made for it
 - 33 ports have no buffer (signoff's electrical check): scan_clk, the 16 scan inputs, each straight into its chain's
-  first flop, and the 16 scan outputs, each driven by its AND gate with test_mode. The place stage buffers the ports
-  before it stitches the chains, while the scan ports are still unconnected
+  first flop, and the 16 scan outputs, each driven by its AND gate with test_mode. The place stage buffered the ports
+  before it stitched the chains, while the scan ports were still unconnected; it now puts a BUFx4 on each of the 33
+  after the stitch and stops unless all 33 are buffered (route-7 has them), not yet judged by a whole signoff run
 - detailed routing leaves one M3 spacing violation (15 nm by 1 nm) between the bank's net `_08935_` and VSS after its
   40-iteration bound (droute-5, the same as droute-4 at every iteration). The timing ECO stage now also reroutes the
   nets that the detailed route leaves in violation; its first run on droute-5 (eco-1) repaired setup and hold with
@@ -146,7 +164,7 @@ Open (the misses of signoff-1, each in `signoff/pending` with its figure):
 lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
 database, the floorplan and scan target check, and the shift simulation through every chain. On a clean clone of
-commit c672cd2 it took 34 minutes on 4 threads, beside other runs.
+commit 7160ee8 it took 39 minutes on 4 threads, beside other runs.
 
 `make signoff` runs outside CI. It builds every stage from a clean checkout to the GDS and the hand-off views, runs
 the whole `signoff run signoff/lomond_dpdo.toml` (both modes, at SS, TT and FF), and then our own scripts on the final
@@ -154,8 +172,9 @@ database: utilization, SLVT and hold-buffer shares, clock insertion and skew wit
 simulation through every chain, the four-state reset simulation and the abstract check. Every check runs even when
 an earlier one fails, and the target fails if any did. `SIGNOFF_CORES` sets the signoff run's cores, and
 `SIGNOFF_FLAGS=--record` writes its figures to `runs/signoff.csv`. In signoff-1 the signoff run took 48 minutes on 8
-cores, its routing check last; from an empty build folder the stages before it take about four hours, three
-of them in detailed routing.
+cores, its routing check last. From an empty build folder the stages before it took about 1 h 10 min up to detailed
+routing in signoff-2, whose detailed route reached only iteration 15 of 40 in 3 h 17 min and was stopped
+(`runs/signoff-2.rst`): a whole `make signoff` takes six to seven hours on this flow.
 
 | target | what it builds or runs |
 |---|---|
