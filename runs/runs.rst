@@ -407,13 +407,13 @@ overflow from then on. DRC is the detailed router's count of violations at its e
    * - signoff-2
      - 7160ee8, clean checkout
      - as place-3
-     - ``make signoff`` from an empty build folder: detailed routing reached iteration 15 of 40 with 147 violations after
-       3 h 17 min (iterations 13 to 15 over 12 minutes each) and was stopped; no routed database, GDS or signoff run
+     - ``make signoff`` from an empty build folder: detailed routing of route-7 on 12 threads, 40 iterations in 4 h 36
+       min; stopped in the final stage, so no final database, GDS or signoff run
      -
      -
      -
      -
-     - 147 at iteration 15
+     - 4 (2 shorts, 2 M3 spacings, in the bank)
      -
    * - bank-2
      - 7160ee8 with five copies of the bank select (RTL not committed)

@@ -55,8 +55,9 @@ The block is **not signed off**. Every miss of signoff-1 stands in `signoff/pend
 
 The second pass, signoff-2 (`make signoff` from a clean checkout of commit 7160ee8, `runs/signoff-2.rst`), carries
 the shift-mode changes of cts-8 and the frozen outline. It reached global route with no overflow, setup -41.0 ps and
-hold +9.2 ps at FF in the functional mode, and shift hold +7.4 ps after the tree (route-7); its detailed route was
-stopped at iteration 15 of 40 with 147 violations, so no figure in the table above comes from it.
+hold +9.2 ps at FF in the functional mode, and shift hold +7.4 ps after the tree (route-7); its detailed route ended
+after its 40 iterations in 4 h 36 min with 4 violations in the regressor bank (two shorts, two M3 spacings), and the
+run was stopped in the final stage, so no figure in the table above comes from it.
 
 ## RTL freeze
 
@@ -173,8 +174,8 @@ simulation through every chain, the four-state reset simulation and the abstract
 an earlier one fails, and the target fails if any did. `SIGNOFF_CORES` sets the signoff run's cores, and
 `SIGNOFF_FLAGS=--record` writes its figures to `runs/signoff.csv`. In signoff-1 the signoff run took 48 minutes on 8
 cores, its routing check last. From an empty build folder the stages before it took about 1 h 10 min up to detailed
-routing in signoff-2, whose detailed route reached only iteration 15 of 40 in 3 h 17 min and was stopped
-(`runs/signoff-2.rst`): a whole `make signoff` takes six to seven hours on this flow.
+routing in signoff-2, and its detailed route 4 h 36 min (`runs/signoff-2.rst`): a whole `make signoff` takes about
+seven hours on this flow.
 
 | target | what it builds or runs |
 |---|---|
