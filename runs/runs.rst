@@ -408,13 +408,14 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - 7160ee8, clean checkout
      - as place-3
      - ``make signoff`` from an empty build folder: detailed routing of route-7 on 12 threads, 40 iterations in 4 h 36
-       min; stopped in the final stage, so no final database, GDS or signoff run
-     -
-     -
-     -
+       min; then the final database, GDS, views, the whole signoff run (SIGNOFF FAIL, every miss now pending) and our
+       own scripts (core_clk skew 101.8 ps, 4 offsets off the list, reset_sim 'own' fails)
+     - -105.0
+     - -2,697
+     - -10.1 (FF, func and shift)
      -
      - 4 (2 shorts, 2 M3 spacings, in the bank)
-     -
+     - 20,984
    * - bank-2
      - 7160ee8 with five copies of the bank select (RTL not committed)
      - five bank select copies

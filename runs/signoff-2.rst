@@ -1,5 +1,5 @@
-signoff-2: make signoff from a clean checkout, through detailed routing
-=========================================================================
+signoff-2: make signoff from a clean checkout
+=============================================
 
 ``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder, for the second
 whole pass: the first from a clean checkout, and the first with the shift-mode changes of cts-8 and the frozen
@@ -64,12 +64,166 @@ bank (``5_2_route_drc.rpt``)::
     Metal Spacing  M3  u_regressor_bank/_24554_ and VSS                                 (56.505, 57.256)
     Metal Spacing  M3  u_regressor_bank/_21177_ and VDD                                 (56.697, 127.693)
 
-The route was written (``5_2_route.odb``) 6 h 14 min after the make started. The make then went on to the final
-stage; the final database, the GDS, the views and the whole signoff run did not finish before the run was stopped,
-so no signoff result came from it.
+The route was written (``5_2_route.odb``) 6 h 14 min after the make started. The make had just gone on to the final
+stage when the run was stopped. The same build folder was kept, and ``make signoff SIGNOFF_CORES=14
+SIGNOFF_FLAGS=--record`` in the same clone went on from there: its stamps matched, so it started at the final stage
+and built nothing earlier again.
+
+Final database, GDS and views
+-----------------------------
+
+The final stage (4 threads) took 7 minutes with its extraction, the GDS one minute, the views 12 minutes. The signoff
+run then took 49 minutes on 14 cores (its routing check last, 2,849 s), and our own scripts 16 minutes.
+
+Verdict
+-------
+
+::
+
+    SIGNOFF FAIL lomond_dpdo (not signed off): 21 passed; failed: routing, ir, lvs, slack, electrical; open: clocks;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The run used the pending list of signoff-1. The ir check failed only on that list's row for VDD, under which nothing
+failed any more, and the electrical and slack checks also named stale rows (port buffers, shift-mode output hold).
+``lock`` is not applicable in a clone outside the project's working folder; ``signoff run --only lock`` passes in
+the working folder. After the run, ``signoff/pending`` was rewritten to hold exactly the misses below.
+
+======================= ========= ==================================================================================
+check                   result    what it found
+======================= ========= ==================================================================================
+design, bench           pass      14 of 14 and 18 of 18 items
+coverage, mutants       pass      99.6% of lines, 99.3% of branches; 93.3% of the 30 mutants, 90.0% of the 20 in
+                                  control logic
+gatesim                 pass      24 of 24 on the synthesized and the final netlist
+size, structure         pass
+equiv, rtl, crossings   pass
+placement, macros, grid pass
+routing                 fail      4 of 8: the route's four violations (two shorts, two M3 spacings); no open
+drc                     pass      3 of 3; the kit's deck ran 258 rules
+lvs                     fail      6 of 7: the route's two shorts, traced in the GDS; no open
+parasitics, corners     pass
+power                   pass      103.7 mW on the bench workload
+ir                      fail      only on the stale row: VDD 1.70% (11.9 mV) and VSS 1.60% (11.2 mV), both worst at
+                                  the coefficient macro, pass their 2%
+slack                   fail      31 of 37 items pass; the misses are below
+clocks                  open      clock slew at TT 106.4 ps for 60 ps on 48 of 10,269 pins, in both modes, under its
+                                  pending row; port skew passes in every mode and corner
+electrical              fail      1 of 14: slew and capacitance in the regressor bank at every corner and mode; the
+                                  33 scan ports are buffered
+sdc, constrained,       pass
+exceptions, goals
+======================= ========= ==================================================================================
+
+Timing misses
+-------------
+
+======================= ============ ======================== ===================================================
+item                    worst (ps)   endpoints missing        worst path
+======================= ============ ======================== ===================================================
+setup/func/SS           -105.0       92 of 21,445             slot_index[0] -> u_regressor_bank/res_phi[0]
+hold/func/TT            -3.2         6 of 21,427              u_residual phi_q[0] -> bank entry 16 register SI
+hold/func/FF            -10.1        102 of 21,427            u_residual iq_lo[15] -> u_obs_capture read_phase_q[0]
+                                                              SI
+hold/shift/TT, FF       -3.2, -10.1  6 and 102 of 31,820      as in the functional mode
+======================= ============ ======================== ===================================================
+
+Setup in the shift mode is met at every corner (+258.7 ps at SS), and so are hold at SS in both modes (+0.2 ps) and
+output hold in the shift mode. signoff-1 missed shift hold by 201.1 ps and output hold by 75.1 ps.
+
+The worst setup path (``timing/func/SS/setup.rpt``, ns)::
+
+    0.3346 ^ u_sequencer/slot_index[0]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+    0.4073 v u_sequencer/slot_index[0]$_SDFFE_PP0P_/QN
+    0.4382 ^ u_sequencer/_1347_/Y (INVx1_ASAP7_75t_SL)
+    0.4641 ^ u_regressor_bank/_25051_/Y (BUFx12f_ASAP7_75t_SL)  fanout 9,  44.6 fF
+    0.5166 ^ u_regressor_bank/_25060_/Y (BUFx12f_ASAP7_75t_SL)  fanout 10, 36.3 fF
+    0.6208 ^ u_regressor_bank/_25368_/Y (BUFx2_ASAP7_75t_SL)
+    0.6703 ^ u_regressor_bank/wire6314/Y (BUFx16f_ASAP7_75t_R)
+    0.7208 ^ u_regressor_bank/wire6313/Y (BUFx16f_ASAP7_75t_R)
+    0.8709 ^ u_regressor_bank/_28621_/Y (BUFx2_ASAP7_75t_SL)    fanout 10, 51.6 fF, slew 283 ps
+    0.9950 ^ u_regressor_bank/_28638_/Y (BUFx2_ASAP7_75t_SL)    fanout 10, 42.8 fF, slew 247 ps
+    1.1312 ^ u_regressor_bank/_29631_/Y (OA21x2_ASAP7_75t_R)
+    1.3402 ^ u_regressor_bank/_40394_/Y (AO221x1_ASAP7_75t_SL)  23.1 fF, slew 255 ps
+    1.3673 ^ u_regressor_bank/res_phi[0]$_DFF_P_/D
+    1.3190 ^ u_regressor_bank/res_phi[0]$_DFF_P_/CLK (next edge)
+    -0.0300 uncertainty, +0.0236 reconvergence pessimism, -0.0503 library setup time
+    1.2623 data required, -0.1050 slack (VIOLATED)
+
+The worst hold path (``timing/func/FF/hold.rpt``, ns) runs between two branches of core_clk::
+
+    0.1693 ^ u_residual/iq_lo[15]$_DFF_P_/CLK   behind the residual's clock gate and its delaybuf_0
+    0.2078 v u_residual/iq_lo[15]$_DFF_P_/QN
+    0.2290 v hold2741/Y (BUFx2_ASAP7_75t_R)
+    0.2293 v u_obs_capture/read_phase_q[0]$_SDFFE_PP0P_/SI
+    0.2276 ^ u_obs_capture/read_phase_q[0]$_SDFFE_PP0P_/CLK   behind delaybuf_18 to delaybuf_21 and the tree of the
+                                                             ungated registers
+    +0.0100 uncertainty, -0.0031 reconvergence pessimism, +0.0049 library hold time
+    0.2393 data required, -0.0101 slack (VIOLATED)
+
+At FF the capturing register's clock arrives 58 ps after the launching one's: the tree builder's four delay buffers
+ahead of the ungated registers' tree put that branch late. Hold repair at global route had met FF by 9.2 ps with
+estimated wires; no repair runs on the extracted ones.
+
+Our own scripts on the final database
+-------------------------------------
+
+``make -k final_checks`` ran after the signoff run:
+
+==================== ====== ==================================================================================
+script               result figures
+==================== ====== ==================================================================================
+measure_design.py    pass   utilization 55.43% of the L (16,964.1 um2 of cells and taps, 4,020.3 um2 of macros in
+                            37,856.7 um2); SLVT 28.34% of cells (37,446 of 132,134; limit 35%); hold buffers 2.04%
+                            of cell area (4,753 buffers, 346.6 um2; limit 10%)
+clock_tree.py        fail   core_clk mean 301.8 ps at SS (limit 350), min 255.4, max 357.2, skew 101.8 ps over
+                            10,084 sinks with 16 listed offsets left out (limit 80); at FF 191.2 ps, 70.2 ps;
+                            fb_clk 179.4 ps, 30.6 ps; apb_clk 160.4 ps, 5.8 ps; 12 of the 16 listed offsets match
+                            the built tree (``runs/offsets-signoff-2.rst``)
+scan_shift_sim.py    pass   16 chains shifted through the final netlist (785 cycles)
+reset_sim.py         fail   sequence ``own``: cap_trigger, cap_phase and irq unknown (600 unknown readings in 200
+                            samples); sequence ``together``: pass
+check_floorplan.py   pass   ``--only abstract`` on the LEF view: 220.32 x 220.32 um, one OVERLAP shape, 35
+                            obstructions, 243 pins, none off the L
+==================== ====== ==================================================================================
+
+``make signoff`` therefore ended with status 2.
+
+The latest core_clk registers are the regressor bank's entry registers behind entry gate 27 and its lane operand
+registers (+55.5 and +54.5 ps from the mean); the earliest are lane 0's (-46.4 ps). After the tree, with placement
+estimates, the same tree read 69.8 ps of skew (cts-8).
+
+Figures
+-------
+
+From the run's figures (``runs/signoff.csv``): power 103.7 mW on the bench workload at 1.0 GHz (macros 74.1 mW,
+internal 66.0 mW, switching 12.1 mW, leakage 2.1 mW, clock 7.4 mW); 132,134 placed cells with 16,802.7 um2 of cells
+and 4,020.3 um2 of macros; wire 1,101,743 um and 1,638,399 vias; mean clock arrival at SS 301.8 ps (core_clk),
+180.2 ps (fb_clk), 160.4 ps (apb_clk); worst clock slew 106.4 ps. Signoff's utilization figure, 45.0%, divides by
+the core's bounding box (46,656 um2).
+
+Against signoff-1
+-----------------
+
+======================= ================== ==================
+figure                  signoff-1          signoff-2
+======================= ================== ==================
+setup at SS (func)      -124.0 ps, 87      -105.0 ps, 92
+hold at FF (func)       -8.5 ps, 54        -10.1 ps, 102
+hold at SS (shift)      -201.1 ps, 145     +0.2 ps
+output hold (shift)     -75.1 ps, 36       met
+slew pins over at SS    2,701              720
+capacitance pins at SS  25                 1
+clock slew at TT        102.7 ps, 37       106.4 ps, 48
+unbuffered ports        33                 0
+IR drop VDD / VSS       2.01% / 1.81%      1.70% / 1.60%
+route violations        1                  4
+core_clk skew at SS     86.8 ps            101.8 ps
+offsets off the list    0                  4
+hold-buffer share       1.56%              2.04%
+======================= ================== ==================
 
 Open
 ----
 
-The whole signoff run of this flow, from the detailed route on, is still to be made. The last whole run is still
-signoff-1, and ``signoff/pending`` still lists its misses.
+Every miss above stands in ``signoff/pending``. A signoff run with the rewritten list is recorded in the run table
+once made.

@@ -8,7 +8,7 @@ also applies the current coefficients to the same regressors and accumulates the
 one flat ASAP7 block, `lomond_dpdo`, with core_clk at 1.0 GHz, fb_clk, apb_clk and scan_clk, and 12 SRAM macros at the
 chosen four lanes.
 
-![Routed layout (run droute-5, final database)](runs/6_final.png)
+![Routed layout (run signoff-2, final database)](runs/6_final.png)
 
 The picture shows the final database: the L outline with the notch at the northeast corner, the capture column on the
 west edge, lanes on the north edge of the west arm and the south edge of the south arm, the reference macros under the
@@ -17,47 +17,48 @@ dense square in the west arm is the regressor bank. The placed design of run pla
 
 ## Targets and results
 
-The whole signoff run is signoff-1 (`make signoff` on the final database of droute-5, commit ab08c87;
-runs/signoff-1.rst).
+The whole signoff run is signoff-2: `make signoff` from a clean checkout of commit 7160ee8 with an empty build
+folder, every stage from synthesis to the GDS, the views, the whole signoff run and our own scripts
+(`runs/signoff-2.rst`). Commits after 7160ee8 change only records, documents and `signoff/pending`, unless the run
+table says otherwise.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| lanes | 4 to 6 | 4 | bench workload, aeaf153 |
-| cycles per feedback sample | 434 / LANES + 1 = 109.5 | 109.11 | bench workload, aeaf153 |
-| cycles of a four-phase fit | recorded | 112,082 | bench workload, aeaf153 |
-| instances at synthesis | about 50,000 planned, 150,000 at most | 122,179 cells, 18,836 um2 with macros | synth-6, cb6db26 |
-| line and branch coverage | 90% each | 99.6% of lines, 99.3% of branches; signoff's coverage check passes | `make bench`, aeaf153; signoff-1 |
-| bench, mutants | pass | pass (28 of 30 and 18 of 20 mutants) | `make bench`, aeaf153; signoff-1 |
-| equivalence, rtl, crossings, structure, size | signoff | pass on the final netlist | signoff-1 |
-| gate-level bench (gatesim) | signoff | pass (24 of 24) on the synthesized and the final netlist | signoff-1 |
-| setup at SS, extracted | met | func: -124.0 ps, 87 of 21,445 endpoints, TNS -3,277 ps: **missed**, worst into a regressor bank clock gate's enable; shift: met | signoff-1 |
-| hold at SS, TT and FF, extracted | met | func: -8.5 ps at FF on 54 endpoints, the worst a bank scan input: **missed**; shift: -201.1 ps at SS on 145 endpoints, and output hold -75.1 ps on 36 of the 54 outputs: **missed** | signoff-1 |
-| clock slew | 60 ps at TT | 102.7 ps on 37 of 10,269 clock pins of the regressor bank: **missed** | signoff-1 |
-| slew and capacitance | Liberty's and the SDC's | 2,701 pins over the 320 ps slew limit at SS (worst 500.7 ps), 25 over capacitance (worst 30.8 fF for 23.04), all in the regressor bank: **missed** | signoff-1 |
-| port buffers | every digital port | 33 ports without a buffer: scan_clk, the 16 scan inputs and the 16 scan outputs: **missed** | signoff-1 |
-| power | recorded | 103.6 mW on the bench workload (macros 74.1 mW, leakage 2.1 mW) | signoff-1 |
-| core_clk insertion and skew at SS | 350 ps, 80 ps | 299.0 ps mean (269.5 to 356.3 ps without the listed pins); skew 86.8 ps with the 16 listed offsets left out: **missed**, set by regressor bank registers behind the bank's clock gates at +57.2 ps | signoff-1, `scripts/clock_tree.py` on the extracted final database |
-| fb_clk insertion and skew at SS | 350 ps, 80 ps | 180.1 ps mean, 31.3 ps skew; apb_clk 164.3 ps mean, 6.3 ps skew | signoff-1, as above |
-| scheduled offsets | core_clk only, within 100 ps of the mean | 16 SRAM clock pins listed at -50 +- 20 ps, all matching the built tree; the phase 1 feedback read clock (-17.6 ps) is not listed | `constraints/lomond_dpdo.offsets.csv`, signoff-1 |
-| four-state reset simulation | no control output unknown after reset | each pin held 8 cycles of its own clock from power-up: cap_trigger, cap_phase and irq stay unknown (600 unknown readings in 200 samples): **missed**, the core reset's return synchronizers have no reset (`runs/reset-1.rst`); all three pins held 8 apb_clk cycles: none unknown | reset-1, `scripts/reset_sim.py` on the final netlist of droute-5 |
-| scan chains | 16, shift through every chain | 16 chains pass the shift simulation of the final netlist | signoff-1, `scripts/scan_shift_sim.py` |
-| hold-buffer share | under 10% of cell area | 1.56% (3,591 buffers, 261.8 of 16,799.1 um2) | signoff-1, `scripts/measure_design.py` |
-| SLVT share | at most 35% of cells | 28.61% (37,307 of 130,419) | signoff-1, as above |
-| utilization of the L | 52% at the floorplan | 51.5% at the floorplan, 55.00% final (16,799.1 um2 of cells and taps and 4,020.3 um2 of macros in 37,856.7 um2) | place-5, signoff-1 |
-| routing overflow | none | 0 after 4 rounds at global route | route-5, b980b6c |
-| detailed routing, DRC | no violation | 1 violation after the 40-iteration bound (2 h 59 min on 12 threads): an M3 spacing of 15 nm by 1 nm between a bank net and VSS; signoff's routing check finds that one and no open or short: **missed** | droute-5, 150c331; signoff-1 |
-| static IR drop | 2% per rail | VDD 2.01% (14.1 mV at the coefficient macro): **missed**; VSS 1.81% (12.7 mV) | signoff-1 |
-| GDS, DRC, LVS | signoff | GDS streamed; the kit's DRC deck finds nothing; LVS passes as a trace of the GDS's metal to the cells' pins (the kit has no LVS deck, so no device is extracted) | signoff-1 |
-| hand-off views | built | netlists, DEF, SPEF, LEF abstract, both SDCs and both single-corner timing models written | `make views`, signoff-1 |
-| whole signoff run | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, ir, slack, clocks and electrical fail (the pending rows were written after the run) | signoff-1 |
+| lanes | 4 to 6 | 4 | bench workload, aeaf153; signoff-2 |
+| cycles per feedback sample | 434 / LANES + 1 = 109.5 | 109.11 | bench workload; signoff-2 |
+| cycles of a four-phase fit | recorded | 112,082 | bench workload; signoff-2 |
+| instances at synthesis | about 50,000 planned, 150,000 at most | 122,167 cells (signoff's count), 15,656 um2 of cells and 4,020 um2 of macros | signoff-2 (as synth-6) |
+| line and branch coverage | 90% each | 99.6% of lines, 99.3% of branches; signoff's coverage check passes | signoff-2 |
+| bench, mutants | pass | pass (28 of 30 and 18 of 20 mutants) | signoff-2 |
+| equivalence, rtl, crossings, structure, size | signoff | pass on the final netlist | signoff-2 |
+| gate-level bench (gatesim) | signoff | pass (24 of 24) on the synthesized and the final netlist | signoff-2 |
+| setup at SS, extracted | met | func: -105.0 ps, 92 of 21,445 endpoints, TNS -2,697 ps: **missed**, the bank select's buffer tree into the regressor bank; shift: met (+258.7 ps) | signoff-2 |
+| hold at SS, TT and FF, extracted | met | func and shift: +0.2 ps at SS (met), -3.2 ps at TT on 6 endpoints and -10.1 ps at FF on 102 (TNS -394 ps): **missed**, scan inputs of the regressor bank and the observation capture; output hold in the shift mode: met | signoff-2 |
+| clock slew | 60 ps at TT | 106.4 ps on 48 of 10,269 clock pins of the regressor bank: **missed** | signoff-2 |
+| slew and capacitance | Liberty's and the SDC's | 720 pins over the 320 ps slew limit at SS (worst 427.2 ps), 16 at TT, 10 at FF; one pin over capacitance (26.6 fF for 23.04), all in the regressor bank: **missed** | signoff-2 |
+| port buffers | every digital port | met: all 33 scan ports now buffered | signoff-2 |
+| power | recorded | 103.7 mW on the bench workload (macros 74.1 mW, clock 7.4 mW, leakage 2.1 mW) | signoff-2 |
+| core_clk insertion and skew at SS | 350 ps, 80 ps | 301.8 ps mean (255.4 to 357.2 ps without the listed pins): met; skew 101.8 ps with the 16 listed offsets left out: **missed**, regressor bank registers up to 55.5 ps after the mean and lane registers 46.4 ps before it | signoff-2, `scripts/clock_tree.py` on the extracted final database |
+| fb_clk insertion and skew at SS | 350 ps, 80 ps | 179.4 ps mean, 30.6 ps skew; apb_clk 160.4 ps mean, 5.8 ps skew | signoff-2, as above |
+| scheduled offsets | core_clk only, within 100 ps of the mean | 16 SRAM clock pins listed at -50 +- 20 ps, all within 100 ps; 12 match the built tree, 4 lie outside their tolerance (-23.1, -23.3, -26.6 and -73.3 ps): **missed** (`runs/offsets-signoff-2.rst`) | signoff-2, as above |
+| four-state reset simulation | no control output unknown after reset | each pin held 8 cycles of its own clock from power-up: cap_trigger, cap_phase and irq stay unknown (600 unknown readings in 200 samples): **missed**, the core reset's return synchronizers have no reset (`runs/reset-1.rst`); all three pins held 8 apb_clk cycles: none unknown | signoff-2, `scripts/reset_sim.py` on the final netlist |
+| scan chains | 16, shift through every chain | 16 chains pass the shift simulation of the final netlist (785 cycles) | signoff-2, `scripts/scan_shift_sim.py` |
+| hold-buffer share | under 10% of cell area | 2.04% (4,753 buffers, 346.6 of 16,964.1 um2) | signoff-2, `scripts/measure_design.py` |
+| SLVT share | at most 35% of cells | 28.34% (37,446 of 132,134) | signoff-2, as above |
+| utilization of the L | 52% at the floorplan | 52.0% at the floorplan, 55.43% final (16,964.1 um2 of cells and taps and 4,020.3 um2 of macros in 37,856.7 um2) | signoff-2 |
+| routing overflow | none | 0 at global route | route-7 in signoff-2 |
+| detailed routing, DRC | no violation | 4 violations after the 40-iteration bound (4 h 36 min on 12 threads): two shorts (M2, M3) and two M3 spacings in the regressor bank: **missed**; the kit's DRC deck finds nothing in the GDS | signoff-2 |
+| static IR drop | 2% per rail | VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), both worst at the coefficient macro: met | signoff-2 |
+| GDS, LVS | signoff | GDS streamed; LVS, a trace of the GDS's metal to the cells' pins (the kit has no LVS deck, so no device is extracted), finds the route's two shorts: **missed** | signoff-2 |
+| hand-off views | built | netlists, DEF, SPEF, LEF abstract, both SDCs and both single-corner timing models written; the abstract check passes | signoff-2 |
+| whole signoff run | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, lvs, slack and electrical fail, clocks open; ir failed only on its stale pending row (the pending rows were rewritten after the run) | signoff-2 |
 
-The block is **not signed off**. Every miss of signoff-1 stands in `signoff/pending` with its figure and cause.
-
-The second pass, signoff-2 (`make signoff` from a clean checkout of commit 7160ee8, `runs/signoff-2.rst`), carries
-the shift-mode changes of cts-8 and the frozen outline. It reached global route with no overflow, setup -41.0 ps and
-hold +9.2 ps at FF in the functional mode, and shift hold +7.4 ps after the tree (route-7); its detailed route ended
-after its 40 iterations in 4 h 36 min with 4 violations in the regressor bank (two shorts, two M3 spacings), and the
-run was stopped in the final stage, so no figure in the table above comes from it.
+The block is **not signed off**. Every miss of signoff-2 stands in `signoff/pending` with its figure and cause.
+Against signoff-1 (the final database of droute-5, `runs/signoff-1.rst`), signoff-2 closed the 33 unbuffered ports,
+the shift-mode hold misses (-201.1 ps) and output hold misses (-75.1 ps), and the IR drop on VDD (2.01% to 1.70%);
+setup went from -124.0 to -105.0 ps and the slew misses at SS from 2,701 pins to 720. Hold at FF went from -8.5 to
+-10.1 ps, core_clk skew from 86.8 to 101.8 ps, the route's violations from one to four, and four offsets now lie
+outside the list.
 
 ## RTL freeze
 
@@ -67,7 +68,7 @@ and 4,020 um2 of macros (LEF outlines). At 52% utilization of the L that fixes t
 220.32 um with a notch of 88.56 um wide by 99.36 um high at the northeast corner, a die area of 48,540.9 um2 for the
 bounding box (39,741.6 um2 for the L), and a core L of 37,857 um2 inset 2.16 um from the die (51.98%). Coverage runs
 in CI (`make ci`, signoff's coverage check). A later RTL change needs a reason from a report, a review or a failing
-test; the setup miss in the regressor bank's select path (signoff-1) is such a report.
+test; the setup miss in the regressor bank's select path (signoff-1, signoff-2) is such a report.
 
 ## Status
 
@@ -90,55 +91,46 @@ Closed:
 - the first whole pass (signoff-1): the final database of droute-5, the GDS, the hand-off views and the whole signoff
   run in both modes at SS, TT and FF, with every miss in `signoff/pending`; function, logic, placement, macros, grid,
   DRC, LVS, parasitics, power and the constraint checks pass, and so does signoff's rtl check on the final netlist
+- the second whole pass (signoff-2), the first from a clean checkout with an empty build folder: every stage from
+  synthesis to the GDS, the views, the whole signoff run in both modes and our own scripts, with every miss in
+  `signoff/pending`; it closed the port buffers, the shift-mode hold and the IR drop
 
-Open (the misses of signoff-1, each in `signoff/pending` with its figure):
-- setup at SS in the functional mode misses by 124.0 ps on 87 endpoints. The worst paths run from the sequencer's
-  `slot_index` through one buffer tree of seven stages across the regressor bank, into the enables of the bank's
-  entry clock gates and into its `res_phi` registers. The gates are clocked near the root of the tree, about 146 ps
-  ahead of the launching flop, and the ICG's setup time is 98 ps. This calls for a timing fix in the bank's select
-  path or in the gates' clock (runs/signoff-1.rst). A trial with five equal copies of the bank select (bank-2,
-  `runs/bank-2.rst`; the RTL change is not committed) took setup at global route from -41.0 to -18.7 ps (TNS -600.0
-  to -67.7 ps), but the tree builder's delay buffers ahead of the bank's entry gates raised core_clk's skew after the
-  tree from 69.8 to 107.0 ps, so it waits for a tree that is balanced again
-- hold at FF in the functional mode misses by 8.5 ps on 54 endpoints, the worst a scan input of the regressor bank;
-  hold repair at global route had met FF by 9.6 ps with estimated wires
-- hold in the shift mode misses by 201.1 ps at SS on 145 endpoints: functional D inputs that cross from the apb_clk
-  tree into the core_clk tree (the reset carry, the register file's write data). Under scan_clk both trees hang from
-  one clock, and the core_clk tree's insertion is about 265 ps longer; the flow repairs hold only with the functional
-  constraints, where these paths cross between asynchronous clocks. Output hold in the shift mode misses by 75.1 ps on
-  36 APB read data outputs. The flow now balances the fb_clk and apb_clk trees to core_clk under scan_clk and repairs
-  hold with the shift constraints after the tree (cts-8): +7.4 ps at SS and +9.9 ps at FF there with placement
-  estimates (route-7 the same); no whole signoff run has judged it yet
-- clock slew at TT reaches 102.7 ps on 37 regressor bank register clock pins (limit 60 ps), and 2,701 data pins miss
-  the 320 ps slew limit at SS (25 pins miss capacitance), all in the regressor bank, where repair at global route
-  left slew misses with estimated wires (route-5) and no repair has run on extracted ones. Repair at global route now
-  keeps 20% of the slew and capacitance limits in hand (route-7: worst slew -5.0 ps, no capacitance miss, with
-  estimated wires); not yet judged on extracted wires
-- static IR drop on VDD is 2.01% (limit 2%), worst at the coefficient macro; VSS is at 1.81%. The macro grid's M5
-  straps now stand at 1.35 um in place of 2.7 um; no IR analysis has run on that grid yet
+Open (the misses of signoff-2, each in `signoff/pending` with its figure):
+- setup at SS in the functional mode misses by 105.0 ps on 92 endpoints (signoff-1: 124.0 ps on 87). The worst paths
+  start at the sequencer's `slot_index[0]`, the bank select, which fans out through one buffer tree across the
+  regressor bank into its `res_phi` registers and the enables of its entry clock gates; two BUFx2 stages of that tree
+  drive 52 and 43 fF at 283 and 247 ps of slew (`runs/signoff-2.rst`). A trial with five equal copies of the bank
+  select (bank-2, `runs/bank-2.rst`; the RTL change is not committed) took setup at global route from -41.0 to -18.7
+  ps (TNS -600.0 to -67.7 ps), but the tree builder's delay buffers ahead of the bank's entry gates raised core_clk's
+  skew after the tree from 69.8 to 107.0 ps, so it waits for a tree that is balanced again
+- hold misses by 10.1 ps at FF on 102 endpoints and by 3.2 ps at TT on 6, in both modes: scan inputs of the regressor
+  bank and the observation capture. Hold repair at global route met FF by 9.2 ps with estimated wires, and no repair
+  runs on extracted ones. SS is met in both modes, and the shift mode's former misses (-201.1 ps on the apb_clk to
+  core_clk crossings, -75.1 ps of output hold) are gone with the shift-mode closure of cts-8
+- clock slew at TT reaches 106.4 ps on 48 regressor bank register clock pins (limit 60 ps), and 720 data pins miss the
+  320 ps slew limit at SS (16 at TT, 10 at FF; one pin misses capacitance), all in the regressor bank. Repair at
+  global route kept 20% of the slew and capacitance limits in hand with estimated wires (route-7: worst slew -5.0 ps);
+  the extracted wires of the bank are longer, and no repair runs on them
+- detailed routing leaves four violations in the regressor bank after its 40-iteration bound: an M2 short between
+  `_15414_` and the clock net `gen_bank[1].gen_entry[17].entry_clk`, an M3 short between `_19626_` and VDD, and two
+  M3 spacings to the rails. signoff's routing and lvs checks show them. The timing ECO stage, which also reroutes the
+  nets that the detailed route leaves in violation, ran once on droute-5 (eco-1) and left 60 violations after
+  rerouting 470 nets (runs/eco-1.rst); the final database is still made from the detailed route's
+- core_clk meets its insertion limit (301.8 ps mean at SS on the extracted final database) but misses its skew limit:
+  101.8 ps with the 16 listed SRAM clock pins left out (69.8 ps after the tree with placement estimates). The regressor
+  bank's registers behind its clock gates and its lane registers arrive up to 55.5 ps after the mean, and lane 0's
+  registers 46.4 ps before it (`core_clk_skew` in the pending list)
+- four of the 16 listed SRAM clock offsets lie outside -50 +- 20 ps on the extracted tree: lane 2's accumulator write
+  and read clocks (-23.1 and -23.3 ps), the reference capture's upper macro (-26.6 ps) and the phase 3 feedback read
+  clock (-73.3 ps), each by about 3 ps. The tree stage places each pin's buffers until it is at most 60 ps early with
+  placement estimates, in steps of one buffer; every offset lies within 100 ps of the mean, and the slack of each
+  pin's paths is in `runs/offsets-signoff-2.rst` (`offset_match` in the pending list)
 - the four-state reset simulation of the final netlist (`scripts/reset_sim.py`) leaves cap_trigger, cap_phase and irq
   unknown when each pin is held for 8 cycles of its own clock from power-up, and so does the synthesized netlist. The
   core reset is released by reading its return synchronizers, which have no reset, before the apb_clk domain has
   carried the reset back; in silicon the core reset can then end before that domain has seen it. With all three pins
   held for 8 apb_clk cycles, the power-up sequence that the integration guide now gives, no control output is unknown
   (reset-1, `runs/reset-1.rst`). No RTL change has been made for it
-- 33 ports have no buffer (signoff's electrical check): scan_clk, the 16 scan inputs, each straight into its chain's
-  first flop, and the 16 scan outputs, each driven by its AND gate with test_mode. The place stage buffered the ports
-  before it stitched the chains, while the scan ports were still unconnected; it now puts a BUFx4 on each of the 33
-  after the stitch and stops unless all 33 are buffered (route-7 has them), not yet judged by a whole signoff run
-- detailed routing leaves one M3 spacing violation (15 nm by 1 nm) between the bank's net `_08935_` and VSS after its
-  40-iteration bound (droute-5, the same as droute-4 at every iteration). The timing ECO stage now also reroutes the
-  nets that the detailed route leaves in violation; its first run on droute-5 (eco-1) repaired setup and hold with
-  wire load estimates and rerouted 470 nets, but the router had 60 violations left at its sixteenth iteration, where
-  the out-of-memory killer ended it beside the signoff run (runs/eco-1.rst); the final database is still made from
-  the detailed route's, and the ECO stays a trial stage
-- core_clk meets its insertion limit (299.0 ps mean at SS on the extracted final database) but misses its skew limit:
-  86.8 ps with the 16 listed SRAM clock pins left out. The regressor bank's registers behind the bank's clock gates
-  arrive up to 57.2 ps after the mean, and lane 2's registers 29.5 ps before it (`core_clk_skew` in the pending list)
-- the offset list now matches the built tree: the phase 3 feedback read clock, listed at +50 ps, was built at -53.1
-  ps, and the phase 2 feedback read clock, which set the minimum at -46.9 ps, was not listed; both are now listed at
-  -50 +- 20 ps like the other SRAM clock pins. The phase 1 feedback read clock lands at -17.6 ps, within the registers'
-  spread, and stays unlisted
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
 - four mutants survive the bench (the check passes at 28 of 30 and 18 of 20). Each changes nothing that the
   specification fixes: the reset value of a cycle counter's carry flag, which START overwrites; a stray pipeline valid
@@ -172,10 +164,10 @@ the whole `signoff run signoff/lomond_dpdo.toml` (both modes, at SS, TT and FF),
 database: utilization, SLVT and hold-buffer shares, clock insertion and skew with the offset list, the shift
 simulation through every chain, the four-state reset simulation and the abstract check. Every check runs even when
 an earlier one fails, and the target fails if any did. `SIGNOFF_CORES` sets the signoff run's cores, and
-`SIGNOFF_FLAGS=--record` writes its figures to `runs/signoff.csv`. In signoff-1 the signoff run took 48 minutes on 8
-cores, its routing check last. From an empty build folder the stages before it took about 1 h 10 min up to detailed
-routing in signoff-2, and its detailed route 4 h 36 min (`runs/signoff-2.rst`): a whole `make signoff` takes about
-seven hours on this flow.
+`SIGNOFF_FLAGS=--record` writes its figures to `runs/signoff.csv`. In signoff-2, from an empty build folder, the
+stages took about 1 h 10 min up to detailed routing, the detailed route 4 h 36 min, the final database, GDS and views
+20 minutes, the signoff run 49 minutes on 14 cores (its routing check last) and our own scripts 16 minutes
+(`runs/signoff-2.rst`): a whole `make signoff` takes about seven hours on this flow.
 
 | target | what it builds or runs |
 |---|---|
