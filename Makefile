@@ -18,7 +18,7 @@ STAGE_ENV := PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(BUILD) PLATFORM_DIR=$(FLOW
 SDC := constraints/lomond_dpdo.func.sdc constraints/lomond_dpdo.shift.sdc
 STAGE_COMMON := flow/scripts/load.tcl $(BUILD)/libraries.tcl $(SDC)
 
-.PHONY: flow synth floorplan pdn place cts route detail_route eco finish gds views image routed_image clean_flow FORCE
+.PHONY: flow synth floorplan pdn place cts route detail_route reroute eco finish gds views image routed_image clean_flow FORCE
 flow: place
 
 # STAMPS
@@ -41,7 +41,8 @@ route_inputs := flow/scripts/route.tcl $(STAGE_COMMON) $(BUILD)/4_cts.odb
 detail_route_inputs := flow/scripts/detail_route.tcl $(STAGE_COMMON) $(BUILD)/5_1_grt.odb
 eco_inputs := flow/scripts/eco.tcl flow/scripts/extract.tcl $(STAGE_COMMON) $(BUILD)/5_2_route.odb \
   $(BUILD)/5_2_route_drc.rpt
-finish_inputs := flow/scripts/finish.tcl $(STAGE_COMMON) $(BUILD)/5_2_route.odb
+reroute_inputs := flow/scripts/reroute.tcl $(STAGE_COMMON) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_drc.rpt
+finish_inputs := flow/scripts/finish.tcl $(STAGE_COMMON) $(BUILD)/5_3_reroute.odb
 
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.odb
 $(BUILD)/pdn.stamp: $(BUILD)/2_floorplan.odb
@@ -50,7 +51,8 @@ $(BUILD)/cts.stamp: $(BUILD)/3_place.odb
 $(BUILD)/route.stamp: $(BUILD)/4_cts.odb
 $(BUILD)/detail_route.stamp: $(BUILD)/5_1_grt.odb
 $(BUILD)/eco.stamp: $(BUILD)/5_2_route.odb
-$(BUILD)/finish.stamp: $(BUILD)/5_2_route.odb
+$(BUILD)/reroute.stamp: $(BUILD)/5_2_route.odb
+$(BUILD)/finish.stamp: $(BUILD)/5_3_reroute.odb
 
 # SYNTHESIS
 synth: $(BUILD)/1_synth.odb
@@ -105,10 +107,18 @@ $(BUILD)/5_2_route.odb: $(BUILD)/detail_route.stamp
 
 $(BUILD)/5_2_route_drc.rpt: $(BUILD)/5_2_route.odb
 
+# REROUTE
+# The nets that the detailed route leaves in violation are routed again (runs/reroute-1.rst).
+reroute: $(BUILD)/5_3_reroute.odb
+
+$(BUILD)/5_3_reroute.odb: $(BUILD)/reroute.stamp
+	cd $(BUILD) && $(STAGE_ENV) openroad -no_init -threads $(ROUTE_CORES) -exit $(PROJECT_ROOT)/flow/scripts/reroute.tcl 2>&1 \
+	  | tee 5_3_reroute.log; test $${PIPESTATUS[0]} -eq 0
+
 # TIMING ECO
 # The routed database's wires are extracted in a session of their own, and the ECO repairs setup and hold against
 # them and reroutes only the nets that it changed and those that the detailed route left in violation. It is a trial
-# stage: the final database is still made from the detailed route's (runs/eco-1.rst).
+# stage: the final database is made from the reroute stage's (runs/eco-1.rst).
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp

@@ -19,8 +19,7 @@ dense square in the west arm is the regressor bank. The placed design of run pla
 
 The whole signoff run is signoff-2: `make signoff` from a clean checkout of commit 7160ee8 with an empty build
 folder, every stage from synthesis to the GDS, the views, the whole signoff run and our own scripts
-(`runs/signoff-2.rst`). Commits after 7160ee8 change only records, documents and `signoff/pending`, unless the run
-table says otherwise.
+(`runs/signoff-2.rst`). Later commits change the flow where the run table and the status below say so.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -115,7 +114,8 @@ Open (the misses of signoff-2, each in `signoff/pending` with its figure):
   `_15414_` and the clock net `gen_bank[1].gen_entry[17].entry_clk`, an M3 short between `_19626_` and VDD, and two
   M3 spacings to the rails. signoff's routing and lvs checks show them. The timing ECO stage, which also reroutes the
   nets that the detailed route leaves in violation, ran once on droute-5 (eco-1) and left 60 violations after
-  rerouting 470 nets (runs/eco-1.rst); the final database is still made from the detailed route's
+  rerouting 470 nets (runs/eco-1.rst). A reroute stage now routes again only the nets named in the detailed route's
+  violations, and the final database is made from its database; no whole signoff run has judged it yet
 - core_clk meets its insertion limit (301.8 ps mean at SS on the extracted final database) but misses its skew limit:
   101.8 ps with the 16 listed SRAM clock pins left out (69.8 ps after the tree with placement estimates). The regressor
   bank's registers behind its clock gates and its lane registers arrive up to 55.5 ps after the mean, and lane 0's
@@ -175,7 +175,8 @@ stages took about 1 h 10 min up to detailed routing, the detailed route 4 h 36 m
 | `make floorplan`, `make pdn`, `make place` | our own OpenROAD stages, one database each |
 | `make cts` | clock trees, SRAM clock offsets, setup and hold repair |
 | `make route`, `make detail_route` | global route with repair, then fill and detailed routing |
-| `make eco` | a trial timing ECO on the routed database (`build/flow/5_3_eco.odb`), which also reroutes the nets that detailed routing left in violation; the final database does not use it yet |
+| `make reroute` | routes again the nets that detailed routing left in violation (`build/flow/5_3_reroute.odb`), which the final database is made from |
+| `make eco` | a trial timing ECO on the routed database (`build/flow/5_3_eco.odb`), which also reroutes the nets that detailed routing left in violation; the final database does not use it |
 | `make finish`, `make gds` | the final database, DEF, netlist and extracted timing report; the GDS |
 | `make views` | the hand-off views in `build/flow/views` (`doc/integration.rst`) |
 | `make image`, `make routed_image` | `runs/3_place.png` and `runs/6_final.png` |
