@@ -328,7 +328,9 @@ every flip-flop counted at the area of its scan flop:
 The RTL is frozen at commit cc774b5 after the first whole signoff run (signoff-1), and this outline is the one it
 fixes: a bounding box of 220.32 x 220.32 um (48,540.9 um2), the notch 88.56 um wide and 99.36 um high, and the L's die
 area 39,741.6 um2. A later RTL change needs a reason from a report, a review or a failing test, and keeps this
-outline: the floorplan stage now draws it as fixed and prints the utilization that the new netlist gives.
+outline: the floorplan stage now draws it as fixed and prints the utilization that the new netlist gives. The one
+change since, five copies of the sequencer's bank select for the setup miss in its buffer tree (signoff-1 and
+signoff-2), gives 15,709 um2 of cells and 52.1% of this outline (run bank-2).
 
 The macros are placed from the data flow:
 

@@ -10,6 +10,9 @@ Sequencer
 
 - ``slot_run`` is high in every cycle of a slot, and ``slot_cycle`` counts 0..SLOT-1 in it. ``bank``, ``basis_*`` and
   ``lane_*`` are constant over a slot. Between slots ``slot_run`` is low.
+- ``bank`` is ``BANK_COPIES`` (5) equal registers, each loaded with the slot's bank select in the same cycle, so that
+  no single register drives every load of the select. The regressor bank decodes its entry writes from the last copy
+  and reads its entries through the other four, in runs of neighbouring entries.
 - ``basis_valid`` marks a slot that carries a basis instant (slots 0..1023 of a fit), ``lane_valid`` a slot whose lane
   instant is accumulated (instant 4..255 of any phase, in slots 1..1024). ``lane_first`` is high with ``lane_valid`` in
   the slot of phase 0, instant 4.

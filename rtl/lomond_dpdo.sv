@@ -218,7 +218,7 @@ module lomond_dpdo
   logic [1:0]           fb_status;
   logic                 slot_run;
   logic [SLOT_W-1:0]    slot_cycle;
-  logic                 bank;
+  logic [BANK_COPIES-1:0] bank;
   logic                 basis_valid;
   logic [1:0]           basis_phase;
   logic [INSTANT_W-1:0] basis_instant;

@@ -12,6 +12,10 @@ package lomond_pkg;
   localparam int ARM_LEAD = 64;
 
   localparam int SLOT_W   = 7;
+
+  // Equal copies of the slot's bank select: the last feeds the regressor bank's entry write decode, the others its read
+  // multiplexers.
+  localparam int BANK_COPIES = 5;
   localparam int INSTANT_W = 8;
 
   // Fit end codes (STATUS.ERROR)

@@ -8,7 +8,7 @@ module lomond_regressor_bank
 
   input  logic                   slot_run,
   input  logic [SLOT_W-1:0]      slot_cycle,
-  input  logic                   bank,
+  input  logic [BANK_COPIES-1:0] bank,       // equal copies of the bank select
   input  logic                   lane_valid,
   input  logic                   lane_first,
 
@@ -83,10 +83,10 @@ module lomond_regressor_bank
       logic [31:0] entry_value;
 
       if (k < TERMS) begin : gen_phi
-        assign entry_write = phi_valid & (bank == 1'(b)) & (phi_index == 5'(k));
+        assign entry_write = phi_valid & (bank[BANK_COPIES-1] == 1'(b)) & (phi_index == 5'(k));
         assign entry_data  = phi_value;
       end else begin : gen_y
-        assign entry_write = y_valid & (bank == 1'(b));
+        assign entry_write = y_valid & (bank[BANK_COPIES-1] == 1'(b));
         assign entry_data  = y_value;
       end
 
@@ -106,11 +106,12 @@ module lomond_regressor_bank
   end
 
   // READ BANK
+  // Entries are shared out over the read copies of the bank select in runs of neighbouring indices.
   logic [31:0] readable [TERMS+1];
 
   always_comb begin
     for (int k = 0; k <= TERMS; k++) begin
-      readable[k] = bank ? stored[0][k] : stored[1][k];
+      readable[k] = bank[k * (BANK_COPIES - 1) / (TERMS + 1)] ? stored[0][k] : stored[1][k];
     end
   end
 

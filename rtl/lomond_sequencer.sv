@@ -40,7 +40,7 @@ module lomond_sequencer
   // SLOT TIMING
   output logic                 slot_run,
   output logic [SLOT_W-1:0]    slot_cycle,
-  output logic                 bank,           // bank written by the basis in this slot
+  output logic [BANK_COPIES-1:0] bank,         // bank written by the basis in this slot, in equal copies
   output logic                 basis_valid,
   output logic [1:0]           basis_phase,
   output logic [INSTANT_W-1:0] basis_instant,
@@ -107,7 +107,6 @@ module lomond_sequencer
   assign next_instant  = next_index[7:0];
   assign basis_phase   = slot_index[9:8];
   assign basis_instant = slot_index[7:0];
-  assign bank          = slot_index[0];
 
   // HANDSHAKE AND PHASE STATE
   logic                 error_pending;
@@ -408,6 +407,26 @@ module lomond_sequencer
         phase <= next_phase;
       end
     end
+  end
+
+  // BANK SELECT COPIES
+  // From one register, the bank select reached the regressor bank's 58 entry gate enables and 29 read multiplexers
+  // through a buffer tree of seven levels and missed setup by 105 ps (signoff-2). Each copy loads with slot_index, and
+  // keep stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank <= '0;
+    end else if (start_fit || end_fit) begin
+      bank <= bank;
+    end else if (slot_start) begin
+      bank <= {BANK_COPIES{next_index[0]}};
+    end
+  end
+
+  always @(posedge clk) begin
+    assert (bank == {BANK_COPIES{slot_index[0]}})
+      else $error("bank select copies %b differ from slot_index[0] %b", bank, slot_index[0]);
   end
 
   // Position n*SLOT + c of the basis inside its phase, with a registered carry into the high part

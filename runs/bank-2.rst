@@ -89,3 +89,5 @@ The other late entry groups (385 to 390 ps) hang behind a chain of five delay bu
 early end at 300.4 ps. With the two buffers out, setup at SS read -15.9 ps (TNS -82.5) and hold -9.6 ps before any new
 hold repair, with placement estimates. The next step is to split that shared chain or to limit the builder's delay
 buffers, and to judge it at global route. No detailed route of bank-2 was made.
+
+The change was committed later together with the branch trim of cts-9 (``runs/cts-9.rst``).

@@ -416,21 +416,55 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - 4 (2 shorts, 2 M3 spacings, in the bank)
      - 20,984
+   * - signoff-2, open
+     - 7160ee8 with the rewritten pending list
+     - as place-3
+     - the whole signoff run again on the final database of signoff-2 (8 cores, 53 min): SIGNOFF OPEN, every miss
+       under its pending row
+     - -105.0
+     - -2,697
+     - -10.1 (FF)
+     -
+     - 4
+     - 20,984
    * - bank-2
-     - 7160ee8 with five copies of the bank select (RTL not committed)
+     - 7160ee8 with five copies of the bank select (committed later)
      - five bank select copies
      - synthesis to global route on 3 threads; core_clk skew after the tree 107.0 ps (69.8 with the committed RTL), from
-       delay buffers ahead of the bank's entry gates; not adopted
+       delay buffers ahead of the bank's entry gates; adopted with the branch trim of cts-9
      - -18.7
      - -67.7
      - +10.0 (FF)
      - 0
      - not run
      - 15,709 at synthesis
+   * - cts-9
+     - 7160ee8 with five bank select copies and the branch trim (committed after)
+     - five bank select copies
+     - clock tree on bank-2's placement with ``clock_trim.tcl``, 3 threads: 7 moves, core_clk skew 106.6 to 71.2 ps
+       at SS, 3,343 hold buffers (1.45%)
+     - -13.7
+     - -51.8
+     - +6.8 (FF)
+     -
+     - not run
+     -
+   * - route-8
+     - as cts-9
+     - five bank select copies
+     - global route of cts-9 with the committed route stage: 266 hold buffers, worst slew -69.3 ps at a bank entry
+       gate's enable; core_clk 345.4 ps mean, 79.4 ps skew with global-route parasitics
+     - -21.1
+     - -92.2
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 20,966 (design area at global route)
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
 ``route-3.rst``, ``cts-4.rst``, ``preview-1.rst``, ``droute-2.rst``, ``synth-6.rst``, ``bank-1.rst``, ``cts-7.rst``
 (cts-6 and cts-7), ``droute-3.rst``, ``droute-4.rst``, ``droute-5.rst``, ``eco-1.rst``, ``signoff-1.rst``,
-``reset-1.rst``, ``cts-8.rst``, ``signoff-2.rst`` and ``bank-2.rst``. ``3_place.rst`` describes the placed database of
-place-4, and ``offsets-route-2.rst`` gives the offset list against the route-2 tree.
+``reset-1.rst``, ``cts-8.rst``, ``signoff-2.rst``, ``bank-2.rst`` and ``cts-9.rst`` (cts-9 and route-8). ``3_place.rst`` describes the placed database of
+place-4, and ``offsets-route-2.rst``, ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list
+against those trees.

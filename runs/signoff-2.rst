@@ -225,5 +225,10 @@ hold-buffer share       1.56%              2.04%
 Open
 ----
 
-Every miss above stands in ``signoff/pending``. A signoff run with the rewritten list is recorded in the run table
-once made.
+Every miss above stands in ``signoff/pending``. The whole signoff run was made again on the same final database with
+the rewritten list (``signoff run signoff/lomond_dpdo.toml -j 8``, 53 minutes)::
+
+    SIGNOFF OPEN lomond_dpdo (not signed off): 23 passed; open: routing, lvs, slack, clocks, electrical; not
+    applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every item that fails is under a row of the list, and no row is left without a failing item.

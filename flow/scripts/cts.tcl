@@ -57,6 +57,13 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
   -sink_clustering_enable -sink_clustering_buffer BUFx8_ASAP7_75t_SL -repair_clock_nets \
   -apply_ndr none
 
+# BRANCH TRIM
+# With five copies of the bank select, the builder's delay buffers put the bank's entry gates 70 ps after the mean and
+# the skew at 107 ps (bank-2); moving late branches past them took it to 71 ps (cts-9).
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_trim.tcl]
+trim_clock_tree $block core_clk 60 25e-12
+
 # SRAMS ONTO THE REGISTER TREE
 # Each SRAM clock pin gets a buffer beside its clock gate, driven from the gate's own clock net, and further buffers
 # in series until it arrives no more than its allowance ahead of the clock's mean register latency at SS. The core_clk

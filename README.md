@@ -50,7 +50,7 @@ folder, every stage from synthesis to the GDS, the views, the whole signoff run 
 | static IR drop | 2% per rail | VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), both worst at the coefficient macro: met | signoff-2 |
 | GDS, LVS | signoff | GDS streamed; LVS, a trace of the GDS's metal to the cells' pins (the kit has no LVS deck, so no device is extracted), finds the route's two shorts: **missed** | signoff-2 |
 | hand-off views | built | netlists, DEF, SPEF, LEF abstract, both SDCs and both single-corner timing models written; the abstract check passes | signoff-2 |
-| whole signoff run | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, lvs, slack and electrical fail, clocks open; ir failed only on its stale pending row (the pending rows were rewritten after the run) | signoff-2 |
+| whole signoff run | SIGNOFF PASS | SIGNOFF FAIL with the pending list of signoff-1 (21 checks pass; ir failed only on a stale row); with the rewritten list, SIGNOFF OPEN on the same database: 23 checks pass, routing, lvs, slack, clocks and electrical open | signoff-2 |
 
 The block is **not signed off**. Every miss of signoff-2 stands in `signoff/pending` with its figure and cause.
 Against signoff-1 (the final database of droute-5, `runs/signoff-1.rst`), signoff-2 closed the 33 unbuffered ports,
@@ -61,13 +61,17 @@ outside the list.
 
 ## RTL freeze
 
-The RTL is frozen at commit cc774b5, which last changed `rtl/`, after the first whole pass (signoff-1). At four lanes
-it synthesizes (synth-6) to 122,179 cells: 15,656 um2 of cells with every flip-flop counted at its scan flop's area,
-and 4,020 um2 of macros (LEF outlines). At 52% utilization of the L that fixes the outline: a bounding box of 220.32 x
-220.32 um with a notch of 88.56 um wide by 99.36 um high at the northeast corner, a die area of 48,540.9 um2 for the
-bounding box (39,741.6 um2 for the L), and a core L of 37,857 um2 inset 2.16 um from the die (51.98%). Coverage runs
-in CI (`make ci`, signoff's coverage check). A later RTL change needs a reason from a report, a review or a failing
-test; the setup miss in the regressor bank's select path (signoff-1, signoff-2) is such a report.
+The RTL was frozen at commit cc774b5 after the first whole pass (signoff-1). At four lanes it synthesized (synth-6)
+to 122,179 cells: 15,656 um2 of cells with every flip-flop counted at its scan flop's area, and 4,020 um2 of macros
+(LEF outlines). At 52% utilization of the L that fixes the outline: a bounding box of 220.32 x 220.32 um with a notch
+of 88.56 um wide by 99.36 um high at the northeast corner, a die area of 48,540.9 um2 for the bounding box (39,741.6
+um2 for the L), and a core L of 37,857 um2 inset 2.16 um from the die (51.98%). Coverage runs in CI (`make ci`,
+signoff's coverage check). A later RTL change needs a reason from a report, a review or a failing test.
+
+One change has been made since. The sequencer now holds five equal copies of the bank select (`BANK_COPIES`), for the
+setup miss in the bank select's buffer tree that signoff-1 (-124.0 ps) and signoff-2 (-105.0 ps) report. It adds 53
+um2 of cells (15,709 um2 in bank-2), 52.1% of the same outline. signoff's bench, coverage and mutant checks pass on it;
+no whole pass has been made with it yet (`runs/bank-2.rst`, `runs/cts-9.rst`).
 
 ## Status
 
@@ -98,10 +102,12 @@ Open (the misses of signoff-2, each in `signoff/pending` with its figure):
 - setup at SS in the functional mode misses by 105.0 ps on 92 endpoints (signoff-1: 124.0 ps on 87). The worst paths
   start at the sequencer's `slot_index[0]`, the bank select, which fans out through one buffer tree across the
   regressor bank into its `res_phi` registers and the enables of its entry clock gates; two BUFx2 stages of that tree
-  drive 52 and 43 fF at 283 and 247 ps of slew (`runs/signoff-2.rst`). A trial with five equal copies of the bank
-  select (bank-2, `runs/bank-2.rst`; the RTL change is not committed) took setup at global route from -41.0 to -18.7
-  ps (TNS -600.0 to -67.7 ps), but the tree builder's delay buffers ahead of the bank's entry gates raised core_clk's
-  skew after the tree from 69.8 to 107.0 ps, so it waits for a tree that is balanced again
+  drive 52 and 43 fF at 283 and 247 ps of slew (`runs/signoff-2.rst`). The RTL now has five equal copies of the bank
+  select. They took setup at global route from -41.0 to -18.7 ps (bank-2, `runs/bank-2.rst`), but the tree builder's
+  delay buffers ahead of the bank's entry gates raised core_clk's skew after the tree from 69.8 to 107.0 ps. The clock
+  tree stage now trims those branches (cts-9, `runs/cts-9.rst`): skew after the tree 71.7 ps, setup at global route
+  -21.1 ps (TNS -92.2 ps), the worst path now in the basis unit's multiplier. No detailed route or signoff run has
+  been made with either change
 - hold misses by 10.1 ps at FF on 102 endpoints and by 3.2 ps at TT on 6, in both modes: scan inputs of the regressor
   bank and the observation capture. Hold repair at global route met FF by 9.2 ps with estimated wires, and no repair
   runs on extracted ones. SS is met in both modes, and the shift mode's former misses (-201.1 ps on the apb_clk to
