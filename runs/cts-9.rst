@@ -69,3 +69,30 @@ read 101.8 ps of skew where placement estimates read 69.8 ps and global routes 7
 the extracted skew; the trim only removes the builder's excess delay. The core_clk mean rises by about 30 ps with the
 copies (333.3 ps after the tree, 345.4 ps at global route, against the 350 ps limit); in signoff-2 the extracted mean
 was 17 ps under the global route figure.
+
+Margins at global route (route-9, not adopted)
+----------------------------------------------
+
+In signoff-2 the 720 pins over the slew limit at SS read a median of 1.42 times their global-route slew once
+extracted (1.08 to 2.09), and hold at FF lost about 20 ps from global routes (+9.2 ps) to extracted wires (-10.1 ps).
+route-9 ran the route stage on cts-9 with slew and capacitance margins of 35% in place of 20%, a hold margin of 15 ps
+in place of 10, and a second electrical repair after the timing repair. A first try with a hold margin of 30 ps found
+11,535 endpoints to repair and was stopped.
+
+================================ ================ ================
+figure                           route-8          route-9
+================================ ================ ================
+buffers of the electrical repair 373 + 57         1,213 + 54, then 221 more
+hold buffers at global route     266              2,891
+setup at SS                      -21.1 ps, -92.2  -21.5 ps, -66.1
+hold at SS / FF                  +18.5 / +10.0 ps +16.5 / +1.0 ps
+worst slew                       -69.3 ps         -24.8 ps (core_clk mux, scan_clk input)
+design area                      20,966 um2       21,356 um2
+overflow                         0                0
+================================ ================ ================
+
+The 15 ps hold margin repairs about ten times as many endpoints as 10 ps, since the tree stage's own repair leaves
+thousands of scan inputs just above 10 ps; the extracted misses of signoff-2 were 102 endpoints. The second
+electrical repair, after hold repair, took hold at FF from its margin to +1.0 ps. Neither change was adopted: the
+hold misses call for a repair on extracted wires rather than a wider margin everywhere, and the slew margin is to be
+judged again without the second pass.

@@ -460,11 +460,34 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - 0
      - not run
      - 20,966 (design area at global route)
+   * - route-9
+     - as cts-9, route stage with other margins (not committed)
+     - five bank select copies
+     - global route of cts-9 with slew and capacitance margins of 35%, a hold margin of 15 ps and a second electrical
+       repair: 1,488 repair buffers, 2,891 hold buffers; not adopted
+     - -21.5
+     - -66.1
+     - +1.0 (FF)
+     - 0
+     - not run
+     - 21,356 (design area at global route)
+   * - reroute-1
+     - bf3430d, in the build folder of signoff-2
+     - as place-3
+     - the reroute stage on signoff-2's detailed route (12 threads, 50 min): the 5 nets of its 4 violations routed
+       again; the two M3 spacings cleared, the two shorts left
+     -
+     -
+     -
+     -
+     - 2 (the two shorts)
+     -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
 ``route-3.rst``, ``cts-4.rst``, ``preview-1.rst``, ``droute-2.rst``, ``synth-6.rst``, ``bank-1.rst``, ``cts-7.rst``
 (cts-6 and cts-7), ``droute-3.rst``, ``droute-4.rst``, ``droute-5.rst``, ``eco-1.rst``, ``signoff-1.rst``,
-``reset-1.rst``, ``cts-8.rst``, ``signoff-2.rst``, ``bank-2.rst`` and ``cts-9.rst`` (cts-9 and route-8). ``3_place.rst`` describes the placed database of
+``reset-1.rst``, ``cts-8.rst``, ``signoff-2.rst``, ``bank-2.rst``, ``cts-9.rst`` (cts-9, route-8 and
+route-9) and ``reroute-1.rst``. ``3_place.rst`` describes the placed database of
 place-4, and ``offsets-route-2.rst``, ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list
 against those trees.

@@ -118,10 +118,12 @@ Open (the misses of signoff-2, each in `signoff/pending` with its figure):
   the extracted wires of the bank are longer, and no repair runs on them
 - detailed routing leaves four violations in the regressor bank after its 40-iteration bound: an M2 short between
   `_15414_` and the clock net `gen_bank[1].gen_entry[17].entry_clk`, an M3 short between `_19626_` and VDD, and two
-  M3 spacings to the rails. signoff's routing and lvs checks show them. The timing ECO stage, which also reroutes the
-  nets that the detailed route leaves in violation, ran once on droute-5 (eco-1) and left 60 violations after
-  rerouting 470 nets (runs/eco-1.rst). A reroute stage now routes again only the nets named in the detailed route's
-  violations, and the final database is made from its database; no whole signoff run has judged it yet
+  M3 spacings to the rails. signoff's routing and lvs checks show them. The reroute stage, which routes the nets of
+  those violations again and which the final database is now made from, cleared the two spacings and left the two
+  shorts (reroute-1, `runs/reroute-1.rst`). Both lie in a patch of about 4 x 4 um that holds 18 of the bank's 58 entry
+  clock gates, which the placer keeps beside their enable logic, away from their registers; placing the gates near
+  their registers has not been tried. The timing ECO stage, a trial that also reroutes the violations' nets, left 60
+  violations after rerouting 470 nets on droute-5 (eco-1, `runs/eco-1.rst`)
 - core_clk meets its insertion limit (301.8 ps mean at SS on the extracted final database) but misses its skew limit:
   101.8 ps with the 16 listed SRAM clock pins left out (69.8 ps after the tree with placement estimates). The regressor
   bank's registers behind its clock gates and its lane registers arrive up to 55.5 ps after the mean, and lane 0's
@@ -194,8 +196,8 @@ stages took about 1 h 10 min up to detailed routing, the detailed route 4 h 36 m
 | `make signoff` | everything above to GDS, the whole signoff run and our own scripts |
 
 A stage reruns when the content of one of its inputs changes. `build/` may be a link to a cache folder. Detailed
-routing and the ECO run on 12 threads and every other stage on 4; detailed routing ends after 40 iterations, about three
-hours on route-5.
+routing, the reroute and the ECO run on 12 threads and every other stage on 4. Detailed routing ends after 40
+iterations (4 h 36 min in signoff-2) and the reroute after 20 (50 minutes in reroute-1).
 
 ## Tools
 
