@@ -46,5 +46,9 @@ misses at TT.
 What is open
 ------------
 
-Placing each entry gate near its registers, or spreading the patch before routing, is the next step; neither has
-been tried. The stage costs about 50 minutes of a whole pass.
+The stage costs about 50 minutes of a whole pass. A first trial of placing the gates near their registers (cts-10,
+not committed) moved all 93 clock gates to the centre of the registers each one clocks, legalized them and built the
+tree as cts-9 does, on the same placement. After the tree it read core_clk skew 85.8 ps at SS against cts-9's 71.7
+ps (the trim ended at 86.4 ps in place of 71.2), setup -13.7 ps (TNS -56.5 against -51.8) and 3,362 hold buffers;
+it was stopped during its global route, so its effect on the patch's routing is not known. Spreading the patch before
+routing, or moving only the bank's entry gates, has not been tried.

@@ -482,12 +482,34 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - 2 (the two shorts)
      -
+   * - cts-10
+     - as cts-9, with every clock gate moved to its registers' centre (not committed)
+     - five bank select copies
+     - clock tree on bank-2's placement: 93 gates moved and legalized, then the tree and trim of cts-9; core_clk skew
+       85.8 ps at SS after the tree (cts-9: 71.7); stopped in global route, not adopted
+     - -13.7
+     - -56.5
+     - +6.9 (FF)
+     -
+     - not run
+     -
+   * - signoff-3
+     - bf3430d, in the build folder of signoff-2
+     - as place-3
+     - ``make signoff`` from the reroute stage on (reroute-1), final database, GDS, views, the whole signoff run
+       (SIGNOFF OPEN) and our own scripts
+     - -104.9
+     - -2,700
+     - -10.1 (FF, func and shift)
+     -
+     - 2 (the two shorts)
+     - 20,984
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
 ``route-3.rst``, ``cts-4.rst``, ``preview-1.rst``, ``droute-2.rst``, ``synth-6.rst``, ``bank-1.rst``, ``cts-7.rst``
 (cts-6 and cts-7), ``droute-3.rst``, ``droute-4.rst``, ``droute-5.rst``, ``eco-1.rst``, ``signoff-1.rst``,
 ``reset-1.rst``, ``cts-8.rst``, ``signoff-2.rst``, ``bank-2.rst``, ``cts-9.rst`` (cts-9, route-8 and
-route-9) and ``reroute-1.rst``. ``3_place.rst`` describes the placed database of
+route-9), ``reroute-1.rst`` (reroute-1 and cts-10) and ``signoff-3.rst``. ``3_place.rst`` describes the placed database of
 place-4, and ``offsets-route-2.rst``, ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list
 against those trees.

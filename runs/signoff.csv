@@ -12,7 +12,7 @@ lomond_dpdo,hold_slack_ns,-0.010085
 lomond_dpdo,max_delays_ns,0.8
 lomond_dpdo,period_ns,1
 lomond_dpdo,power_mw,103.718
-lomond_dpdo,setup_slack_ns,-0.105035
+lomond_dpdo,setup_slack_ns,-0.104934
 lomond_dpdo,synth_cells,122167
 lomond_dpdo,timed_endpoints,53360
-lomond_dpdo,wire_length_um,1.10174e+06
+lomond_dpdo,wire_length_um,1.10173e+06

@@ -46,13 +46,16 @@ folder, every stage from synthesis to the GDS, the views, the whole signoff run 
 | SLVT share | at most 35% of cells | 28.34% (37,446 of 132,134) | signoff-2, as above |
 | utilization of the L | 52% at the floorplan | 52.0% at the floorplan, 55.43% final (16,964.1 um2 of cells and taps and 4,020.3 um2 of macros in 37,856.7 um2) | signoff-2 |
 | routing overflow | none | 0 at global route | route-7 in signoff-2 |
-| detailed routing, DRC | no violation | 4 violations after the 40-iteration bound (4 h 36 min on 12 threads): two shorts (M2, M3) and two M3 spacings in the regressor bank: **missed**; the kit's DRC deck finds nothing in the GDS | signoff-2 |
+| detailed routing, DRC | no violation | 4 violations after the 40-iteration bound (4 h 36 min on 12 threads): two shorts (M2, M3) and two M3 spacings in the regressor bank; 2 (the shorts) after the reroute stage: **missed**; the kit's DRC deck finds nothing in the GDS | signoff-2, signoff-3 |
 | static IR drop | 2% per rail | VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), both worst at the coefficient macro: met | signoff-2 |
 | GDS, LVS | signoff | GDS streamed; LVS, a trace of the GDS's metal to the cells' pins (the kit has no LVS deck, so no device is extracted), finds the route's two shorts: **missed** | signoff-2 |
 | hand-off views | built | netlists, DEF, SPEF, LEF abstract, both SDCs and both single-corner timing models written; the abstract check passes | signoff-2 |
-| whole signoff run | SIGNOFF PASS | SIGNOFF FAIL with the pending list of signoff-1 (21 checks pass; ir failed only on a stale row); with the rewritten list, SIGNOFF OPEN on the same database: 23 checks pass, routing, lvs, slack, clocks and electrical open | signoff-2 |
+| whole signoff run | SIGNOFF PASS | SIGNOFF FAIL with the pending list of signoff-1 (21 checks pass; ir failed only on a stale row); with the rewritten list, SIGNOFF OPEN on the same database: 23 checks pass, routing, lvs, slack, clocks and electrical open; signoff-3 after the reroute stage: SIGNOFF OPEN, the same five checks open | signoff-2, signoff-3 |
 
 The block is **not signed off**. Every miss of signoff-2 stands in `signoff/pending` with its figure and cause.
+signoff-3 (`make signoff` at commit bf3430d in signoff-2's build folder, `runs/signoff-3.rst`) added the reroute
+stage after the same detailed route: the two M3 spacings are gone, the two shorts stay, every other figure is within a
+few tenths of a picosecond of signoff-2's, and its verdict is SIGNOFF OPEN with every miss under its pending row.
 Against signoff-1 (the final database of droute-5, `runs/signoff-1.rst`), signoff-2 closed the 33 unbuffered ports,
 the shift-mode hold misses (-201.1 ps) and output hold misses (-75.1 ps), and the IR drop on VDD (2.01% to 1.70%);
 setup went from -124.0 to -105.0 ps and the slew misses at SS from 2,701 pins to 720. Hold at FF went from -8.5 to
