@@ -86,3 +86,9 @@ max = 1.0
 
 [[goal]]
 figure = "bench_fit_cycles"
+
+# The outline that 52% utilization fixed at RTL freeze: a 220.32 um square bounding box.
+[[goal]]
+figure = "die_area_um2"
+min = 48540.0
+max = 48541.0
