@@ -41,7 +41,8 @@ The last column names the test or run that shows the fix; bench runs are named b
      - serious
      - Four-phase level handshakes, resets carried into the partner domains, the phase tag on the done, the arm
        withdrawn when a fit ends, and the core-reset code kept in the APB domain.
-     - ``test=resets``, ``test=errors`` (time-out followed at once by a new start)
+     - ``test=resets``, ``test=errors`` (time-out followed at once by a new start), ``test=alone`` with
+       ``reset=core``, ``reset=fb`` and ``reset=apb`` (each reset alone from power-up and in mid-traffic)
    * - R5
      - Gated registers never saw their synchronous reset, so status, enables and the trigger output kept their
        power-up values.

@@ -390,3 +390,78 @@ unit                        clock    memory
 
 The wrappers are ``lomond_clock_gate``, ``lomond_clock_mux``, ``lomond_sync``, ``lomond_reset_sync`` and one per macro
 type, whose macro instance is always ``u_macro``. The unit ports are listed in ``doc/units.rst``.
+
+Verification
+------------
+
+The self-checking testbench (``tb/lomond_dpdo_tb.sv``) is written from this note and the interface note. It drives
+the reference, a feedback receiver that answers each trigger with a framed burst, and an APB requester, and checks
+every fit bit-exact against its own model of the arithmetic above. signoff's bench check runs the twelve runs that
+``design.json`` lists, which is signoff's limit. The runs of each reset alone are therefore an extra bench of the same
+top in ``signoff/lomond_dpdo.toml``. The coverage and mutant checks run them, and the mutant check fails if one of
+them fails with no mutant in, but the bench check does not run them and a release does not count them.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+========================== =========================================================================================
+run                        checks
+========================== =========================================================================================
+``test=alone,reset=core``  power-up with the core pin alone; a core reset at a trigger before its burst, with an APB
+                           access pending; accesses in reset; a capture read in the first apb_clk cycle after
+``test=alone,reset=fb``    power-up with the fb pin alone and an unarmed burst in its first cycle; an fb reset in
+                           mid-burst; a burst in the first fb_clk cycle after and an APB access in the first apb_clk
+                           cycle after
+``test=alone,reset=apb``   power-up with the apb pin alone and an access in its first cycle; an idle reset that cuts a
+                           request inside the core, then an access to another address in the first cycle after; a
+                           reset in mid-fit that cuts a held coefficient read
+========================== =========================================================================================
+
+Every pin is low from time zero. The pin under test is released after three cycles of its own clock, the shortest
+pulse that the interface allows, and the other two are held for at least eight apb_clk cycles and then released once.
+Neither of them is asserted again in the run. Each run then makes a whole fit, ends a second fit with the reset under
+test, and checks at the ports what the table in Resets and errors gives:
+
+- core: the pending access and every access in reset end with ``apb_pslverr`` and read zero, a START in reset starts
+  nothing, RESET_STATUS reads CORE_RESET and CORE_IN_RESET and ``irq`` follows CORE_RESET_ENABLE, and the burst that
+  the receiver sends for the cut phase is written nowhere (every capture word is the last fit's or the cut fit's)
+- fb: the fit ends with FB_RESET, the words of the cut phase before the reset are the cut burst's and every word from
+  the reset on is still the last fit's, and bursts in reset or while unarmed are dropped
+- apb: ``apb_pready`` stays low in reset, an access held through the reset is completed with its own address and data,
+  the access after a cut request reads its own address, RESET_STATUS is cleared, and the fit ends with APB_RESET
+
+A whole fit after the reset must then match the model.
+
+In a two-state simulation every flip-flop starts at zero, and signoff's design check rejects a bench that reaches
+inside the design, so the bench cannot give the return synchronizers of the reset handshake a power-up value. In a
+harness outside signoff that sets every round trip of the reset handshake to its returned state at time zero (run
+bench-3), the core left reset at 6.5 and 10.5 ns instead of 14.5 ns, before apb_clk had carried it, and every check of
+the three runs still passed. Since the partner domains act on the same power-up value of their carried copy, this
+early release is not seen at the ports in two-state logic. The four-state reset simulation of the netlist
+(``scripts/reset_sim.py``) is the test that fails on it.
+
+Mutants that no test catches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four of signoff's mutants survive every run (run bench-3). None of them changes a result that this note or the
+interface note fixes:
+
+============================================ =========================================================================
+mutant                                       why no test can catch it
+============================================ =========================================================================
+sequencer ``count_full`` set by reset        The flags step the cycle counts only while ``busy`` or ``slot_run`` is
+(``rtl/lomond_sequencer.sv`` line 501)       high, and START, the only way into a fit, loads them again. Equivalent.
+residual ``valid_4`` set by reset            The stray valid reaches the estimate once after the reset, and the first
+(``rtl/lomond_residual.sv`` line 125)        term of the next slot loads the estimate again. A power update also
+                                             needs the last-term flag, which an internal core reset of five cycles or
+                                             more clears. Only the early release at power-up can end a core reset
+                                             sooner. Equivalent once that is fixed.
+drain count, bit 3 of the decrement stuck    The fit ends 8 cycles sooner after its last slot, so FIT_CYCLES is 8 lower.
+at 0 (``rtl/lomond_sequencer.sv`` line 476)  This note leaves the drain free. The lanes still finish before any read,
+                                             because the register file issues an accumulator read more than ten cycles
+                                             after it decodes the request. Not fixed by this note.
+residual clock gate held open                The residual's gated registers are clocked in every cycle, and every value
+(``rtl/lomond_residual.sv`` line 42)         that reaches an output is still loaded under its own valid, start or
+                                             reset. Only power changes. This note gives no rule on when a gate is shut,
+                                             and the bench could not see a gated clock anyway. Equivalent in function.
+============================================ =========================================================================

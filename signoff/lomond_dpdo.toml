@@ -36,6 +36,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# BENCH RUNS BEYOND THE TWELVE OF design.json
+[[extra_bench]]
+top = "lomond_dpdo_tb"
+files = ["tb/lomond_dpdo_tb.sv"]
+plusargs = ["+test=alone +reset=core +seed=21", "+test=alone +reset=fb +seed=22", "+test=alone +reset=apb +seed=23"]
+
 # POWER
 [power]
 mode = "func"

@@ -49,6 +49,11 @@ module lomond_dpdo_tb;
   localparam int CODE_FB_RESET    = 5;
   localparam int CODE_APB_RESET   = 6;
 
+  // RESET DOMAINS
+  localparam int DOMAIN_CORE = 0;
+  localparam int DOMAIN_FB   = 1;
+  localparam int DOMAIN_APB  = 2;
+
   // RECEIVER BURST KINDS
   localparam int BURST_NORMAL = 0;
   localparam int BURST_DROP   = 1;
@@ -187,6 +192,8 @@ module lomond_dpdo_tb;
   bit    outputs_live = 1'b0;                       // set once the power-up reset has acted
   int    lanes = 5;
   int    slot = 87;
+  string alone_label = "core";
+  int    alone_domain = DOMAIN_CORE;
 
   // FAILURES
   int    failures = 0;
@@ -224,6 +231,7 @@ module lomond_dpdo_tb;
   int          trigger_count = 0;
   logic [55:0] fit_burst[4][WORDS];
   int          burst_words[4];
+  logic [55:0] saved_burst[4][WORDS];                 // the last whole fit's bursts
   realtime     fit_start_time = 0;
   int          irq_rises_at_start = 0;
 
@@ -1890,6 +1898,408 @@ module lomond_dpdo_tb;
       check_fit_success(32'h7, "after resets");
     endtask
 
+    // EACH RESET ALONE
+    // R4: one reset pin from power-up and in mid-traffic, while the other two are released once at power-up and never
+    // asserted again, with an access at the ports in the first cycle after each reset ends.
+    static task automatic release_pin(input int domain);
+      case (domain)
+        DOMAIN_CORE: begin
+          @(posedge core_clk);
+          #(core_period * 0.1);
+          core_rst_n = 1'b1;
+        end
+        DOMAIN_FB: begin
+          @(posedge fb_clk);
+          #(0.5);
+          fb_rst_n = 1'b1;
+        end
+        default: begin
+          @(posedge apb_clk);
+          #1;
+          apb_rst_n = 1'b1;
+          apb_aligned_time = $realtime;
+        end
+      endcase
+    endtask
+
+    static task automatic read_capture(input int phase, input int word, output logic [55:0] value);
+      logic [31:0] low;
+      logic [31:0] high;
+      apb_read(ADDR_CAP + 14'(1024 * phase + 8 * word), low);
+      apb_read(ADDR_CAP + 14'(1024 * phase + 8 * word + 4), high);
+      if (high[31:24] !== 8'h0) begin
+        fail($sformatf("CAP_HI(%0d,%0d) reads %08h, bits 31:24 set", phase, word, high));
+      end
+      value = {high[23:0], low};
+    endtask
+
+    // Phases below first_saved hold the running fit's bursts, the others the bursts saved from the last whole fit.
+    static task automatic check_captures_kept(input int first_saved, input int skip, input string what);
+      logic [55:0] value;
+      int          wrong;
+      wrong = 0;
+      for (int p = 0; p < 4; p++) begin
+        for (int w = 0; w < WORDS && p != skip; w++) begin
+          read_capture(p, w, value);
+          if (value !== (p < first_saved ? fit_burst[p][w] : saved_burst[p][w])) begin
+            wrong++;
+            if (wrong <= 4) begin
+              fail($sformatf("%s: CAP(%0d,%0d) reads %014h, expected %014h", what, p, w, value,
+                             p < first_saved ? fit_burst[p][w] : saved_burst[p][w]));
+            end
+          end
+        end
+      end
+      if (wrong > 0) begin
+        fail($sformatf("%s: %0d capture words differ", what, wrong));
+      end
+    endtask
+
+    static task automatic save_bursts();
+      for (int p = 0; p < 4; p++) begin
+        for (int w = 0; w < WORDS; w++) begin
+          saved_burst[p][w] = fit_burst[p][w];
+        end
+      end
+    endtask
+
+    static task automatic whole_fit(input int bank, input string what);
+      logic [31:0] status;
+      plan_bursts(2, 12);
+      program_taps_random();
+      program_config(pick(-30, 30), 6, 4096);
+      set_irq_enable(IRQ_DONE | IRQ_ERROR);
+      clear_irq_status();
+      start_accepted(bank, what);
+      wait_fit_end(300000, status);
+      check_fit_success(32'h7, what);
+    endtask
+
+    static task automatic wait_trigger_exact(input int count, input string what);
+      longint deadline;
+      deadline = core_cycle + 1100 * slot;
+      while (trigger_count < count && core_cycle < deadline) begin
+        @(posedge core_clk);
+      end
+      if (trigger_count < count) begin
+        fail($sformatf("%s: only %0d triggers, expected %0d", what, trigger_count, count));
+      end
+    endtask
+
+    // POWER-UP WITH ONE PIN ALONE
+    // Every pin is low from time zero. The pin under test is released after three cycles of its own clock, the
+    // shortest pulse that the interface allows; the other two are held for at least eight apb_clk cycles.
+    static task automatic power_up_alone();
+      logic [31:0] data;
+      bit          error;
+      int          order;
+      case (alone_domain)
+        DOMAIN_CORE: repeat (3) @(posedge core_clk);
+        DOMAIN_FB: repeat (3) @(posedge fb_clk);
+        default: repeat (3) @(posedge apb_clk);
+      endcase
+      // the receiver raises obs_valid in the first fb_clk cycle after its reset, unarmed
+      if (alone_domain == DOMAIN_FB) begin
+        rx_force_high = 1'b1;
+        fork
+          begin
+            repeat (WORDS + 16) @(posedge fb_clk);
+            rx_force_high = 1'b0;
+          end
+        join_none
+      end
+      release_pin(alone_domain);
+      outputs_live = 1'b1;
+      note($sformatf("power-up: %s released alone", alone_label));
+
+      // apb_clk domain alone out of reset: an access in its first cycle, the core still held
+      if (alone_domain == DOMAIN_APB) begin
+        apb_transfer(1'b0, ADDR_CONFIG, '0, 4'h0, data, error);
+        if (!error || data !== '0) begin
+          fail($sformatf("power-up, apb alone: first access with the core in reset gave apb_pslverr %0d data %08h",
+                         error, data));
+        end
+        expect_error_write(ADDR_TIMEOUT, 32'd77, 4'hF, "power-up, apb alone: core in reset");
+        expect_read(ADDR_RESET_STATUS, RESET_CORE_IN_RESET, 32'hFFFF_FFFF, "power-up, apb alone: RESET_STATUS");
+        apb_write(ADDR_RESET_STATUS, RESET_CORE_ENABLE);
+        expect_read(ADDR_RESET_STATUS, RESET_CORE_ENABLE | RESET_CORE_IN_RESET, 32'hFFFF_FFFF,
+                    "power-up, apb alone: RESET_STATUS written");
+        if (irq !== 1'b0 || cap_trigger !== 1'b0) begin
+          fail("power-up, apb alone: irq or cap_trigger high with the core in reset");
+        end
+      end else begin
+        wait_apb(8);
+      end
+
+      // the other two, each released once
+      order = pick(0, 1);
+      for (int count = 0; count < 2; count++) begin
+        case ((alone_domain + 1 + ((order + count) % 2)) % 3)
+          DOMAIN_CORE: release_pin(DOMAIN_CORE);
+          DOMAIN_FB: release_pin(DOMAIN_FB);
+          default: begin
+            release_pin(DOMAIN_APB);
+
+            // the first apb_clk cycle after the pin rises, held until the domain leaves reset
+            apb_transfer(1'b0, ADDR_TIMEOUT, '0, 4'h0, data, error);
+            if (alone_domain == DOMAIN_CORE && (error || data !== 32'd4096)) begin
+              fail($sformatf("power-up, core alone: first access after apb_rst_n gave apb_pslverr %0d data %08h",
+                             error, data));
+            end
+          end
+        endcase
+        wait_core(pick(0, 40));
+      end
+      wait_core_ready("power-up alone");
+
+      // reset values at the ports and registers
+      if (irq !== 1'b0 || cap_trigger !== 1'b0) begin
+        fail($sformatf("power-up alone: irq %0d and cap_trigger %0d after reset", irq, cap_trigger));
+      end
+      apb_read(ADDR_ID, data);
+      lanes = int'(data[7:0]);
+      slot = (ENTRIES + lanes - 1) / lanes;
+      if (data[31:8] !== ID_BASE[31:8] || lanes < 4 || lanes > 6) begin
+        fail($sformatf("ID reads %08h", data));
+      end
+      expect_read(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "power-up alone: STATUS");
+      expect_read(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "power-up alone: IRQ_STATUS");
+      expect_read(ADDR_TIMEOUT, 32'd4096, 32'hFFFF_FFFF, "power-up alone: TIMEOUT");
+      expect_read(ADDR_RESET_STATUS, alone_domain == DOMAIN_APB ? RESET_CORE_ENABLE : 32'h0, 32'hFFFF_FFFF,
+                  "power-up alone: RESET_STATUS");
+      apb_write(ADDR_RESET_STATUS, 32'h0);
+      core_registers_reset();
+    endtask
+
+    // CORE ALONE
+    // The core reset falls at a trigger, before the burst of that phase arrives, so the carried reset must clear the
+    // armed writer and the burst is written nowhere.
+    static task automatic core_alone();
+      logic [31:0] data;
+      bit          error;
+      int          phase;
+      phase = pick(0, 3);
+      plan_bursts(2, 12);
+      plan_latency[phase] = pick(40, 80);
+      program_taps_random();
+      program_config(pick(-30, 30), 6, 1500);
+      set_irq_enable(IRQ_DONE | IRQ_ERROR);
+      clear_irq_status();
+      apb_write(ADDR_RESET_STATUS, RESET_CORE_ENABLE);
+      start_accepted(0, "core alone");
+      wait_trigger_exact(phase + 1, "core alone");
+
+      // a pending access when the pin falls ends with apb_pslverr
+      fork
+        apb_transfer(1'b0, ADDR_STATUS, '0, 4'h0, data, error);
+        begin
+          @(posedge apb_clk);
+          #2;
+          core_rst_n = 1'b0;
+        end
+      join
+      fit_open = 1'b0;
+      if (!error || data !== '0) begin
+        fail($sformatf("core alone: access pending at the core reset gave apb_pslverr %0d data %08h", error, data));
+      end
+
+      // nothing is accepted while the core is in reset
+      expect_error_read(ADDR_TIMEOUT, "core alone, in reset");
+      expect_error_write(ADDR_COEF + 14'd8, {4'h0, ~shadow_coef[2]}, 4'hF, "core alone, in reset");
+      expect_error_write(ADDR_CTRL, 32'h1, 4'hF, "core alone, START in reset");
+      expect_read(ADDR_RESET_STATUS, RESET_CORE | RESET_CORE_ENABLE | RESET_CORE_IN_RESET, 32'hFFFF_FFFF,
+                  "core alone, in reset: RESET_STATUS");
+      wait_apb(4);
+      if (irq !== 1'b1) begin
+        fail("core alone, in reset: irq low with RESET_STATUS.CORE_RESET and its enable set");
+      end
+      wait_burst(phase, WORDS, 4000, "core alone");
+
+      // a capture read in the first apb_clk cycle after the pin rises
+      release_pin(DOMAIN_CORE);
+      core_registers_reset();
+      apb_transfer(1'b0, ADDR_CAP + 14'(1024 * phase), '0, 4'h0, data, error);
+      note($sformatf("core alone: first access after the reset, apb_pslverr %0d", error));
+      if (error ? data !== '0 : data !== saved_burst[phase][0][31:0]) begin
+        fail($sformatf("core alone: first access after the reset gave apb_pslverr %0d data %08h", error, data));
+      end
+      wait_core_ready("core alone");
+      expect_read(ADDR_STATUS, 32'h0, STATUS_CHECKED, "core alone: STATUS after the reset");
+      expect_read(ADDR_RESET_STATUS, RESET_CORE | RESET_CORE_ENABLE, 32'hFFFF_FFFF, "core alone: RESET_STATUS");
+      check_irq("core alone, after the reset");
+      check_captures_kept(phase, -1, "core alone, burst in reset");
+      apb_write(ADDR_RESET_STATUS, RESET_CORE);
+      check_irq("core alone, status cleared");
+    endtask
+
+    // FB ALONE
+    // The receiver goes on with its burst through the reset, and raises obs_valid again in the first fb_clk cycle
+    // after it. Words sent in reset or unarmed must not reach a capture macro.
+    static task automatic fb_alone();
+      logic [31:0] data;
+      logic [55:0] value;
+      bit          error;
+      int          phase;
+      int          sent;
+      int          kept;
+      int          wrong;
+      phase = pick(0, 3);
+      plan_bursts(2, 12);
+      program_taps_random();
+      program_config(pick(-30, 30), 6, 1500);
+      set_irq_enable(IRQ_DONE | IRQ_ERROR);
+      clear_irq_status();
+      start_accepted(0, "fb alone");
+      wait_burst(phase, pick(8, WORDS - 24), 1100 * slot, "fb alone");
+      @(posedge fb_clk);
+      #(0.5);
+      sent = burst_words[phase];
+      fb_rst_n = 1'b0;
+      repeat (pick(3, 30)) @(posedge fb_clk);
+      fork
+        begin
+          rx_force_high = 1'b1;
+          release_pin(DOMAIN_FB);
+          repeat (WORDS + 16) @(posedge fb_clk);
+          rx_force_high = 1'b0;
+        end
+        begin
+          @(posedge fb_rst_n);
+          apb_transfer(1'b0, ADDR_STATUS, '0, 4'h0, data, error);
+          if (error) begin
+            fail("fb alone: first access after the fb reset returned apb_pslverr");
+          end
+        end
+      join
+      check_fit_error(CODE_FB_RESET, "fb alone");
+
+      // words before the reset are the running fit's, words from the reset on are still the last fit's
+      kept = 0;
+      wrong = 0;
+      for (int w = 0; w < WORDS; w++) begin
+        read_capture(phase, w, value);
+        if (w == kept && value === fit_burst[phase][w]) begin
+          kept++;
+        end else if (value !== saved_burst[phase][w]) begin
+          wrong++;
+        end
+      end
+      note($sformatf("fb alone: reset at word %0d of phase %0d, %0d words written", sent, phase, kept));
+      if (wrong > 0 || kept < sent - 1 || kept > sent + 5) begin
+        fail($sformatf("fb alone: phase %0d capture has %0d words of the cut burst (reset at word %0d) %s %0d %s",
+                       phase, kept, sent, "and", wrong, "words that are neither burst's"));
+      end
+      check_captures_kept(phase, phase, "fb alone, other phases");
+      clear_irq_status();
+    endtask
+
+    // APB ALONE
+    // The pin falls so that the bridge issues a request on the last edge before its reset acts: the core then sees a
+    // request that falls during its access, which it must drop without an acknowledge.
+    static task automatic apb_pulse_at_issue(input bit hold, input logic [13:0] address, output logic [31:0] data,
+                                             output bit error);
+      @(posedge apb_clk);
+      #1;
+      apb_rst_n = 1'b0;
+      @(posedge apb_clk);
+      @(posedge apb_clk);
+      #1;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = address;
+      apb_pstrb = 4'h0;
+      @(posedge apb_clk);
+      #1;
+      apb_penable = 1'b1;
+      repeat (pick(3, 6)) @(posedge apb_clk);
+      if (!hold) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+      release_pin(DOMAIN_APB);
+      error = 1'b0;
+      data = '0;
+      if (hold) begin
+        for (int waits = 0; !apb_pready && waits < APB_WAIT_LIMIT; waits++) begin
+          @(negedge apb_clk);
+        end
+        if (!apb_pready) begin
+          fail($sformatf("no apb_pready for the access to %04h held through an apb reset", address));
+        end
+        data = apb_prdata;
+        error = apb_pslverr;
+        @(posedge apb_clk);
+        #1;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_aligned_time = $realtime;
+      end
+    endtask
+
+    static task automatic apb_alone();
+      logic [31:0] data;
+      bit          error;
+      int          e;
+      int          other;
+      int          word;
+
+      // idle: the request dies in the core, a different access follows in the first cycle after the reset
+      e = pick(0, ENTRIES - 1);
+      other = (e + pick(1, ENTRIES - 1)) % ENTRIES;
+      apb_pulse_at_issue(1'b0, ADDR_ACC + 14'(8 * e), data, error);
+      apb_transfer(1'b0, ADDR_ACC + 14'(8 * other + 4), '0, 4'h0, data, error);
+      if (error || data !== 32'(expect_acc_q[other])) begin
+        fail($sformatf("apb alone: first access after the reset read entry %0d as %08h (apb_pslverr %0d), %s %08h",
+                       other, data, error, "expected", 32'(expect_acc_q[other])));
+      end
+      expect_read(ADDR_ACC + 14'(8 * e), 32'(expect_acc_i[e]), 32'hFFFF_FFFF, "apb alone: entry of the lost request");
+
+      // mid-fit, with a held coefficient read that the reset cuts
+      plan_bursts(2, 12);
+      program_taps_random();
+      program_config(pick(-30, 30), 6, 1500);
+      set_irq_enable(IRQ_DONE | IRQ_ERROR);
+      clear_irq_status();
+      apb_write(ADDR_RESET_STATUS, RESET_CORE_ENABLE);
+      start_accepted(0, "apb alone");
+      wait_trigger(pick(1, 4), 1100 * slot, "apb alone");
+      wait_core(pick(0, 20000));
+      word = BANK_WORDS + pick(0, TERMS - 1);
+      apb_pulse_at_issue(1'b1, ADDR_COEF + 14'(4 * word), data, error);
+      if (error || data !== {4'h0, shadow_coef[word]}) begin
+        fail($sformatf("apb alone: coefficient read held through the reset gave apb_pslverr %0d data %08h", error,
+                       data));
+      end
+      expect_read(ADDR_RESET_STATUS, 32'h0, 32'hFFFF_FFFF, "apb alone: RESET_STATUS after the reset");
+      check_fit_error(CODE_APB_RESET, "apb alone");
+      clear_irq_status();
+    endtask
+
+    static task automatic test_alone();
+      program_coefficients_random();
+      case (alone_domain)
+        DOMAIN_CORE: begin
+          whole_fit(0, "alone, first fit");
+          save_bursts();
+          core_alone();
+          save_bursts();
+        end
+        DOMAIN_FB: begin
+          whole_fit(0, "alone, first fit");
+          save_bursts();
+          fb_alone();
+          whole_fit(1, "alone, fit after the fb reset");
+          check_capture_words(pick(0, 3), 0, WORDS, "alone, fit after the fb reset");
+        end
+        default: begin
+          whole_fit(1, "alone, first fit");
+          apb_alone();
+          whole_fit(0, "alone, fit after the apb reset");
+        end
+      endcase
+    endtask
+
     // COLLISIONS
     // R9: coefficient writes to the inactive bank during a fit, with the stored words and the residual powers checked.
     static task automatic collision_batch(input int round);
@@ -2143,6 +2553,9 @@ module lomond_dpdo_tb;
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "seed1";
     end
+    if ($value$plusargs("reset=%s", alone_label)) begin
+      alone_domain = alone_label == "fb" ? DOMAIN_FB : alone_label == "apb" ? DOMAIN_APB : DOMAIN_CORE;
+    end
     if ($value$plusargs("period_ns=%f", period)) begin
       core_period = period;
     end
@@ -2152,7 +2565,11 @@ module lomond_dpdo_tb;
              core_period, fb_phase, apb_phase);
     bench_ready = 1'b1;
 
-    Bench::power_up();
+    if (test_name == "alone") begin
+      Bench::power_up_alone();
+    end else begin
+      Bench::power_up();
+    end
     case (test_name)
       "workload": Bench::test_workload();
       "vectors": Bench::test_vectors();
@@ -2161,6 +2578,7 @@ module lomond_dpdo_tb;
       "resets": Bench::test_resets();
       "collisions": Bench::test_collisions();
       "saturation": Bench::test_saturation();
+      "alone": Bench::test_alone();
       default: Bench::fail($sformatf("unknown test %s", test_name));
     endcase
 
