@@ -68,7 +68,7 @@ address                name             access function
 0x0020                 STATUS           RO     bit 0 BUSY, bits 5:4 PHASE, bits 11:8 ERROR, bit 12 SATURATED
 0x0024                 IRQ_STATUS       W1C    bit 0 DONE, bit 1 ERROR, bit 2 SATURATION
 0x0028                 IRQ_ENABLE       RW     bits 2:0, as IRQ_STATUS
-0x002C                 FIT_CYCLES       RO     core_clk cycles from START to the end of the last fit
+0x002C                 FIT_CYCLES       RO     core_clk cycles from START to the end of the last fit, both included (specification, Fit end)
 0x0030                 COMPUTE_CYCLES   RO     slot cycles of the last fit
 0x0040 + 8p            RESIDUAL_LO(p)   RO     residual power of phase p, bits 31:0
 0x0044 + 8p            RESIDUAL_HI(p)   RO     residual power of phase p, bits 47:32 in bits 15:0

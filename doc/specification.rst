@@ -221,6 +221,48 @@ Time-out
 
 A done must arrive within ``TIMEOUT`` cycles of its trigger, else the fit ends with error TIMEOUT.
 
+Fit end
+~~~~~~~
+
+The last slot (j = 1024) carries lane instant 1023 alone. In the cycle after its last cycle the sequencer loads the
+drain count with ``DRAIN + 1`` = 17 and counts it down by one a cycle, and the fit ends in the cycle in which the count
+reads 1. The end cycle is therefore exactly 17 cycles after the last slot cycle, and ``busy`` falls and ``fit_done``
+pulses in the cycle after it. FIT_CYCLES counts the cycles from the START cycle (the cycle in which the sequencer
+takes START) to the end cycle, both included. With S the START cycle and L the last slot cycle::
+
+    FIT_CYCLES = L - S + 18
+
+The drain covers the lane pipeline. The last operand pair leaves the regressor bank in the last slot cycle, and the
+lane's arrival register and the six stages behind it (operands, partial products, products, complex product, scale
+with the read, add) put the last write into an accumulator macro in the 7th cycle after it. Its saturation flag is
+in STATUS.SATURATED from the 9th cycle. The residual's last power update is inside the last slot. ``DRAIN``
+(``lomond_pkg::DRAIN`` = 16) is a fixed constant, not derived from these depths, so the fit ends 8 cycles after the
+last change of any result.
+
+The start of a fit is not fixed in the same way. Phase 0 is launched when the writer acknowledges the arm, which
+crosses into fb_clk and back, so the first trigger can move by one fb_clk period and one core_clk cycle, and a slot
+that waits for a done moves everything after it. The length is therefore tied to the trigger of phase 3 (cycle T3,
+the cycle with ``cap_trigger`` high and ``cap_phase`` 3), which the ports show. That trigger is placed at
+``LAUNCH_POS`` of phase 2, so when no slot waits after it::
+
+    L = T3 + 258*SLOT + 254 + k0 = T3 + 28,376 + k0 (LANES = 4)
+
+No slot waits after T3 when both of these hold:
+
+- phase 3 was launched at ``LAUNCH_POS``, so its writer acknowledged the arm within the 64 cycles before it
+- the done of phase 3 reaches the sequencer at least 3 cycles before the slot of its instant 4 is due, which is
+  5*SLOT + 255 + k0 = 800 + k0 cycles after T3
+
+At the ports, the START write reaches the sequencer 5 core_clk rising edges after the apb_clk rising edge that samples
+its setup phase (two synchronizer stages, the register file's idle and decode states and the START register), or 6
+when the request synchronizer resolves one edge late. With c0 the last core_clk rising edge at or before that apb_clk
+edge, and cycles numbered by the rising edge that begins them::
+
+    FIT_CYCLES = T3 - c0 + 28,389 + k0, or one less
+
+Firmware and the testbench can rely on this value. In run bench-4 (``test=workload``, ALIGN 33, so k0 = 16), c0 is
+4,107 and T3 is 87,784, which gives 112,082, the value read.
+
 Datapath timing
 ---------------
 
@@ -250,8 +292,8 @@ Residual (slot of lane instant n, accumulated instants only): coefficient c_k is
 k of bank 0 or word 32 + k of bank 1; the power of the phase is updated before the slot ends. APB coefficient accesses
 use slot cycles 28..SLOT-1, or any cycle when no fit runs.
 
-The sequencer ends the fit after the last slot and a drain of the lane and residual pipelines; it then withdraws the
-arm, sets STATUS and the DONE interrupt status.
+The sequencer ends the fit 17 cycles after the last slot (Fit end); it then withdraws the arm, sets STATUS and the DONE
+interrupt status.
 
 Resets and errors
 -----------------
@@ -401,6 +443,15 @@ every fit bit-exact against its own model of the arithmetic above. signoff's ben
 top in ``signoff/lomond_dpdo.toml``. The coverage and mutant checks run them, and the mutant check fails if one of
 them fails with no mutant in, but the bench check does not run them and a release does not count them.
 
+Every completed fit that the bench checks against the model is also held to the length in Fit end. The bench counts
+core_clk rising edges up to the apb_clk edge that samples the START write's setup phase (c0) and up to the trigger of
+phase 3 (T3), and FIT_CYCLES must be within one cycle of ``T3 - c0 + 28,389 + k0``. The rule allows one less for the
+request synchronizer, and the bench also allows one more, because in simulation an apb_clk edge that falls on a
+core_clk edge may be counted on either side of it. A fit is left out, with a note, when the receiver was paused across
+the arm of phase 3 or the last word of the phase 3 burst was at the port less than 32 cycles before its done is
+needed, because a slot may then wait. The writer's done reached the sequencer 9 to 10 cycles after the last word in
+run bench-4. The vectors runs compare their fit with stored results and do not apply the rule.
+
 Each reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -443,7 +494,7 @@ early release is not seen at the ports in two-state logic. The four-state reset 
 Mutants that no test catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four of signoff's mutants survive every run (run bench-3). None of them changes a result that this note or the
+Three of signoff's mutants survive every run (run bench-4). None of them changes a result that this note or the
 interface note fixes:
 
 ============================================ =========================================================================
@@ -456,12 +507,12 @@ residual ``valid_4`` set by reset            The stray valid reaches the estimat
                                              needs the last-term flag, which an internal core reset of five cycles or
                                              more clears. Only the early release at power-up can end a core reset
                                              sooner. Equivalent once that is fixed.
-drain count, bit 3 of the decrement stuck    The fit ends 8 cycles sooner after its last slot, so FIT_CYCLES is 8 lower.
-at 0 (``rtl/lomond_sequencer.sv`` line 476)  This note leaves the drain free. The lanes still finish before any read,
-                                             because the register file issues an accumulator read more than ten cycles
-                                             after it decodes the request. Not fixed by this note.
 residual clock gate held open                The residual's gated registers are clocked in every cycle, and every value
 (``rtl/lomond_residual.sv`` line 42)         that reaches an output is still loaded under its own valid, start or
                                              reset. Only power changes. This note gives no rule on when a gate is shut,
                                              and the bench could not see a gated clock anyway. Equivalent in function.
 ============================================ =========================================================================
+
+The drain mutant that survived run bench-3 (bit 3 of the drain count's decrement stuck at 0, ``rtl/lomond_sequencer.sv``
+line 476) ends a fit 8 cycles sooner. Since Fit end fixes the drain, the fit length check catches it in every run that
+completes a fit and applies the rule (13 of the 15 runs, all but the two vectors runs).

@@ -216,6 +216,7 @@ module lomond_dpdo_tb;
   bit          irq_last = 1'b0;
   realtime     irq_rise_time = 0;
   realtime     apb_setup_time = 0;
+  longint      apb_setup_cycle = 0;                 // last core_clk edge at or before the setup edge
   realtime     apb_aligned_time = -1.0;             // time just past an apb_clk edge, where an access may start at once
 
   // FIT RECORD
@@ -231,9 +232,13 @@ module lomond_dpdo_tb;
   int          trigger_count = 0;
   logic [55:0] fit_burst[4][WORDS];
   int          burst_words[4];
+  longint      burst_end[4];                        // core cycle of the last word of each burst
   logic [55:0] saved_burst[4][WORDS];                 // the last whole fit's bursts
   realtime     fit_start_time = 0;
+  longint      fit_start_cycle = 0;
+  int          fit_pause_phase = -1;
   int          irq_rises_at_start = 0;
+  int          fit_length_checks = 0;
 
   // REGISTER SHADOWS
   logic [27:0] shadow_coef[64];
@@ -526,6 +531,7 @@ module lomond_dpdo_tb;
         if (rx_burst.fit == fit_number && rx_word < WORDS) begin
           fit_burst[rx_burst.phase][rx_word] = word;
           burst_words[rx_burst.phase]++;
+          burst_end[rx_burst.phase] = core_cycle;
         end
         rx_word++;
         if (rx_word == rx_burst.length) begin
@@ -573,6 +579,7 @@ module lomond_dpdo_tb;
       bus_index += 2;
       @(posedge apb_clk);
       apb_setup_time = $realtime;
+      apb_setup_cycle = core_cycle;
       #1;
       apb_penable = 1'b1;
       waits = 0;
@@ -938,8 +945,10 @@ module lomond_dpdo_tb;
       ref_gap_cycle = -1;
       for (int p = 0; p < 4; p++) begin
         burst_words[p] = 0;
+        burst_end[p] = -1;
         fit_trigger[p] = -1;
       end
+      fit_pause_phase = fb_pause_phase;
       fit_align = shadow_align;
       fit_shift = shadow_shift;
       fit_bank = bank;
@@ -958,6 +967,7 @@ module lomond_dpdo_tb;
       open_fit_record(bank);
       apb_write(ADDR_CTRL, {27'h0, 1'(bank), 3'h0, 1'b1});
       fit_start_time = apb_setup_time;
+      fit_start_cycle = apb_setup_cycle;
       note($sformatf("fit %0d started: ALIGN %0d, SHIFT %0d, bank %0d, TIMEOUT %0d", fit_number, fit_align, fit_shift,
                      bank, shadow_timeout));
     endtask
@@ -1215,6 +1225,34 @@ module lomond_dpdo_tb;
       end
     endtask
 
+    // FIT LENGTH
+    // The rule holds only when nothing after the last trigger waits: the receiver must not have been paused across the
+    // arm of phase 3, and the last word of its burst must be at the port 32 cycles or more before the burst is needed,
+    // which covers the writer's done and its synchronizer (9 to 10 cycles in bench-4). One cycle either way is allowed,
+    // because the START request's synchronizer may resolve an edge late and an apb_clk edge that falls on a core_clk
+    // edge may be counted on either side of it.
+    static function automatic void check_fit_length(input logic [31:0] fit_cycles, input string what);
+      longint half_align;
+      longint expected;
+      longint needed;
+      half_align = longint'(fit_align >>> 1);
+      expected = fit_trigger[3] - fit_start_cycle + longint'((INSTANTS + 2) * slot + INSTANTS + 11) + half_align;
+      needed = fit_trigger[3] + longint'((PRIME + 1) * slot + INSTANTS - 4) + half_align;
+      if (fit_pause_phase == 2) begin
+        note($sformatf("%s: fit length not checked, the receiver was paused across the arm of phase 3", what));
+      end else if (burst_end[3] < 0 || burst_end[3] > needed - 32) begin
+        note($sformatf("%s: fit length not checked, the burst of phase 3 ended at cycle %0d, needed by %0d", what,
+                       burst_end[3], needed));
+      end else begin
+        fit_length_checks++;
+        note($sformatf("%s: FIT_CYCLES %0d, the fit length rule gives %0d", what, fit_cycles, expected));
+        if (longint'(fit_cycles) > expected + 1 || longint'(fit_cycles) < expected - 1) begin
+          fail($sformatf("%s: FIT_CYCLES %0d, the length rule gives %0d from START at cycle %0d and trigger 3 at %0d",
+                         what, fit_cycles, expected, fit_start_cycle, fit_trigger[3]));
+        end
+      end
+    endfunction
+
     // A completed fit: status, interrupt, counters, then every result against the model.
     static task automatic check_fit_success(input logic [31:0] irq_status_mask, input string what);
       logic [31:0] data;
@@ -1237,6 +1275,7 @@ module lomond_dpdo_tb;
       if (data < 32'(1025 * slot)) begin
         fail($sformatf("%s: FIT_CYCLES %0d below the compute cycles", what, data));
       end
+      check_fit_length(data, what);
       check_results(what);
     endtask
 
@@ -1278,6 +1317,9 @@ module lomond_dpdo_tb;
       start_accepted(0, "workload");
       wait_fit_end(300000, status);
       check_fit_success(32'h7, "workload");
+      if (fit_length_checks == 0) begin
+        fail("workload: the fit length rule was not applied");
+      end
 
       // R1: figures at the chosen LANES
       apb_read(ADDR_FIT_CYCLES, fit_cycles);
@@ -2537,6 +2579,7 @@ module lomond_dpdo_tb;
     ref_log.push_back('0);
     for (int p = 0; p < 4; p++) begin
       burst_words[p] = 0;
+      burst_end[p] = -1;
       fit_trigger[p] = -1;
     end
     for (int w = 0; w < 64; w++) begin
