@@ -98,3 +98,14 @@ The last column names the test or run that shows the fix; bench runs are named b
      - serious
      - The bridge's address, data and write registers are never reset; only the request is.
      - ``test=resets`` (APB reset in the middle of an access)
+   * - R14
+     - From power-up with each reset pin held for eight cycles of its own clock, the core domain reads its returns when
+       its pin rises, before apb_clk has run twice with the core reset at its input. The returns still hold power-up
+       values, so the core reset can end before the apb_clk domain has seen it, and the four-state simulation leaves
+       ``cap_trigger``, ``cap_phase`` and ``irq`` unknown.
+     - serious
+     - Each domain synchronizes its partners' reset pins, and a domain in reset takes a partner's return only once
+       that partner's pin reads high. Overlapping resets of two partners end together after the later pin; each pin
+       is held for eight cycles of its own clock at power-up.
+     - four-state reset simulation of the synthesized netlist, sequences ``own`` and ``together`` (reset-2); the
+       reset controller trial with random power-up values and reset orders (reset-2); ``test=resets``

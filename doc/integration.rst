@@ -31,9 +31,13 @@ scan_clk     10.0 ns   shift only; selected for every register when ``test_mode`
 - The port budgets of the interface are counted from the mean clock arrival at the block's registers.
 - The three resets are asynchronous at the pins and synchronized inside. Each must be held low for at least three
   cycles of its own clock. A reset of one domain alone ends a running fit, as the interface document gives.
-- At power-up, hold all three resets low together, with every clock running, for at least eight rising edges of
-  apb_clk, the slowest clock. The synchronizers that return each reset to its domain have no reset of their own, so a
-  core reset released earlier can end before the apb_clk domain has seen it (``runs/reset-1.rst``).
+- At power-up, hold each reset low for at least eight cycles of its own clock, with every clock running. The resets
+  may then be released in any order and at any time, because a domain in reset also waits for the pins of the domains
+  that it shares a handshake with (the core domain for ``fb_rst_n`` and ``apb_rst_n``, the other two for
+  ``core_rst_n``). A reset pin held low therefore keeps an overlapping reset of a partner domain in force until it is
+  released.
+- A second pulse of the same reset pin should start no earlier than two cycles of each partner's clock after the
+  domain has left the first reset, since the first may still be on its way back (specification, Resets and errors).
 - ``test_mode`` is static. It must be 0 in functional operation and 1 for scan shift.
 
 Timing at the ports

@@ -141,6 +141,38 @@ The active bank is CTRL.COEF_BANK, which cannot change while BUSY. A START while
 time-out after an ended fit or a core reset is accepted: BUSY is set at once and the first arm follows when the wait
 is over.
 
+Resets
+------
+
+The three reset pins are asynchronous and active low. A pulse must last at least three cycles of its own clock. At
+power-up each pin must be low for at least eight cycles of its own clock, with every clock running, and the pins may
+then be released in any order. A domain in reset also waits for its partners' pins: the core domain for ``fb_rst_n``
+and ``apb_rst_n``, the fb and apb domains for ``core_rst_n``. Its reset ends a few cycles of its own clock after the
+last of those pins rises, or later if a partner's clock is slow to return it (specification, Resets and errors). A
+domain that is not in reset never waits for another pin. RESET_STATUS.CORE_IN_RESET reads 1 while the core domain's
+reset, carried into apb_clk, is asserted.
+
+============ ============================================================ ===============================================
+reset        at the ports while the domain is in reset                    when the reset ends
+============ ============================================================ ===============================================
+core         ``cap_trigger`` and ``cap_phase`` low, reference words       an access in the first apb_clk cycle after
+             dropped; an access to a core resource returns                ``core_rst_n`` rises returns ``apb_pslverr``
+             ``apb_pslverr`` and reads zero, and RESET_STATUS stays       and reads zero, or is performed on the reset
+             readable; ``irq`` is high only for RESET_STATUS.CORE_RESET   values; once CORE_IN_RESET reads 0, every
+             with its enable                                              access is performed as usual
+fb           feedback words dropped; a running fit ends with FB_RESET;    the writer is idle and takes the next arm,
+             APB accesses are not affected                                with ``obs_valid`` low as at every arm
+apb          ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``irq``  an access held through the reset, or started
+             low, an access is not accepted; a running fit ends with      in the first cycle after ``apb_rst_n`` rises,
+             APB_RESET                                                    is accepted once the domain has left reset;
+                                                                          RESET_STATUS reads zero
+============ ============================================================ ===============================================
+
+From power-up no control output is defined until its domain's internal reset has risen, three cycles of its clock
+after power-up. When a domain's pin is released while a partner's pin is still low, the rows above hold until both
+domains have left reset. With ``apb_rst_n`` already high, for example, the core and fb domains leave reset together a
+few cycles after the later of ``core_rst_n`` and ``fb_rst_n`` rises.
+
 Receiver and reference rules
 ----------------------------
 
@@ -150,4 +182,3 @@ Receiver and reference rules
 - ``obs_valid`` must be low when the writer is armed and must stay high for at least 128 fb_clk cycles. The burst must
   rise early enough that its 128th word arrives within TIMEOUT cycles of ``cap_trigger``, else the fit ends with
   TIMEOUT, and it must never rise later than TIMEOUT cycles after its trigger.
-- A reset pulse must last at least three cycles of its own domain's clock.

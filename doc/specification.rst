@@ -258,30 +258,53 @@ Resets and errors
 
 Each domain has its own reset pin (``core_rst_n``, ``fb_rst_n``, ``apb_rst_n``, active low). A pin is sampled by a
 two-flop synchronizer of its domain, and every flip-flop uses a synchronous reset, because the ASAP7 scan flops have no
-reset pin. A reset pulse must last at least three cycles of its own domain's clock.
+reset pin. A reset pulse must last at least three cycles of its own domain's clock. At power-up every pin must be low
+for at least eight cycles of its own clock, with every clock running. The pins may then be released in any order.
 
-Once asserted, a domain's internal reset is held until every domain that receives it has returned it through its own
-synchronizers, and only then released. A short pulse is therefore always seen by every partner. The synchronized reset
-is ORed into every clock-gate enable of its domain, so gated registers are reset too.
+The core domain shares a handshake with each of the other two, so its partners are the fb and apb domains, and each of
+those has the core domain as its only partner. A domain's internal reset rises on the third edge of its clock after
+its pin falls. It is carried into each partner by ``lomond_sync``, and the partner's copy is carried back by another,
+which is the return. The internal reset falls on the third edge of its own clock after the last of these events:
 
-The return synchronizers have no reset, so their power-up values decide a release until the round trip has carried known
-values. At power-up, all three resets are therefore held low together, with every clock running, for at least eight
-rising edges of apb_clk. A core reset held for only a few core_clk cycles from power-up (eight in the simulation), with
-the partner resets held longer, can end before the apb_clk domain has seen it, and the four-state reset simulation of
-that sequence leaves ``cap_trigger``, ``cap_phase`` and ``irq`` unknown (``runs/reset-1.rst``); that sequence is an open
-item.
+- its own pin rises
+- the pin of each partner rises (each domain synchronizes its partners' pins into its own clock)
+- the second edge of each partner's clock after the reset rose, which sets the partner's copy
 
-============ ========================================================================================================
-reset        effect
-============ ========================================================================================================
-core alone   clears every core register, the coefficient and accumulator contents stay; a running fit ends and the
-             APB domain records RESET_STATUS.CORE_RESET; the writer's handshake and the bridge's request are cleared;
-             a pending APB access ends with ``apb_pslverr``
-fb alone     clears the writer; a running fit ends with error FB_RESET; captured words stay
-apb alone    clears the bridge and RESET_STATUS; a running fit ends with error APB_RESET; an access in flight is
-             either completed with its own address and data or not performed, because the bridge's address, data and
-             write registers are never reset
-============ ========================================================================================================
+A short pulse is therefore always seen by every partner. The synchronized reset is ORed into every clock-gate enable of
+its domain, so gated registers are reset too.
+
+The carries and returns are plain synchronizers without a reset, so at power-up they hold arbitrary values until their
+clocks have run with known inputs. A return is taken only once the partner's pin reads high, and with every pin held
+for eight cycles of its own clock from power-up the return then carries this reset, whichever pin is released first.
+A partner in reset still returns a reset, because nothing in the carries or returns is reset. A domain that waits on a
+partner's pin leaves reset once that pin is released, and a domain that is not in reset is never affected by a
+partner's pin. Two partners whose resets overlap therefore both leave reset after the later of their two pins rises,
+each on its own clock, and neither can wait on the other's internal reset.
+
+A reset whose pin falls again within about two cycles of a partner's clock after the domain's previous reset ended can
+end before that partner's copy has carried it, because the copy and the return may still hold the previous reset. A
+second pulse of the same pin should therefore start no earlier than two cycles of each partner's clock after the domain
+has left the first reset. A trial of the reset controller alone, with random clock phases, power-up values and reset
+orders, found no other case in which a domain left reset before a partner's copy had carried it (``runs/reset-2.rst``).
+
+============ =============================================== ==========================================================
+reset        from power-up, released alone                    in mid-traffic, alone
+============ =============================================== ==========================================================
+core         the core domain leaves reset only once           clears every core register, the coefficient and
+             ``fb_rst_n`` and ``apb_rst_n`` are high too;     accumulator contents stay; a running fit ends and the APB
+             until then no trigger is issued, reference       domain records RESET_STATUS.CORE_RESET; the writer's
+             words are dropped and APB accesses to core       handshake and the bridge's request are cleared; a pending
+             resources, once the apb domain is out of reset,  APB access ends with ``apb_pslverr``
+             return ``apb_pslverr``
+fb           the fb domain leaves reset only once             clears the writer; a running fit ends with error
+             ``core_rst_n`` is high too; feedback words are   FB_RESET; captured words stay
+             dropped until both domains have left reset
+apb          the apb domain leaves reset only once            clears the bridge and RESET_STATUS; a running fit ends
+             ``core_rst_n`` is high too, and does not wait    with error APB_RESET; an access in flight is either
+             for ``fb_rst_n``; ``apb_pready`` stays low       completed with its own address and data or not
+             until then                                       performed, because the bridge's address, data and write
+                                                              registers are never reset
+============ =============================================== ==========================================================
 
 No port takes a transfer while the logic behind it is in reset: reference and feedback words are dropped, an APB access
 to a core resource returns ``apb_pslverr`` while core_clk's domain is in reset, and the APB port holds ``apb_pready`` low
@@ -305,6 +328,7 @@ functional clocks do not pass these chains. Crossings:
 - apb to core: request through ``lomond_sync``, address, data and write flag held while it is high (qualified)
 - core to apb: acknowledge through ``lomond_sync``, read data and error held while it is high (qualified)
 - reset carries, the core's interrupt line and the core's busy level, through ``lomond_sync``
+- each reset pin, into its own domain's reset synchronizer and through ``lomond_sync`` into each partner domain
 - the two-clock capture macros, written on fb_clk and read on core_clk only after their phase's done
 
 Scan has 16 chains: 14 on core_clk registers, one on fb_clk and one on apb_clk, none crossing domains and none ending

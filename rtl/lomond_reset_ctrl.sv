@@ -24,28 +24,31 @@ module lomond_reset_ctrl (
   lomond_reset_sync #(
     .PARTNERS (2)
   ) u_core_reset_sync (
-    .clk      (core_clk),
-    .rst_n    (core_rst_n),
-    .returned (core_returned),
-    .rst      (core_rst)
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .partner_rst_n ({apb_rst_n, fb_rst_n}),
+    .returned      (core_returned),
+    .rst           (core_rst)
   );
 
   lomond_reset_sync #(
     .PARTNERS (1)
   ) u_fb_reset_sync (
-    .clk      (fb_clk),
-    .rst_n    (fb_rst_n),
-    .returned (fb_returned),
-    .rst      (fb_rst)
+    .clk           (fb_clk),
+    .rst_n         (fb_rst_n),
+    .partner_rst_n (core_rst_n),
+    .returned      (fb_returned),
+    .rst           (fb_rst)
   );
 
   lomond_reset_sync #(
     .PARTNERS (1)
   ) u_apb_reset_sync (
-    .clk      (apb_clk),
-    .rst_n    (apb_rst_n),
-    .returned (apb_returned),
-    .rst      (apb_rst)
+    .clk           (apb_clk),
+    .rst_n         (apb_rst_n),
+    .partner_rst_n (core_rst_n),
+    .returned      (apb_returned),
+    .rst           (apb_rst)
   );
 
   // CARRIES
