@@ -37,7 +37,8 @@ scan_clk     10.0 ns   shift only; selected for every register when ``test_mode`
   ``core_rst_n``). A reset pin held low therefore keeps an overlapping reset of a partner domain in force until it is
   released.
 - A second pulse of the same reset pin should start no earlier than two cycles of each partner's clock after the
-  domain has left the first reset, since the first may still be on its way back (specification, Resets and errors).
+  domain has left the first reset, since the partner's copy of the first may still be high (specification, Resets
+  and errors).
 - ``test_mode`` is static. It must be 0 in functional operation and 1 for scan shift.
 
 Timing at the ports

@@ -504,12 +504,23 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - 2 (the two shorts)
      - 20,984
+   * - reset-2
+     - a5e45c9 (f3c23d2 for the failing input)
+     - reset hold waits for the partners' pins
+     - synthesis, then ``scripts/reset_sim.py`` on the synthesized netlist: ``own`` and ``together`` pass (f3c23d2:
+       ``own`` fails, 600 unknown readings in 200 samples); signoff's design, bench, coverage and mutant checks pass
+     -
+     -
+     -
+     -
+     - not run
+     - 21 cells more at synthesis (8 flip-flops)
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
 ``route-3.rst``, ``cts-4.rst``, ``preview-1.rst``, ``droute-2.rst``, ``synth-6.rst``, ``bank-1.rst``, ``cts-7.rst``
 (cts-6 and cts-7), ``droute-3.rst``, ``droute-4.rst``, ``droute-5.rst``, ``eco-1.rst``, ``signoff-1.rst``,
 ``reset-1.rst``, ``cts-8.rst``, ``signoff-2.rst``, ``bank-2.rst``, ``cts-9.rst`` (cts-9, route-8 and
-route-9), ``reroute-1.rst`` (reroute-1 and cts-10) and ``signoff-3.rst``. ``3_place.rst`` describes the placed database of
+route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst`` and ``reset-2.rst``. ``3_place.rst`` describes the placed database of
 place-4, and ``offsets-route-2.rst``, ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list
 against those trees.

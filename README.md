@@ -40,7 +40,7 @@ folder, every stage from synthesis to the GDS, the views, the whole signoff run 
 | core_clk insertion and skew at SS | 350 ps, 80 ps | 301.8 ps mean (255.4 to 357.2 ps without the listed pins): met; skew 101.8 ps with the 16 listed offsets left out: **missed**, regressor bank registers up to 55.5 ps after the mean and lane registers 46.4 ps before it | signoff-2, `scripts/clock_tree.py` on the extracted final database |
 | fb_clk insertion and skew at SS | 350 ps, 80 ps | 179.4 ps mean, 30.6 ps skew; apb_clk 160.4 ps mean, 5.8 ps skew | signoff-2, as above |
 | scheduled offsets | core_clk only, within 100 ps of the mean | 16 SRAM clock pins listed at -50 +- 20 ps, all within 100 ps; 12 match the built tree, 4 lie outside their tolerance (-23.1, -23.3, -26.6 and -73.3 ps): **missed** (`runs/offsets-signoff-2.rst`) | signoff-2, as above |
-| four-state reset simulation | no control output unknown after reset | each pin held 8 cycles of its own clock from power-up: cap_trigger, cap_phase and irq stay unknown (600 unknown readings in 200 samples): **missed**, the core reset's return synchronizers have no reset (`runs/reset-1.rst`); all three pins held 8 apb_clk cycles: none unknown | signoff-2, `scripts/reset_sim.py` on the final netlist |
+| four-state reset simulation | no control output unknown after reset | final netlist of signoff-2: each pin held 8 cycles of its own clock from power-up leaves cap_trigger, cap_phase and irq unknown (600 unknown readings in 200 samples): **missed**, the returns of the reset handshake were read at their power-up values (`runs/reset-1.rst`); all three pins held 8 apb_clk cycles: none unknown. With a domain in reset now waiting for its partners' pins, both sequences pass on the synthesized netlist (reset-2, `runs/reset-2.rst`); no final netlist has been built with it | signoff-2 and reset-2, `scripts/reset_sim.py` |
 | scan chains | 16, shift through every chain | 16 chains pass the shift simulation of the final netlist (785 cycles) | signoff-2, `scripts/scan_shift_sim.py` |
 | hold-buffer share | under 10% of cell area | 2.04% (4,753 buffers, 346.6 of 16,964.1 um2) | signoff-2, `scripts/measure_design.py` |
 | SLVT share | at most 35% of cells | 28.34% (37,446 of 132,134) | signoff-2, as above |
@@ -137,16 +137,18 @@ Open (the misses of signoff-2, each in `signoff/pending` with its figure):
   placement estimates, in steps of one buffer; every offset lies within 100 ps of the mean, and the slack of each
   pin's paths is in `runs/offsets-signoff-2.rst` (`offset_match` in the pending list)
 - the four-state reset simulation of the final netlist (`scripts/reset_sim.py`) leaves cap_trigger, cap_phase and irq
-  unknown when each pin is held for 8 cycles of its own clock from power-up, and so does the synthesized netlist. The
-  core reset is released by reading its return synchronizers, which have no reset, before the apb_clk domain has
-  carried the reset back; in silicon the core reset can then end before that domain has seen it. With all three pins
-  held for 8 apb_clk cycles, the power-up sequence that the integration guide now gives, no control output is unknown
-  (reset-1, `runs/reset-1.rst`). No RTL change has been made for it
+  unknown when each pin is held for 8 cycles of its own clock from power-up (reset-1, `runs/reset-1.rst`). The core
+  reset was released by reading its return synchronizers, which have no reset, before the apb_clk domain had carried
+  the reset back. The reset controller now synchronizes each partner's reset pin and reads a return only once that
+  pin is high, and both sequences pass on the synthesized netlist of that RTL (reset-2, `runs/reset-2.rst`); the row
+  stays in `signoff/pending` until a final netlist of it passes. A second pulse of a pin that starts within about two
+  partner clock cycles after its domain left reset can still end before the partner's copy has carried it (reset-2)
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
-- four mutants survive the bench (the check passes at 28 of 30 and 18 of 20). Each changes nothing that the
-  specification fixes: the reset value of a cycle counter's carry flag, which START overwrites; a stray pipeline valid
-  in the residual during reset; the length of the drain after the last slot, which the specification leaves free; and
-  a clock-gate enable held open, which only costs power
+- five mutants survive the bench on the RTL of reset-2 (the check passes at 27 of 30 and 18 of 20; signoff-2: four,
+  28 of 30). Each changes nothing that the specification fixes: the reset value of a cycle counter's carry flag, which
+  START overwrites; a stray pipeline valid in the residual during reset; the length of the drain after the last slot,
+  which the specification leaves free; a clock-gate enable held open, which only costs power; and the fb domain's
+  synchronizer of `core_rst_n` clocked on the falling edge, which moves the end of a waiting fb reset by half a cycle
 - coverage misses four lines and three branches: the test clock mux's scan branch (no bench run sets `test_mode`),
   and two paths of the register file's access state machine that run only when the APB request falls during an access
   (`rtl/lomond_csr.sv` lines 185 and 240)
