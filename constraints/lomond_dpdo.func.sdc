@@ -64,8 +64,9 @@ set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$fb_outside 0 [get_ports fb_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
 
-# The reset pins are asynchronous and each meets only its own two-flop synchronizer. The bound of 800 ps, one core_clk
-# period less the receiving setup and the skew between trees, keeps every release inside one cycle of the fastest clock.
+# The reset pins are asynchronous and each meets two-flop synchronizers only: its own domain's and, for the reset
+# handshake, those of its partner domains. The bound of 800 ps, one core_clk period less the receiving setup and the
+# skew between trees, keeps every release inside one cycle of the fastest clock.
 set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n fb_rst_n apb_rst_n}]
 # Hold has no meaning against an asynchronous pin.
 set_false_path -hold -from [get_ports {core_rst_n fb_rst_n apb_rst_n}]

@@ -65,7 +65,7 @@ reason = "four-phase handshake levels, the interrupt status and the reset carrie
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fb_rst_n", "apb_rst_n"]
-reason = "each reset pin is asynchronous and meets only its own domain's two-stage reset synchronizer"
+reason = "each reset pin is asynchronous and meets only two-stage synchronizers: its own domain's reset synchronizer and, for the reset handshake, one in each partner domain"
 
 [[crossing]]
 scheme = "qualified"
