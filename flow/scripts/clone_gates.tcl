@@ -2,6 +2,10 @@
 # deepest branch of core_clk. Each gate with more than 320 registers gets one copy for each group of about 256
 # registers that lie near each other. The copies share the enable and test inputs, so every register sees the same
 # gating. Groups of 128 left two copies of one gate up to 84 ps apart (run cts-4).
+# The regressor bank's entry gates feed 32 registers each, which placement spreads over the bank's bit slices (the
+# bank's read multiplexers pull bit k of every entry together). A gate whose registers span more than 40 um gets one
+# copy for each group of about 8, placed among them, so that no gated clock crosses the bank. Left in one piece, 18
+# such gates crowded beside their enable logic, where the detailed route kept two shorts (reroute-1).
 proc cluster_sinks {points count} {
   set step [expr {[llength $points] / $count}]
   set centers {}
@@ -45,6 +49,7 @@ proc cluster_sinks {points count} {
 }
 
 # COPIES
+set unit [$block getDbUnitsPerMicron]
 set clone_count 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -55,8 +60,17 @@ foreach inst [$block getInsts] {
     lassign [$iterm getAvgXY] -> x y
     lappend points [list $iterm $x $y]
   }
-  set count [expr {([llength $points] + 255) / 256}]
-  if {[llength $points] <= 320 || $count < 2} continue
+  set xs [lsort -real [lmap point $points {lindex $point 1}]]
+  set ys [lsort -real [lmap point $points {lindex $point 2}]]
+  set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $unit}]
+  if {[llength $points] > 320} {
+    set count [expr {([llength $points] + 255) / 256}]
+  } elseif {$span > 40} {
+    set count [expr {([llength $points] + 7) / 8}]
+  } else {
+    continue
+  }
+  if {$count < 2} continue
   lassign [cluster_sinks [lsort -integer -index 1 $points] $count] groups centers
   for {set index 1} {$index < $count} {incr index} {
     set group [lindex $groups $index]

@@ -82,8 +82,11 @@ unset_case_analysis [get_ports scan_en]
 # there at the density of the rest of the L. A partial blockage takes 30% of the room over the bank's area, so the
 # bank is spread to about 0.42 while the rest of the L takes 0.60, and cell padding is left off to make that room. The
 # blockage is removed once the cells are spread, because the legalizer stalled on it in a trial (run bank-1).
+# The blockage reaches down to y = 30 um. Ending at 60 um, it left the bank's entry registers packed below it at 17 to
+# 18 pins per um2, where the detailed route of signoff-2 still had half of its violations after ten iterations
+# (place-9). The placer ignores padding on single instances, so a padded bank was not spread at all (place-10).
 set unit [$block getDbUnitsPerMicron]
-set blockage [odb::dbBlockage_create $block [expr {10 * $unit}] [expr {60 * $unit}] [expr {100 * $unit}] [expr {160 * $unit}]]
+set blockage [odb::dbBlockage_create $block [expr {10 * $unit}] [expr {30 * $unit}] [expr {100 * $unit}] [expr {160 * $unit}]]
 $blockage setMaxDensity 70
 global_placement -density 0.60
 odb::dbBlockage_destroy $blockage

@@ -27,9 +27,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
 
 # TIMING REPAIR
+# Setup repair takes every violating endpoint, not only the worst: on the worst alone it stopped at -27.1 ps in the
+# basis, filter and residual multipliers (route-10), and on all 28 it reached -4.7 ps in 8 minutes.
 # Hold is repaired over SS and FF together, with 10 ps kept for the step from global route to extracted wires.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 0
+repair_timing -setup -repair_tns 100 -max_passes 200
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 10
 puts "hold buffers added at global route: [expr {[llength [$block getInsts]] - $before_hold}]"
