@@ -222,15 +222,16 @@ SIGNOFF_OUT := build/signoff
 # writes the run's figures to runs/signoff.csv.
 SIGNOFF_CORES ?= $(NUM_CORES)
 SIGNOFF_FLAGS ?=
+BENCH_CORES ?= $(NUM_CORES)
 
-.PHONY: test bench early floorplan_check scan_sim ci signoff final_checks measure clock_tree final_scan_sim reset_sim \
-  abstract_check
+.PHONY: test bench early floorplan_check scan_sim ci ci_placed signoff final_checks measure clock_tree final_scan_sim \
+  reset_sim abstract_check
 
 test:
 	python3 -m pytest -q -p no:cacheprovider tests
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(BENCH_CORES) --out $(SIGNOFF_OUT)/function
 
 early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/early
@@ -241,7 +242,16 @@ floorplan_check: $(BUILD)/3_place.odb
 scan_sim: $(BUILD)/3_place.odb
 	python3 scripts/scan_shift_sim.py $(BUILD)/3_place.odb --work $(BUILD)/scan_shift
 
-ci: test bench place early floorplan_check scan_sim
+# CI runs the tests and the function checks beside the flow, then the three checks of the placed database side by side.
+# The function checks take 10 cores, so that they fit the machine's 15 with the flow's 4 and the tests. The early run
+# keeps 4, because more did not shorten it. The flow goes through a serial make, so that its stages run exactly as they
+# do outside CI. Each part's output is printed as it ends, and CI fails if any part failed.
+ci:
+	$(MAKE) --no-print-directory -k -j 3 -O BENCH_CORES=10 test bench ci_placed
+
+ci_placed:
+	$(MAKE) --no-print-directory -j 1 place
+	$(MAKE) --no-print-directory -k -j 3 -O early floorplan_check scan_sim
 
 # SIGNOFF
 # Every result from a clean checkout to GDS and the hand-off views, then the whole signoff run and our own scripts on
