@@ -243,11 +243,12 @@ scan_sim: $(BUILD)/3_place.odb
 	python3 scripts/scan_shift_sim.py $(BUILD)/3_place.odb --work $(BUILD)/scan_shift
 
 # CI runs the tests and the function checks beside the flow, then the three checks of the placed database side by side.
-# The function checks take 10 cores, so that they fit the machine's 15 with the flow's 4 and the tests. The early run
-# keeps 4, because more did not shorten it. The flow goes through a serial make, so that its stages run exactly as they
-# do outside CI. Each part's output is printed as it ends, and CI fails if any part failed.
+# The function checks take 6 cores, which with the flow's 4 and the tests stay inside the machine's 15, and they end
+# long before the flow. The early run keeps 4, because 12 did not shorten it. The flow goes through a serial make, so
+# that its stages run exactly as they do outside CI. Each part's output is printed as it ends, and CI fails if any part
+# failed.
 ci:
-	$(MAKE) --no-print-directory -k -j 3 -O BENCH_CORES=10 test bench ci_placed
+	$(MAKE) --no-print-directory -k -j 3 -O BENCH_CORES=6 test bench ci_placed
 
 ci_placed:
 	$(MAKE) --no-print-directory -j 1 place
