@@ -167,8 +167,25 @@ Open (the misses of signoff-2, each in `signoff/pending` with its figure):
 `make ci` is the test command. It runs the model and check-script tests, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed
-database, the floorplan and scan target check, and the shift simulation through every chain. On a clean clone of
-commit 7160ee8 it took 39 minutes on 4 threads, beside other runs.
+database, the floorplan and scan target check, and the shift simulation through every chain. The tests and the
+function checks (on 6 cores) run beside the flow, whose stages keep their 4 threads in a serial make of their own, and
+the three checks of the placed database then run together. Each part's output is printed when it ends, the other parts
+go on when one fails, and `make ci` fails if any part did. `.ci/run` also puts a link to the Python interpreter ahead
+of the pyenv shim on PATH, because ORFS calls python3 about 70 times at each read of its Makefile.
+
+The flow sets the time. We ran `.ci/run` twice on a clean clone with an empty home folder, beside other runs that kept
+the load average at 21 and 26 on the 15 cores:
+
+| CI run | commit | whole run | function checks | synthesis | floorplan, grid, placement | placed checks |
+|---|---|---|---|---|---|---|
+| ci-1 | e642171 (function checks on 10 cores) | 35 min 49 s | 13 min 56 s | 20 min 18 s | 9 min 55 s | 5 min 32 s |
+| ci-2 | 265f4ed | 34 min 34 s | 13 min 58 s | 16 min 10 s | 12 min 2 s | 6 min 20 s |
+
+Synthesis was 4 minutes shorter in ci-2, and about 3 of them came from the interpreter link, which cut the time
+outside the tools from about 4 min 20 s to 1 min 10 s. The serial `make ci` had taken 39 to 44 minutes in earlier runs
+(39 minutes for commit 7160ee8). Its part times from that run give an estimate of about 23 minutes for this order on a
+machine of its own, still above the 20 that CI aims at, because synthesis is one Yosys process of about 10 minutes and
+the shift simulation one Icarus run of about 4.
 
 `make signoff` runs outside CI. It builds every stage from a clean checkout to the GDS and the hand-off views, runs
 the whole `signoff run signoff/lomond_dpdo.toml` (both modes, at SS, TT and FF), and then our own scripts on the final
