@@ -260,8 +260,11 @@ edge, and cycles numbered by the rising edge that begins them::
 
     FIT_CYCLES = T3 - c0 + 28,389 + k0, or one less
 
-Firmware and the testbench can rely on this value. In run bench-4 (``test=workload``, ALIGN 33, so k0 = 16), c0 is
-4,107 and T3 is 87,784, which gives 112,082, the value read.
+Firmware and the testbench can rely on this value. In run bench-5 (``test=workload``, ALIGN 33, so k0 = 16), c0 is
+4,107 and T3 is 87,856, which gives 112,154, the value read. The START write comes before the wait of ``TIMEOUT``
+cycles after the power-up reset is over (Resets and errors), so the first arm waits for it. Since the reset hold of
+run reset-2 waits for the partners' pins, the core domain leaves reset 70 cycles later in that run, and T3 and
+FIT_CYCLES are 72 cycles later than in run bench-4 (87,784 and 112,082).
 
 Datapath timing
 ---------------
@@ -487,15 +490,20 @@ run                        checks
 ``test=alone,reset=fb``    power-up with the fb pin alone and an unarmed burst in its first cycle; an fb reset in
                            mid-burst; a burst in the first fb_clk cycle after and an APB access in the first apb_clk
                            cycle after
-``test=alone,reset=apb``   power-up with the apb pin alone and an access in its first cycle; an idle reset that cuts a
-                           request inside the core, then an access to another address in the first cycle after; a
-                           reset in mid-fit that cuts a held coefficient read
+``test=alone,reset=apb``   power-up with the apb pin alone and an access in its first cycle, held until the core pin
+                           is released; an idle reset that cuts a request inside the core, then an access to another
+                           address in the first cycle after; a reset in mid-fit that cuts a held coefficient read
 ========================== =========================================================================================
 
 Every pin is low from time zero. The pin under test is released after three cycles of its own clock, the shortest
 pulse that the interface allows, and the other two are held for at least eight apb_clk cycles and then released once.
-Neither of them is asserted again in the run. Each run then makes a whole fit, ends a second fit with the reset under
-test, and checks at the ports what the table in Resets and errors gives:
+Neither of them is asserted again in the run. An access starts in the first apb_clk cycle after ``apb_rst_n`` rises
+and is held while the other pins are released. From power-up the apb domain waits for ``core_rst_n``, so
+``apb_pready`` must stay low until that pin has risen, which the bench checks in every run. The access must then be
+performed if ``core_rst_n`` and ``fb_rst_n`` were both high before ``apb_rst_n``, because the core domain then leaves
+reset before the apb domain, and otherwise it is either performed or refused with ``apb_pslverr`` and zero. Each run
+then makes a whole fit, ends a second fit with the reset under test, and checks at the ports what the table in Resets
+and errors gives:
 
 - core: the pending access and every access in reset end with ``apb_pslverr`` and read zero, a START in reset starts
   nothing, RESET_STATUS reads CORE_RESET and CORE_IN_RESET and ``irq`` follows CORE_RESET_ENABLE, and the burst that
@@ -518,7 +526,7 @@ early release is not seen at the ports in two-state logic. The four-state reset 
 Mutants that no test catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three of signoff's mutants survive every run (run bench-4). None of them changes a result that this note or the
+Four of signoff's mutants survive every run (run bench-5). None of them changes a result that this note or the
 interface note fixes:
 
 ============================================ =========================================================================
@@ -529,13 +537,28 @@ sequencer ``count_full`` set by reset        The flags step the cycle counts onl
 residual ``valid_4`` set by reset            The stray valid reaches the estimate once after the reset, and the first
 (``rtl/lomond_residual.sv`` line 125)        term of the next slot loads the estimate again. A power update also
                                              needs the last-term flag, which an internal core reset of five cycles or
-                                             more clears. Only the early release at power-up can end a core reset
-                                             sooner. Equivalent once that is fixed.
+                                             more clears. Only an early release at power-up could end a core reset
+                                             sooner, and the reset hold of run reset-2 waits for the partners' pins
+                                             to avoid it. Equivalent once that release is ruled out.
 residual clock gate held open                The residual's gated registers are clocked in every cycle, and every value
 (``rtl/lomond_residual.sv`` line 42)         that reaches an output is still loaded under its own valid, start or
                                              reset. Only power changes. This note gives no rule on when a gate is shut,
                                              and the bench could not see a gated clock anyway. Equivalent in function.
+fb domain's synchronizer of ``core_rst_n``   The fb domain reads ``core_rst_n`` only while it is in reset itself, and
+on the falling edge of fb_clk                the core domain is then in reset too. Sampled on the falling edge, the
+(``u_fb_reset_sync.u_partner_sync``,         pin can end the fb reset one fb_clk cycle sooner. The writer is held by
+reported at ``rtl/lomond_clock_mux.sv``      the carried core reset, the sequencer arms no writer until ``TIMEOUT``
+line 10)                                     cycles after the core reset, and the carried fb reset only ends a running
+                                             fit. No fit can be running by then, because START must first cross from
+                                             apb_clk after the core reset has been carried there. The interface note
+                                             gives the end of a waiting reset only as a few cycles after the last pin.
+                                             Equivalent at the ports for pins that keep the pulse rules above.
 ============================================ =========================================================================
+
+For the last mutant, a copy of the RTL with it written in was compared with the RTL at every clock edge of 29 runs,
+in a harness outside signoff: the three runs of each reset alone with nine seeds each, ``test=resets`` and the
+workload. Every output was the same in every run, and in five of them the fb reset ended one cycle sooner (run
+bench-5).
 
 The drain mutant that survived run bench-3 (bit 3 of the drain count's decrement stuck at 0, ``rtl/lomond_sequencer.sv``
 line 476) ends a fit 8 cycles sooner. Since Fit end fixes the drain, the fit length check catches it in every run that

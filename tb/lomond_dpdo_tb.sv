@@ -210,6 +210,7 @@ module lomond_dpdo_tb;
   longint      fb_edge = 0;
   logic [47:0] ref_log[$];                          // word at the port in each core cycle
   int          core_reset_cycles = 0;
+  bit          core_pin_risen = 1'b0;
   int          apb_reset_cycles = 0;
   bit          trigger_last = 1'b0;
   int          irq_rises = 0;
@@ -466,6 +467,7 @@ module lomond_dpdo_tb;
         core_reset_cycles++;
       end else begin
         core_reset_cycles = 0;
+        core_pin_risen = 1'b1;
       end
       if (outputs_live && cap_trigger) begin
         take_trigger();
@@ -556,6 +558,9 @@ module lomond_dpdo_tb;
         end
         if (apb_reset_cycles > 3 && apb_pready !== 1'b0) begin
           fail("apb_pready high while apb_rst_n is low");
+        end
+        if (!core_pin_risen && apb_pready !== 1'b0) begin
+          fail("apb_pready high before core_rst_n has risen since power-up");
         end
       end
       irq_last = irq;
@@ -2031,9 +2036,34 @@ module lomond_dpdo_tb;
     // POWER-UP WITH ONE PIN ALONE
     // Every pin is low from time zero. The pin under test is released after three cycles of its own clock, the
     // shortest pulse that the interface allows; the other two are held for at least eight apb_clk cycles.
-    static task automatic power_up_alone();
+    // From power-up the apb_clk domain also waits for core_rst_n, so an access that starts in the first apb_clk cycle
+    // after apb_rst_n rises is held until both pins are high. The core domain waits for all three pins. With the other
+    // two already high it leaves reset within three core_clk cycles of apb_rst_n, before the apb_clk domain, and the
+    // access is performed; otherwise the access may meet the core still in reset.
+    static task automatic power_up_access();
       logic [31:0] data;
       bit          error;
+      bit          others_high;
+      string       pins;
+      if (apb_rst_n !== 1'b1) begin
+        @(posedge apb_rst_n);
+      end
+      others_high = core_rst_n && fb_rst_n;
+      pins = others_high ? "already high" : "not both high";
+      apb_transfer(1'b0, ADDR_TIMEOUT, '0, 4'h0, data, error);
+      note($sformatf("power-up, %s alone: first access after apb_rst_n, core_rst_n and fb_rst_n %s, apb_pslverr %0d",
+                     alone_label, pins, error));
+      if (others_high ? error || data !== 32'd4096 : error ? data !== '0 : data !== 32'd4096) begin
+        fail($sformatf("power-up, %s alone: first access after apb_rst_n gave apb_pslverr %0d data %08h", alone_label,
+                       error, data));
+      end
+      if (irq !== 1'b0 || cap_trigger !== 1'b0) begin
+        fail($sformatf("power-up, %s alone: irq %0d and cap_trigger %0d", alone_label, irq, cap_trigger));
+      end
+    endtask
+
+    static task automatic power_up_alone();
+      logic [31:0] data;
       int          order;
       case (alone_domain)
         DOMAIN_CORE: repeat (3) @(posedge core_clk);
@@ -2054,44 +2084,22 @@ module lomond_dpdo_tb;
       outputs_live = 1'b1;
       note($sformatf("power-up: %s released alone", alone_label));
 
-      // apb_clk domain alone out of reset: an access in its first cycle, the core still held
-      if (alone_domain == DOMAIN_APB) begin
-        apb_transfer(1'b0, ADDR_CONFIG, '0, 4'h0, data, error);
-        if (!error || data !== '0) begin
-          fail($sformatf("power-up, apb alone: first access with the core in reset gave apb_pslverr %0d data %08h",
-                         error, data));
-        end
-        expect_error_write(ADDR_TIMEOUT, 32'd77, 4'hF, "power-up, apb alone: core in reset");
-        expect_read(ADDR_RESET_STATUS, RESET_CORE_IN_RESET, 32'hFFFF_FFFF, "power-up, apb alone: RESET_STATUS");
-        apb_write(ADDR_RESET_STATUS, RESET_CORE_ENABLE);
-        expect_read(ADDR_RESET_STATUS, RESET_CORE_ENABLE | RESET_CORE_IN_RESET, 32'hFFFF_FFFF,
-                    "power-up, apb alone: RESET_STATUS written");
-        if (irq !== 1'b0 || cap_trigger !== 1'b0) begin
-          fail("power-up, apb alone: irq or cap_trigger high with the core in reset");
-        end
-      end else begin
-        wait_apb(8);
-      end
-
-      // the other two, each released once
+      // the other two, each released once, while the access in the first apb_clk cycle is held
       order = pick(0, 1);
-      for (int count = 0; count < 2; count++) begin
-        case ((alone_domain + 1 + ((order + count) % 2)) % 3)
-          DOMAIN_CORE: release_pin(DOMAIN_CORE);
-          DOMAIN_FB: release_pin(DOMAIN_FB);
-          default: begin
-            release_pin(DOMAIN_APB);
-
-            // the first apb_clk cycle after the pin rises, held until the domain leaves reset
-            apb_transfer(1'b0, ADDR_TIMEOUT, '0, 4'h0, data, error);
-            if (alone_domain == DOMAIN_CORE && (error || data !== 32'd4096)) begin
-              fail($sformatf("power-up, core alone: first access after apb_rst_n gave apb_pslverr %0d data %08h",
-                             error, data));
-            end
+      fork
+        power_up_access();
+        begin
+          wait_apb(8);
+          for (int count = 0; count < 2; count++) begin
+            case ((alone_domain + 1 + ((order + count) % 2)) % 3)
+              DOMAIN_CORE: release_pin(DOMAIN_CORE);
+              DOMAIN_FB: release_pin(DOMAIN_FB);
+              default: release_pin(DOMAIN_APB);
+            endcase
+            wait_core(pick(0, 40));
           end
-        endcase
-        wait_core(pick(0, 40));
-      end
+        end
+      join
       wait_core_ready("power-up alone");
 
       // reset values at the ports and registers
@@ -2107,9 +2115,7 @@ module lomond_dpdo_tb;
       expect_read(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "power-up alone: STATUS");
       expect_read(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "power-up alone: IRQ_STATUS");
       expect_read(ADDR_TIMEOUT, 32'd4096, 32'hFFFF_FFFF, "power-up alone: TIMEOUT");
-      expect_read(ADDR_RESET_STATUS, alone_domain == DOMAIN_APB ? RESET_CORE_ENABLE : 32'h0, 32'hFFFF_FFFF,
-                  "power-up alone: RESET_STATUS");
-      apb_write(ADDR_RESET_STATUS, 32'h0);
+      expect_read(ADDR_RESET_STATUS, 32'h0, 32'hFFFF_FFFF, "power-up alone: RESET_STATUS");
       core_registers_reset();
     endtask
 
