@@ -537,13 +537,25 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - not run
      - 21 cells more at synthesis (8 flip-flops)
+   * - bench-5
+     - ca2385a (d40adbe for the failing run)
+     - as reset-2
+     - signoff ``--only lock,design,bench,coverage,mutants``: on d40adbe the apb run of each reset alone fails 11 checks
+       (coverage and mutants fail); with the held first access, 3 of 3 runs pass, FIT_CYCLES held to the rule in 19
+       fits, all exact (workload 112,154), 100% of lines, 99.8% of branches, 27 of 30 and 19 of 20 mutants
+     -
+     -
+     -
+     -
+     - not run
+     -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
 ``route-3.rst``, ``cts-4.rst``, ``preview-1.rst``, ``droute-2.rst``, ``synth-6.rst``, ``bank-1.rst``, ``cts-7.rst``
 (cts-6 and cts-7), ``droute-3.rst``, ``droute-4.rst``, ``droute-5.rst``, ``eco-1.rst``, ``signoff-1.rst``,
 ``reset-1.rst``, ``cts-8.rst``, ``signoff-2.rst``, ``bank-2.rst``, ``cts-9.rst`` (cts-9, route-8 and
-route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``bench-3.rst``, ``bench-4.rst`` and
-``reset-2.rst``. ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
+route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``bench-3.rst``, ``bench-4.rst``,
+``reset-2.rst`` and ``bench-5.rst``. ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
 ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list
 against those trees.

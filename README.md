@@ -25,10 +25,10 @@ folder, every stage from synthesis to the GDS, the views, the whole signoff run 
 |---|---|---|---|
 | lanes | 4 to 6 | 4 | bench workload, aeaf153; signoff-2 |
 | cycles per feedback sample | 434 / LANES + 1 = 109.5 | 109.11 | bench workload; signoff-2 |
-| cycles of a four-phase fit | recorded | 112,082 | bench workload; signoff-2 |
+| cycles of a four-phase fit | recorded | 112,082 on the RTL of signoff-2; 112,154 on the reset hold of reset-2, whose later power-up release delays the first arm (`runs/bench-5.rst`) | bench workload; signoff-2, bench-5 |
 | instances at synthesis | about 50,000 planned, 150,000 at most | 122,167 cells (signoff's count), 15,656 um2 of cells and 4,020 um2 of macros | signoff-2 (as synth-6) |
-| line and branch coverage | 90% each | 99.6% of lines, 99.3% of branches; signoff's coverage check passes | signoff-2 |
-| bench, mutants | pass | pass (28 of 30 and 18 of 20 mutants) | signoff-2 |
+| line and branch coverage | 90% each | 100% of lines (1,093 of 1,093) and 99.8% of branches (426 of 427) with the runs of each reset alone; 99.6% and 99.3% by the twelve runs of `design.json` alone, which bind at a release; signoff's coverage check passes | bench-5, ca2385a |
+| bench, mutants | pass | pass: the twelve runs and the three runs of each reset alone; 27 of 30 and 19 of 20 mutants | bench-5, ca2385a |
 | equivalence, rtl, crossings, structure, size | signoff | pass on the final netlist | signoff-2 |
 | gate-level bench (gatesim) | signoff | pass (24 of 24) on the synthesized and the final netlist | signoff-2 |
 | setup at SS, extracted | met | func: -105.0 ps, 92 of 21,445 endpoints, TNS -2,697 ps: **missed**, the bank select's buffer tree into the regressor bank; shift: met (+258.7 ps) | signoff-2 |
@@ -144,14 +144,17 @@ Open (the misses of signoff-2, each in `signoff/pending` with its figure):
   stays in `signoff/pending` until a final netlist of it passes. A second pulse of a pin that starts within about two
   partner clock cycles after its domain left reset can still end before the partner's copy has carried it (reset-2)
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
-- five mutants survive the bench on the RTL of reset-2 (the check passes at 27 of 30 and 18 of 20; signoff-2: four,
-  28 of 30). Each changes nothing that the specification fixes: the reset value of a cycle counter's carry flag, which
-  START overwrites; a stray pipeline valid in the residual during reset; the length of the drain after the last slot,
-  which the specification leaves free; a clock-gate enable held open, which only costs power; and the fb domain's
-  synchronizer of `core_rst_n` clocked on the falling edge, which moves the end of a waiting fb reset by half a cycle
-- coverage misses four lines and three branches: the test clock mux's scan branch (no bench run sets `test_mode`),
-  and two paths of the register file's access state machine that run only when the APB request falls during an access
-  (`rtl/lomond_csr.sv` lines 185 and 240)
+- four mutants survive the bench at commit ca2385a (the check passes at 27 of 30 and 19 of 20, bench-5,
+  `runs/bench-5.rst`; bench-4: three, 28 of 30 and 19 of 20). The specification's Verification section gives the
+  reason for each, and none changes what the ports show: the reset value of a cycle counter's carry flag, which START
+  overwrites; a stray pipeline valid in the residual during reset; a clock-gate enable held open, which only costs
+  power; and the fb domain's synchronizer of `core_rst_n` clocked on the falling edge, which can end a waiting fb
+  reset one fb_clk cycle sooner while the core is still in reset and no arm can come. A copy of the RTL with the last
+  one written in gave the same outputs at every clock edge in 29 runs (outside signoff, not committed)
+- coverage misses one branch, the test clock mux's scan branch (no bench run sets `test_mode`). The twelve runs of
+  `design.json`, which alone count at a release, also miss four lines and two branches of the register file's access
+  state machine that run only when the APB request falls during an access (`rtl/lomond_csr.sv` lines 185 and 240);
+  only the apb run of each reset alone, an extra bench, reaches them (bench-5)
 - the regressor bank's operand-step assertion fires when registers start random, before reset has acted; signoff's RTL
   runs start at zero, so no check fails on it
 - the clock tree stage prints each SRAM clock pin's arrival as measured before the last buffer of its fourth round,
