@@ -18,6 +18,7 @@ OFFSET_RANGE_PS = 100.0
 TOLERANCE_LIMIT_PS = 20.0
 COLUMNS = ["pin", "clock", "offset_ps", "tolerance_ps", "reason"]
 CORNERS = {"slow": "SS", "fast": "FF"}
+SIDES = {"launch": "launched", "capture": "captured"}
 
 
 class Report:
@@ -116,6 +117,7 @@ class Measurement:
         self.clocks = {}
         self.arrivals = {}  # clock -> corner -> pin -> midway arrival (ps)
         self.sinks = set()
+        self.srams = set()
         self.missing = []
         self.unclocked = []
         self.slacks = {}
@@ -136,10 +138,12 @@ class Measurement:
             self.clocks[fields[1]] = fields[2] == "1"
         elif kind == "PARASITICS" and len(fields) == 2:
             self.parasitics = fields[1]
-        elif kind == "SINK" and len(fields) == 6:
-            _, pin, clock, corner, early, late = fields
+        elif kind == "SINK" and len(fields) == 7 and fields[2] in ("register", "sram"):
+            _, pin, sink, clock, corner, early, late = fields
             pin = plain(pin)
             self.sinks.add(pin)
+            if sink == "sram":
+                self.srams.add(pin)
             if clock == "-":
                 self.missing.append(pin)
             elif clock == "none":
@@ -147,24 +151,29 @@ class Measurement:
             else:
                 midway = (float(early) + float(late)) / 2
                 self.arrivals.setdefault(clock, {}).setdefault(corner, {})[pin] = midway
-        elif kind == "SLACK" and len(fields) == 7:
-            _, pin, check, corner, slack, start, end = fields
+        elif kind == "SLACK" and len(fields) == 8 and fields[2] in SIDES:
+            _, pin, side, check, corner, slack, start, end = fields
             value = None if slack == "-" else float(slack)
-            self.slacks.setdefault(pin, []).append((check, corner, value, plain(start), plain(end)))
+            self.slacks.setdefault(plain(pin), []).append((side, check, corner, value, plain(start), plain(end)))
         else:
             raise ValueError(" ".join(fields))
 
     def clock_of(self, pin):
         return sorted(clock for clock, corners in self.arrivals.items() if pin in corners.get("slow", {}))
 
+    def register_mean(self, clock, corner):
+        times = [time for pin, time in self.arrivals.get(clock, {}).get(corner, {}).items() if pin not in self.srams]
+        return sum(times) / len(times) if times else None
 
-def spread(times):
+
+# The mean is the registers' alone; the spread also covers the SRAM clock pins that are not listed.
+def spread(times, mean):
     values = list(times.values())
-    if not values:
+    if not values or mean is None:
         return None
     low = min(values)
     high = max(values)
-    return low, sum(values) / len(values), high, high - low
+    return low, mean, high, high - low
 
 
 # RULES
@@ -179,9 +188,9 @@ def check_clocks(measurement, report, offset_pins):
         for corner, label in CORNERS.items():
             times = measurement.arrivals.get(clock, {}).get(corner, {})
             kept = {pin: time for pin, time in times.items() if pin not in offset_pins.get(clock, ())}
-            figures = spread(kept)
+            figures = spread(kept, measurement.register_mean(clock, corner))
             if figures is None:
-                problems.append(f"{clock} reaches no sink at {label}")
+                problems.append(f"{clock} reaches no register at {label}")
                 continue
             low, mean, high, skew = figures
             print(f"{clock:<10}{label:<8}{len(kept):>7}{len(times) - len(kept):>9}{low:>9.1f}{mean:>9.1f}"
@@ -202,10 +211,10 @@ def check_limits(measurement, report, offset_pins):
         insertion_limit, skew_limit = limits
         times = measurement.arrivals.get(clock, {}).get("slow", {})
         kept = {pin: time for pin, time in times.items() if pin not in offset_pins.get(clock, ())}
-        figures = spread(kept)
+        figures = spread(kept, measurement.register_mean(clock, "slow"))
         if figures is None:
-            report.line(f"{clock}_insertion", "no sinks at SS", False)
-            report.line(f"{clock}_skew", "no sinks at SS", False)
+            report.line(f"{clock}_insertion", "no registers at SS", False)
+            report.line(f"{clock}_skew", "no registers at SS", False)
             continue
         low, mean, high, skew = figures
         report.line(f"{clock}_insertion", f"mean {mean:.1f} ps at SS (min {low:.1f}, max {high:.1f}), "
@@ -237,15 +246,37 @@ def check_offsets(measurement, report, offsets, file_problems):
                if offset.pin in measurement.sinks and not measurement.clock_of(offset.pin)]
     report.line("offset_pins", f"{len(offsets)} listed pins", not absent, absent)
 
+    # An SRAM clock pin that is not listed runs at its clock's mean like a register, within half the skew limit on
+    # either side, so that it alone cannot stretch a centred spread past the limit.
+    listed = {offset.pin for offset in offsets if offset.clock in OFFSET_CLOCKS}
+    stray = []
+    unlisted = 0
+    for pin in sorted(measurement.srams):
+        if pin in listed:
+            continue
+        unlisted += 1
+        if not measurement.clock_of(pin):
+            stray.append(f"{pin} is not listed and sees no clock")
+        for clock in measurement.clock_of(pin):
+            if LIMITS.get(clock) is None:
+                continue
+            window = LIMITS[clock][1] / 2
+            mean = measurement.register_mean(clock, "slow")
+            if mean is None:
+                stray.append(f"{pin}: {clock} has no registers at SS to take the mean from")
+                continue
+            difference = measurement.arrivals[clock]["slow"][pin] - mean
+            if abs(difference) > window:
+                stray.append(f"{pin} is not listed and arrives {difference:+.1f} ps from the {clock} mean, allowed "
+                             f"within {window:.0f} ps")
+    report.line("sram_clocks", f"{len(measurement.srams)} SRAM clock pins, {unlisted} not listed, those within half "
+                f"the skew limit of their clock's mean at SS", not stray, stray)
+
     times = measurement.arrivals.get("core_clk", {})
-    listed = {offset.pin for offset in offsets if offset.clock == "core_clk"}
-    means = {}
-    for corner in CORNERS:
-        kept = [time for pin, time in times.get(corner, {}).items() if pin not in listed]
-        means[corner] = sum(kept) / len(kept) if kept else None
+    means = {corner: measurement.register_mean("core_clk", corner) for corner in CORNERS}
     if means["slow"] is None:
-        report.line("offset_range", "no core_clk sinks at SS to take the mean from", False)
-        report.line("offset_match", "no core_clk sinks at SS to take the mean from", False)
+        report.line("offset_range", "no core_clk registers at SS to take the mean from", False)
+        report.line("offset_match", "no core_clk registers at SS to take the mean from", False)
         return means
 
     far = []
@@ -269,41 +300,57 @@ def check_offsets(measurement, report, offsets, file_problems):
 
 
 def offset_table(measurement, offsets, means):
+    listed = {offset.pin: offset for offset in offsets}
+    pins = [offset.pin for offset in offsets] + sorted(measurement.srams - set(listed))
     rows = []
-    for offset in offsets:
+    for pin in pins:
+        offset = listed.get(pin)
+        clocks = [offset.clock] if offset else measurement.clock_of(pin)
+        clock = clocks[0] if clocks else None
         built = {}
         for corner, label in CORNERS.items():
-            time = measurement.arrivals.get(offset.clock, {}).get(corner, {}).get(offset.pin)
-            if time is not None and means.get(corner) is not None and offset.clock == "core_clk":
-                built[label] = time - means[corner]
+            time = measurement.arrivals.get(clock, {}).get(corner, {}).get(pin)
+            mean = means.get(corner) if clock == "core_clk" else measurement.register_mean(clock, corner)
+            if time is not None and mean is not None:
+                built[label] = time - mean
         figures = ", ".join(f"{label} {value:+.1f} ps" for label, value in built.items())
-        print(f"offset {offset.pin}: listed {offset.offset:+.1f} +- {offset.tolerance:g} ps, built "
-              + (f"{figures} from the mean" if figures else "nowhere on the core_clk tree") + f" ({offset.reason})")
-        for check, corner, slack, start, end in measurement.slacks.get(offset.pin, []):
+        where = f"{figures} from the {clock} mean" if figures else f"nowhere on the {clock} tree"
+        if offset:
+            print(f"offset {pin}: listed {offset.offset:+.1f} +- {offset.tolerance:g} ps, built {where} ({offset.reason})")
+        else:
+            print(f"sram {pin}: not listed, built {where}")
+        slacks = {}
+        for side, check, corner, slack, start, end in measurement.slacks.get(pin, []):
             label = CORNERS.get(corner, corner)
             if slack is None:
-                print(f"  {check:<6} {label}  no constrained path")
+                print(f"  {side:<8} {check:<6} {label}  no constrained path")
             else:
-                print(f"  {check:<6} {label}  {slack:8.1f} ps  {start} -> {end}")
-            rows.append((offset, built.get("SS"), check, label, slack, start, end))
+                print(f"  {side:<8} {check:<6} {label}  {slack:8.1f} ps  {start} -> {end}")
+            slacks[(side, check, label)] = (slack, start, end)
+        for side in SIDES:
+            if any(key[0] == side and value[0] is not None for key, value in slacks.items()):
+                rows.append((pin, clock, offset, built, side, slacks))
     return rows
 
 
-def write_report(path, rows, offsets, database, parasitics):
-    if not offsets:
-        path.write_text("No clock offsets are scheduled.\n")
-        return
-    lines = [f"Worst slack of the paths that start or end at each offset pin, measured on {database.name} with",
-             f"{parasitics} parasitics. Offsets are given from the mean core_clk latency at SS.", "",
-             ".. list-table::", "   :header-rows: 1", ""]
-    header = ["pin", "listed (ps)", "tolerance (ps)", "built at SS (ps)", "check", "corner", "slack (ps)",
-              "startpoint", "endpoint"]
+def write_report(path, rows, database, parasitics):
+    lines = [f"Worst slack of the paths that each SRAM clock pin and each listed pin launch and capture, measured on",
+             f"{database.name} with {parasitics} parasitics. Offsets are given from the clock's mean register latency.",
+             "", ".. list-table::", "   :header-rows: 1", ""]
+    header = ["pin", "clock", "listed (ps)", "built SS / FF (ps)", "paths", "setup SS (ps)", "hold SS (ps)",
+              "hold FF (ps)", "worst setup path", "worst hold path at FF"]
     body = []
-    for offset, built, check, corner, slack, start, end in rows:
-        body.append([f"``{offset.pin}``", f"{offset.offset:+.1f}", f"{offset.tolerance:g}",
-                     "-" if built is None else f"{built:+.1f}", check, corner,
-                     "no path" if slack is None else f"{slack:.1f}",
-                     "" if slack is None else f"``{start}``", "" if slack is None else f"``{end}``"])
+    for pin, clock, offset, built, side, slacks in rows:
+        listed = f"{offset.offset:+.1f} +- {offset.tolerance:g}" if offset else "not listed"
+        figures = " / ".join(f"{built[label]:+.1f}" if label in built else "-" for label in CORNERS.values())
+        cells = [f"``{pin}``", clock or "-", listed, figures, SIDES[side]]
+        for check, label in (("setup", "SS"), ("hold", "SS"), ("hold", "FF")):
+            slack = slacks.get((side, check, label), (None,))[0]
+            cells.append("no path" if slack is None else f"{slack:.1f}")
+        for check, label in (("setup", "SS"), ("hold", "FF")):
+            slack, start, end = slacks.get((side, check, label), (None, "", ""))
+            cells.append("" if slack is None else f"``{start}`` to ``{end}``")
+        body.append(cells)
     for row in [header] + body:
         lines.append(f"   * - {row[0]}")
         lines += [f"     - {cell}" for cell in row[1:]]
@@ -367,7 +414,7 @@ def main(arguments):
     means = check_offsets(measurement, report, offsets, file_problems)
     rows = offset_table(measurement, offsets, means)
     if options.report:
-        write_report(pathlib.Path(options.report), rows, offsets, database, measurement.parasitics)
+        write_report(pathlib.Path(options.report), rows, database, measurement.parasitics)
         print(f"clock_tree: slack table written to {options.report}")
     print(f"clock_tree: {len(report.failed)} failed" + (f" ({', '.join(report.failed)})" if report.failed else ""))
     return 1 if report.failed else 0

@@ -49,6 +49,7 @@ puts "PARASITICS $parasitics"
 # SINKS
 # Register clock pins and SRAM clock pins. Clock gates are not sinks.
 set sinks {}
+set kinds {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -61,6 +62,7 @@ foreach inst [$block getInsts] {
       continue
     }
     lappend sinks "[$inst getName]/$pin"
+    dict set kinds "[$inst getName]/$pin" [expr {[$master isBlock] ? "sram" : "register"}]
   }
 }
 
@@ -71,7 +73,7 @@ sta::worst_slack -max
 foreach name $sinks {
   set pin [sta::find_pin $name]
   if {$pin eq "NULL"} {
-    puts "SINK $name - - - -"
+    puts "SINK $name [dict get $kinds $name] - - - -"
     continue
   }
   set vertex [lindex [$pin vertices] 0]
@@ -91,39 +93,42 @@ foreach name $sinks {
     $paths finish
   }
   if {![dict size $times]} {
-    puts "SINK $name none - - -"
+    puts "SINK $name [dict get $kinds $name] none - - -"
     continue
   }
   dict for {key time} $times {
     lassign $key clock corner side
     if {$side eq "min"} {
-      puts [format "SINK %s %s %s %.3f %.3f" $name $clock $corner $time [dict get $times [list $clock $corner max]]]
+      puts [format "SINK %s %s %s %s %.3f %.3f" $name [dict get $kinds $name] $clock $corner $time \
+        [dict get $times [list $clock $corner max]]]
     }
   }
 }
 
-# SLACK AT THE OFFSET PINS
-# Paths launched from the pin, and paths captured by the checks that hang on it. A path end is read at once, because
-# the next search frees it.
+# SLACK AT THE OFFSET AND SRAM CLOCK PINS
+# Paths that the pin launches (from the macro's outputs, or from a register's output) and paths that the checks on it
+# capture (into the macro's inputs, or a register's data pin), each side on its own line. A path end is read at once,
+# because the next search frees it.
 proc report_worst {name pin targets} {
   foreach check {setup hold} delay {max min} {
     foreach corner {slow fast} {
-      set worst {}
-      foreach arguments [list [list -from $pin] [list -to $targets]] {
-        if {[lindex $arguments 1] eq ""} continue
-        foreach end [find_timing_paths {*}$arguments -path_delay $delay -corner $corner -group_path_count 1] {
-          if {[$end is_unconstrained]} continue
-          set slack [expr {[$end slack] * 1e12}]
-          if {$worst eq "" || $slack < [lindex $worst 0]} {
-            set start [get_full_name [[[$end path] start_path] pin]]
-            set worst [list $slack $start [get_full_name [$end pin]]]
+      foreach side {launch capture} arguments [list [list -from $pin] [list -to $targets]] {
+        set worst {}
+        if {[lindex $arguments 1] ne ""} {
+          foreach end [find_timing_paths {*}$arguments -path_delay $delay -corner $corner -group_path_count 1] {
+            if {[$end is_unconstrained]} continue
+            set slack [expr {[$end slack] * 1e12}]
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+              set start [get_full_name [[[$end path] start_path] pin]]
+              set worst [list $slack $start [get_full_name [$end pin]]]
+            }
           }
         }
-      }
-      if {$worst eq ""} {
-        puts "SLACK $name $check $corner - - -"
-      } else {
-        puts [format "SLACK %s %s %s %.3f %s %s" $name $check $corner {*}$worst]
+        if {$worst eq ""} {
+          puts "SLACK $name $side $check $corner - - -"
+        } else {
+          puts [format "SLACK %s %s %s %s %.3f %s %s" $name $side $check $corner {*}$worst]
+        }
       }
     }
   }
@@ -134,7 +139,13 @@ set plain_names {}
 foreach name $sinks {
   dict set plain_names [string map {\\ {}} $name] $name
 }
-foreach name [split [string trim $::env(CLOCK_TREE_PINS)] "\n"] {
+set reported [split [string trim $::env(CLOCK_TREE_PINS)] "\n"]
+dict for {plain name} $plain_names {
+  if {[dict get $kinds $name] eq "sram" && $plain ni $reported} {
+    lappend reported $plain
+  }
+}
+foreach name $reported {
   if {![dict exists $plain_names $name]} continue
   set pin [sta::find_pin [dict get $plain_names $name]]
   if {$pin eq "NULL"} continue

@@ -9,7 +9,7 @@ import pytest
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 LIBRARIES = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
 CELL_VARIANTS = ["good", "slvt", "hold", "no_core"]
-TREE_VARIANTS = ["tree", "late"]
+TREE_VARIANTS = ["tree", "late", "sram_late"]
 
 
 def verdicts_of(output):
@@ -123,12 +123,15 @@ def test_clock_tree_listed_offset_passes(databases, timing, tmp_path):
     result, verdicts = clock_tree(databases / "tree.odb", timing, [LATE.format(offset=58, tolerance=10)], tmp_path,
                                   "--report", report)
     assert result.returncode == 0, result.stdout
-    assert not failures(verdicts) and len(verdicts) == 10, result.stdout
+    assert not failures(verdicts) and len(verdicts) == 11, result.stdout
     assert re.search(r"^core_clk +SS +9 +1 ", result.stdout, re.MULTILINE), result.stdout
+    # One row for the paths that each pin launches and one for those it captures, the unlisted macro's too.
     table = report.read_text()
-    assert table.count("   * - ``gen_late[0].u_late/CLK``") == 4
-    assert "``u_core_0/QN``" in table and "``gen_late[0].u_late/D``" in table
-    assert "``gen_late[0].u_late/QN``" in table and "``u_core_1/D``" in table
+    assert table.count("   * - ``gen_late[0].u_late/CLK``") == 2
+    assert table.count("   * - ``u_ram/u_macro/clk``") == 2
+    assert "``u_core_0/QN`` to ``gen_late[0].u_late/D``" in table
+    assert "``gen_late[0].u_late/QN`` to ``u_core_1/D``" in table
+    assert "``u_ram/u_macro/rd_out[0]`` to ``u_core_3/D``" in table
 
 
 def test_clock_tree_offset_on_fb_clk(databases, timing, tmp_path):
@@ -162,6 +165,23 @@ def test_clock_tree_unlisted_sink_outside_skew(databases, timing, tmp_path):
     assert failures(verdicts) == ["core_clk_skew"], result.stdout
     pattern = r"^ +gen_late\[0\]\.u_late/CLK \+\d+\.\d ps from the mean"
     assert re.search(pattern, result.stdout, re.MULTILINE), result.stdout
+
+
+# In the sram_late variant the macro's clock pin stands about 50 ps after the mean, beyond half the skew limit.
+def test_clock_tree_unlisted_sram_off_the_mean(databases, timing, tmp_path):
+    result, verdicts = clock_tree(databases / "sram_late.odb", timing, [LATE.format(offset=58, tolerance=10)],
+                                  tmp_path)
+    assert failures(verdicts) == ["sram_clocks"], result.stdout
+    assert re.search(r"u_ram/u_macro/clk is not listed and arrives \+\d+\.\d ps from the core_clk mean",
+                     result.stdout), result.stdout
+    assert result.returncode == 1
+
+
+def test_clock_tree_listed_sram_off_the_mean_passes(databases, timing, tmp_path):
+    rows = [LATE.format(offset=58, tolerance=10), 'u_ram/u_macro/clk,core_clk,50,10,"test macro read, late"']
+    result, verdicts = clock_tree(databases / "sram_late.odb", timing, rows, tmp_path)
+    assert not failures(verdicts), result.stdout
+    assert result.returncode == 0
 
 
 def test_clock_tree_bad_offset_file(databases, timing, tmp_path):

@@ -73,10 +73,12 @@ def build_cells(path, variant):
 
 # CLOCK TREES
 # core_clk: a root buffer, three leaf buffers and a chain of buffers to one register that stands apart from the
-# rest. The chain is four buffers long in the tree variant and eight in the late one. The third leaf drives the
-# coefficient macro alone, and a clock gate on the trunk has two registers behind it. The late register has a
-# bracket in its name, which the database keeps escaped as synthesis writes it.
-CHAIN = {"tree": 4, "late": 8}
+# rest. The chain is four buffers long in the tree and sram_late variants and eight in the late one. The third leaf
+# drives the coefficient macro alone, behind a chain of its own in the sram_late variant that makes the macro late.
+# A clock gate on the trunk has two registers behind it. The late register has a bracket in its name, which the
+# database keeps escaped as synthesis writes it.
+CHAIN = {"tree": 4, "late": 8, "sram_late": 4}
+RAM_CHAIN = 1
 
 
 def build_tree(path, variant):
@@ -123,7 +125,12 @@ def build_tree(path, variant):
     buffer("u_core_root", "BUFx4_ASAP7_75t_R", 21.6, 2.16, "core_clk", "core_trunk")
     buffer("u_core_leaf_0", "BUFx4_ASAP7_75t_R", 10.8, 21.6, "core_trunk", "core_leaf_0")
     buffer("u_core_leaf_1", "BUFx4_ASAP7_75t_R", 32.4, 21.6, "core_trunk", "core_leaf_1")
-    buffer("u_core_leaf_2", "BUFx12_ASAP7_75t_R", 10.8, 27.0, "core_trunk", "core_leaf_2")
+    ram_source = "core_trunk"
+    for index in range(RAM_CHAIN if variant == "sram_late" else 0):
+        buffer(f"u_ram_delay_{index}", "BUFx2_ASAP7_75t_R", 19.44, 29.16 + 1.08 * index, ram_source,
+               f"ram_delay_{index}")
+        ram_source = f"ram_delay_{index}"
+    buffer("u_core_leaf_2", "BUFx12_ASAP7_75t_R", 10.8, 27.0, ram_source, "core_leaf_2")
     previous = "core_trunk"
     for index in range(CHAIN[variant]):
         buffer(f"u_core_delay_{index}", "BUFx2_ASAP7_75t_R", 21.6, 10.8 + 1.08 * index, previous, f"core_delay_{index}")
