@@ -36,7 +36,7 @@ floorplan_inputs := flow/scripts/floorplan.tcl $(STAGE_COMMON) $(BUILD)/1_synth.
 pdn_inputs := flow/scripts/pdn.tcl $(STAGE_COMMON) $(BUILD)/2_floorplan.odb
 place_inputs := flow/scripts/place.tcl flow/scripts/stitch.tcl $(STAGE_COMMON) $(BUILD)/2_pdn.odb
 cts_inputs := flow/scripts/cts.tcl flow/scripts/clock_trim.tcl flow/scripts/clone_gates.tcl flow/scripts/scan_balance.tcl flow/scripts/shift_hold.tcl \
-  $(STAGE_COMMON) $(BUILD)/3_place.odb
+  flow/scripts/offset_trim.tcl constraints/lomond_dpdo.offsets.csv $(STAGE_COMMON) $(BUILD)/3_place.odb
 route_inputs := flow/scripts/route.tcl $(STAGE_COMMON) $(BUILD)/4_cts.odb
 detail_route_inputs := flow/scripts/detail_route.tcl $(STAGE_COMMON) $(BUILD)/5_1_grt.odb
 eco_inputs := flow/scripts/eco.tcl flow/scripts/extract.tcl $(STAGE_COMMON) $(BUILD)/5_2_route.odb \

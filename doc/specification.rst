@@ -358,17 +358,168 @@ Every core_clk path has one 1000 ps cycle at the slow corner, less 30 ps of setu
 - the read takes 218 ps at the typical corner, which is the only view of the macro, and 240 ps with its 10% derate
 - the flop's setup takes about 25 ps, which leaves about 625 ps for the 33-bit add
 
-No offset is needed there for setup alone. The clock tree stage nevertheless schedules every core_clk SRAM clock pin
-about 50 ps ahead of the mean register latency at SS (``constraints/lomond_dpdo.offsets.csv``). The tree builder puts
-all macro clock pins on one tree of their own, which in the first trial (run cts-1) clocked the SRAMs far from their
-registers and cost 8,588 hold buffers. Each SRAM clock pin is therefore driven from the ungated input of its nearest
-clock gate, through buffers added until it is no more than 60 ps early. An early read clock gives the read-and-add
-path the time, and an early write clock gives the macro inputs hold margin. On the final database of run droute-5 the
-list names 16 of the 17 pins, each at -50 +- 20 ps; the phase 1 feedback read clock lands 17.6 ps early, within the
-registers' own spread, and is not listed. The four fb_clk write clocks take no
-offset and come within 20 ps of fb_clk's mean. The macro inputs need 50 ps of hold at every corner, and 55 ps with
-the derate; that is buffer work, budgeted at about 4% of cell area inside the 10% limit. Every crossing between the
-asynchronous clocks is bounded by ``set_max_delay`` rather than cut, as the constraints give.
+The extracted read paths are longer than this budget. On the final database of run signoff-2 the lanes' read paths
+kept 15.8 to 49.3 ps of setup at SS with their read clocks 23 to 70 ps early, which is -35.6 to +10.0 ps with the read
+clock at the mean, so the lanes' read clocks take a scheduled offset. The macro inputs need 50 ps of hold at every
+corner, and 55 ps with the derate; that is buffer work, budgeted at about 4% of cell area inside the 10% limit. Every
+crossing between the asynchronous clocks is bounded by ``set_max_delay`` rather than cut, as the constraints give.
+
+Scheduled offsets
+~~~~~~~~~~~~~~~~~
+
+Every SRAM clock pin either has its own offset in ``constraints/lomond_dpdo.offsets.csv`` or runs at its clock's mean
+register latency at SS, like a register, within half the skew limit (40 ps) of it. Offsets are allowed on core_clk
+only, so the four fb_clk write clocks are never listed. The rules for the list are:
+
+- a pin is listed where one of its setup paths would keep less than 150 ps at SS with the pin at the mean; that is
+  about twice the skew limit, which the tree's spread and the step from placement estimates to extracted wires can
+  take up
+- its offset balances the setup slack at SS of the paths that it launches (macro outputs into registers) against the
+  paths that it captures (registers into the macro's inputs), since moving the pin later by t takes t from the first
+  and gives it to the second
+- the offset stays within 85 ps of the mean, so that its 15 ps tolerance keeps the built pin inside the 100 ps range
+- hold at FF sets no offset, because an offset of clock buffers shrinks to about half at FF and macro input hold is
+  buffer work; the hold slack of the launched paths (about 190 ps at FF) is checked at the offset
+- the reason column names the paths that the pin serves
+
+The figures below were measured on the final database of run signoff-2 with its extracted parasitics, with that run's
+list, which put every core_clk SRAM clock pin at -50 +- 20 ps (``runs/offsets-signoff-2.rst``). "At the mean" is the
+worse setup slack of the two sides with the pin moved to the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin (``u_macro`` clock)
+     - built (ps)
+     - launched: setup SS / hold FF (ps)
+     - captured: setup SS / hold FF (ps)
+     - at the mean (ps)
+     - balance (ps)
+     - listed (ps)
+   * - lane 0 ``rclk``
+     - -52.5
+     - 47.3 / 198.2
+     - 434.2 / 16.1
+     - -5.2
+     - -245.9
+     - -85
+   * - lane 1 ``rclk``
+     - -69.8
+     - 34.2 / 189.9
+     - 429.1 / 19.3
+     - -35.6
+     - -267.2
+     - -85
+   * - lane 2 ``rclk``
+     - -23.3
+     - 15.8 / 193.4
+     - 535.9 / 11.0
+     - -7.4
+     - -283.3
+     - -85
+   * - lane 3 ``rclk``
+     - -39.3
+     - 49.3 / 186.3
+     - 515.2 / 42.1
+     - 10.0
+     - -272.3
+     - -85
+   * - lanes 0 to 3 ``wclk``
+     - -23.1 to -69.6
+     - none
+     - 608.3 to 643.1 / 8.4 to 17.6
+     - 649.7
+     - none
+     - none
+   * - filter history ``rclk``
+     - -54.6
+     - 575.6 / 152.4
+     - 424.1 / 43.4
+     - 478.7
+     - +21.1
+     - none
+   * - filter history ``wclk``
+     - -55.7
+     - none
+     - 444.3 / 15.1
+     - 499.9
+     - none
+     - none
+   * - feedback phase 0 ``rclk``
+     - -52.1
+     - 345.4 / 231.0
+     - 119.0 / 81.9
+     - 171.1
+     - +61.1
+     - none
+   * - feedback phase 1 ``rclk``
+     - -40.7
+     - 302.2 / 271.5
+     - 72.4 / 86.2
+     - 113.1
+     - +74.2
+     - +75
+   * - feedback phase 2 ``rclk``
+     - -62.5
+     - 374.1 / 232.2
+     - 49.2 / 130.3
+     - 111.8
+     - +99.9
+     - +85
+   * - feedback phase 3 ``rclk``
+     - -73.3
+     - 347.9 / 249.7
+     - 47.6 / 145.4
+     - 120.9
+     - +76.8
+     - +75
+   * - feedback phases 0 to 3 ``wclk`` (fb_clk)
+     - -10.5 to -25.2
+     - none
+     - 3,423 or more / 13.4 to 18.4
+     - 3,448
+     - none
+     - none
+   * - reference ``u_ram_hi`` ``clk``
+     - -26.6
+     - 552.9 / 190.9
+     - 377.7 / 13.3
+     - 404.2
+     - +61.0
+     - none
+   * - reference ``u_ram_lo`` ``clk``
+     - -36.0
+     - 501.0 / 198.7
+     - 259.0 / 17.7
+     - 295.0
+     - +85.0
+     - none
+   * - coefficient ``clk``
+     - -46.3
+     - 684.8 / 155.8
+     - 385.0 / 20.7
+     - 431.3
+     - +103.6
+     - none
+
+The lanes' read clocks balance more than 240 ps early, where the accumulator read meets the 32-bit add, so they are
+listed at the 85 ps limit. The feedback read clocks of phases 1 to 3 balance 74 to 100 ps late, because the
+sequencer's read enable (``slot_cycle`` to ``ren_in``) is their tightest path; phase 0 keeps 171 ps at the mean and is
+not listed. Every other pin keeps 295 ps or more at the mean and runs there. The write clocks launch nothing and have
+nothing to balance; at the mean their inputs lose about 25 ps of hold at FF to the earlier list, which hold repair
+buys back with buffers.
+
+The tree builder puts all macro clock pins on one tree of their own, which in the first trial (run cts-1) clocked the
+SRAMs far from their registers and cost 8,588 hold buffers. The clock tree stage therefore drives each SRAM clock pin
+from the ungated input of its nearest clock gate through a buffer of its own, and builds each pin to its own target
+with placement estimates: delay buffers in series while it is early, its tap moved one tree buffer up while it is late
+on its own buffer, and then the size and Vt of the buffer next to the pin chosen to bring it nearest the target. Masters
+that leave the pin's slew above 60 ps at SS are not used, so that the pin keeps the 60 ps clock slew limit at TT. After
+routing, ``flow/scripts/offset_trim.tcl`` measures every pin again on the extracted wires, and for a pin outside its
+tolerance resizes or swaps the Vt of that last buffer, or adds or removes one delay buffer; the ECO stage legalizes and
+reroutes what it changes. ``scripts/clock_tree.py`` holds the built tree to the list: a listed pin outside its
+tolerance, an offset more than 100 ps from the mean, and an SRAM clock pin that is neither listed nor within 40 ps of
+its clock's mean each fail it.
 
 Units
 -----

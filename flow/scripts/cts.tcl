@@ -65,70 +65,10 @@ source [file join [file dirname [info script]] clock_trim.tcl]
 trim_clock_tree $block core_clk 60 25e-12
 
 # SRAMS ONTO THE REGISTER TREE
-# Each SRAM clock pin gets a buffer beside its clock gate, driven from the gate's own clock net, and further buffers
-# in series until it arrives no more than its allowance ahead of the clock's mean register latency at SS. The core_clk
-# pins are left up to 60 ps early, a scheduled offset that the read-and-add path and the macro input hold both gain
-# from. fb_clk takes no offsets, so its pins come within 20 ps of the mean.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set allowance {core_clk 60e-12 fb_clk 20e-12 apb_clk 20e-12}
-set means {}
-foreach clock [dict keys $allowance] {
-  lassign [::clock_arrival::measure $clock] name pins corner_means
-  dict set means $clock [dict get $corner_means slow]
-}
-set index 0
-set chains {}
-foreach entry $macro_clock_pins {
-  lassign $entry iterm gate
-  lassign [$gate getLocation] x y
-  set net_name macro_clock_[incr index]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] ${net_name}_buffer]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$gate findITerm CLK] getNet]
-  set net [odb::dbNet_create $block $net_name]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  dict set chains $net_name [list $gate $buffer 1]
-}
-global_connect
-
-# Each round measures every pin and puts one more buffer ahead of those still too early.
-for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set added 0
-  dict for {net_name chain} $chains {
-    lassign $chain gate head depth
-    set pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set clock [lindex [dict keys $arrivals] 0]
-    set early [expr {[dict get $means $clock] - [dict get $arrivals $clock slow]}]
-    dict set offsets $net_name [list [sta::get_full_name $pin] $clock $depth $early]
-    if {$early <= [dict get $allowance $clock]} continue
-    set clock_net [[$head findITerm A] getNet]
-    lassign [$gate getLocation] x y
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] ${net_name}_delay$depth]
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    set inner [odb::dbNet_create $block ${net_name}_$depth]
-    $inner setSigType CLOCK
-    [$head findITerm A] disconnect
-    [$delay findITerm A] connect $clock_net
-    [$delay findITerm Y] connect $inner
-    [$head findITerm A] connect $inner
-    dict set chains $net_name [list $gate $delay [incr depth]]
-    incr added
-  }
-  global_connect
-  if {!$added} break
-}
-dict for {net_name offset} $offsets {
-  lassign $offset pin clock depth early
-  puts [format "%s (%s): %d buffers, %.1f ps ahead of the mean" $pin $clock $depth [expr {$early * 1e12}]]
-}
+# Each SRAM clock pin gets a buffer beside its clock gate, driven from the gate's own clock net, and is built to the
+# offset that the list gives it from its clock's mean register latency at SS, or to the mean when it is not listed.
+source [file join [file dirname [info script]] offset_trim.tcl]
+build_sram_clocks $block $macro_clock_pins $tree_buffer $project_root/constraints/lomond_dpdo.offsets.csv
 
 # SCAN CLOCK
 source [file join [file dirname [info script]] scan_balance.tcl]
