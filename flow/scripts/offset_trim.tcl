@@ -76,7 +76,7 @@ proc offset_last_buffer {iterm} {
 # leaves the pin's slew above 60 ps at SS is passed over, so that the pin keeps signoff's clock slew limit of 60 ps at
 # TT. A master of the buffer's own width is preferred when it lands within half the tolerance, since it needs no
 # legalization. A swap drops the estimated wires of the buffer's two nets, so with placement estimates they are
-# estimated again. Returns the pin's arrival with the chosen master and the earliest that any master gives.
+# estimated again. Returns the pin's arrival with the chosen master and the earliest that any allowed master gives.
 proc offset_fit_buffer {buffer iterm target tolerance estimated} {
   set original [$buffer getMaster]
   set nets [list [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]]
@@ -98,12 +98,14 @@ proc offset_fit_buffer {buffer iterm target tolerance estimated} {
       set best [list $score $master $arrival]
     }
   }
+  # Where no master keeps the slew, the buffer keeps its own.
   set chosen [expr {$best eq "" ? $original : [lindex $best 1]}]
   $buffer swapMaster $chosen
   if {$estimated} {
     foreach net $nets { est::estimate_parasitic_net [sta::find_net [$net getName]] }
   }
-  return [list [lindex $best 2] $earliest]
+  set arrival [lindex [offset_arrival $iterm] 1]
+  return [list $arrival [expr {$earliest eq "" ? $arrival : $earliest}]]
 }
 
 # SRAM CLOCK BUILD
@@ -258,90 +260,100 @@ proc offset_trim {block offsets_path {estimated 0}} {
     dict set pins $name [$inst findITerm [file tail $name]]
   }
 
-  sta::worst_slack_cmd max
-  set means {}
-  foreach clock {core_clk fb_clk} {
-    lassign [::clock_arrival::measure $clock] - - corner_means
-    dict set means $clock [dict get $corner_means slow]
-  }
-
+  # A change moves the means a little, so a pin left at the edge of its tolerance can leave it. Later passes take up
+  # such pins, and each pin is changed in one pass only.
   set instances {}
   set nets {}
   set results {}
-  dict for {name iterm} $pins {
-    lassign [offset_arrival $iterm] clock arrival
-    if {$clock eq "" || ![dict exists $means $clock]} {
-      puts "offset_trim: $name sees neither core_clk nor fb_clk, left as it is"
-      continue
+  set tried {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    sta::worst_slack_cmd max
+    set means {}
+    foreach clock {core_clk fb_clk} {
+      lassign [::clock_arrival::measure $clock] - - corner_means
+      dict set means $clock [dict get $corner_means slow]
     }
-    if {[dict exists $offsets $name]} {
-      lassign [dict get $offsets $name] - offset tolerance
-    } else {
-      lassign [list 0.0 20e-12] offset tolerance
-    }
-    set target [expr {[dict get $means $clock] + $offset}]
-    set before [expr {$arrival - [dict get $means $clock]}]
-    dict set results $name [list $clock $offset $tolerance $before]
-    if {abs($arrival - $target) <= $tolerance} continue
-
-    set buffer [offset_last_buffer $iterm]
-    if {$buffer eq "NULL"} {
-      puts "offset_trim: $name is not driven by a buffer, left as it is"
-      continue
-    }
-    set original [[$buffer getMaster] getName]
-    lassign [offset_fit_buffer $buffer $iterm $target $tolerance $estimated] arrival earliest
-    set changed [expr {[[$buffer getMaster] getName] ne $original}]
-    for {set step 0} {$step < 3 && abs($arrival - $target) > $tolerance} {incr step} {
-      set input [$buffer findITerm A]
-      set input_net [$input getNet]
-      # A pin that is late while a faster master would make it early falls between two masters, and one more delay
-      # buffer lets a faster last buffer reach it.
-      if {$arrival < $target || $earliest < $target - $tolerance} {
-        # One more delay buffer of the last one's first master, beside it and driven from its old input net.
-        set index 0
-        while {[$block findInst [$buffer getName]_trim$index] ne "NULL"} { incr index }
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $original] [$buffer getName]_trim$index]
-        $delay setLocation {*}[$buffer getLocation]
-        $delay setPlacementStatus PLACED
-        set inner [odb::dbNet_create $block [$buffer getName]_trim${index}_net]
-        $inner setSigType CLOCK
-        $input disconnect
-        [$delay findITerm A] connect $input_net
-        [$delay findITerm Y] connect $inner
-        $input connect $inner
-        lappend instances [$delay getName]
-        lappend nets [$input_net getName] [$inner getName]
-        if {$estimated} {
-          foreach net [list $input_net $inner] { est::estimate_parasitic_net [sta::find_net [$net getName]] }
-        }
-      } else {
-        # A delay buffer that drives only the last one is bypassed and removed.
-        set driver [$input_net getFirstOutput]
-        if {$driver eq "NULL" || [llength [$input_net getITerms]] != 2} break
-        set delay [$driver getInst]
-        if {![string match BUF* [[$delay getMaster] getName]]} break
-        set outer [[$delay findITerm A] getNet]
-        set delay_name [$delay getName]
-        set inner_name [$input_net getName]
-        $input disconnect
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $input_net
-        $input connect $outer
-        set instances [lsearch -all -inline -not -exact $instances $delay_name]
-        set nets [lsearch -all -inline -not -exact $nets $inner_name]
-        lappend nets [$outer getName]
-        if {$estimated} { est::estimate_parasitic_net [sta::find_net [$outer getName]] }
-        puts "offset_trim: removed $delay_name ahead of [$buffer getName]"
+    set moved 0
+    dict for {name iterm} $pins {
+      lassign [offset_arrival $iterm] clock arrival
+      if {$clock eq "" || ![dict exists $means $clock]} {
+        puts "offset_trim: $name sees neither core_clk nor fb_clk, left as it is"
+        continue
       }
-      set changed 1
+      if {[dict exists $offsets $name]} {
+        lassign [dict get $offsets $name] - offset tolerance
+      } else {
+        lassign [list 0.0 20e-12] offset tolerance
+      }
+      set target [expr {[dict get $means $clock] + $offset}]
+      set before [expr {$arrival - [dict get $means $clock]}]
+      if {![dict exists $results $name]} {
+        dict set results $name [list $clock $offset $tolerance $before]
+      }
+      if {abs($arrival - $target) <= $tolerance || [dict exists $tried $name]} continue
+      dict set tried $name 1
+      incr moved
+
+      set buffer [offset_last_buffer $iterm]
+      if {$buffer eq "NULL"} {
+        puts "offset_trim: $name is not driven by a buffer, left as it is"
+        continue
+      }
+      set original [[$buffer getMaster] getName]
       lassign [offset_fit_buffer $buffer $iterm $target $tolerance $estimated] arrival earliest
+      set changed [expr {[[$buffer getMaster] getName] ne $original}]
+      for {set step 0} {$step < 3 && abs($arrival - $target) > $tolerance} {incr step} {
+        set input [$buffer findITerm A]
+        set input_net [$input getNet]
+        # A pin that is late while a faster master would make it early falls between two masters, and one more delay
+        # buffer lets a faster last buffer reach it.
+        if {$arrival < $target || $earliest < $target - $tolerance} {
+          # One more delay buffer of the last one's first master, beside it and driven from its old input net.
+          set index 0
+          while {[$block findInst [$buffer getName]_trim$index] ne "NULL"} { incr index }
+          set delay [odb::dbInst_create $block [[ord::get_db] findMaster $original] [$buffer getName]_trim$index]
+          $delay setLocation {*}[$buffer getLocation]
+          $delay setPlacementStatus PLACED
+          set inner [odb::dbNet_create $block [$buffer getName]_trim${index}_net]
+          $inner setSigType CLOCK
+          $input disconnect
+          [$delay findITerm A] connect $input_net
+          [$delay findITerm Y] connect $inner
+          $input connect $inner
+          lappend instances [$delay getName]
+          lappend nets [$input_net getName] [$inner getName]
+          if {$estimated} {
+            foreach net [list $input_net $inner] { est::estimate_parasitic_net [sta::find_net [$net getName]] }
+          }
+        } else {
+          # A delay buffer that drives only the last one is bypassed and removed.
+          set driver [$input_net getFirstOutput]
+          if {$driver eq "NULL" || [llength [$input_net getITerms]] != 2} break
+          set delay [$driver getInst]
+          if {![string match BUF* [[$delay getMaster] getName]]} break
+          set outer [[$delay findITerm A] getNet]
+          set delay_name [$delay getName]
+          set inner_name [$input_net getName]
+          $input disconnect
+          odb::dbInst_destroy $delay
+          odb::dbNet_destroy $input_net
+          $input connect $outer
+          set instances [lsearch -all -inline -not -exact $instances $delay_name]
+          set nets [lsearch -all -inline -not -exact $nets $inner_name]
+          lappend nets [$outer getName]
+          if {$estimated} { est::estimate_parasitic_net [sta::find_net [$outer getName]] }
+          puts "offset_trim: removed $delay_name ahead of [$buffer getName]"
+        }
+        set changed 1
+        lassign [offset_fit_buffer $buffer $iterm $target $tolerance $estimated] arrival earliest
+      }
+      if {$changed} {
+        lappend instances [$buffer getName]
+        lappend nets [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
+        puts "offset_trim: $name: [$buffer getName] $original to [[$buffer getMaster] getName]"
+      }
     }
-    if {$changed} {
-      lappend instances [$buffer getName]
-      lappend nets [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]
-      puts "offset_trim: $name: [$buffer getName] $original to [[$buffer getMaster] getName]"
-    }
+    if {!$moved} break
   }
 
   # BEFORE AND AFTER
