@@ -144,7 +144,9 @@ its range (lane 0's write clock at -69.7 ps, by the mean's move). ``scripts/cloc
 with signoff-2's SPEF less the entries of the removed buffer and its net (the read stops on a net that the database
 lacks), gave every offset line a pass, ``offset_match`` and ``sram_clocks`` included, and each pin's figure within
 0.1 ps of the trim's own. A second run with the slew bound and one pass left lane 0's write clock at -70.2 ps, which
-is why the trim now passes over the pins again. The nets that the trim made or joined
+is why the trim now passes over the pins again. The check was not repeated on the last run's database: its added
+delay buffers take pins off nets that signoff-2's SPEF names, and the check stops on that (``the SPEF files do not
+read cleanly``), as it should until the ECO reroutes and extracts. The nets that the trim made or joined
 have no extracted wires in either run, so their figures count the pins' loads alone until the ECO reroutes and
 extraction runs again.
 
