@@ -549,6 +549,80 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - not run
      -
+   * - cts-11
+     - be9903e on the placement of bank-2
+     - five bank select copies
+     - clock tree stage to the per-pin offset list: all 21 SRAM clock pins within their tolerance, 4,452 hold buffers
+       (1.92%), core_clk skew 74.0 ps with placement estimates
+     - -13.7
+     - -46.5
+     - +5.7 (FF)
+     -
+     - not run
+     -
+   * - trim-1
+     - a541c1d on the final database of signoff-2
+     - as place-3
+     - ``offset_trim`` with signoff-2's own list: every drifted pin back inside its tolerance, 10 instances changed, 15
+       nets to reroute; no reroute or extraction after it
+     -
+     -
+     -
+     -
+     - not run
+     -
+   * - place-9
+     - f3c23d2 with the blockage to y = 30 um (committed in f2ede96), inputs of bank-2
+     - five bank select copies
+     - placement: no bank tile above 13.4 pins per um2 (18.1 in bank-2)
+     - -28.2
+     - -78.0
+     - -13.6 (SS, before repair)
+     -
+     - not run
+     -
+   * - place-10
+     - as place-9 with padding on the bank's cells in place of the blockage (not committed)
+     - five bank select copies
+     - placement: the global placer ignored the padding and left the bank at 17 to 18 pins per um2; not adopted
+     - -13.8
+     - -36.9
+     - -14.4 (SS, before repair)
+     -
+     - not run
+     -
+   * - cts-12
+     - as place-9, with the entry gate copies (committed in f2ede96)
+     - five bank select copies
+     - clock tree stage: 217 entry gates at their registers, core_clk skew after the tree and trim 51.6 ps (placement
+       estimates), 3,506 hold buffers (1.50%)
+     - -34.2
+     - -324.0
+     - +7.7 (FF)
+     -
+     - not run
+     - 21,024 (design area)
+   * - route-10
+     - as cts-12
+     - five bank select copies
+     - global route of cts-12 with the repair of f3c23d2 (worst endpoint alone); the repair on all endpoints, run on its
+       database, reached -4.7 ps (TNS -4.7 ps)
+     - -27.1
+     - -302.9
+     - +10.0 (FF)
+     - 0
+     - see droute-6
+     -
+   * - route-11
+     - as route-10 with reserves of 0.45 on M2 and 0.35 on M3 (not committed)
+     - five bank select copies
+     - global route of cts-12: 12 min 45 s in the router, 1,202 repair buffers, slew -520.8 ps; not adopted
+     - -60.2
+     - -868.6
+     - -72.4 (FF)
+     - 0
+     - not run
+     -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
@@ -556,6 +630,7 @@ The records of the runs that decided something are ``synth-5.rst``, ``place-1.rs
 (cts-6 and cts-7), ``droute-3.rst``, ``droute-4.rst``, ``droute-5.rst``, ``eco-1.rst``, ``signoff-1.rst``,
 ``reset-1.rst``, ``cts-8.rst``, ``signoff-2.rst``, ``bank-2.rst``, ``cts-9.rst`` (cts-9, route-8 and
 route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``bench-3.rst``, ``bench-4.rst``,
-``reset-2.rst`` and ``bench-5.rst``. ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
+``reset-2.rst``, ``bench-5.rst``, ``offsets-cts-11.rst`` (cts-11 and trim-1) and ``bank-3.rst`` (place-9 to
+route-11). ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
 ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list
 against those trees.
