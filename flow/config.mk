@@ -16,8 +16,11 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORNER = WC
 # The stock adder map (FAx1, HAxp5) and ABC inside synth give slow carry chains at 1 GHz.
+# Multipliers are Booth encoded. The array multipliers of the filter, basis, residual and lanes held about 820 ps of
+# logic at SS and set the worst setup paths after the tree (-34.2 ps, cts-12). Booth encoded, with the same flow, they
+# met setup after the tree (+0.8 ps, cts-13) with 1.6% less cell area at synthesis.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -booth
 # Register arrays are mapped before synth, so every flop keeps its RTL name.
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_canonicalize.tcl
 # The first threshold voltage named gives the flops and the clock buffers.

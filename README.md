@@ -71,10 +71,12 @@ of 88.56 um wide by 99.36 um high at the northeast corner, a die area of 48,540.
 um2 for the L), and a core L of 37,857 um2 inset 2.16 um from the die (51.98%). Coverage runs in CI (`make ci`,
 signoff's coverage check). A later RTL change needs a reason from a report, a review or a failing test.
 
-One change has been made since. The sequencer now holds five equal copies of the bank select (`BANK_COPIES`), for the
-setup miss in the bank select's buffer tree that signoff-1 (-124.0 ps) and signoff-2 (-105.0 ps) report. It adds 53
-um2 of cells (15,709 um2 in bank-2), 52.1% of the same outline. signoff's bench, coverage and mutant checks pass on it;
-no whole pass has been made with it yet (`runs/bank-2.rst`, `runs/cts-9.rst`).
+Two changes have been made since. The sequencer now holds five equal copies of the bank select (`BANK_COPIES`), for
+the setup miss in the bank select's buffer tree that signoff-1 (-124.0 ps) and signoff-2 (-105.0 ps) report. It adds
+53 um2 of cells (15,709 um2 in bank-2), 52.1% of the same outline (`runs/bank-2.rst`, `runs/cts-9.rst`). The reset
+controller now holds a domain in reset until the pins of its partner domains are high, for the four-state reset
+simulation that failed from power-up (reset-1). It adds 21 cells, 8 of them flip-flops (`runs/reset-2.rst`). signoff's
+bench, coverage and mutant checks pass on both (bench-5); no whole pass has been made with either yet.
 
 ## Status
 
