@@ -34,6 +34,8 @@ synthesized netlist (ORFS synthesis with ``-noabc``, hierarchy kept, clock gates
 buffers from placement) and the area includes the macros (3,928 um2 at 4 lanes). The 24 real 16x16 multipliers of the
 basis and filter and the operand multiplexers of the regressor bank account for most of the difference: basis 23,530
 cells, filter 18,440, bank 29,591 and each lane 9,568 at 5 lanes. Nothing was cut or padded to move the count.
+Synthesis later took Booth-encoded multipliers, for the multipliers' setup paths at 1 GHz, and the RTL after the
+freeze (five bank select copies, the reset hold) then gave 119,265 cells at 4 lanes (synth-7).
 
 Data formats
 ------------
