@@ -623,14 +623,54 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - 0
      - not run
      -
-
+   * - synth-7
+     - 982f1ca with ``-booth`` (committed in 299e5c3)
+     - five bank select copies, reset hold
+     - synthesis with Booth-encoded multipliers: 119,265 cells, Yosys area 18,582.2 um2 (array multipliers: 121,407
+       and 18,892.0)
+     -
+     -
+     -
+     -
+     -
+     - 18,582 (Yosys)
+   * - place-11
+     - as synth-7
+     - as synth-7
+     - placement; the bank at no more than 13.2 pins per um2
+     - +1.8
+     - 0.0
+     - -13.7 (SS, before repair)
+     -
+     - not run
+     -
+   * - cts-13
+     - as synth-7
+     - as synth-7
+     - clock tree stage: core_clk skew 78.9 ps before the trim and 59.6 ps after it, 3,161 hold buffers (1.38%)
+     - +0.8
+     - 0.0
+     - +8.3 (FF)
+     -
+     - not run
+     -
+   * - route-12
+     - as synth-7
+     - as synth-7
+     - global route with setup repair on every violating endpoint: 383 repair and 165 hold buffers, worst slew -37.4 ps
+     - -1.0
+     - -4.0
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 20,822 (design area)
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
 ``route-3.rst``, ``cts-4.rst``, ``preview-1.rst``, ``droute-2.rst``, ``synth-6.rst``, ``bank-1.rst``, ``cts-7.rst``
 (cts-6 and cts-7), ``droute-3.rst``, ``droute-4.rst``, ``droute-5.rst``, ``eco-1.rst``, ``signoff-1.rst``,
 ``reset-1.rst``, ``cts-8.rst``, ``signoff-2.rst``, ``bank-2.rst``, ``cts-9.rst`` (cts-9, route-8 and
 route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``bench-3.rst``, ``bench-4.rst``,
-``reset-2.rst``, ``bench-5.rst``, ``offsets-cts-11.rst`` (cts-11 and trim-1) and ``bank-3.rst`` (place-9 to
-route-11). ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
+``reset-2.rst``, ``bench-5.rst``, ``offsets-cts-11.rst`` (cts-11 and trim-1) ``bank-3.rst`` (place-9 to
+route-11) and ``synth-7.rst`` (synth-7 to route-12). ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
 ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list
 against those trees.
