@@ -39,10 +39,10 @@ cts_inputs := flow/scripts/cts.tcl flow/scripts/clock_trim.tcl flow/scripts/clon
   $(STAGE_COMMON) $(BUILD)/3_place.odb
 route_inputs := flow/scripts/route.tcl $(STAGE_COMMON) $(BUILD)/4_cts.odb
 detail_route_inputs := flow/scripts/detail_route.tcl $(STAGE_COMMON) $(BUILD)/5_1_grt.odb
-eco_inputs := flow/scripts/eco.tcl flow/scripts/extract.tcl $(STAGE_COMMON) $(BUILD)/5_2_route.odb \
-  $(BUILD)/5_2_route_drc.rpt
 reroute_inputs := flow/scripts/reroute.tcl $(STAGE_COMMON) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_drc.rpt
-finish_inputs := flow/scripts/finish.tcl $(STAGE_COMMON) $(BUILD)/5_3_reroute.odb
+eco_inputs := flow/scripts/eco.tcl flow/scripts/extract.tcl $(BUILD)/libraries.tcl $(SDC) $(BUILD)/5_3_reroute.odb \
+  $(BUILD)/5_3_reroute_drc.rpt
+finish_inputs := flow/scripts/finish.tcl $(STAGE_COMMON) $(BUILD)/5_4_eco.odb
 
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.odb
 $(BUILD)/pdn.stamp: $(BUILD)/2_floorplan.odb
@@ -50,9 +50,9 @@ $(BUILD)/place.stamp: $(BUILD)/2_pdn.odb
 $(BUILD)/cts.stamp: $(BUILD)/3_place.odb
 $(BUILD)/route.stamp: $(BUILD)/4_cts.odb
 $(BUILD)/detail_route.stamp: $(BUILD)/5_1_grt.odb
-$(BUILD)/eco.stamp: $(BUILD)/5_2_route.odb
 $(BUILD)/reroute.stamp: $(BUILD)/5_2_route.odb
-$(BUILD)/finish.stamp: $(BUILD)/5_3_reroute.odb
+$(BUILD)/eco.stamp: $(BUILD)/5_3_reroute.odb
+$(BUILD)/finish.stamp: $(BUILD)/5_4_eco.odb
 
 # SYNTHESIS
 synth: $(BUILD)/1_synth.odb
@@ -115,17 +115,33 @@ $(BUILD)/5_3_reroute.odb: $(BUILD)/reroute.stamp
 	cd $(BUILD) && $(STAGE_ENV) openroad -no_init -threads $(ROUTE_CORES) -exit $(PROJECT_ROOT)/flow/scripts/reroute.tcl 2>&1 \
 	  | tee 5_3_reroute.log; test $${PIPESTATUS[0]} -eq 0
 
-# TIMING ECO
-# The routed database's wires are extracted in a session of their own, and the ECO repairs setup and hold against
-# them and reroutes only the nets that it changed and those that the detailed route left in violation. It is a trial
-# stage: the final database is made from the reroute stage's (runs/eco-1.rst).
-eco: $(BUILD)/5_3_eco.odb
+$(BUILD)/5_3_reroute_drc.rpt: $(BUILD)/5_3_reroute.odb
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
-	cd $(BUILD) && $(STAGE_ENV) EXTRACT_DB=5_2_route.odb EXTRACT_SPEF=5_3_eco_input.spef $(OPENROAD) \
-	  $(PROJECT_ROOT)/flow/scripts/extract.tcl 2>&1 | tee 5_3_extract.log; test $${PIPESTATUS[0]} -eq 0
-	cd $(BUILD) && $(STAGE_ENV) openroad -no_init -threads $(ROUTE_CORES) -exit $(PROJECT_ROOT)/flow/scripts/eco.tcl 2>&1 \
-	  | tee 5_3_eco.log; test $${PIPESTATUS[0]} -eq 0
+# ECO
+# Electrical and hold repair against the extracted wires of the rerouted database, then routing of only what changed
+# (runs/eco-2.rst). Each step is a session of its own (flow/scripts/eco.tcl, one log each): the first extraction,
+# because extraction drops the router's patches from the database in memory, and each mode, because the shift
+# constraints replace the functional ones. The sessions that only read run beside another one. The database takes its
+# final name only once every step has passed.
+ECO_CORES := 6
+eco_log = 5_4_eco_$(1)$(if $(2),_$(2))$(if $(3),_$(3)).log
+eco_session = cd $(BUILD) && $(STAGE_ENV) ECO_STEP=$(1) ECO_MODE=$(2) ECO_WHEN=$(3) openroad -no_init \
+  -threads $(ECO_CORES) -exit $(PROJECT_ROOT)/flow/scripts/eco.tcl > $(eco_log) 2>&1 || { tail -5 $(eco_log); false; }
+eco: $(BUILD)/5_4_eco.odb
+
+$(BUILD)/5_4_eco.odb: $(BUILD)/eco.stamp
+	cd $(BUILD) && rm -f 5_4_eco*.log 5_4_eco*.tsv 5_4_eco_*.odb 5_4_eco.rpt 5_4_eco_signatures.tcl
+	cd $(BUILD) && $(STAGE_ENV) EXTRACT_DB=5_3_reroute.odb EXTRACT_SPEF=5_4_eco_input.spef $(OPENROAD) \
+	  $(PROJECT_ROOT)/flow/scripts/extract.tcl > 5_4_eco_extract.log 2>&1
+	( $(call eco_session,report,shift,before) ) & before=$$!; \
+	  ( $(call eco_session,repair,func) ); repair=$$?; wait $$before && test $$repair -eq 0
+	$(call eco_session,repair,shift)
+	$(call eco_session,route)
+	( $(call eco_session,report,func,after) ) & after=$$!; \
+	  ( $(call eco_session,report,shift,after) ); shift=$$?; wait $$after && test $$shift -eq 0
+	$(call eco_session,table)
+	cat $(BUILD)/5_4_eco.rpt
+	mv $(BUILD)/5_4_eco_routed.odb $@
 
 # FINAL DATABASE
 finish: $(BUILD)/6_final.odb

@@ -1,166 +1,326 @@
-source [file join [file dirname [info script]] load.tcl]
-set ::clock_tree_built 1
-load_stage 5_2_route.odb
+set project_root $::env(PROJECT_ROOT)
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set step $::env(ECO_STEP)
+set mode [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne "" ? $::env(ECO_MODE) : "func"}]
+set corners {slow typical fast}
+set corner_names {slow SS typical TT fast FF}
 
-# TIMING ECO ON THE ROUTED DATABASE
-# Setup and hold are repaired against the extracted wires, the changed cells are legalized with every other cell held
-# in place, only the nets whose pins changed lose their wires, and the router reroutes them. With nothing to repair
-# the database passes through unchanged.
-set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
-set_global_routing_layer_adjustment M2-M7 0.15
-
-proc report_slack {title} {
-  puts "\n$title\ncheck   corner  WNS (ps)  TNS (ps)"
-  foreach corner {slow fast} {
-    foreach check {max min} {
-      puts [format "%-7s %-7s %8.1f  %8.1f" [dict get {max setup min hold} $check] $corner \
-        [sta::worst_slack -$check -corner $corner] [sta::total_negative_slack -$check -corner $corner]]
-    }
-  }
-}
-
-# Each net's pins, with their cells' masters, places and orientations.
-proc net_pins {block} {
-  set pins [dict create]
+# NET SIGNATURES
+# A net's signature lists its pins with their cells' masters, places and orientations. The functional repair writes
+# the routed database's signatures, and later steps compare against them to find the nets that the ECO changed.
+proc net_signatures {block} {
+  set signatures [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set list {}
+    set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend list "[$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]\
+      lappend pins "[$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]\
         [$inst getOrient]"
     }
     foreach bterm [$net getBTerms] {
-      lappend list [$bterm getName]
+      lappend pins [$bterm getName]
     }
-    dict set pins [$net getName] [lsort $list]
+    dict set signatures [$net getName] [lsort $pins]
   }
-  return $pins
+  return $signatures
 }
 
-# EXTRACTED PARASITICS
-# Extraction drops the router's patches from the database, so the wires are extracted by a session of their own
-# (extract.tcl) and read here. The platform's extraction rules hold one process corner, so one SPEF serves the slow
-# and the fast corner.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_3_eco_input.spef
+proc changed_nets {block} {
+  set stream [open $::build_dir/5_4_eco_signatures.tcl]
+  set before [read $stream]
+  close $stream
+  set changed {}
+  dict for {name pins} [net_signatures $block] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  return $changed
 }
-report_slack "before the ECO, extracted, functional mode"
-# Shift paths are repaired too, as at global route.
-unset_case_analysis [get_ports scan_en]
 
-set before [net_pins $block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+# TABLE
+if {$step eq "table"} {
+  set rows {}
+  foreach when {before after} {
+    foreach run_mode {func shift} {
+      set stream [open $build_dir/5_4_eco_${when}_$run_mode.tsv]
+      foreach line [split [string trim [read $stream]] "\n"] {
+        lassign [split $line "\t"] figure value
+        dict set rows "$run_mode $figure" $when $value
+      }
+      close $stream
+    }
+  }
+  set report [open $build_dir/5_4_eco.rpt w]
+  foreach stream [list stdout $report] {
+    puts $stream [format "%-6s %-34s %12s %12s" mode figure before after]
+    dict for {key values} $rows {
+      lassign $key run_mode
+      set figure [lrange $key 1 end]
+      set before [expr {[dict exists $values before] ? [dict get $values before] : "-"}]
+      set after [expr {[dict exists $values after] ? [dict get $values after] : "-"}]
+      puts $stream [format "%-6s %-34s %12s %12s" $run_mode $figure $before $after]
+    }
+  }
+  close $report
+  exit
+}
+
+# ROUTING
+if {$step eq "route"} {
+  read_db $build_dir/5_4_eco_repair.odb
+  set block [ord::get_db_block]
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.15
+
+  # INPUT VIOLATIONS
+  # The reroute stage left two shorts between pins in a patch of crowded entry clock gates, where routing their nets
+  # again did not clear them (reroute-1). Each cell within 0.5 um of a violation gets two sites of padding on each side
+  # and is legalized with every other cell held, so that the patch spreads.
+  set drc_report $build_dir/5_3_reroute_drc.rpt
+  if {![file exists $drc_report]} {
+    error "eco: the reroute stage's violation report $drc_report is missing"
+  }
+  set units [$block getDbUnitsPerMicron]
+  set crowded {}
+  set violation_nets {}
+  set stream [open $drc_report]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "eco: the violation report names net $name, which the database does not hold"
+        }
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {$name ni $violation_nets} {
+          lappend violation_nets $name
+        }
+      }
+    }
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} continue
+    set window [lmap value [list [expr {$x0 - 0.5}] [expr {$y0 - 0.5}] [expr {$x1 + 0.5}] [expr {$y1 + 0.5}]] {
+      expr {round($value * $units)}
+    }]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE" || $inst in $crowded} continue
+      set box [$inst getBBox]
+      if {[$box xMax] < [lindex $window 0] || [$box xMin] > [lindex $window 2] ||
+          [$box yMax] < [lindex $window 1] || [$box yMin] > [lindex $window 3]} continue
+      lappend crowded $inst
+    }
+  }
+  close $stream
+  puts "eco: nets in the input's violations: [join $violation_nets {, }]"
+  puts "eco: cells moved out of them: [join [lmap inst $crowded {$inst getName}] {, }]"
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $crowded} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  foreach inst $crowded {
+    dpl::set_padding_inst $inst 2 2
+  }
+  detailed_placement
+  foreach inst $crowded {
+    dpl::set_padding_inst $inst 0 0
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # CHANGED NETS
+  # A net whose pins, cells or places changed loses its wires, and so do the nets of the input's violations.
+  set nets [changed_nets $block]
+  foreach name $violation_nets {
+    if {$name ni $nets} {
+      lappend nets $name
+    }
+  }
+  puts "eco: nets to route: [llength $nets]"
+
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # FILL
+  set fillers {}
+  foreach vt {L R SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${name}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+
+  # GLOBAL ROUTE
+  # New nets have no guides, and an incremental global route in a later session than the change finds no net to route.
+  # The whole block is routed globally again, as the routing stage does, and only the nets without wires use it.
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_4_eco_congestion.rpt -allow_congestion
+
+  # DETAILED ROUTE
+  # The router works only where nets lost their wires, but its first two passes still check the whole block. It is
+  # bounded as the reroute stage is.
+  detailed_route -droute_end_iter 20 -or_seed 1 -verbose 1 -output_drc $build_dir/5_4_eco_drc.rpt
+  set violations [drt::detailed_route_num_drvs]
+  puts "eco: router violations after the bound: $violations"
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+  check_antennas -report_file $build_dir/5_4_antennas.rpt
+
+  # The database is written ahead of extraction, which drops the router's patches. With violations left it is kept
+  # under another name for diagnosis, and the stage fails.
+  if {$violations} {
+    write_db $build_dir/5_4_eco_failed.odb
+    error "eco: $violations router violations are left (5_4_eco_drc.rpt)"
+  }
+  write_db $build_dir/5_4_eco_routed.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/5_4_eco.spef
+  exit
+}
+
+# LIBRARIES
+# The typical corner reads the slow libraries' TT views. The SRAM models have a single view, which every corner reads.
+source $platform_dir/liberty_suppressions.tcl
+suppress_message STA 1111
+suppress_message STA 1140
+source $build_dir/libraries.tcl
+set typical_libraries [lmap library $slow_libraries { string map {_SS_ _TT_} $library }]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach library [set ${corner}_libraries] {
+    read_liberty -corner $corner $library
+  }
+}
+
+# DATABASE AND CONSTRAINTS
+set database [dict get {report,before 5_3_reroute.odb report,after 5_4_eco_routed.odb repair,func 5_3_reroute.odb
+  repair,shift 5_4_eco_func.odb} $step,[expr {$step eq "report" ? $::env(ECO_WHEN) : $mode}]]
+read_db $build_dir/$database
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+utl::teeStringBegin
+read_sdc $project_root/constraints/lomond_dpdo.$mode.sdc
+if {[regexp -nocase {warning|error} [utl::teeStringEnd]]} {
+  error "eco: the $mode constraints do not read cleanly"
+}
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# PARASITICS
+# Every net that the ECO has not changed reads the extraction. Changed and new nets are estimated from placement, and
+# so are the nets that the repair changes. Estimating the whole block first and reading the SPEF over it stops the
+# repair (EST-0104, inconsistent parasitics state), so the estimator is only told its source. Through global routes
+# instead, the repair stops on nets whose stored guides miss a pin (RSZ-0074, as in eco-1).
+set spef [expr {$database eq "5_4_eco_routed.odb" ? "5_4_eco.spef" : "5_4_eco_input.spef"}]
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/$spef
+}
+if {$step eq "repair"} {
+  est::set_parasitics_src placement
+}
+# The shift session cannot estimate the nets that the functional repair changed: est::estimate_parasitic_net crashes
+# in computeAverageCutResistance without a whole-block estimate, and that estimate stops the repair (EST-0104). Those
+# nets keep their old extraction, or none where they are new, until the routing step extracts them.
+if {$database eq "5_4_eco_func.odb"} {
+  puts "eco: [llength [changed_nets $block]] nets changed by the functional repair keep their old parasitics"
+}
+
+# FIGURES
+# Setup is read at SS, hold at every corner. Electrical misses are counted as pins, as signoff counts them.
+proc figures {label file} {
+  set values {}
+  foreach corner $::corners {
+    set name [dict get $::corner_names $corner]
+    if {$corner eq "slow"} {
+      dict set values "setup $name WNS (ps)" [format %.1f [sta::worst_slack -max -corner $corner]]
+      dict set values "setup $name TNS (ps)" [format %.1f [sta::total_negative_slack -max -corner $corner]]
+    }
+    dict set values "hold $name WNS (ps)" [format %.1f [sta::worst_slack -min -corner $corner]]
+    dict set values "hold $name TNS (ps)" [format %.1f [sta::total_negative_slack -min -corner $corner]]
+    set count 0
+    foreach end [find_timing_paths -path_delay min -scenes $corner -slack_max 0 -group_path_count 1000000 \
+      -endpoint_path_count 1] {
+      if {[$end slack] < 0} {
+        incr count
+      }
+    }
+    dict set values "hold $name endpoints" $count
+    foreach kind {max_slew max_capacitance max_fanout} {
+      sta::redirect_string_begin
+      report_check_types -$kind -violators -scenes $corner -max_count 1000000 -no_line_splits
+      set text [sta::redirect_string_end]
+      dict set values "[dict get {max_slew slew max_capacitance capacitance max_fanout fanout} $kind] $name pins" \
+        [regexp -all {VIOLATED} $text]
+    }
+  }
+  puts "\n$label"
+  set stream [open $file w]
+  dict for {figure value} $values {
+    puts [format "  %-32s %10s" $figure $value]
+    puts $stream "$figure\t$value"
+  }
+  close $stream
+}
+
+if {$step eq "report"} {
+  figures "eco: $::env(ECO_WHEN) the ECO, $mode mode, extracted" $build_dir/5_4_eco_$::env(ECO_WHEN)_$mode.tsv
+  exit
 }
 
 # REPAIR
-# Fillers leave so that new and resized cells find room. Hold keeps 5 ps for the step from these wires to signoff's.
-# Rebuffering and cloning are left out, and each repair is bounded at 200 iterations: on the routed database the
-# repair builds trees from the router's updated guides, which for some nets do not reach every pin, and it stopped on
-# them (RSZ-0074 on u_bl_filter/_00498_ with rebuffering or cloning left in, and on u_bl_filter/_05022_ after more
-# iterations with both left out; run eco-1). Sizing, Vt swaps and pin swaps remain.
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffering -skip_gate_cloning -max_iterations 200
+# The fillers leave so that new and resized cells find room, and the routing step puts them back. Shift paths are
+# repaired in the functional mode too, as at global route.
+if {$mode eq "func"} {
+  figures "eco: before the ECO, func mode, extracted" $build_dir/5_4_eco_before_func.tsv
+  set stream [open $build_dir/5_4_eco_signatures.tcl w]
+  puts $stream [net_signatures $block]
+  close $stream
+  remove_fillers
+  unset_case_analysis [get_ports scan_en]
+
+  # ELECTRICAL REPAIR
+  # The extracted wires of the regressor bank read 720 slew and one capacitance miss at SS, where the global routes
+  # read none (signoff-2). The new nets are estimated from placement, so repair keeps 10% of each limit in hand.
+  set before_repair [llength [$block getInsts]]
+  repair_design -slew_margin 10 -cap_margin 10
+  puts "eco: cells added by electrical repair: [expr {[llength [$block getInsts]] - $before_repair}]"
+}
+
+# HOLD REPAIR
+# Hold is repaired over SS, TT and FF together, with 4 ps kept for the new nets' step from placement estimates to
+# extracted wires.
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5 -max_iterations 200
-puts "eco: hold buffers added: [expr {[llength [$block getInsts]] - $before_hold}]"
+repair_timing -hold -hold_margin 4
+puts "eco: hold buffers added in the $mode mode: [expr {[llength [$block getInsts]] - $before_hold}]"
 
 # LEGALIZATION
-# Cells that kept their master are locked, so only new and resized cells move.
-set held {}
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+detailed_placement -incremental
+check_placement -verbose
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
+    incr moved
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+puts "eco: cells moved by legalization: $moved"
 
-# REROUTING
-# A net whose pins, cells or places changed loses its wires; the router leaves every other net as it is.
-set after [net_pins $block]
-set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $after $name]} continue
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr changed
-}
-# The nets that the detailed route stage left in violation lose their wires too, so the router routes them afresh.
-set drc_report $build_dir/5_2_route_drc.rpt
-if {![file exists $drc_report]} {
-  error "eco: the detailed route stage's violation report $drc_report is missing"
-}
-set drc_nets {}
-set stream [open $drc_report]
-foreach line [split [read $stream] "\n"] {
-  if {![regexp {^\s*srcs:} $line]} continue
-  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: the violation report names net $name, which the database does not hold"
-    }
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || $name in $drc_nets} continue
-    lappend drc_nets $name
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr changed
-    }
-  }
-}
-close $stream
-puts "eco: nets in the detailed route's violations: [llength $drc_nets] ([join $drc_nets {, }])"
-puts "eco: nets to reroute: $changed"
-global_route -end_incremental -congestion_report_file $build_dir/5_3_congestion.rpt
-
-set fillers {}
-foreach vt {L R SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${name}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# The rerouting is bounded as the detailed route stage is, since a single violation can hold the router's last
-# iterations for half an hour each.
-if {$changed} {
-  detailed_route -droute_end_iter 20 -or_seed 1 -verbose 1 -output_drc $build_dir/5_3_eco_drc.rpt
-}
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-check_antennas -report_file $build_dir/5_3_antennas.rpt
-
-write_stage 5_3_eco.odb
-
-# REPORT
-# The database is written first, since extraction drops the router's patches.
-set_case_analysis 0 [get_ports scan_en]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_3_eco.spef
-}
-utl::teeFileBegin $build_dir/5_3_eco.rpt
-report_slack "after the ECO, extracted, functional mode"
-report_check_types -max_slew -max_capacitance -max_fanout
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
-utl::teeFileEnd
+write_db $build_dir/[dict get {func 5_4_eco_func.odb shift 5_4_eco_repair.odb} $mode]

@@ -186,9 +186,9 @@ stages took about 1 h 10 min up to detailed routing, the detailed route 4 h 36 m
 | `make floorplan`, `make pdn`, `make place` | our own OpenROAD stages, one database each |
 | `make cts` | clock trees, SRAM clock offsets, setup and hold repair |
 | `make route`, `make detail_route` | global route with repair, then fill and detailed routing |
-| `make reroute` | routes again the nets that detailed routing left in violation (`build/flow/5_3_reroute.odb`), which the final database is made from |
-| `make eco` | a trial timing ECO on the routed database (`build/flow/5_3_eco.odb`), which also reroutes the nets that detailed routing left in violation; the final database does not use it |
-| `make finish`, `make gds` | the final database, DEF, netlist and extracted timing report; the GDS |
+| `make reroute` | routes again the nets that detailed routing left in violation (`build/flow/5_3_reroute.odb`) |
+| `make eco` | slew, capacitance and hold repair in both modes at SS, TT and FF against the extracted wires of the rerouted database, then routing of the changed nets (`build/flow/5_4_eco.odb`, figures before and after in `build/flow/5_4_eco.rpt`); it fails if the router leaves a violation |
+| `make finish`, `make gds` | the final database, made from the ECO's, with its DEF, netlist and extracted timing report; the GDS |
 | `make views` | the hand-off views in `build/flow/views` (`doc/integration.rst`) |
 | `make image`, `make routed_image` | `runs/3_place.png` and `runs/6_final.png` |
 | `make test` | the pytest suites of the model and of our check scripts |
@@ -199,7 +199,7 @@ stages took about 1 h 10 min up to detailed routing, the detailed route 4 h 36 m
 | `make signoff` | everything above to GDS, the whole signoff run and our own scripts |
 
 A stage reruns when the content of one of its inputs changes. `build/` may be a link to a cache folder. Detailed
-routing, the reroute and the ECO run on 12 threads and every other stage on 4. Detailed routing ends after 40
+routing and the reroute run on 12 threads, the ECO on 6 and every other stage on 4. Detailed routing ends after 40
 iterations (4 h 36 min in signoff-2) and the reroute after 20 (50 minutes in reroute-1).
 
 ## Tools
