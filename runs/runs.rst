@@ -504,12 +504,25 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - 2 (the two shorts)
      - 20,984
+   * - eco-2
+     - 1092d5b, on a copy of signoff-3's build folder
+     - as place-3
+     - the ECO stage on signoff-3's rerouted database (6 threads): 379 slew and capacitance buffers, 68 resized cells,
+       182 hold buffers, 18 cells spread around the two shorts; the whole-block global route took 38 min and ended
+       with 336 congested gcells in the regressor bank, and the step was stopped in pin access; no database written,
+       not adopted
+     - -104.9 before
+     - -2,700 before
+     - -10.1 (FF) before, +4.1 estimated
+     - 336 congested gcells
+     - not reached
+     -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
 ``route-3.rst``, ``cts-4.rst``, ``preview-1.rst``, ``droute-2.rst``, ``synth-6.rst``, ``bank-1.rst``, ``cts-7.rst``
 (cts-6 and cts-7), ``droute-3.rst``, ``droute-4.rst``, ``droute-5.rst``, ``eco-1.rst``, ``signoff-1.rst``,
 ``reset-1.rst``, ``cts-8.rst``, ``signoff-2.rst``, ``bank-2.rst``, ``cts-9.rst`` (cts-9, route-8 and
-route-9), ``reroute-1.rst`` (reroute-1 and cts-10) and ``signoff-3.rst``. ``3_place.rst`` describes the placed database of
+route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst`` and ``eco-2.rst``. ``3_place.rst`` describes the placed database of
 place-4, and ``offsets-route-2.rst``, ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list
 against those trees.
