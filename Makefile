@@ -119,9 +119,10 @@ $(BUILD)/5_3_reroute_drc.rpt: $(BUILD)/5_3_reroute.odb
 
 # ECO
 # Electrical and hold repair against the extracted wires of the rerouted database, then routing of only what changed
-# (runs/eco-2.rst). Each step is a session of its own (flow/scripts/eco.tcl, one log each): the first extraction,
+# (runs/eco-3.rst). Each step is a session of its own (flow/scripts/eco.tcl, one log each): the first extraction,
 # because extraction drops the router's patches from the database in memory, and each mode, because the shift
-# constraints replace the functional ones. The sessions that only read run beside another one. The database takes its
+# constraints replace the functional ones. Every session that changes cells makes the guides of the nets it changed,
+# and the detailed route reads them. The sessions that only read run beside another one. The database takes its
 # final name only once every step has passed.
 ECO_CORES := 6
 eco_log = 5_4_eco_$(1)$(if $(2),_$(2))$(if $(3),_$(3)).log
@@ -137,6 +138,7 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/eco.stamp
 	  ( $(call eco_session,repair,func) ); repair=$$?; wait $$before && test $$repair -eq 0
 	$(call eco_session,repair,shift)
 	$(call eco_session,route)
+	$(call eco_session,detail)
 	( $(call eco_session,report,func,after) ) & after=$$!; \
 	  ( $(call eco_session,report,shift,after) ); shift=$$?; wait $$after && test $$shift -eq 0
 	$(call eco_session,table)

@@ -27,10 +27,14 @@ proc net_signatures {block} {
   return $signatures
 }
 
-proc changed_nets {block} {
+proc read_signatures {} {
   set stream [open $::build_dir/5_4_eco_signatures.tcl]
-  set before [read $stream]
+  set signatures [read $stream]
   close $stream
+  return $signatures
+}
+
+proc changed_nets {block before} {
   set changed {}
   dict for {name pins} [net_signatures $block] {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
@@ -38,6 +42,38 @@ proc changed_nets {block} {
     }
   }
   return $changed
+}
+
+# GUIDES FOR CHANGED NETS
+# The incremental global route collects the nets that the session's edits touch and routes only those when it ends, so
+# it has to span every edit of the session. In a later session it finds no net to route. The other nets keep their
+# guides and wires, and their wires take the router's capacity, so in the regressor bank the new guides overflow and
+# detour. Its maze passes are bounded and congestion is allowed, because unbounded they ran for over 20 minutes on 598
+# nets (eco-3).
+proc start_guides {} {
+  set_global_routing_layer_adjustment M2-M7 0.15
+  global_route -start_incremental -verbose
+}
+
+proc end_guides {block nets} {
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -verbose -allow_congestion -congestion_iterations 5
+  set missing {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      lappend missing $name
+    }
+  }
+  puts "eco: [llength $nets] changed nets lost their wires, [llength $missing] of them have no guides"
+  if {[llength $missing]} {
+    error "eco: changed nets without guides: [join [lrange $missing 0 9] {, }]"
+  }
 }
 
 # TABLE
@@ -69,11 +105,13 @@ if {$step eq "table"} {
 }
 
 # ROUTING
+# Cells around the input's violations are spread and every changed net gets guides in one session. The detailed route
+# follows in a session of its own.
 if {$step eq "route"} {
   read_db $build_dir/5_4_eco_repair.odb
   set block [ord::get_db_block]
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.15
+  start_guides
 
   # INPUT VIOLATIONS
   # The reroute stage left two shorts between pins in a patch of crowded entry clock gates, where routing their nets
@@ -135,21 +173,15 @@ if {$step eq "route"} {
   check_placement -verbose
 
   # CHANGED NETS
-  # A net whose pins, cells or places changed loses its wires, and so do the nets of the input's violations.
-  set nets [changed_nets $block]
+  # A net whose pins, cells or places changed in any session of the stage loses its wires, and so do the nets of the
+  # input's violations. The repair sessions already removed the wires of theirs.
+  set nets [changed_nets $block [read_signatures]]
   foreach name $violation_nets {
     if {$name ni $nets} {
       lappend nets $name
     }
   }
-  puts "eco: nets to route: [llength $nets]"
-
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  end_guides $block $nets
 
   # FILL
   set fillers {}
@@ -162,14 +194,24 @@ if {$step eq "route"} {
   global_connect
   check_placement -verbose
 
-  # GLOBAL ROUTE
-  # New nets have no guides, and an incremental global route in a later session than the change finds no net to route.
-  # The whole block is routed globally again, as the routing stage does, and only the nets without wires use it.
-  global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_4_eco_congestion.rpt -allow_congestion
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  puts "eco: nets without wires for the detailed route: $unrouted"
+  write_db $build_dir/5_4_eco_guided.odb
+  exit
+}
 
-  # DETAILED ROUTE
-  # The router works only where nets lost their wires, but its first two passes still check the whole block. It is
-  # bounded as the reroute stage is.
+# DETAILED ROUTE
+# The router keeps the wires that it finds and routes the nets without wires in their guides, but its first passes
+# still check the whole block. It is bounded as the reroute stage is.
+if {$step eq "detail"} {
+  read_db $build_dir/5_4_eco_guided.odb
+  set block [ord::get_db_block]
+  set_routing_layers -signal M2-M7 -clock M4-M7
   detailed_route -droute_end_iter 20 -or_seed 1 -verbose 1 -output_drc $build_dir/5_4_eco_drc.rpt
   set violations [drt::detailed_route_num_drvs]
   puts "eco: router violations after the bound: $violations"
@@ -236,7 +278,8 @@ if {$step eq "repair"} {
 # in computeAverageCutResistance without a whole-block estimate, and that estimate stops the repair (EST-0104). Those
 # nets keep their old extraction, or none where they are new, until the routing step extracts them.
 if {$database eq "5_4_eco_func.odb"} {
-  puts "eco: [llength [changed_nets $block]] nets changed by the functional repair keep their old parasitics"
+  puts "eco: [llength [changed_nets $block [read_signatures]]] nets changed by the functional repair keep their old\
+    parasitics"
 }
 
 # FIGURES
@@ -286,18 +329,24 @@ if {$step eq "report"} {
 # repaired in the functional mode too, as at global route.
 if {$mode eq "func"} {
   figures "eco: before the ECO, func mode, extracted" $build_dir/5_4_eco_before_func.tsv
+  set session_start [net_signatures $block]
   set stream [open $build_dir/5_4_eco_signatures.tcl w]
-  puts $stream [net_signatures $block]
+  puts $stream $session_start
   close $stream
   remove_fillers
   unset_case_analysis [get_ports scan_en]
+  start_guides
 
   # ELECTRICAL REPAIR
-  # The extracted wires of the regressor bank read 720 slew and one capacitance miss at SS, where the global routes
-  # read none (signoff-2). The new nets are estimated from placement, so repair keeps 10% of each limit in hand.
+  # The extracted wires of the regressor bank read 721 slew misses at SS on 136 nets, but 2,206 pins lie within 10% of
+  # the limit (eco-3). A margin would buffer those near nets too in the most crowded part of the block, so the repair
+  # works to the limits themselves.
   set before_repair [llength [$block getInsts]]
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 0 -cap_margin 0
   puts "eco: cells added by electrical repair: [expr {[llength [$block getInsts]] - $before_repair}]"
+} else {
+  set session_start [net_signatures $block]
+  start_guides
 }
 
 # HOLD REPAIR
@@ -322,5 +371,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: cells moved by legalization: $moved"
+end_guides $block [changed_nets $block $session_start]
 
 write_db $build_dir/[dict get {func 5_4_eco_func.odb shift 5_4_eco_repair.odb} $mode]

@@ -187,7 +187,7 @@ stages took about 1 h 10 min up to detailed routing, the detailed route 4 h 36 m
 | `make cts` | clock trees, SRAM clock offsets, setup and hold repair |
 | `make route`, `make detail_route` | global route with repair, then fill and detailed routing |
 | `make reroute` | routes again the nets that detailed routing left in violation (`build/flow/5_3_reroute.odb`) |
-| `make eco` | slew, capacitance and hold repair in both modes at SS, TT and FF against the extracted wires of the rerouted database, then routing of the changed nets (`build/flow/5_4_eco.odb`, figures before and after in `build/flow/5_4_eco.rpt`); it fails if the router leaves a violation |
+| `make eco` | slew, capacitance and hold repair in both modes at SS, TT and FF against the extracted wires of the rerouted database, guides for the changed nets alone from an incremental global route in each session that changes cells, then a detailed route bounded at 20 iterations (`build/flow/5_4_eco.odb`, figures before and after in `build/flow/5_4_eco.rpt`); it fails if the router leaves a violation |
 | `make finish`, `make gds` | the final database, made from the ECO's, with its DEF, netlist and extracted timing report; the GDS |
 | `make views` | the hand-off views in `build/flow/views` (`doc/integration.rst`) |
 | `make image`, `make routed_image` | `runs/3_place.png` and `runs/6_final.png` |
