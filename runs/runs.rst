@@ -517,12 +517,25 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - 336 congested gcells
      - not reached
      -
+   * - eco-3
+     - b746bc7, on a copy of signoff-3's rerouted database
+     - as place-3
+     - the ECO stage with guides from an incremental global route in each session that changes cells (598, 4 and 37
+       nets rerouted, 694 nets left for the detailed route) and repair to the limits: 146 slew and capacitance
+       buffers, 11 resized cells, 175 hold buffers; stopped before the detailed route for lack of memory, no figures
+       after, not adopted
+     - -104.9 before
+     - -2,700 before
+     - -10.1 (FF) before, +4.1 estimated
+     - guide overflow 1,141 (functional session)
+     - not reached
+     -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
 ``route-3.rst``, ``cts-4.rst``, ``preview-1.rst``, ``droute-2.rst``, ``synth-6.rst``, ``bank-1.rst``, ``cts-7.rst``
 (cts-6 and cts-7), ``droute-3.rst``, ``droute-4.rst``, ``droute-5.rst``, ``eco-1.rst``, ``signoff-1.rst``,
 ``reset-1.rst``, ``cts-8.rst``, ``signoff-2.rst``, ``bank-2.rst``, ``cts-9.rst`` (cts-9, route-8 and
-route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst`` and ``eco-2.rst``. ``3_place.rst`` describes the placed database of
+route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``eco-2.rst`` and ``eco-3.rst``. ``3_place.rst`` describes the placed database of
 place-4, and ``offsets-route-2.rst``, ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list
 against those trees.
