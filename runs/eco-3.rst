@@ -71,11 +71,12 @@ by 3.3 um at most. The database for the detailed route is ``5_4_eco_guided.odb``
 
 Two faults showed up here:
 
-- The incremental route counts the other nets' wires against its capacity, so in the bank the new guides overflow
-  and detour. Of the 643 nets without wires after the functional session, 157 have a guide box more than 20 um
-  longer (half perimeter) than their pins' box and 74 more than 50 um, up to 159 um of box for 45 um of pins. The
-  changed nets' guides add up to 27,025 um of half perimeter against 17,628 um of pins. If the router follows them,
-  the repaired nets will be longer than their placement estimates.
+- The incremental route counts the other nets' wires against its capacity: its report gives 3,649,353 tracks of resource
+  on M2 to M7, against 6,022,014 in the route stage's global route of the same block, and it overflows by 1,141 at 2%
+  usage. In the bank the new guides therefore overflow and detour. Of the 643 nets without wires after the functional
+  session, 157 have a guide box more than 20 um longer (half perimeter) than their pins' box and 74 more than 50 um, up
+  to 159 um of box for 45 um of pins. The changed nets' guides add up to 27,025 um of half perimeter against 17,628 um
+  of pins. If the router follows them, the repaired nets will be longer than their placement estimates.
 - With the default 50 maze iterations and no congestion allowed, the functional session's incremental route ran for
   over 20 minutes on the 598 nets and was stopped. The stage now bounds it at 5 iterations and allows congestion. It
   then took about 14 minutes. The ``-congestion_report_file`` given to that route wrote no file, so the congested
