@@ -78,8 +78,40 @@ the 28 violating endpoints from -27.1 ps to -4.7 ps (TNS -302.9 to -4.7 ps) in 4
 removed and 83 cells resized (50 of them to a faster threshold voltage); hold at SS then read -2.6 ps, which the hold
 repair that follows in the stage takes. The stage now repairs that way.
 
+droute-6
+--------
+
+The detailed route stage on route-10's database (array multipliers, the repair of f3c23d2, so setup -27.1 ps), on 12
+threads, started beside the other runs of this record, signoff's function checks and two CI runs; the load average
+stayed between 13 and 27 on the 15 cores, so wall times are longer than the router's own work. Per iteration:
+
+=========== ============ ============ ============ ============
+iteration   droute-6     wall time    CPU time     signoff-2
+=========== ============ ============ ============ ============
+pin access               19 min       1 h 28 min   7 min
+0           64,124       37 min 54 s  4 h 20 min   73,094
+1           27,283       26 min 37 s  4 h 17 min   36,459
+2           28,113       21 min 10 s  3 h 19 min   36,478
+3           7,405        10 min 23 s  1 h 42 min   11,096
+4           3,010        5 min 10 s   44 min       5,565
+5           1,647        3 min 30 s   27 min       3,554
+7           818          2 min 29 s   18 min       1,760
+10          195          5 min 15 s   15 min       579
+11          76           4 min 18 s   10 min       408
+15          25                                     147
+=========== ============ ============ ============ ============
+
+The first pass's CPU time is the same as signoff-2's, and its violations are 12% fewer. From the third iteration on
+the count falls two to four times faster, and at the fifteenth 25 are left against 147. The run was still going when this
+record was written, with 20 violations after iteration 18. No entry gate stands in the violations any more. The
+report written at the fifteenth iteration holds 25: 14 shorts, 10 metal spacings and one cut spacing, 24 of them on
+the bank's nets and 14 against a rail, spread over (30 to 70, 80 to 150) um with no more than 5 in one 10 um tile.
+
 Open
 ----
+
+- The bank still holds every late violation. Its multiplexer logic is at 12 to 13 pins per um2; a lower density for
+  the bank, or the first level of its operand selection placed with the entries, is the next step.
 
 - route-11 moved 114,000 of M2's demand and 84,000 of M3's up to M4 to M7, but its router took four times as long,
   repair added three times the buffers, and after the incremental routes of its repairs setup read -60.2 ps (the

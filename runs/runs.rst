@@ -690,6 +690,28 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - guide overflow 1,141 (functional session)
      - not reached
      -
+   * - cts-14
+     - 4e5ca2d flow on the placement of synth-7 (place-11)
+     - as synth-7
+     - clock tree stage with the per-pin offsets: 20 of 21 SRAM clock pins inside their tolerance (lane 3's read clock
+       at -66.0 ps for -85 +- 15), core_clk skew 59.6 ps after the trim, 4,489 hold buffers (1.95%), 798 in the shift
+       mode
+     - +0.4
+     - 0.0
+     - +8.7 (FF)
+     -
+     - not run
+     -
+   * - route-13
+     - as cts-14
+     - as synth-7
+     - global route of the committed flow: 389 repair and 147 hold buffers, worst slew -64.1 ps in the bank
+     - -1.4
+     - -4.2
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 20,921 (design area)
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,

@@ -26,7 +26,7 @@ folder, every stage from synthesis to the GDS, the views, the whole signoff run 
 | lanes | 4 to 6 | 4 | bench workload, aeaf153; signoff-2 |
 | cycles per feedback sample | 434 / LANES + 1 = 109.5 | 109.11 | bench workload; signoff-2 |
 | cycles of a four-phase fit | recorded | 112,082 on the RTL of signoff-2; 112,154 on the reset hold of reset-2, whose later power-up release delays the first arm (`runs/bench-5.rst`) | bench workload; signoff-2, bench-5 |
-| instances at synthesis | about 50,000 planned, 150,000 at most | 122,167 cells (signoff's count), 15,656 um2 of cells and 4,020 um2 of macros | signoff-2 (as synth-6) |
+| instances at synthesis | about 50,000 planned, 150,000 at most | 122,167 cells (signoff's count), 15,656 um2 of cells and 4,020 um2 of macros; with Booth-encoded multipliers and the RTL changes since the freeze, 119,265 cells in Yosys's count (synth-7) | signoff-2 (as synth-6), synth-7 |
 | line and branch coverage | 90% each | 100% of lines (1,093 of 1,093) and 99.8% of branches (426 of 427) with the runs of each reset alone; 99.6% and 99.3% by the twelve runs of `design.json` alone, which bind at a release; signoff's coverage check passes | bench-5, ca2385a |
 | bench, mutants | pass | pass: the twelve runs and the three runs of each reset alone; 27 of 30 and 19 of 20 mutants | bench-5, ca2385a |
 | equivalence, rtl, crossings, structure, size | signoff | pass on the final netlist | signoff-2 |
@@ -37,9 +37,9 @@ folder, every stage from synthesis to the GDS, the views, the whole signoff run 
 | slew and capacitance | Liberty's and the SDC's | 720 pins over the 320 ps slew limit at SS (worst 427.2 ps), 16 at TT, 10 at FF; one pin over capacitance (26.6 fF for 23.04), all in the regressor bank: **missed** | signoff-2 |
 | port buffers | every digital port | met: all 33 scan ports now buffered | signoff-2 |
 | power | recorded | 103.7 mW on the bench workload (macros 74.1 mW, clock 7.4 mW, leakage 2.1 mW) | signoff-2 |
-| core_clk insertion and skew at SS | 350 ps, 80 ps | 301.8 ps mean (255.4 to 357.2 ps without the listed pins): met; skew 101.8 ps with the 16 listed offsets left out: **missed**, regressor bank registers up to 55.5 ps after the mean and lane registers 46.4 ps before it | signoff-2, `scripts/clock_tree.py` on the extracted final database |
+| core_clk insertion and skew at SS | 350 ps, 80 ps | 301.8 ps mean (232.2 to 357.2 ps): met; skew 101.8 ps with the 16 pins of the old offset list left out, 125.0 ps against the per-pin list: **missed**, regressor bank registers up to 55.5 ps after the mean, and the write clocks that the old list built early up to 69.6 ps before it. After the tree and trim, with placement estimates: 59.6 ps (cts-13) | signoff-2, `scripts/clock_tree.py` on the extracted final database |
 | fb_clk insertion and skew at SS | 350 ps, 80 ps | 179.4 ps mean, 30.6 ps skew; apb_clk 160.4 ps mean, 5.8 ps skew | signoff-2, as above |
-| scheduled offsets | core_clk only, within 100 ps of the mean | 16 SRAM clock pins listed at -50 +- 20 ps, all within 100 ps; 12 match the built tree, 4 lie outside their tolerance (-23.1, -23.3, -26.6 and -73.3 ps): **missed** (`runs/offsets-signoff-2.rst`) | signoff-2, as above |
+| scheduled offsets | core_clk only, within 100 ps of the mean | per-pin list: 7 offsets (the four lane read clocks at -85 ps, the feedback read clocks of phases 1 to 3 at +75, +85 and +75 ps, each +- 15 ps), every other SRAM clock pin at its clock's mean; all within 100 ps. signoff-2's final database, built to the old list of 16 pins at -50 +- 20 ps, matches none of the 7 and has 7 unlisted pins more than 40 ps from the mean: **missed**. The tree stage of cts-14 builds 20 of the 21 pins inside their tolerance with placement estimates (lane 3's read clock at -66.0 ps) (`runs/offsets-cts-11.rst`) | signoff-2, `scripts/clock_tree.py` on the extracted final database; cts-14 |
 | four-state reset simulation | no control output unknown after reset | final netlist of signoff-2: each pin held 8 cycles of its own clock from power-up leaves cap_trigger, cap_phase and irq unknown (600 unknown readings in 200 samples): **missed**, the returns of the reset handshake were read at their power-up values (`runs/reset-1.rst`); all three pins held 8 apb_clk cycles: none unknown. With a domain in reset now waiting for its partners' pins, both sequences pass on the synthesized netlist (reset-2, `runs/reset-2.rst`); no final netlist has been built with it | signoff-2 and reset-2, `scripts/reset_sim.py` |
 | scan chains | 16, shift through every chain | 16 chains pass the shift simulation of the final netlist (785 cycles) | signoff-2, `scripts/scan_shift_sim.py` |
 | hold-buffer share | under 10% of cell area | 2.04% (4,753 buffers, 346.6 of 16,964.1 um2) | signoff-2, `scripts/measure_design.py` |
@@ -86,10 +86,11 @@ Closed:
   which passes all twelve runs in signoff, with line and branch coverage and mutants over their bars
 - constraints for the functional and scan shift modes (`constraints/`), and the crossings and the unread APB
   protection inputs listed in the signoff configuration (signoff's crossings, structure and equivalence checks pass)
-- synthesis that keeps every flip-flop's RTL name (signoff's rtl check passes on the synthesized database), the L
-  floorplan, macro and pin placement, the power grid, scan flop swap, chain stitching by location, placement with the
-  regressor bank spread, clock trees with copies of the large clock gates and scheduled SRAM clock offsets, global
-  routing with repair, and the detailed routing, finishing, GDS and view stages (`flow/`)
+- synthesis that keeps every flip-flop's RTL name (signoff's rtl check passes on the synthesized database), with
+  Booth-encoded multipliers, the L floorplan, macro and pin placement, the power grid, scan flop swap, chain stitching
+  by location, placement with the regressor bank spread, clock trees with copies of the large clock gates and of the
+  bank's entry gates among their registers, a branch trim and SRAM clock pins built to a per-pin offset list, global
+  routing with repair, and the detailed routing, reroute, finishing, GDS and view stages (`flow/`)
 - shift-mode closure in the flow: a buffer on each of the 33 scan ports after the chains are stitched, chains of
   buffers on the scan_clk inputs of the fb_clk and apb_clk muxes that bring those domains to the core_clk registers'
   mean latency under scan_clk, and hold repair with the shift constraints in a session of its own after the tree
@@ -106,38 +107,50 @@ Closed:
 Open (the misses of signoff-2, each in `signoff/pending` with its figure):
 - setup at SS in the functional mode misses by 105.0 ps on 92 endpoints (signoff-1: 124.0 ps on 87). The worst paths
   start at the sequencer's `slot_index[0]`, the bank select, which fans out through one buffer tree across the
-  regressor bank into its `res_phi` registers and the enables of its entry clock gates; two BUFx2 stages of that tree
-  drive 52 and 43 fF at 283 and 247 ps of slew (`runs/signoff-2.rst`). The RTL now has five equal copies of the bank
-  select. They took setup at global route from -41.0 to -18.7 ps (bank-2, `runs/bank-2.rst`), but the tree builder's
-  delay buffers ahead of the bank's entry gates raised core_clk's skew after the tree from 69.8 to 107.0 ps. The clock
-  tree stage now trims those branches (cts-9, `runs/cts-9.rst`): skew after the tree 71.7 ps, setup at global route
-  -21.1 ps (TNS -92.2 ps), the worst path now in the basis unit's multiplier. No detailed route or signoff run has
-  been made with either change
+  regressor bank into its `res_phi` registers and the enables of its entry clock gates (`runs/signoff-2.rst`). Since
+  then the RTL holds five equal copies of the bank select (bank-2), the clock tree stage trims late branches (cts-9),
+  setup repair at global route takes every violating endpoint (bank-3), and synthesis encodes the multipliers in
+  Booth form, whose array form had set the next worst paths (synth-7). With the committed flow setup is met after the
+  tree (+0.4 ps, cts-14) and reads -1.4 ps (TNS -4.2 ps) at global route (route-13, the committed flow from the placement of synth-7); no detailed route or signoff run has been
+  made with these changes
 - hold misses by 10.1 ps at FF on 102 endpoints and by 3.2 ps at TT on 6, in both modes: scan inputs of the regressor
-  bank and the observation capture. Hold repair at global route met FF by 9.2 ps with estimated wires, and no repair
-  runs on extracted ones. SS is met in both modes, and the shift mode's former misses (-201.1 ps on the apb_clk to
-  core_clk crossings, -75.1 ps of output hold) are gone with the shift-mode closure of cts-8
-- clock slew at TT reaches 106.4 ps on 48 regressor bank register clock pins (limit 60 ps), and 720 data pins miss the
-  320 ps slew limit at SS (16 at TT, 10 at FF; one pin misses capacitance), all in the regressor bank. Repair at
-  global route kept 20% of the slew and capacitance limits in hand with estimated wires (route-7: worst slew -5.0 ps);
-  the extracted wires of the bank are longer, and no repair runs on them
+  bank and the observation capture. Hold repair at global route met FF by 9.2 ps with estimated wires. SS is met in
+  both modes, and the shift mode's former misses are gone with the shift-mode closure of cts-8
+- clock slew at TT reaches 106.4 ps on 48 regressor bank register clock pins (limit 60 ps), behind the entry gates
+  that were placed away from their registers, and 720 data pins miss the 320 ps slew limit at SS (16 at TT, 10 at FF;
+  one pin misses capacitance), all in the regressor bank. Repair at global route kept 20% of the slew and capacitance
+  limits in hand with estimated wires; the extracted wires of the bank are longer
+- the ECO stage (`make eco`) repairs slew, capacitance and hold against the extracted wires of the rerouted database
+  in both modes at SS, TT and FF, and routes only what it changed. On signoff-3's database it cleared every slew and
+  hold miss by the repair's own estimate, with 146 slew and capacitance buffers and 175 hold buffers (eco-3,
+  `runs/eco-3.rst`), but no run has reached its detailed route or its second extraction, and the incremental global
+  route gave 157 of the changed nets guides more than 20 um longer than their pins' box. The final database does not
+  use it yet, and it does not repair setup or clock slew
 - detailed routing leaves four violations in the regressor bank after its 40-iteration bound: an M2 short between
   `_15414_` and the clock net `gen_bank[1].gen_entry[17].entry_clk`, an M3 short between `_19626_` and VDD, and two
-  M3 spacings to the rails. signoff's routing and lvs checks show them. The reroute stage, which routes the nets of
-  those violations again and which the final database is now made from, cleared the two spacings and left the two
-  shorts (reroute-1, `runs/reroute-1.rst`). Both lie in a patch of about 4 x 4 um that holds 18 of the bank's 58 entry
-  clock gates, which the placer keeps beside their enable logic, away from their registers; placing the gates near
-  their registers has not been tried. The timing ECO stage, a trial that also reroutes the violations' nets, left 60
-  violations after rerouting 470 nets on droute-5 (eco-1, `runs/eco-1.rst`)
+  M3 spacings to the rails. signoff's routing and lvs checks show them. The reroute stage cleared the two spacings and
+  left the two shorts (reroute-1, `runs/reroute-1.rst`), which lay in a patch of 18 of the bank's 58 entry clock
+  gates, placed beside their enable logic and away from their registers. The other spot where the detailed route
+  stalled was a strip below the bank's placement blockage at 17 to 18 pins per um2. The flow now gives each entry gate
+  a copy for every group of about 8 of its registers, placed among them, and the blockage reaches the bank's lower
+  edge (bank-3, `runs/bank-3.rst`). A detailed route with both (droute-6, on route-10's database with array
+  multipliers) had 25 violations after 15 iterations, where signoff-2 had 147: shorts and spacings between the bank's
+  multiplexer nets and to the rails, spread over the bank's middle, none at an entry gate, and 20 after 18 iterations,
+  when these figures were taken with the run still going. No detailed route of the committed flow has been made
 - core_clk meets its insertion limit (301.8 ps mean at SS on the extracted final database) but misses its skew limit:
-  101.8 ps with the 16 listed SRAM clock pins left out (69.8 ps after the tree with placement estimates). The regressor
-  bank's registers behind its clock gates and its lane registers arrive up to 55.5 ps after the mean, and lane 0's
-  registers 46.4 ps before it (`core_clk_skew` in the pending list)
-- four of the 16 listed SRAM clock offsets lie outside -50 +- 20 ps on the extracted tree: lane 2's accumulator write
-  and read clocks (-23.1 and -23.3 ps), the reference capture's upper macro (-26.6 ps) and the phase 3 feedback read
-  clock (-73.3 ps), each by about 3 ps. The tree stage places each pin's buffers until it is at most 60 ps early with
-  placement estimates, in steps of one buffer; every offset lies within 100 ps of the mean, and the slack of each
-  pin's paths is in `runs/offsets-signoff-2.rst` (`offset_match` in the pending list)
+  101.8 ps with the 16 listed SRAM clock pins of the old list left out (69.8 ps after the tree with placement
+  estimates), and 125.0 ps against the per-pin list, whose unlisted write clocks that tree built 50 ps early. The
+  regressor bank's registers behind its clock gates arrive up to 55.5 ps after the mean. With the entry gates at their
+  registers the skew after the tree and trim is 51.6 to 59.6 ps (cts-12, cts-13); no extracted figure exists for it
+  (`core_clk_skew` in the pending list)
+- the SRAM clock offsets are now a per-pin list (specification, Scheduled offsets; `runs/offsets-cts-11.rst`): the
+  four lane read clocks 85 ps early, the feedback read clocks of phases 1 to 3 75 to 85 ps late, each for the paths
+  it serves, and every other SRAM clock pin at its clock's mean. `scripts/clock_tree.py` fails an unlisted pin more
+  than 40 ps from the mean (`sram_clocks`). The tree stage builds each pin to its own target; in cts-14 lane 3's read
+  clock stays 4 ps outside its tolerance (-66.0 ps for -85 +- 15) on the fastest buffer, and the other 20 pins lie
+  inside. signoff-2's final database, built to the old shared -50 ps, matches none of the new offsets
+  (`offset_match` and `sram_clocks` in the pending list). `flow/scripts/offset_trim.tcl` moves drifted pins back on a
+  routed database (trim-1); no stage calls it yet
 - the four-state reset simulation of the final netlist (`scripts/reset_sim.py`) leaves cap_trigger, cap_phase and irq
   unknown when each pin is held for 8 cycles of its own clock from power-up (reset-1, `runs/reset-1.rst`). The core
   reset was released by reading its return synchronizers, which have no reset, before the apb_clk domain had carried
@@ -159,9 +172,6 @@ Open (the misses of signoff-2, each in `signoff/pending` with its figure):
   only the apb run of each reset alone, an extra bench, reaches them (bench-5)
 - the regressor bank's operand-step assertion fires when registers start random, before reset has acted; signoff's RTL
   runs start at zero, so no check fails on it
-- the clock tree stage prints each SRAM clock pin's arrival as measured before the last buffer of its fourth round,
-  so a pin that still needed that buffer shows earlier than it is built; the offset list is checked against the
-  built tree by `scripts/clock_tree.py`
 - the detailed route stage ends after 40 iterations whether or not the router has cleared every violation; what is
   left stands in `build/flow/5_2_route_drc.rpt` and is for signoff's routing and drc checks to show
 - hold buffers are counted by the names that repair gives them (`hold<N>`), so buffers added under other names would
