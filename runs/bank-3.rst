@@ -99,11 +99,13 @@ pin access               19 min       1 h 28 min   7 min
 10          195          5 min 15 s   15 min       579
 11          76           4 min 18 s   10 min       408
 15          25                                     147
+19          20           51 s         2 min        83
 =========== ============ ============ ============ ============
 
 The first pass's CPU time is the same as signoff-2's, and its violations are 12% fewer. From the third iteration on
-the count falls two to four times faster, and at the fifteenth 25 are left against 147. The run was still going when this
-record was written, with 20 violations after iteration 18. No entry gate stands in the violations any more. The
+the count falls two to four times faster, and at the fifteenth 25 are left against 147. We stopped the run in its
+twentieth iteration, with 20 violations left after the nineteenth (signoff-2: 83), to free its memory (peak 24.0 GB)
+for another run; it wrote no database. No entry gate stands in the violations any more. The
 report written at the fifteenth iteration holds 25: 14 shorts, 10 metal spacings and one cut spacing, 24 of them on
 the bank's nets and 14 against a rail, spread over (30 to 70, 80 to 150) um with no more than 5 in one 10 um tile.
 

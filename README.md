@@ -135,8 +135,8 @@ Open (the misses of signoff-2, each in `signoff/pending` with its figure):
   a copy for every group of about 8 of its registers, placed among them, and the blockage reaches the bank's lower
   edge (bank-3, `runs/bank-3.rst`). A detailed route with both (droute-6, on route-10's database with array
   multipliers) had 25 violations after 15 iterations, where signoff-2 had 147: shorts and spacings between the bank's
-  multiplexer nets and to the rails, spread over the bank's middle, none at an entry gate, and 20 after 18 iterations,
-  when these figures were taken with the run still going. No detailed route of the committed flow has been made
+  multiplexer nets and to the rails, spread over the bank's middle, none at an entry gate, and 20 after 19, when the
+  run was stopped to free its memory. No detailed route of the committed flow has been made
 - core_clk meets its insertion limit (301.8 ps mean at SS on the extracted final database) but misses its skew limit:
   101.8 ps with the 16 listed SRAM clock pins of the old list left out (69.8 ps after the tree with placement
   estimates), and 125.0 ps against the per-pin list, whose unlisted write clocks that tree built 50 ps early. The
