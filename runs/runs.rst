@@ -613,6 +613,17 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - 0
      - see droute-6
      -
+   * - droute-6
+     - as cts-12
+     - five bank select copies
+     - detailed route of route-10 on 12 threads: 64,124 violations in the first pass, 25 after 15 iterations, 20 after
+       19; stopped in the twentieth to free its memory (peak 24.0 GB), no database written
+     -
+     -
+     -
+     -
+     - 20 (stopped)
+     -
    * - route-11
      - as route-10 with reserves of 0.45 on M2 and 0.35 on M3 (not committed)
      - five bank select copies
