@@ -113,7 +113,10 @@ Open
 ----
 
 - The bank still holds every late violation. Its multiplexer logic is at 12 to 13 pins per um2; a lower density for
-  the bank, or the first level of its operand selection placed with the entries, is the next step.
+  the bank, or the first level of its operand selection placed with the entries, is the next step. place-12 (the
+  committed flow on synth-7's netlist with the blockage at 40% in place of 30%, not committed) put the bank's inner tiles at 10.8 to
+  12.1 pins per um2 and setup at placement at +1.3 ps, but the logic beside the bank rose to 18.9; it has not been
+  routed.
 
 - route-11 moved 114,000 of M2's demand and 84,000 of M3's up to M4 to M7, but its router took four times as long,
   repair added three times the buffers, and after the incremental routes of its repairs setup read -60.2 ps (the

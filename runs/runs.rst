@@ -723,6 +723,16 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - 0
      - not run
      - 20,921 (design area)
+   * - place-12
+     - 5d28309 with the bank's blockage at 40% (not committed), inputs of synth-7
+     - as synth-7
+     - placement: the bank's inner tiles at 10.8 to 12.1 pins per um2, the logic beside it up to 18.9; not routed
+     - +1.3
+     - 0.0
+     - -13.9 (SS, before repair)
+     -
+     - not run
+     -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
