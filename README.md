@@ -190,13 +190,15 @@ the three checks of the placed database then run together. Each part's output is
 go on when one fails, and `make ci` fails if any part did. `.ci/run` also puts a link to the Python interpreter ahead
 of the pyenv shim on PATH, because ORFS calls python3 about 70 times at each read of its Makefile.
 
-The flow sets the time. We ran `.ci/run` twice on a clean clone with an empty home folder, beside other runs that kept
-the load average at 21 and 26 on the 15 cores:
+The flow sets the time. We ran `.ci/run` on clean clones with an empty home folder, beside other runs that kept the
+load average at 21 and 26 on the 15 cores (ci-1, ci-2) and beside a detailed route on 12 threads and two flow runs
+(ci-3):
 
 | CI run | commit | whole run | function checks | synthesis | floorplan, grid, placement | placed checks |
 |---|---|---|---|---|---|---|
 | ci-1 | e642171 (function checks on 10 cores) | 35 min 49 s | 13 min 56 s | 20 min 18 s | 9 min 55 s | 5 min 32 s |
 | ci-2 | 265f4ed | 34 min 34 s | 13 min 58 s | 16 min 10 s | 12 min 2 s | 6 min 20 s |
+| ci-3 | 4e5ca2d (Booth synthesis) | 27 min 44 s | not measured | not measured | not measured | not measured |
 
 Synthesis was 4 minutes shorter in ci-2, and about 3 of them came from the interpreter link, which cut the time
 outside the tools from about 4 min 20 s to 1 min 10 s. The serial `make ci` had taken 39 to 44 minutes in earlier runs
