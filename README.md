@@ -191,8 +191,8 @@ go on when one fails, and `make ci` fails if any part did. `.ci/run` also puts a
 of the pyenv shim on PATH, because ORFS calls python3 about 70 times at each read of its Makefile.
 
 The flow sets the time. We ran `.ci/run` on clean clones with an empty home folder, beside other runs that kept the
-load average at 21 and 26 on the 15 cores (ci-1, ci-2), and beside a detailed route on 12 threads for its first 18 minutes
-(ci-3):
+load average at 21 and 26 on the 15 cores (ci-1, ci-2), and beside a detailed route on 12 threads for its first 18
+minutes (ci-3):
 
 | CI run | commit | whole run | function checks | synthesis | floorplan, grid, placement | placed checks |
 |---|---|---|---|---|---|---|
