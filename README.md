@@ -19,7 +19,9 @@ dense square in the west arm is the regressor bank. The placed design of run pla
 
 The whole signoff run is signoff-2: `make signoff` from a clean checkout of commit 7160ee8 with an empty build
 folder, every stage from synthesis to the GDS, the views, the whole signoff run and our own scripts
-(`runs/signoff-2.rst`). Later commits change the flow where the run table and the status below say so.
+(`runs/signoff-2.rst`). Later commits change the RTL (the reset hold), synthesis (Booth-encoded multipliers), the
+regressor bank's placement and clock gates, the SRAM clock offsets and the repair at global route. No whole pass has
+been made with them; the committed flow's latest figures are those of cts-14 and route-13 (`runs/runs.rst`).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
