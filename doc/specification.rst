@@ -587,10 +587,16 @@ with placement estimates: delay buffers in series while it is early, its tap mov
 on its own buffer, and then the size and Vt of the buffer next to the pin chosen to bring it nearest the target. Masters
 that leave the pin's slew above 60 ps at SS are not used, so that the pin keeps the 60 ps clock slew limit at TT. After
 routing, ``flow/scripts/offset_trim.tcl`` measures every pin again on the extracted wires, and for a pin outside its
-tolerance resizes or swaps the Vt of that last buffer, or adds or removes one delay buffer; the ECO stage legalizes and
-reroutes what it changes. ``scripts/clock_tree.py`` holds the built tree to the list: a listed pin outside its
+tolerance resizes or swaps the Vt of that last buffer, or adds or removes one delay buffer. It is written for the ECO
+stage, which does not call it yet. ``scripts/clock_tree.py`` holds the built tree to the list: a listed pin outside its
 tolerance, an offset more than 100 ps from the mean, and an SRAM clock pin that is neither listed nor within 40 ps of
 its clock's mean each fail it.
+
+Clock gates are copied before the tree is built, and every copy shares its gate's enable and test inputs. A unit gate
+with more than 320 registers gets one copy for each group of about 256 registers that lie together. The regressor
+bank's entry gates feed 32 registers each, which placement spreads over the bank's bit slices, because the read
+multiplexers pull bit k of every entry together. An entry gate whose registers span more than 40 um therefore gets
+one copy for each group of about 8, placed among them (bank-3).
 
 Units
 -----
