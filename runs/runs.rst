@@ -733,6 +733,17 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - not run
      -
+   * - droute-7
+     - as route-13, on 8 threads
+     - as synth-7
+     - detailed route of route-13, stopped at 10% of its first pass to keep memory for another detailed route; no
+       figures
+     -
+     -
+     -
+     -
+     - not reached
+     -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
