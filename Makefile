@@ -123,8 +123,8 @@ $(BUILD)/5_3_reroute_drc.rpt: $(BUILD)/5_3_reroute.odb
 # because extraction drops the router's patches from the database in memory, and each mode, because the shift
 # constraints replace the functional ones. Every session that changes cells makes the guides of the nets it changed,
 # and the detailed route reads them. The sessions that only read run beside another one. The database takes its
-# final name only once every step has passed. No run of the stage has reached its detailed route yet (eco-3), so the
-# final database is still made from the reroute stage's.
+# final name only once every step has passed. No run of the stage has passed its detailed route yet (eco-3: 18,164
+# violations after the first pass), so the final database is still made from the reroute stage's.
 ECO_CORES := 6
 eco_log = 5_4_eco_$(1)$(if $(2),_$(2))$(if $(3),_$(3)).log
 eco_session = cd $(BUILD) && $(STAGE_ENV) ECO_STEP=$(1) ECO_MODE=$(2) ECO_WHEN=$(3) openroad -no_init \

@@ -118,17 +118,27 @@ functional repair, first try (stopped)        27 min       6.7 GB
 functional figures and repair                 25 min 20 s  6.72 GB
 shift repair                                  8 min 5 s    6.75 GB
 spreading and guides                          1 min 46 s   2.08 GB
-detailed route                                not started
+detailed route (6 threads), first pass         18 min 19 s  20.5 GB
 ============================================= ============ ============
 
-The detailed route waits for the other block's detailed route to end and for 20 GB to be free.
+The detailed route then ran with the stage's own session. Its first pass over the 694 unrouted nets ended with 18,164
+violations (the reroute stage's first pass on 4 violations' nets had 263, reroute-1), spread over every layer from M2
+to M7 and mostly shorts and end-of-line keep-outs::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0   1213    105   1211     30   1319    108   1602     63   1325     83    582
+    eolKeepOut           0    744      0    872      0   1569      0   1253      0    869      0    252
+
+The router follows the detoured guides through tracks that the kept wires already hold, so the repaired nets meet
+them on the upper layers too. The second pass was running when this record was written, and it wrote no database.
 
 What failed or was not checked
 ------------------------------
 
-- The stage did not pass end to end: the detailed route, the closing extraction, the figures after and
-  ``5_4_eco.rpt`` are missing, so whether the router leaves a violation and whether the two shorts clear are not
-  known.
+- The stage did not pass end to end: the detailed route's first pass left 18,164 violations, and the closing
+  extraction, the figures after and ``5_4_eco.rpt`` are missing, so whether the router clears them and whether the two
+  shorts clear are not known. Guides made from the repaired nets' own pins, with the kept wires as obstacles rather
+  than as used capacity, are the next thing to try.
 - The guides of the repaired nets detour in the bank (above). The router's time and the repaired nets' slew after
   extraction may suffer from it. A guide made without the other nets' wires as capacity, or a guide bounded to the
   pins' box, has not been tried.

@@ -693,13 +693,13 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - as place-3
      - the ECO stage with guides from an incremental global route in each session that changes cells (598, 4 and 37
        nets rerouted, 694 nets left for the detailed route) and repair to the limits: 146 slew and capacitance
-       buffers, 11 resized cells, 175 hold buffers; stopped before the detailed route for lack of memory, no figures
-       after, not adopted
+       buffers, 11 resized cells, 175 hold buffers; the detailed route's first pass left 18,164 violations on M2 to M7
+       and the run ended in its second, no figures after, not adopted
      - -104.9 before
      - -2,700 before
      - -10.1 (FF) before, +4.1 estimated
      - guide overflow 1,141 (functional session)
-     - not reached
+     - 18,164 after the first pass
      -
    * - cts-14
      - 4e5ca2d flow on the placement of synth-7 (place-11)

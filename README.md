@@ -125,8 +125,8 @@ Open (the misses of signoff-2, each in `signoff/pending` with its figure):
 - the ECO stage (`make eco`) repairs slew, capacitance and hold against the extracted wires of the rerouted database
   in both modes at SS, TT and FF, and routes only what it changed. On signoff-3's database it cleared every slew and
   hold miss by the repair's own estimate, with 146 slew and capacitance buffers and 175 hold buffers (eco-3,
-  `runs/eco-3.rst`), but no run has reached its detailed route or its second extraction, and the incremental global
-  route gave 157 of the changed nets guides more than 20 um longer than their pins' box. The final database does not
+  `runs/eco-3.rst`), but the incremental global route gave 157 of the changed nets guides more than 20 um longer than
+  their pins' box, and the detailed route's first pass over the 694 changed nets left 18,164 violations on M2 to M7. The final database does not
   use it yet, and it does not repair setup or clock slew
 - detailed routing leaves four violations in the regressor bank after its 40-iteration bound: an M2 short between
   `_15414_` and the clock net `gen_bank[1].gen_entry[17].entry_clk`, an M3 short between `_19626_` and VDD, and two
@@ -225,7 +225,7 @@ stages took about 1 h 10 min up to detailed routing, the detailed route 4 h 36 m
 | `make cts` | clock trees, SRAM clock offsets, setup and hold repair |
 | `make route`, `make detail_route` | global route with repair, then fill and detailed routing |
 | `make reroute` | routes again the nets that detailed routing left in violation (`build/flow/5_3_reroute.odb`) |
-| `make eco` | slew, capacitance and hold repair in both modes at SS, TT and FF against the extracted wires of the rerouted database, guides for the changed nets alone from an incremental global route in each session that changes cells, then a detailed route bounded at 20 iterations (`build/flow/5_4_eco.odb`, figures before and after in `build/flow/5_4_eco.rpt`); it fails if the router leaves a violation. No run has reached its detailed route yet (eco-3), and the final database does not use it |
+| `make eco` | slew, capacitance and hold repair in both modes at SS, TT and FF against the extracted wires of the rerouted database, guides for the changed nets alone from an incremental global route in each session that changes cells, then a detailed route bounded at 20 iterations (`build/flow/5_4_eco.odb`, figures before and after in `build/flow/5_4_eco.rpt`); it fails if the router leaves a violation. No run has passed its detailed route yet (eco-3: 18,164 violations after its first pass), and the final database does not use it |
 | `make finish`, `make gds` | the final database, made from the reroute stage's, with its DEF, netlist and extracted timing report; the GDS |
 | `make views` | the hand-off views in `build/flow/views` (`doc/integration.rst`) |
 | `make image`, `make routed_image` | `runs/3_place.png` and `runs/6_final.png` |
