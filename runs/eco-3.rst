@@ -130,7 +130,7 @@ to M7 and mostly shorts and end-of-line keep-outs::
     eolKeepOut           0    744      0    872      0   1569      0   1253      0    869      0    252
 
 The router follows the detoured guides through tracks that the kept wires already hold, so the repaired nets meet
-them on the upper layers too. The second pass was running when this record was written, and it wrote no database.
+them on the upper layers too. We stopped the run in its second pass, and it wrote no database.
 
 What failed or was not checked
 ------------------------------
