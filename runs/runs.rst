@@ -744,6 +744,26 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - not reached
      -
+   * - signoff-4
+     - 483751d, clean checkout, 12 threads
+     - as synth-7
+     - whole make signoff in 2 h 37 min: SIGNOFF FAIL on stale pending rows; detailed route ends with no violation
+     - -117.1
+     - -1,575
+     - -7.4 (shift, SS)
+     - 0
+     - 0
+     - 16,740
+   * - eco-4
+     - 483751d, on signoff-4's build folder
+     - as synth-7
+     - ECO stage stopped in its detailed route (DRT-1231, a moved cell's pin without access point)
+     -
+     -
+     -
+     -
+     - not reached
+     -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
@@ -752,6 +772,6 @@ The records of the runs that decided something are ``synth-5.rst``, ``place-1.rs
 ``reset-1.rst``, ``cts-8.rst``, ``signoff-2.rst``, ``bank-2.rst``, ``cts-9.rst`` (cts-9, route-8 and
 route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``bench-3.rst``, ``bench-4.rst``,
 ``reset-2.rst``, ``bench-5.rst``, ``offsets-cts-11.rst`` (cts-11 and trim-1), ``bank-3.rst`` (place-9 to route-11),
-``synth-7.rst`` (synth-7 to route-12), ``eco-2.rst`` and ``eco-3.rst``. ``3_place.rst`` describes the placed database
+``synth-7.rst`` (synth-7 to route-12), ``eco-2.rst``, ``eco-3.rst`` and ``signoff-4.rst`` (signoff-4 and eco-4). ``3_place.rst`` describes the placed database
 of place-4, and ``offsets-route-2.rst``, ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list
 against those trees.

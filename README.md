@@ -54,7 +54,7 @@ been made with them; the committed flow's latest figures are those of cts-14 and
 | hand-off views | built | netlists, DEF, SPEF, LEF abstract, both SDCs and both single-corner timing models written; the abstract check passes | signoff-2 |
 | whole signoff run | SIGNOFF PASS | SIGNOFF FAIL with the pending list of signoff-1 (21 checks pass; ir failed only on a stale row); with the rewritten list, SIGNOFF OPEN on the same database: 23 checks pass, routing, lvs, slack, clocks and electrical open; signoff-3 after the reroute stage: SIGNOFF OPEN, the same five checks open | signoff-2, signoff-3 |
 
-The block is **not signed off**. Every miss of signoff-2 stands in `signoff/pending` with its figure and cause.
+The block is **not signed off**. signoff-4, a whole `make signoff` from a clean checkout of commit 483751d (2 h 37 min, `runs/signoff-4.rst`), routes with no violation and passes routing, LVS, clock slew, capacitance, functional hold, core_clk skew (74.5 ps) and the reset simulation; setup at SS (-117.1 ps, the bank's operand select on extracted wires), hold in the shift mode at SS (-7.4 ps), slew in the bank and one SRAM clock offset stay open in `signoff/pending`, and `runs/signoff.csv` holds its figures. The table below still gives signoff-2's figures where signoff-4 is not named. Every miss of signoff-2 stands in `signoff/pending` with its figure and cause.
 signoff-3 (`make signoff` at commit bf3430d in signoff-2's build folder, `runs/signoff-3.rst`) added the reroute
 stage after the same detailed route: the two M3 spacings are gone, the two shorts stay, every other figure is within a
 few tenths of a picosecond of signoff-2's, and its verdict is SIGNOFF OPEN with every miss under its pending row.
