@@ -691,27 +691,37 @@ interface note fixes:
 ============================================ =========================================================================
 mutant                                       why no test can catch it
 ============================================ =========================================================================
-sequencer ``count_full`` set by reset        The flags step the cycle counts only while ``busy`` or ``slot_run`` is
-(``rtl/lomond_sequencer.sv`` line 501)       high, and START, the only way into a fit, loads them again. Equivalent.
-residual ``valid_4`` set by reset            The stray valid reaches the estimate once after the reset, and the first
-(``rtl/lomond_residual.sv`` line 125)        term of the next slot loads the estimate again. A power update also
-                                             needs the last-term flag, which an internal core reset of five cycles or
-                                             more clears. Only an early release at power-up could end a core reset
-                                             sooner, and the reset hold of run reset-2 waits for the partners' pins
-                                             to avoid it. Equivalent once that release is ruled out.
-residual clock gate held open                The residual's gated registers are clocked in every cycle, and every value
-(``rtl/lomond_residual.sv`` line 42)         that reaches an output is still loaded under its own valid, start or
-                                             reset. Only power changes. This note gives no rule on when a gate is shut,
-                                             and the bench could not see a gated clock anyway. Equivalent in function.
-fb domain's synchronizer of ``core_rst_n``   The fb domain reads ``core_rst_n`` only while it is in reset itself, and
-on the falling edge of fb_clk                the core domain is then in reset too. Sampled on the falling edge, the
-(``u_fb_reset_sync.u_partner_sync``,         pin can end the fb reset one fb_clk cycle sooner. The writer is held by
-reported at ``rtl/lomond_clock_mux.sv``      the carried core reset, the sequencer arms no writer until ``TIMEOUT``
-line 10)                                     cycles after the core reset, and the carried fb reset only ends a running
-                                             fit. No fit can be running by then, because START must first cross from
-                                             apb_clk after the core reset has been carried there. The interface note
-                                             gives the end of a waiting reset only as a few cycles after the last pin.
-                                             Equivalent at the ports for pins that keep the pulse rules above.
+sequencer ``count_full`` set by reset        A flag enters a carry only ANDed with its count's step (``busy`` for
+(``rtl/lomond_sequencer.sv`` line 501)       FIT_CYCLES, ``slot_run`` for COMPUTE_CYCLES). The same reset clears
+                                             both, ``busy`` rises only after the START cycle and ``slot_run`` only
+                                             while ``busy`` is high, and that START cycle clears every flag. A set
+                                             flag never reaches a carry. Equivalent.
+residual ``valid_4`` set by reset            The stray valid reaches stage 5 in the first cycle after the core
+(``rtl/lomond_residual.sv`` line 125)        reset and loads the estimate once. The estimate is read only by the
+                                             squares, which start on ``valid_5`` with the last-term flag of stage 5.
+                                             The reset clears ``slot_cycle`` at its first edge, so the flag is 0
+                                             from the fifth edge on. A core reset that keeps the pulse rules lasts
+                                             far longer than five edges, because it ends only after apb_clk has
+                                             carried it and returned it (from power-up, after ``apb_rst_n`` has been
+                                             low for eight apb_clk cycles). The first term of the next slot loads
+                                             the estimate again. No port sees the stray valid, and the rule that no
+                                             port takes a transfer in reset is kept. Equivalent.
+residual clock gate held open                The gated registers are clocked in every cycle, and every value that
+(``rtl/lomond_residual.sv`` line 42)         reaches an output is still loaded under its own valid, start or reset.
+                                             Only power changes. The bench cannot count a gated clock, because
+                                             signoff's design check rejects a bench that reaches inside the design.
+                                             Equivalent in function.
+fb domain's synchronizer of ``core_rst_n``   The fb domain reads ``core_rst_n`` only while it is in reset itself,
+on the falling edge of fb_clk                and the core domain is then in reset too. Sampled on the falling edge,
+(``u_fb_reset_sync.u_partner_sync``,         the pin can end the fb reset on the second fb_clk edge after it rises
+reported at ``rtl/lomond_clock_mux.sv``      instead of the third. The fb reset reaches only the writer, which the
+line 10)                                     carried core reset also holds and which idles until an arm, and the
+                                             sequencer, which reads it only while ``busy`` is high. No arm comes for
+                                             ``TIMEOUT`` cycles after the core reset. A START must cross from
+                                             apb_clk after the core reset has been carried there, which takes
+                                             longer than three fb_clk cycles, so no fit is running. The interface
+                                             note gives the end of a waiting reset only as a few cycles after the
+                                             last pin. Equivalent at the ports for pins that keep the pulse rules.
 ============================================ =========================================================================
 
 For the last mutant, a copy of the RTL with it written in was compared with the RTL at every clock edge of 29 runs,
