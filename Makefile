@@ -306,3 +306,19 @@ reset_sim: $(BUILD)/6_final.v
 
 abstract_check: $(VIEWS)/lomond_dpdo.lef
 	openroad -python -no_init -exit scripts/check_floorplan.py -- $(FINAL) --only abstract --lef $<
+
+# INTEGRATION
+# The hand-off views read as a chip team reads them: the abstract and both timing models under a wrapper with the
+# interface's port budgets. The paths may point at another set of views, and INTEGRATION_DATABASE adds the block's own
+# port timing from its database.
+INTEGRATION_LEF ?= $(VIEWS)/lomond_dpdo.lef
+INTEGRATION_SLOW ?= $(VIEWS)/lomond_dpdo_slow.lib
+INTEGRATION_FAST ?= $(VIEWS)/lomond_dpdo_fast.lib
+INTEGRATION_DATABASE ?= $(FINAL)
+INTEGRATION_SPEF ?= $(VIEWS)/lomond_dpdo.spef
+
+.PHONY: integration_check
+integration_check:
+	python3 scripts/integration_check.py --lef $(INTEGRATION_LEF) --liberty-slow $(INTEGRATION_SLOW) \
+	  --liberty-fast $(INTEGRATION_FAST) --work $(CHECKS_OUT)/integration --database $(INTEGRATION_DATABASE) \
+	  --spef $(INTEGRATION_SPEF) --libraries $(BUILD)/libraries.tcl

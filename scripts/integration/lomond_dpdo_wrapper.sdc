@@ -1,0 +1,45 @@
+# The clocks stay ideal. The timer then subtracts the model's clock tree path from each arc, so every budget is
+# counted from the clock at the block's registers, as the interface gives it.
+
+# CLOCKS
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name fb_clk -period 4000 [get_ports fb_clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -setup 120 [get_clocks fb_clk]
+set_clock_uncertainty -setup 300 [get_clocks apb_clk]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# MODE
+set_case_analysis 0 [get_ports {test_mode scan_en scan_clk scan_in[*]}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# REFERENCE AND TRIGGER
+set_input_delay -clock core_clk -max 400 [get_ports {ref_valid ref_data[*]}]
+set_input_delay -clock core_clk -min 60 [get_ports {ref_valid ref_data[*]}]
+set_output_delay -clock core_clk -max 500 [get_ports {cap_trigger cap_phase[*]}]
+set_output_delay -clock core_clk -min 0 [get_ports {cap_trigger cap_phase[*]}]
+
+# FEEDBACK
+set_input_delay -clock fb_clk -max 1800 [get_ports {obs_valid obs_data[*]}]
+set_input_delay -clock fb_clk -min 200 [get_ports {obs_valid obs_data[*]}]
+
+# APB
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
+set apb_outputs [get_ports {apb_pready apb_prdata[*] apb_pslverr irq}]
+set_input_delay -clock apb_clk -max 4500 $apb_inputs
+set_input_delay -clock apb_clk -min 0 $apb_inputs
+set_output_delay -clock apb_clk -max 5000 $apb_outputs
+set_output_delay -clock apb_clk -min 0 $apb_outputs
+
+# RESETS
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock fb_clk 0 [get_ports fb_rst_n]
+set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
+# The reset pins are asynchronous, as in the block's own constraints.
+set_max_delay 800 -ignore_clock_latency -from [get_ports {core_rst_n fb_rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fb_rst_n apb_rst_n}]

@@ -1,0 +1,196 @@
+"""Reads the block's LEF abstract and Liberty models as a chip team would, through a wrapper, and reports port slack."""
+import argparse
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+PLATFORM = pathlib.Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+SESSION = ROOT / "scripts/integration/integration_check.tcl"
+CORNERS = {"slow": "SS", "fast": "FF"}
+KIT_LIBERTY = {"slow": "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz", "fast": "asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz"}
+CELL_LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+
+class CheckError(Exception):
+    pass
+
+
+def expand(name, high, low):
+    if high is None:
+        return [name]
+    high, low = int(high), int(low)
+    step = -1 if high >= low else 1
+    return [f"{name}[{index}]" for index in range(high, low + step, step)]
+
+
+# PORT LISTS
+def wrapper_ports(path, top):
+    text = path.read_text()
+    match = re.search(rf"module\s+{top}\s*\((.*?)\);", text, re.S)
+    if not match:
+        raise CheckError(f"{path.name}: no module {top}")
+    ports = set()
+    for direction, high, low, name in re.findall(r"(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)", match.group(1)):
+        ports.update(expand(name, high or None, low or None))
+    return ports
+
+
+def lef_ports(path, block):
+    text = path.read_text()
+    match = re.search(rf"^MACRO\s+{block}\b(.*?)^END\s+{block}\b", text, re.S | re.M)
+    if not match:
+        raise CheckError(f"{path.name}: no MACRO {block}")
+    ports = set()
+    for name, body, end in re.findall(r"^[ \t]*PIN[ \t]+(\S+)(.*?)^[ \t]*END[ \t]+(\S+)", match.group(1), re.S | re.M):
+        if end != name:
+            raise CheckError(f"{path.name}: PIN {name} ends as {end}")
+        if not re.search(r"USE\s+(POWER|GROUND)\b", body):
+            ports.add(name)
+    return ports
+
+
+def liberty_ports(path, block):
+    text = path.read_text()
+    match = re.search(rf"cell\s*\(\s*\"?{block}\"?\s*\)", text)
+    if not match:
+        raise CheckError(f"{path.name}: no cell {block}")
+    return set(re.findall(r"\bpin\s*\(\s*\"?([^\")\s]+)\"?\s*\)", text[match.end():]))
+
+
+def clock_tree_paths(path):
+    """Insertion delay of each clock pin in the model: the larger of rise and fall of max_clock_tree_path."""
+    text = path.read_text()
+    found = {}
+    for pin, body in re.findall(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\n    \}", text, re.S):
+        for arc in re.findall(r"timing_type\s*:\s*max_clock_tree_path\s*;(.*?)\n      \}", body, re.S):
+            values = [float(value) for value in re.findall(r"values\(\"([-\d.]+)\"\)", arc)]
+            if values:
+                found[pin] = max(values)
+    return found
+
+
+# TECHNOLOGY
+def chip_technology(work):
+    """The kit's technology LEF with the OVERLAP layer that the abstract needs, as the integration notes ask."""
+    source = PLATFORM / "lef/asap7_tech_1x_201209.lef"
+    text = source.read_text()
+    match = re.search(r"^LAYER\s", text, re.M)
+    if not match:
+        raise CheckError(f"{source}: no LAYER statement")
+    if not re.search(r"^[ \t]*TYPE\s+OVERLAP", text, re.M):
+        text = text[:match.start()] + "LAYER OVERLAP\n  TYPE OVERLAP ;\nEND OVERLAP\n\n" + text[match.start():]
+    path = work / "chip_tech.lef"
+    path.write_text(text)
+    return path
+
+
+def run_session(environment, log):
+    command = ["openroad", "-no_init", "-threads", "2", "-exit", str(SESSION)]
+    try:
+        result = subprocess.run(command, env={**os.environ, **environment}, capture_output=True, text=True,
+                                timeout=3600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise CheckError(f"openroad did not finish: {error}")
+    log.write_text(result.stdout + result.stderr)
+    for line in (result.stdout + result.stderr).splitlines():
+        if re.match(r"(READ|PORTS) FAIL|\[ERROR|Error", line):
+            raise CheckError(f"{log.name}: {line.strip()}")
+    if result.returncode:
+        raise CheckError(f"{log.name}: openroad exited {result.returncode}")
+    slacks = {}
+    for line in result.stdout.splitlines():
+        fields = line.split()
+        if fields[:1] == ["SLACK"]:
+            slacks[(fields[2], fields[3])] = (fields[4], fields[5])
+    if not slacks:
+        raise CheckError(f"{log.name}: no slack reported")
+    return slacks
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True, type=pathlib.Path)
+    parser.add_argument("--liberty-slow", required=True, type=pathlib.Path)
+    parser.add_argument("--liberty-fast", required=True, type=pathlib.Path)
+    parser.add_argument("--work", required=True, type=pathlib.Path)
+    parser.add_argument("--wrapper", type=pathlib.Path, default=ROOT / "scripts/integration/lomond_dpdo_wrapper.v")
+    parser.add_argument("--sdc", type=pathlib.Path, default=ROOT / "scripts/integration/lomond_dpdo_wrapper.sdc")
+    parser.add_argument("--top", default="lomond_dpdo_wrapper")
+    parser.add_argument("--block", default="lomond_dpdo")
+    parser.add_argument("--groups", default="", help="port groups as a Tcl list of name, direction and patterns")
+    parser.add_argument("--database", type=pathlib.Path, help="block database, for its own timing at the ports")
+    parser.add_argument("--spef", type=pathlib.Path, help="extracted parasitics of the database")
+    parser.add_argument("--libraries", type=pathlib.Path, help="libraries.tcl of the build")
+    parser.add_argument("--block-sdc", type=pathlib.Path, default=ROOT / "constraints/lomond_dpdo.func.sdc")
+    options = parser.parse_args()
+    options.work.mkdir(parents=True, exist_ok=True)
+    liberty = {"slow": options.liberty_slow, "fast": options.liberty_fast}
+
+    try:
+        for path in [options.lef, *liberty.values(), options.wrapper, options.sdc]:
+            if not path.is_file():
+                raise CheckError(f"{path}: no such file")
+
+        # PORTS
+        expected = wrapper_ports(options.wrapper, options.top)
+        views = {options.lef.name: lef_ports(options.lef, options.block)}
+        for corner, path in liberty.items():
+            views[path.name] = liberty_ports(path, options.block)
+        for name, ports in views.items():
+            missing = sorted(expected - ports)
+            # The timing model lists the supplies as plain inputs without arcs.
+            extra = sorted(ports - expected - {"VDD", "VSS"})
+            if missing or extra:
+                raise CheckError(f"{name}: ports missing {missing[:8]}, not in the wrapper {extra[:8]}")
+            print(f"ports {name}: {len(ports & expected)} match the wrapper")
+
+        # WRAPPER AT EACH CORNER
+        technology = chip_technology(options.work)
+        wrapper = {}
+        for corner in CORNERS:
+            environment = {
+                "CHECK_MODE": "wrapper", "CHECK_CORNERS": corner, "CHECK_TECH_LEF": str(technology),
+                "CHECK_CELL_LEFS": " ".join(str(PLATFORM / "lef" / name) for name in CELL_LEFS),
+                "CHECK_BLOCK_LEF": str(options.lef.resolve()),
+                "CHECK_CELL_LIBERTY": str(PLATFORM / "lib/NLDM" / KIT_LIBERTY[corner]),
+                "CHECK_BLOCK_LIBERTY": str(liberty[corner].resolve()), "CHECK_WRAPPER": str(options.wrapper.resolve()),
+                "CHECK_TOP": options.top, "CHECK_GROUPS": options.groups, "CHECK_SDC": str(options.sdc.resolve()), "PLATFORM_DIR": str(PLATFORM),
+            }
+            wrapper.update(run_session(environment, options.work / f"wrapper_{corner}.log"))
+
+        # BLOCK AT ITS OWN PORTS
+        block = {}
+        if options.database:
+            if not options.libraries or not options.libraries.is_file():
+                raise CheckError("the block's timing needs --libraries")
+            if not options.database.is_file():
+                raise CheckError(f"{options.database}: no such file")
+            environment = {
+                "CHECK_MODE": "block", "CHECK_CORNERS": "slow fast", "CHECK_DATABASE": str(options.database.resolve()),
+                "CHECK_SPEF": str(options.spef.resolve()) if options.spef else "",
+                "CHECK_LIBRARIES": str(options.libraries.resolve()), "CHECK_SDC": str(options.block_sdc.resolve()),
+                "PLATFORM_DIR": str(PLATFORM), "PROJECT_ROOT": str(ROOT),
+            }
+            block = run_session(environment, options.work / "block.log")
+    except CheckError as error:
+        print(f"integration_check: FAIL: {error}")
+        return 1
+
+    # REPORT
+    insertion = {corner: clock_tree_paths(path) for corner, path in liberty.items()}
+    for corner, pins in insertion.items():
+        figures = ", ".join(f"{pin} {value:.1f} ps" for pin, value in sorted(pins.items()))
+        print(f"model insertion {CORNERS[corner]}: {figures or 'none'}")
+    print(f"{'group':<10} {'corner':<6} {'wrapper setup':>14} {'wrapper hold':>13} {'block setup':>12} {'block hold':>11}")
+    for (corner, group), (setup, hold) in wrapper.items():
+        own_setup, own_hold = block.get((corner, group), ("-", "-"))
+        print(f"{group:<10} {CORNERS[corner]:<6} {setup:>14} {hold:>13} {own_setup:>12} {own_hold:>11}")
+    print("integration_check: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,5 @@
+create_clock -name clk -period 1000 [get_ports clk]
+set_input_delay -clock clk -max 400 [get_ports data_in*]
+set_input_delay -clock clk -min 60 [get_ports data_in*]
+set_output_delay -clock clk -max 500 [get_ports data_out]
+set_output_delay -clock clk -min 0 [get_ports data_out]

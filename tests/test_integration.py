@@ -1,0 +1,51 @@
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests/cases"
+
+
+def run_check(work, lef=CASES / "integration_tiny.lef", slow=CASES / "integration_tiny_slow.lib",
+              fast=CASES / "integration_tiny_fast.lib"):
+    command = [sys.executable, str(ROOT / "scripts/integration_check.py"), "--lef", str(lef), "--liberty-slow",
+               str(slow), "--liberty-fast", str(fast), "--work", str(work), "--wrapper",
+               str(CASES / "integration_tiny_wrapper.v"), "--sdc", str(CASES / "integration_tiny.sdc"), "--top",
+               "tiny_wrapper", "--block", "tiny_block", "--groups", "data in {data_in[*]} result out data_out"]
+    return subprocess.run(command, capture_output=True, text=True, timeout=300)
+
+
+def test_tiny_block_passes(tmp_path):
+    result = run_check(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "integration_check: PASS" in result.stdout
+    assert "data       SS              550.0" in result.stdout
+
+
+def test_port_missing_from_the_model(tmp_path):
+    text = (CASES / "integration_tiny_fast.lib").read_text()
+    start = text.index("    pin (data_out)")
+    broken = tmp_path / "tiny_fast.lib"
+    broken.write_text(text[:start] + "  }\n}\n")
+    result = run_check(tmp_path / "work", fast=broken)
+    assert result.returncode == 1
+    assert "ports missing ['data_out']" in result.stdout
+
+
+def test_model_that_does_not_read(tmp_path):
+    broken = tmp_path / "tiny_slow.lib"
+    broken.write_text((CASES / "integration_tiny_slow.lib").read_text().replace("timing_type : setup_rising;",
+                                                                                "timing_type : setup_later;"))
+    result = run_check(tmp_path / "work", slow=broken)
+    assert result.returncode == 1
+    assert "READ FAIL read_liberty" in result.stdout
+
+
+@pytest.mark.parametrize("missing", ["lef", "slow"])
+def test_missing_view(tmp_path, missing):
+    arguments = {missing: tmp_path / "absent"}
+    result = run_check(tmp_path / "work", **arguments)
+    assert result.returncode == 1
+    assert "no such file" in result.stdout
