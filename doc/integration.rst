@@ -3,73 +3,153 @@ Integration notes
 
 Lomond-DPDO is delivered as one flat hard block, ``lomond_dpdo``, for the transmit chain's partition of the radio chip.
 The chip carries two of them, each shared by four transmit chains. These notes give what the chip team needs to place,
-connect and time the block. The port list and the register map are in the interface document.
+power, clock, reset, test and time the block. The port list and the register map are in the interface document.
+
+Figures measured on a layout name their run. The release run is signoff-4 (commit 483751d). Its figures are not yet
+recorded, so every figure below still comes from signoff-2, the latest whole pass, or from a later run that is named,
+and will be replaced by signoff-4's.
 
 Outline and pins
 ----------------
 
-- The outline is an L. The transmit chain's interpolator takes the notch at the northeast corner, 40% of the bounding
-  box wide and 45% high, so the reference path to the block stays short.
-- The die and core are the L polygon itself. No row, pin, wire or obstruction of the block lies in the notch, and the
-  LEF abstract describes the L with an overlap polygon, so the interpolator can be placed and routed there.
-- The reference, trigger and core clock pins sit on the notch's inner edges, the feedback pins on the west edge, and
-  the APB, interrupt, scan and test pins on the south edge.
-- Signal routing uses M1 to M7. Supply pins are on M7.
+The die is an L: a bounding box of 220.32 x 220.32 um that loses a notch of 88.56 um wide by 99.36 um high at its
+northeast corner. The inner corner of the L stands at (131.76, 120.96) um from the die's lower left corner. The core is
+the same L inset 2.16 um. The transmit chain's interpolator takes the notch, so that the reference path stays short.
 
-Clocks and resets
------------------
+- No row, pin, wire or obstruction of the block lies in the notch. The abstract gives the L as an OVERLAP polygon and
+  cuts every obstruction back to the L, so the interpolator can be placed and routed in the notch.
+- The chip's technology LEF must define ``LAYER OVERLAP TYPE OVERLAP``. The kit's own technology LEF leaves it out,
+  and OpenROAD then drops the rest of the abstract's obstructions (integration-1).
+- Signal routing inside the block uses M1 to M7, and the abstract obstructs M1 to M7 over the L. M8 and above are free
+  over the whole block.
 
-============ ========= ===============================================================================
-clock        period    note
-============ ========= ===============================================================================
-core_clk     1.0 ns    the reference and ``cap_trigger`` are synchronous to it
-fb_clk       4.0 ns    asynchronous to core_clk
-apb_clk      10.0 ns   asynchronous to both
-scan_clk     10.0 ns   shift only; selected for every register when ``test_mode`` is 1
-============ ========= ===============================================================================
+============================================ ========================================= ======
+pins                                         edge                                      layer
+============================================ ========================================= ======
+``ref_valid``, ``ref_data``                  notch, vertical inner edge (x = 131.76)   M4
+``core_clk``, ``core_rst_n``,                notch, horizontal inner edge (y = 120.96) M5
+``cap_trigger``, ``cap_phase``
+``fb_clk``, ``fb_rst_n``, ``obs_valid``,     west, beside the capture macros           M6
+``obs_data``
+``scan_clk``, ``test_mode``, ``scan_en``,    south, 10% to 25% of the edge             M5
+``scan_in``, ``scan_out``
+APB and ``irq``                              south, 25% to 60% of the edge             M5
+``VDD``, ``VSS``                             the M7 straps over the whole L            M7
+============================================ ========================================= ======
 
-- The port budgets of the interface are counted from the mean clock arrival at the block's registers.
-- The three resets are asynchronous at the pins and synchronized inside. Each must be held low for at least three
-  cycles of its own clock. A reset of one domain alone ends a running fit, as the interface document gives.
-- At power-up, hold each reset low for at least eight cycles of its own clock, with every clock running. The resets
-  may then be released in any order and at any time, because a domain in reset also waits for the pins of the domains
-  that it shares a handshake with (the core domain for ``fb_rst_n`` and ``apb_rst_n``, the other two for
-  ``core_rst_n``). A reset pin held low therefore keeps an overlapping reset of a partner domain in force until it is
-  released.
-- A second pulse of the same reset pin should start no earlier than two cycles of each partner's clock after the
-  domain has left the first reset, since the partner's copy of the first may still be high (specification, Resets
-  and errors).
-- ``test_mode`` is static. It must be 0 in functional operation and 1 for scan shift.
+The feedback pins sit between the block's M6 straps, three to a 5.4 um strap period, so each leaves on a clear track.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at the kit's 0.7 V. Its grid has rails on M1 and M2, straps on M5 and M6
+at a pitch of 5.4 um, and straps on M7 at a pitch of 10.8 um (0.544 um wide, from 2.16 um above the die's lower edge).
+The supply pins are the M7 straps themselves. The chip's straps must run on M8 across the M7 straps and connect to
+them by vias along their length over the whole L; a connection at the edge only would leave the block's centre fed
+through M7.
+
+Static IR drop adds across the levels. signoff-2 measured 1.70% on VDD (11.9 mV) and 1.60% on VSS (11.2 mV) inside
+the block, both worst at the coefficient macro, with the macros' estimated power. Of the 2% limit per rail, the chip's
+grid therefore has 0.30% (2.1 mV) on VDD and 0.40% (2.8 mV) on VSS between its bumps and the block's M7 pins at the
+block's workload current. The SRAM models carry no power, so these drops rest on the estimates of 2.0 mW for each
+two-port 128x64 macro, 2.5 mW for each 256x64 and 0.6 mW for the 64x28.
+
+Clocks
+------
+
+============ ======== ====================== ====================== ====================================
+clock        period   mean insertion at SS   mean insertion at FF   note
+============ ======== ====================== ====================== ====================================
+core_clk     1.0 ns   301.8 ps               191.2 ps               the reference and ``cap_trigger``
+fb_clk       4.0 ns   179.4 ps               not recorded           asynchronous to core_clk
+apb_clk      10.0 ns  160.4 ps               not recorded           asynchronous to both
+scan_clk     10.0 ns  as built               as built               shift only, every register
+============ ======== ====================== ====================== ====================================
+
+Insertion is the mean arrival at the block's registers, measured from the clock pin on the extracted final database
+of signoff-2 (``scripts/clock_tree.py``). The port budgets count from that mean arrival. The chip must therefore
+clock the registers that drive and take the block's ports at the same latency: the chip's clock at those registers
+must arrive one mean insertion later than at the block's clock pin. The timing models carry the insertion as their
+clock tree path, and a timer with ideal clocks subtracts it from each arc (integration-1).
+
+core_clk has scheduled offsets at seven SRAM clock pins, each within 100 ps of the mean and held to 15 ps either side
+(``constraints/lomond_dpdo.offsets.csv``):
+
+- the four lanes' accumulator read clocks at -85 ps, for the read-and-add path
+- the feedback capture read clocks of phases 1, 2 and 3 at +75, +85 and +75 ps, for the read enable
+
+The offsets are inside the block and change nothing at the ports, whose registers stay at the mean. signoff-2's tree
+was built to an earlier list and matches none of the seven; cts-14 builds 20 of the 21 SRAM clock pins inside their
+tolerance with placement estimates.
+
+In scan shift, ``test_mode`` selects scan_clk at every clock mux. Buffer chains on the scan_clk inputs of the fb_clk
+and apb_clk muxes bring those domains to the core_clk registers' mean under scan_clk (439.7 ps at SS at the clock
+tree stage of signoff-2, with placement estimates), so the chip need balance scan_clk against nothing else.
+
+Resets
+------
+
+The three reset pins are asynchronous, active low, and synchronized inside.
+
+- At power-up, hold each pin low for at least eight cycles of its own clock with every clock running. The pins may
+  then be released in any order, because a domain in reset also waits for its partners' pins: the core domain for
+  ``fb_rst_n`` and ``apb_rst_n``, the fb and apb domains for ``core_rst_n``.
+- A later pulse must last at least three cycles of its own clock. A second pulse of the same pin should start no
+  earlier than two cycles of each partner's clock after its domain left the first reset (reset-2).
+- A reset of one domain alone ends a running fit, with FB_RESET or APB_RESET in STATUS.ERROR, or with
+  RESET_STATUS.CORE_RESET for the core.
+
+========== =================================================== =================================================
+reset      at the ports while the domain is in reset          first cycle after it
+========== =================================================== =================================================
+core       ``cap_trigger``, ``cap_phase`` low; reference words an APB access to a core resource returns
+           dropped; a core access returns ``apb_pslverr``     ``apb_pslverr`` or is performed on reset values;
+           and reads zero; ``irq`` only for CORE_RESET         every access is performed once CORE_IN_RESET is 0
+fb         feedback words dropped; APB not affected            the writer is idle and takes the next arm
+apb        ``apb_pready``, ``apb_pslverr``, ``apb_prdata``     an access held through the reset is accepted once
+           and ``irq`` low; no access accepted                 the domain has left reset; RESET_STATUS reads 0
+========== =================================================== =================================================
+
+From power-up no output of a domain is defined until its internal reset has risen, three cycles of its clock after
+power-up. The four-state simulation of signoff-2's final netlist still left ``cap_trigger``, ``cap_phase`` and
+``irq`` unknown after the power-up sequence with each pin held eight cycles of its own clock; the reset controller of
+reset-2 passes both sequences on its synthesized netlist, and signoff-4 is the first final netlist of it.
+
+Scan
+----
+
+There are 16 chains, balanced within each domain: 14 on core_clk registers (721 flops in chains 0 to 6 and 720 in
+chains 7 to 13), one of 82 on fb_clk and one of 104 on apb_clk (place-5; later RTL changes the counts by a few flops).
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and each chain inverts, because the scan flops have only an
+inverted output. The shift simulation of signoff-2's final netlist passed all 16 chains in 785 cycles.
+
+- ``test_mode`` is static: 0 in functional operation, 1 for the whole of a test. The chip must drive it from a test
+  controller register or pin and never from logic that toggles in function.
+- ``scan_en`` enables shift and must be 0 in functional operation. It is a data port on scan_clk in test.
+- ``scan_out`` is held low while ``test_mode`` is 0.
+- Every scan port is buffered at the pin.
 
 Timing at the ports
 -------------------
 
-=================================== =================== ==================
+=================================== =================== ==========================================
 ports                               clock               budget
-=================================== =================== ==================
+=================================== =================== ==========================================
 ``ref_valid``, ``ref_data``         core_clk            valid 400 ps after the clock, held 60 ps
 ``cap_trigger``, ``cap_phase``      core_clk            500 ps output delay
 ``obs_valid``, ``obs_data``         fb_clk              valid 1.8 ns after the clock, held 0.2 ns
 APB inputs                          apb_clk             4.5 ns input delay
 APB outputs and ``irq``             apb_clk             5.0 ns output delay
+reset pins                          own clock           800 ps, asynchronous, no hold check
 every data port in scan shift       scan_clk            4.0 ns in and out
-=================================== =================== ==================
+=================================== =================== ==========================================
 
-Every input is modeled as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF.
+Every input is modeled as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. signoff-2's port
+skew check passed in every mode and corner.
 
-Power
------
-
-The block has one supply pair, VDD and VSS. The SRAM models carry no power, so the block's power figures use estimates
-for them: 2.0 mW for each two-port 128x64 macro, 2.5 mW for each 256x64 and 0.6 mW for the 64x28. Static IR drop stays
-within 2% of the supply inside the block; the chip's grid adds its own share on top.
-
-Scan
-----
-
-There are 16 chains: 14 on core_clk registers, one on fb_clk and one on apb_clk, balanced within each domain. Scan
-flops have only an inverted output, so each chain inverts between ``scan_in`` and ``scan_out``. ``scan_en`` enables
-shift. ``scan_out`` is held low in functional mode.
+``make integration_check`` reads the abstract and the timing models through a port-for-port wrapper with these budgets
+(``scripts/integration/``) and prints the setup and hold slack of each port group at SS and FF beside the block's own.
+It ran once, on views of signoff-4's placed database (integration-1), so no release slack is given here yet.
 
 Hand-off views
 --------------
@@ -81,7 +161,7 @@ file                           contents
 ============================== ==============================================================================
 ``lomond_dpdo.gds``            the stream of the final layout (``build/flow/6_final.gds``); the SRAM models have
                                no layout of their own, so their cells are left empty
-``lomond_dpdo.lef``            the abstract: the L as an overlap polygon, pins on its boundary, obstructions cut
+``lomond_dpdo.lef``            the abstract: the L as an OVERLAP polygon, pins on its boundary, obstructions cut
                                back to the L on M1 to M7, none in the notch
 ``lomond_dpdo.v``              the netlist without taps, fillers and decaps
 ``lomond_dpdo.pg.v``           the netlist with supply pins and every cell, for LVS
@@ -90,11 +170,30 @@ file                           contents
                                serves the slow and the fast corner
 ``lomond_dpdo.func.sdc``       the functional constraints as read on the final layout, port delays resolved
 ``lomond_dpdo.shift.sdc``      the same for scan shift
-``lomond_dpdo_slow.lib``,      timing models at SS and FF, each written with only its corner loaded, from
-``lomond_dpdo_fast.lib``       constraints without input drivers; functional mode only
-``lomond_dpdo.offsets.csv``    the scheduled core_clk offsets (``constraints/``), with the slack of their paths
-                               written by ``make clock_tree``
+``lomond_dpdo_slow.lib``,      timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written with only
+``lomond_dpdo_fast.lib``       its corner loaded, functional mode only; they list VDD and VSS as inputs
+                               without arcs
+``lomond_dpdo.offsets.csv``    the scheduled core_clk offsets, with the slack of their paths
 ============================== ==============================================================================
 
-The chip's technology LEF must define ``LAYER OVERLAP TYPE OVERLAP``. The kit's own technology LEF leaves it out, and
-a reader that meets an unknown layer there drops the outline.
+The SRAM models are typical only and carry a 10% derate at every corner. Every arc of the timing models that passes
+through a macro, and every power and IR figure, is therefore an estimate. There is no TT model and no scan-mode
+model.
+
+Figures at release
+------------------
+
+======================== ================================================================ ============
+figure                   value                                                            run
+======================== ================================================================ ============
+power, bench workload    103.7 mW at 1.0 GHz (macros 74.1 mW, estimated; clock 7.4 mW;    signoff-2
+                         leakage 2.1 mW)
+static IR drop           VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), limit 2% per rail       signoff-2
+hold-buffer share        2.04% of cell area (4,753 buffers), limit 10%                    signoff-2
+SLVT share               28.34% of cells (37,446 of 132,134), limit 35%                   signoff-2
+utilization of the L     52.0% at the floorplan, 55.43% final                             signoff-2
+throughput               109.11 cycles per feedback sample at four lanes; 112,082 cycles  signoff-2,
+                         for a four-phase fit (112,154 with the reset hold of reset-2)    bench-5
+======================== ================================================================ ============
+
+Every value here will be replaced by signoff-4's once its record is written.
