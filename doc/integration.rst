@@ -99,16 +99,16 @@ The three reset pins are asynchronous, active low, and synchronized inside.
 - A reset of one domain alone ends a running fit, with FB_RESET or APB_RESET in STATUS.ERROR, or with
   RESET_STATUS.CORE_RESET for the core.
 
-========== =================================================== =================================================
-reset      at the ports while the domain is in reset          first cycle after it
-========== =================================================== =================================================
-core       ``cap_trigger``, ``cap_phase`` low; reference words an APB access to a core resource returns
-           dropped; a core access returns ``apb_pslverr``     ``apb_pslverr`` or is performed on reset values;
-           and reads zero; ``irq`` only for CORE_RESET         every access is performed once CORE_IN_RESET is 0
-fb         feedback words dropped; APB not affected            the writer is idle and takes the next arm
-apb        ``apb_pready``, ``apb_pslverr``, ``apb_prdata``     an access held through the reset is accepted once
-           and ``irq`` low; no access accepted                 the domain has left reset; RESET_STATUS reads 0
-========== =================================================== =================================================
+========== ===================================================== ==================================================
+reset      at the ports while the domain is in reset             first cycle after it
+========== ===================================================== ==================================================
+core       ``cap_trigger``, ``cap_phase`` low; reference words   an APB access to a core resource returns
+           dropped; a core access returns ``apb_pslverr``        ``apb_pslverr`` or is performed on reset values;
+           and reads zero; ``irq`` only for CORE_RESET           every access is performed once CORE_IN_RESET is 0
+fb         feedback words dropped; APB not affected              the writer is idle and takes the next arm
+apb        ``apb_pready``, ``apb_pslverr``, ``apb_prdata``       an access held through the reset is accepted once
+           and ``irq`` low; no access accepted                   the domain has left reset; RESET_STATUS reads 0
+========== ===================================================== ==================================================
 
 From power-up no output of a domain is defined until its internal reset has risen, three cycles of its clock after
 power-up. The four-state simulation of signoff-2's final netlist still left ``cap_trigger``, ``cap_phase`` and

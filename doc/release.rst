@@ -12,8 +12,9 @@ Contents
 - The flow of the same commit: ORFS synthesis, then the project's own floorplan, power grid, placement with scan,
   clock tree with the offset list, global and detailed routing, the reroute, the final database, the GDS and the views.
   The ECO stage is in the flow but does not feed the final database.
-- Run: signoff-4, ``make signoff`` from a clean checkout of 483751d with an empty build folder. Verdict: to be
-  recorded.
+- Run: signoff-4, ``make signoff`` from a clean checkout of 483751d with an empty build folder. Verdict: SIGNOFF FAIL on
+  pending rows that no longer failed; the misses left are in ``signoff/pending`` (``runs/signoff-4.rst``). Release 1.0
+  is not signed off.
 
 Hand-off views
 --------------
