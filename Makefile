@@ -178,13 +178,13 @@ view_def_inputs := flow/scripts/views.tcl $(BUILD)/6_final.odb
 view_spef_inputs := flow/scripts/views.tcl $(BUILD)/6_final.odb
 view_lef_inputs := flow/scripts/views.tcl $(BUILD)/6_final.odb
 view_sdc_inputs := flow/scripts/views.tcl $(BUILD)/6_final.odb $(BUILD)/libraries.tcl $(SDC) $(VIEWS)/lomond_dpdo.spef
-view_liberty_inputs := flow/scripts/views.tcl $(BUILD)/6_final.odb $(BUILD)/libraries.tcl \
-  constraints/lomond_dpdo.func.sdc $(VIEWS)/lomond_dpdo.spef
+view_liberty_inputs := flow/scripts/views.tcl $(BUILD)/6_final.odb $(BUILD)/libraries.tcl $(SDC) $(VIEWS)/lomond_dpdo.spef
 
 $(BUILD)/view_netlist.stamp $(BUILD)/view_def.stamp $(BUILD)/view_spef.stamp $(BUILD)/view_lef.stamp: $(BUILD)/6_final.odb
 $(BUILD)/view_sdc.stamp $(BUILD)/view_liberty.stamp: $(BUILD)/6_final.odb $(VIEWS)/lomond_dpdo.spef
 
-views: $(addprefix $(VIEWS)/lomond_dpdo,.v .pg.v .def .spef .lef .func.sdc .shift.sdc _slow.lib _fast.lib)
+VIEW_MODELS := slow fast shift_slow shift_fast
+views: $(addprefix $(VIEWS)/lomond_dpdo,.v .pg.v .def .spef .lef .func.sdc .shift.sdc $(VIEW_MODELS:%=_%.lib))
 
 $(VIEWS)/lomond_dpdo.v: $(BUILD)/view_netlist.stamp
 	cd $(BUILD) && $(STAGE_ENV) VIEW=netlist $(OPENROAD) $(VIEW_SCRIPT) 2>&1 | tee views_netlist.log; test $${PIPESTATUS[0]} -eq 0
@@ -205,9 +205,10 @@ $(VIEWS)/lomond_dpdo.%.sdc: $(BUILD)/view_sdc.stamp
 	cd $(BUILD) && $(STAGE_ENV) VIEW=sdc VIEW_MODE=$* $(OPENROAD) $(VIEW_SCRIPT) 2>&1 | tee views_sdc_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# One session for each corner, which alone is loaded.
+# One session for each corner, which alone is loaded, and mode (lomond_dpdo_slow is functional, lomond_dpdo_shift_slow
+# scan shift).
 $(VIEWS)/lomond_dpdo_%.lib: $(BUILD)/view_liberty.stamp
-	cd $(BUILD) && $(STAGE_ENV) VIEW=liberty VIEW_CORNER=$* $(OPENROAD) $(VIEW_SCRIPT) 2>&1 | tee views_liberty_$*.log; \
+	cd $(BUILD) && $(STAGE_ENV) VIEW=liberty VIEW_MODEL=$* $(OPENROAD) $(VIEW_SCRIPT) 2>&1 | tee views_liberty_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # PICTURES
@@ -274,7 +275,7 @@ ci_placed:
 	$(MAKE) --no-print-directory -k -j 3 -O early floorplan_check scan_sim
 
 # SIGNOFF
-# Every result from a clean checkout to GDS and the hand-off views, then the whole signoff run and our own scripts on
+# Every result from a clean checkout to GDS and the hand-off folder, then the whole signoff run and our own scripts on
 # the final database. It runs outside CI. Every check runs even when an earlier one fails, and the target fails if any
 # did.
 OFFSETS := constraints/lomond_dpdo.offsets.csv
@@ -283,6 +284,7 @@ CHECKS_OUT := $(BUILD)/checks
 
 signoff: $(BUILD)/6_final.gds views
 	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory -k final_checks || status=1; \
 	exit $$status
@@ -306,3 +308,32 @@ reset_sim: $(BUILD)/6_final.v
 
 abstract_check: $(VIEWS)/lomond_dpdo.lef
 	openroad -python -no_init -exit scripts/check_floorplan.py -- $(FINAL) --only abstract --lef $<
+
+# HAND-OFF
+# The folder that chip integration takes (build/flow/handoff), with a manifest naming the commit and the run (make
+# handoff RUN=signoff-5). The offset list goes with the core_clk mean latency that its offsets refer to, measured by
+# the clock tree check on the final database. That check also judges the offsets against the built tree, and its
+# verdict goes into the manifest. Only its exit status 2, a measurement that did not run, stops the hand-off.
+RUN ?= unnamed
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := $(addprefix $(VIEWS)/lomond_dpdo,.v .pg.v .spef .lef .func.sdc .shift.sdc $(VIEW_MODELS:%=_%.lib))
+LATENCY := $(CHECKS_OUT)/clock_latency.csv
+
+.PHONY: handoff handoff_commit
+
+handoff: $(BUILD)/6_final.gds $(HANDOFF_VIEWS) $(LATENCY) abstract_check
+	python3 scripts/handoff.py assemble --build $(BUILD) --out $(HANDOFF) --latency $(LATENCY) \
+	  --clock-tree-verdict "$$(tail -1 $(CHECKS_OUT)/clock_latency.txt)" --run '$(RUN)'
+
+$(LATENCY): $(FINAL) $(BUILD)/6_final.spef $(OFFSETS) scripts/clock_tree.py scripts/clock_tree.tcl
+	@mkdir -p $(CHECKS_OUT)
+	rm -f $@
+	python3 scripts/clock_tree.py $(FINAL) --offsets $(OFFSETS) --libraries $(BUILD)/libraries.tcl \
+	  --spef-slow $(BUILD)/6_final.spef --spef-fast $(BUILD)/6_final.spef --latency $@.new \
+	  --log $(CHECKS_OUT)/clock_latency.log > $(CHECKS_OUT)/clock_latency.txt; \
+	  status=$$?; tail -1 $(CHECKS_OUT)/clock_latency.txt; test $$status -le 1 && mv $@.new $@
+
+# The text views that integration reads are committed under handoff/, and signoff compares them with the rebuilt
+# ones.
+handoff_commit: handoff
+	python3 scripts/handoff.py commit --out $(HANDOFF)

@@ -972,6 +972,29 @@ def check_abstract(design, report, _root, lef):
     elif boxes and (union_area(boxes) != die.area() or any(overlaps(box, die.notch()) for box in boxes)):
         problems.append("the OVERLAP rectangles do not make the die L")
 
+    # The top level must route nothing over the block on any layer that the block routes on.
+    covered = {(layer or "").upper() for layer, _, _ in obstructions}
+    for layer in SIGNAL_LAYERS:
+        if layer.upper() not in covered:
+            problems.append(f"no obstruction on {layer}")
+
+    # Each port of the database is a pin of the abstract, on the same layer and with the same shape.
+    for bterm in sorted(design.block.getBTerms(), key=lambda item: item.getName()):
+        pin_name = bterm.getName()
+        if pin_name not in pins:
+            problems.append(f"pin {pin_name} is missing")
+            continue
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        shapes = {(layer, placed(points)) for layer, _, points in pins[pin_name]["shapes"]}
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer().getName()
+                wanted = (layer, (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                if wanted not in shapes:
+                    layers = "/".join(sorted({layer for layer, _ in shapes})) or "no layer"
+                    problems.append(f"pin {pin_name} is on {layers} in the abstract, not as placed on {layer}")
+
     off = 0
     for pin_name, pin in sorted(pins.items()):
         for layer, _, points in pin["shapes"]:

@@ -357,6 +357,20 @@ def write_report(path, rows, database, parasitics):
     path.write_text("\n".join(lines) + "\n")
 
 
+def write_latency(path, measurement, database):
+    lines = [f"# Mean register latency of each clock in ps, midway between early and late, measured by",
+             f"# scripts/clock_tree.py on {database.name} with {measurement.parasitics} parasitics.",
+             "clock,corner,registers,mean_ps"]
+    for clock in sorted(measurement.arrivals):
+        for corner, label in CORNERS.items():
+            mean = measurement.register_mean(clock, corner)
+            if mean is None:
+                continue
+            registers = sum(1 for pin in measurement.arrivals[clock].get(corner, {}) if pin not in measurement.srams)
+            lines.append(f"{clock},{label},{registers},{mean:.1f}")
+    path.write_text("\n".join(lines) + "\n")
+
+
 def main(arguments):
     parser = argparse.ArgumentParser(prog="clock_tree.py")
     parser.add_argument("database", nargs="?", default=str(ROOT / "build/flow/4_cts.odb"))
@@ -372,6 +386,7 @@ def main(arguments):
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--log", help="file for the openroad output")
+    parser.add_argument("--latency", help="CSV of each clock's mean register latency at each corner")
     options = parser.parse_args(arguments)
 
     if (options.spef_slow is None) != (options.spef_fast is None):
@@ -403,6 +418,10 @@ def main(arguments):
         print("\n".join(output.splitlines()[-30:]))
         return 2
     print(f"clock_tree: {measurement.parasitics} parasitics, arrivals midway between early and late at each sink")
+
+    if options.latency:
+        write_latency(pathlib.Path(options.latency), measurement, database)
+        print(f"clock_tree: mean latencies written to {options.latency}")
 
     report = Report()
     offset_pins = {}

@@ -39,6 +39,9 @@ def test_abstract_of_the_l_passes(database):
     ("abstract_pin_off_boundary.lef", "pin irq on M5 lies off the L boundary"),
     ("abstract_no_overlap.lef", "no OVERLAP shape"),
     ("abstract_box_overlap.lef", "the OVERLAP polygon is not the die L"),
+    ("abstract_no_m3_obstruction.lef", "no obstruction on M3"),
+    ("abstract_pin_wrong_layer.lef", "pin fb_clk is on M4 in the abstract, not as placed on M5"),
+    ("abstract_pin_missing.lef", "pin scan_en is missing"),
 ])
 def test_abstract_rule_broken(database, case, reason):
     result, verdict = check_abstract(database, CASES / case)

@@ -93,15 +93,33 @@ switch $view {
     set mode $::env(VIEW_MODE)
     read_libraries {slow fast}
     read_timing {slow fast} $project_root/constraints/$design.$mode.sdc
-    write_sdc -no_timestamp $views_dir/$design.$mode.sdc
+    set written $build_dir/views_sdc_$mode.sdc
+    write_sdc -no_timestamp $written
+    set file [open $written]
+    set text [read $file]
+    close $file
+    set file [open $views_dir/$design.$mode.sdc w]
+    puts $file "# Written by flow/scripts/views.tcl from the final database and constraints/$design.$mode.sdc."
+    puts -nonewline $file $text
+    close $file
+    file delete $written
   }
 
   liberty {
     # TIMING MODEL
-    # One corner is loaded, because with both loaded the fast model took the slow clock-to-output delays. The functional
-    # constraints are read without set_driving_cell, because the model would count the driver into every arc.
-    set corner $::env(VIEW_CORNER)
-    set source $project_root/constraints/$design.func.sdc
+    # One model for each corner and mode (lomond_dpdo_slow, lomond_dpdo_shift_fast), each with only its corner loaded,
+    # because with both loaded the fast model took the slow clock-to-output delays. Each mode needs a model of its own,
+    # because the model holds the arcs of one set of case settings only: in functional mode test_mode and scan_clk are
+    # held at 0, in scan shift scan_clk clocks every register. The constraints are read without set_driving_cell,
+    # because the model would count the driver into every arc.
+    set model $::env(VIEW_MODEL)
+    if {![regexp {^(?:(shift)_)?(slow|fast)$} $model -> mode corner]} {
+      error "views: unknown timing model $model"
+    }
+    if {$mode eq ""} {
+      set mode func
+    }
+    set source $project_root/constraints/$design.$mode.sdc
     set file [open $source]
     set lines [split [read $file] "\n"]
     close $file
@@ -112,14 +130,48 @@ switch $view {
     if {[string match *set_driving_cell* [join $kept "\n"]]} {
       error "views: $source sets a driving cell in a form that cannot be left out"
     }
-    set model_sdc $build_dir/views_liberty_$corner.sdc
+    set model_sdc $build_dir/views_liberty_$model.sdc
     set file [open $model_sdc w]
     puts -nonewline $file [join $kept "\n"]
     close $file
 
     read_libraries [list $corner]
     read_timing [list $corner] $model_sdc
-    write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+    set raw $build_dir/views_liberty_$model.lib
+    write_timing_model -library_name ${design}_$model -cell_name $design $raw
+
+    # AREA AND LEAKAGE
+    # The tool writes the standard-cell area without a closing semicolon and no leakage. The area is replaced by that
+    # of the L outline, which is what the block takes at the top level. The leakage is the timer's at this corner with
+    # the mode's case settings. The SRAM models carry no power, so it leaves the macros out.
+    set polygon [[$block getDieAreaPolygon] getPoints]
+    set points {}
+    for {set i 0} {$i < [$polygon size]} {incr i} {
+      lappend points [$polygon get $i]
+    }
+    set twice 0
+    foreach point $points next [concat [lrange $points 1 end] [lindex $points 0]] {
+      set twice [expr {$twice + double([$point getX]) * [$next getY] - double([$next getX]) * [$point getY]}]
+    }
+    set um [$block getDbUnitsPerMicron]
+    set area [format %.3f [expr {abs($twice) / 2 / $um / $um}]]
+    set power [sta::design_power [sta::cmd_scene]]
+    set leakage [format %.1f [expr {[lindex $power 2] * 1e12}]]
+
+    set file [open $raw]
+    set text [read $file]
+    close $file
+    set cell_area "\n    area : $area;\n    cell_leakage_power : $leakage;\n"
+    if {[regsub {\n    area : [0-9.]+ *;?\n} $text $cell_area text] != 1} {
+      error "views: $raw has no area line in the form expected"
+    }
+    set file [open $views_dir/${design}_$model.lib w]
+    puts -nonewline $file "/* Written by flow/scripts/views.tcl from the final database. Every arc through an SRAM macro\n"
+    puts -nonewline $file "   rests on the typical-only fakeram models and is an estimate. The area is the L outline's, the\n"
+    puts -nonewline $file "   leakage is the standard cells' at this corner and leaves out the SRAM macros. */\n"
+    puts -nonewline $file $text
+    close $file
+    file delete $raw
   }
 
   lef {
@@ -232,6 +284,7 @@ switch $view {
       lappend output $line
     }
     set file [open $views_dir/$design.lef w]
+    puts $file "# Written by flow/scripts/views.tcl from the final database."
     puts $file [join $output "\n"]
     close $file
     file delete $raw

@@ -41,6 +41,54 @@ MACRO lomond_dpdo
         RECT  17.268 0 17.292 0.096 ;
     END
   END irq
+  PIN apb_clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  16.188 0 16.212 0.096 ;
+    END
+  END apb_clk
+  PIN scan_en
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  18.348 0 18.372 0.096 ;
+    END
+  END scan_en
+  PIN scan_in[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  5.388 0 5.412 0.096 ;
+    END
+  END scan_in[0]
+  PIN scan_in[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  6.468 0 6.492 0.096 ;
+    END
+  END scan_in[1]
+  PIN scan_out[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  7.548 0 7.572 0.096 ;
+    END
+  END scan_out[0]
+  PIN scan_out[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  8.628 0 8.652 0.096 ;
+    END
+  END scan_out[1]
   PIN VDD
     DIRECTION INOUT ;
     USE POWER ;
@@ -53,7 +101,19 @@ MACRO lomond_dpdo
     LAYER M1 ;
      RECT  0 0 21.6 11.88 ;
      RECT  0 11.88 12.96 21.6 ;
+    LAYER M2 ;
+     RECT  0 0 21.6 11.88 ;
+     RECT  0 11.88 12.96 21.6 ;
+    LAYER M3 ;
+     RECT  0 0 21.6 11.88 ;
+     RECT  0 11.88 12.96 21.6 ;
     LAYER M4 ;
+     RECT  0 0 21.6 11.88 ;
+     RECT  0 11.88 12.96 21.6 ;
+    LAYER M5 ;
+     RECT  0 0 21.6 11.88 ;
+     RECT  0 11.88 12.96 21.6 ;
+    LAYER M6 ;
      RECT  0 0 21.6 11.88 ;
      RECT  0 11.88 12.96 21.6 ;
     LAYER M7 ;
