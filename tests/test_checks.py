@@ -102,43 +102,11 @@ def test_floorplan_unreadable_database(settings, tmp_path):
     assert not verdicts
 
 
-ABSTRACT = """VERSION 5.8 ;
-MACRO lomond_dpdo
-  CLASS BLOCK ;
-  ORIGIN 0 0 ;
-  SIZE 21.6 BY 21.6 ;
-  PIN irq
-    DIRECTION OUTPUT ;
-    USE SIGNAL ;
-    PORT
-      LAYER M5 ;
-        RECT 17.268 {irq_y} 17.292 {irq_top} ;
-    END
-  END irq
-  PIN VDD
-    DIRECTION INOUT ;
-    USE POWER ;
-    PORT
-      LAYER M7 ;
-        RECT 2.0 1.08 2.5 20.52 ;
-    END
-  END VDD
-  OBS
-    LAYER OVERLAP ;
-      POLYGON 0 0 21.6 0 21.6 11.88 12.96 11.88 12.96 21.6 0 21.6 ;
-    LAYER M1 ;
-      RECT 1.08 1.08 20.52 10.8 ;
-{extra}  END
-END lomond_dpdo
-END LIBRARY
-"""
-
-
 def test_floorplan_abstract(databases, settings, tmp_path):
-    good = tmp_path / "good.lef"
-    good.write_text(ABSTRACT.format(irq_y="0", irq_top="0.096", extra=""))
+    good = ROOT / "tests/cases/abstract_good.lef"
     bad = tmp_path / "bad.lef"
-    bad.write_text(ABSTRACT.format(irq_y="5.0", irq_top="5.096", extra="    LAYER M2 ;\n      RECT 14.0 14.0 16.0 16.0 ;\n"))
+    text = good.read_text().replace("RECT  17.268 0 17.292 0.096 ;", "RECT  17.268 5.0 17.292 5.096 ;")
+    bad.write_text(text.replace("    LAYER OVERLAP ;", "    LAYER M2 ;\n      RECT 14.0 14.0 16.0 16.0 ;\n    LAYER OVERLAP ;"))
     result, verdicts = check_floorplan(databases / "good.odb", settings, "abstract", "--lef", good)
     assert verdicts == {"abstract": "PASS"}, result.stdout
     result, verdicts = check_floorplan(databases / "good.odb", settings, "abstract", "--lef", bad)
