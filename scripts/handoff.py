@@ -38,8 +38,8 @@ COMMITTED = [f"{DESIGN}.lef", f"{DESIGN}.func.sdc", f"{DESIGN}.shift.sdc", OFFSE
 NOTES = [
     "The kit's extraction rules hold one process corner, so the one SPEF serves the slow and the fast corner. There is "
     "no separate fast-corner extraction.",
-    "The SRAM macros have typical-only Liberty models. Every timing figure through an SRAM macro, in the timing models "
-    "and in the clock latencies, is an estimate. The SRAM arcs carry a 10% derate at every corner.",
+    "The SRAM macros have typical-only Liberty models. Every arc of the timing models that passes through an SRAM macro "
+    "is an estimate. The SRAM arcs carry a 10% derate at every corner.",
     "The timing models give the L outline's area. Their leakage is that of the standard cells at the model's corner, "
     "from the timer with the mode's case settings, because the SRAM models carry no power. It is an estimate.",
     "The functional models hold no scan_clk arcs, because test_mode and scan_clk are held at 0 in that mode. The shift "
