@@ -86,3 +86,21 @@ reason = "the APB request payload is held from before the request level rises un
 scheme = "qualified"
 from = ["u_csr.ack_error", "u_csr.ack_rdata"]
 reason = "the read data and error flag are held from before the acknowledge level rises until the request falls"
+
+# HAND-OFF VIEWS
+# The text views that integration reads, committed by make handoff_commit and compared with those of the run.
+[[rebuilt]]
+committed = "handoff/lomond_dpdo.lef"
+built = "build/flow/handoff/lomond_dpdo.lef"
+
+[[rebuilt]]
+committed = "handoff/lomond_dpdo.*.sdc"
+built = "build/flow/handoff/lomond_dpdo.*.sdc"
+
+[[rebuilt]]
+committed = "handoff/lomond_dpdo_*.lib"
+built = "build/flow/handoff/lomond_dpdo_*.lib"
+
+[[rebuilt]]
+committed = "handoff/lomond_dpdo.offsets.csv"
+built = "build/flow/handoff/lomond_dpdo.offsets.csv"
