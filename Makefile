@@ -40,9 +40,9 @@ cts_inputs := flow/scripts/cts.tcl flow/scripts/clock_trim.tcl flow/scripts/clon
 route_inputs := flow/scripts/route.tcl $(STAGE_COMMON) $(BUILD)/4_cts.odb
 detail_route_inputs := flow/scripts/detail_route.tcl $(STAGE_COMMON) $(BUILD)/5_1_grt.odb
 reroute_inputs := flow/scripts/reroute.tcl $(STAGE_COMMON) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_drc.rpt
-eco_inputs := flow/scripts/eco.tcl flow/scripts/extract.tcl $(BUILD)/libraries.tcl $(SDC) $(BUILD)/5_3_reroute.odb \
-  $(BUILD)/5_3_reroute_drc.rpt
-finish_inputs := flow/scripts/finish.tcl $(STAGE_COMMON) $(BUILD)/5_3_reroute.odb
+eco_inputs := flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/offset_trim.tcl constraints/lomond_dpdo.offsets.csv \
+  $(BUILD)/libraries.tcl $(SDC) $(BUILD)/5_3_reroute.odb $(BUILD)/5_3_reroute_drc.rpt
+finish_inputs := flow/scripts/finish.tcl $(STAGE_COMMON) $(BUILD)/5_4_eco.odb
 
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.odb
 $(BUILD)/pdn.stamp: $(BUILD)/2_floorplan.odb
@@ -52,7 +52,7 @@ $(BUILD)/route.stamp: $(BUILD)/4_cts.odb
 $(BUILD)/detail_route.stamp: $(BUILD)/5_1_grt.odb
 $(BUILD)/reroute.stamp: $(BUILD)/5_2_route.odb
 $(BUILD)/eco.stamp: $(BUILD)/5_3_reroute.odb
-$(BUILD)/finish.stamp: $(BUILD)/5_3_reroute.odb
+$(BUILD)/finish.stamp: $(BUILD)/5_4_eco.odb
 
 # SYNTHESIS
 synth: $(BUILD)/1_synth.odb
@@ -118,28 +118,37 @@ $(BUILD)/5_3_reroute.odb: $(BUILD)/reroute.stamp
 $(BUILD)/5_3_reroute_drc.rpt: $(BUILD)/5_3_reroute.odb
 
 # ECO
-# Electrical and hold repair against the extracted wires of the rerouted database, then routing of only what changed
-# (runs/eco-3.rst). Each step is a session of its own (flow/scripts/eco.tcl, one log each): the first extraction,
-# because extraction drops the router's patches from the database in memory, and each mode, because the shift
-# constraints replace the functional ones. Every session that changes cells makes the guides of the nets it changed,
-# and the detailed route reads them. The sessions that only read run beside another one. The database takes its
-# final name only once every step has passed. No run of the stage has passed its detailed route yet (eco-3: 18,164
-# violations after the first pass), so the final database is still made from the reroute stage's.
+# SRAM clock offset trim, electrical, setup and hold repair against the extracted wires of the rerouted database, then
+# routing of only what changed (runs/eco-3.rst, runs/eco-5.rst). Each step is a session of its own (flow/scripts/eco.tcl,
+# one log each): the first extraction, because extraction drops the router's patches from the database in memory, and
+# each mode, because the shift constraints replace the functional ones. Every session that changes cells makes the
+# guides of the nets it changed, and the detailed route reads them. The sessions that only read run beside another
+# one. When the detailed route stops on a pin without access point (DRT-1231), the nets of that pin's cell lose their
+# wires and it runs again, twice at most. The database takes its final name only once every step has passed, and the
+# final database is made from it.
 ECO_CORES := 6
 eco_log = 5_4_eco_$(1)$(if $(2),_$(2))$(if $(3),_$(3)).log
+eco_threads = $(if $(filter detail,$(1)),$(ROUTE_CORES),$(ECO_CORES))
 eco_session = cd $(BUILD) && $(STAGE_ENV) ECO_STEP=$(1) ECO_MODE=$(2) ECO_WHEN=$(3) openroad -no_init \
-  -threads $(ECO_CORES) -exit $(PROJECT_ROOT)/flow/scripts/eco.tcl > $(eco_log) 2>&1 || { tail -5 $(eco_log); false; }
+  -threads $(eco_threads) -exit $(PROJECT_ROOT)/flow/scripts/eco.tcl > $(eco_log) 2>&1 || { tail -5 $(eco_log); false; }
 eco: $(BUILD)/5_4_eco.odb
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/eco.stamp
-	cd $(BUILD) && rm -f 5_4_eco*.log 5_4_eco*.tsv 5_4_eco_*.odb 5_4_eco.rpt 5_4_eco_signatures.tcl
+	cd $(BUILD) && rm -f 5_4_eco*.log 5_4_eco*.tsv 5_4_eco_*.odb 5_4_eco.rpt 5_4_eco_signatures.tcl 5_4_eco_access.txt
 	cd $(BUILD) && $(STAGE_ENV) EXTRACT_DB=5_3_reroute.odb EXTRACT_SPEF=5_4_eco_input.spef $(OPENROAD) \
 	  $(PROJECT_ROOT)/flow/scripts/extract.tcl > 5_4_eco_extract.log 2>&1
 	( $(call eco_session,report,shift,before) ) & before=$$!; \
 	  ( $(call eco_session,repair,func) ); repair=$$?; wait $$before && test $$repair -eq 0
 	$(call eco_session,repair,shift)
 	$(call eco_session,route)
-	$(call eco_session,detail)
+	for attempt in 1 2 3; do \
+	  ( $(call eco_session,detail) ) && break; \
+	  cp $(BUILD)/5_4_eco_detail.log $(BUILD)/5_4_eco_detail_$$attempt.log; \
+	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(BUILD)/5_4_eco_detail.log \
+	    > $(BUILD)/5_4_eco_access.txt; \
+	  test -s $(BUILD)/5_4_eco_access.txt && test $$attempt -lt 3 || exit 1; \
+	  ( $(call eco_session,access) ) || exit 1; \
+	done
 	( $(call eco_session,report,func,after) ) & after=$$!; \
 	  ( $(call eco_session,report,shift,after) ); shift=$$?; wait $$after && test $$shift -eq 0
 	$(call eco_session,table)

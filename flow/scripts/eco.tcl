@@ -76,6 +76,46 @@ proc end_guides {block nets} {
   }
 }
 
+# LEGALIZATION
+# Every cell that the session neither added nor resized is held while the new and resized cells are legalized, so that
+# no routed cell moves. A cell that legalization moved had pins that the router could not reach (DRT-1231, eco-4).
+proc legalize_changed {block masters} {
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+    if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  puts "eco: cells held [llength $held], new or resized cells moved by legalization $moved"
+}
+
+proc master_names {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
 # TABLE
 if {$step eq "table"} {
   set rows {}
@@ -201,6 +241,45 @@ if {$step eq "route"} {
     }
   }
   puts "eco: nets without wires for the detailed route: $unrouted"
+  write_db $build_dir/5_4_eco_guided.odb
+  exit
+}
+
+# PIN ACCESS
+# The detailed route can stop with DRT-1231 on a pin of a net that kept its wires. The nets of every pin of that pin's
+# cell lose their wires and keep their stored guides, and the route runs again.
+if {$step eq "access"} {
+  read_db $build_dir/5_4_eco_guided.odb
+  set block [ord::get_db_block]
+  set stream [open $build_dir/5_4_eco_access.txt]
+  set pins [string trim [read $stream]]
+  close $stream
+  if {![llength $pins]} {
+    error "eco: no pin without access point is listed"
+  }
+  set nets {}
+  foreach pin $pins {
+    set name [file dirname $pin]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map [list \[ \\\[ \] \\\]] $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: the router names $pin, whose cell the database does not hold"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend nets [$net getName]
+      }
+      if {![llength [$net getGuides]]} {
+        error "eco: net [$net getName] at $pin has no guides"
+      }
+    }
+  }
+  puts "eco: nets that lose their wires for pin access: [join [lsort -unique $nets] {, }]"
   write_db $build_dir/5_4_eco_guided.odb
   exit
 }
@@ -333,19 +412,33 @@ if {$mode eq "func"} {
   set stream [open $build_dir/5_4_eco_signatures.tcl w]
   puts $stream $session_start
   close $stream
+  set masters [master_names $block]
   remove_fillers
   unset_case_analysis [get_ports scan_en]
   start_guides
 
+  # SRAM CLOCK OFFSETS
+  # A listed pin that the routed tree put outside its tolerance gets its last buffer resized, or a delay buffer added
+  # or removed ahead of it (signoff-4: the phase 1 feedback read clock at +95.2 ps for +75 +- 15).
+  source $project_root/flow/scripts/offset_trim.tcl
+  offset_trim $block $project_root/constraints/lomond_dpdo.offsets.csv
+
   # ELECTRICAL REPAIR
-  # The extracted wires of the regressor bank read 721 slew misses at SS on 136 nets, but 2,206 pins lie within 10% of
-  # the limit (eco-3). A margin would buffer those near nets too in the most crowded part of the block, so the repair
-  # works to the limits themselves.
+  # The repair at global route kept a 20% margin and still left 617 slew misses at SS on the extracted wires of the
+  # regressor bank (signoff-4). Here the repaired nets are estimated from placement again, so a 10% margin covers
+  # their step to extracted wires.
   set before_repair [llength [$block getInsts]]
-  repair_design -slew_margin 0 -cap_margin 0
+  repair_design -slew_margin 10 -cap_margin 10
   puts "eco: cells added by electrical repair: [expr {[llength [$block getInsts]] - $before_repair}]"
+
+  # SETUP REPAIR
+  # The worst paths run through the bank select's buffers, which drive ten pins each on extracted wires of 22 to
+  # 41 fF (signoff-4). The margin covers the repaired nets' own step from placement estimates to extracted wires.
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning
+  puts "eco: setup at SS after repair: [format %.1f [sta::worst_slack -max -corner slow]] ps"
 } else {
   set session_start [net_signatures $block]
+  set masters [master_names $block]
   start_guides
 }
 
@@ -356,21 +449,7 @@ set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 4
 puts "eco: hold buffers added in the $mode mode: [expr {[llength [$block getInsts]] - $before_hold}]"
 
-# LEGALIZATION
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
-}
-detailed_placement -incremental
-check_placement -verbose
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
-    incr moved
-  }
-}
-puts "eco: cells moved by legalization: $moved"
+legalize_changed $block $masters
 end_guides $block [changed_nets $block $session_start]
 
 write_db $build_dir/[dict get {func 5_4_eco_func.odb shift 5_4_eco_repair.odb} $mode]

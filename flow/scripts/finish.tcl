@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-load_stage 5_3_reroute.odb
+load_stage 5_4_eco.odb
 
 set block [ord::get_db_block]
 global_connect
