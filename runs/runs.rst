@@ -764,6 +764,19 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - not reached
      -
+   * - integration-1
+     - 6ea0f0e, views from copies of signoff-4's databases (483751d)
+     - as synth-7
+     - ``scripts/integration_check.py`` run directly on the abstract and both functional models written from
+       signoff-4's placed database with placement estimates, under the port-for-port wrapper at SS and FF; the block's
+       own port slack read on signoff-4's clock tree database; slack by port group in the record, none of it a release
+       figure
+     -
+     -
+     -
+     -
+     - not run
+     -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
@@ -772,6 +785,6 @@ The records of the runs that decided something are ``synth-5.rst``, ``place-1.rs
 ``reset-1.rst``, ``cts-8.rst``, ``signoff-2.rst``, ``bank-2.rst``, ``cts-9.rst`` (cts-9, route-8 and
 route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``bench-3.rst``, ``bench-4.rst``,
 ``reset-2.rst``, ``bench-5.rst``, ``offsets-cts-11.rst`` (cts-11 and trim-1), ``bank-3.rst`` (place-9 to route-11),
-``synth-7.rst`` (synth-7 to route-12), ``eco-2.rst``, ``eco-3.rst`` and ``signoff-4.rst`` (signoff-4 and eco-4). ``3_place.rst`` describes the placed database
-of place-4, and ``offsets-route-2.rst``, ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list
-against those trees.
+``synth-7.rst`` (synth-7 to route-12), ``eco-2.rst``, ``eco-3.rst``, ``signoff-4.rst`` (signoff-4 and eco-4) and
+``integration-1.rst``. ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
+``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list against those trees.
