@@ -5,9 +5,9 @@ Lomond-DPDO is delivered as one flat hard block, ``lomond_dpdo``, for the transm
 The chip carries two of them, each shared by four transmit chains. These notes give what the chip team needs to place,
 power, clock, reset, test and time the block. The port list and the register map are in the interface document.
 
-Figures measured on a layout name their run. The release run is signoff-4 (commit 483751d). Its figures are not yet
-recorded, so every figure below still comes from signoff-2, the latest whole pass, or from a later run that is named,
-and will be replaced by signoff-4's.
+Figures measured on a layout name their run. The release run is signoff-4, a whole ``make signoff`` from a clean
+checkout of commit 483751d. Where signoff-4 recorded no figure, the latest one that was recorded is given with its own
+run, usually signoff-2.
 
 Outline and pins
 ----------------
@@ -48,29 +48,32 @@ The supply pins are the M7 straps themselves. The chip's straps must run on M8 a
 them by vias along their length over the whole L; a connection at the edge only would leave the block's centre fed
 through M7.
 
-Static IR drop adds across the levels. signoff-2 measured 1.70% on VDD (11.9 mV) and 1.60% on VSS (11.2 mV) inside
-the block, both worst at the coefficient macro, with the macros' estimated power. Of the 2% limit per rail, the chip's
-grid therefore has 0.30% (2.1 mV) on VDD and 0.40% (2.8 mV) on VSS between its bumps and the block's M7 pins at the
-block's workload current. The SRAM models carry no power, so these drops rest on the estimates of 2.0 mW for each
-two-port 128x64 macro, 2.5 mW for each 256x64 and 0.6 mW for the 64x28.
+Static IR drop adds across the levels. signoff-2 measured 1.70% on VDD (11.9 mV) and 1.60% on VSS (11.2 mV) inside the
+block, both worst at the coefficient macro, with the macros' estimated power. signoff-4's record gives no IR figure, so
+signoff-2's is the latest. Of the 2% limit per rail, the chip's grid therefore has 0.30% (2.1 mV) on VDD and 0.40% (2.8
+mV) on VSS between its bumps and the block's M7 pins at the block's workload current. The SRAM models carry no power, so
+these drops rest on the estimates of 2.0 mW for each two-port 128x64 macro, 2.5 mW for each 256x64 and 0.6 mW for the
+64x28.
 
 Clocks
 ------
 
-============ ======== ====================== ====================== ====================================
-clock        period   mean insertion at SS   mean insertion at FF   note
-============ ======== ====================== ====================== ====================================
-core_clk     1.0 ns   301.8 ps               191.2 ps               the reference and ``cap_trigger``
-fb_clk       4.0 ns   179.4 ps               not recorded           asynchronous to core_clk
-apb_clk      10.0 ns  160.4 ps               not recorded           asynchronous to both
-scan_clk     10.0 ns  as built               as built               shift only, every register
-============ ======== ====================== ====================== ====================================
+============ ======== ============== ============== ========== ==================================
+clock        period   mean at SS     mean at FF     run        note
+============ ======== ============== ============== ========== ==================================
+core_clk     1.0 ns   334.4 ps       211.0 ps       signoff-4  the reference and ``cap_trigger``
+fb_clk       4.0 ns   179.4 ps       not recorded   signoff-2  asynchronous to core_clk
+apb_clk      10.0 ns  160.4 ps       not recorded   signoff-2  asynchronous to both
+scan_clk     10.0 ns  as built       as built                  shift only, every register
+============ ======== ============== ============== ========== ==================================
 
 Insertion is the mean arrival at the block's registers, measured from the clock pin on the extracted final database
-of signoff-2 (``scripts/clock_tree.py``). The port budgets count from that mean arrival. The chip must therefore
-clock the registers that drive and take the block's ports at the same latency: the chip's clock at those registers
-must arrive one mean insertion later than at the block's clock pin. The timing models carry the insertion as their
-clock tree path, and a timer with ideal clocks subtracts it from each arc (integration-1).
+(``scripts/clock_tree.py``). signoff-4's record and the head of its hand-off offset list give core_clk alone: 334.4 ps
+at SS and 211.0 ps at FF over 10,088 registers, with a skew of 74.5 ps at SS against the 80 ps limit. The port budgets
+count from that mean arrival. The chip must therefore clock the registers that drive and take the block's ports at the
+same latency: the chip's clock at those registers must arrive one mean insertion later than at the block's clock pin.
+The timing models carry the insertion as their clock tree path, and a timer with ideal clocks subtracts it from each arc
+(integration-1).
 
 core_clk has scheduled offsets at seven SRAM clock pins, each within 100 ps of the mean and held to 15 ps either side
 (``constraints/lomond_dpdo.offsets.csv``):
@@ -78,9 +81,9 @@ core_clk has scheduled offsets at seven SRAM clock pins, each within 100 ps of t
 - the four lanes' accumulator read clocks at -85 ps, for the read-and-add path
 - the feedback capture read clocks of phases 1, 2 and 3 at +75, +85 and +75 ps, for the read enable
 
-The offsets are inside the block and change nothing at the ports, whose registers stay at the mean. signoff-2's tree
-was built to an earlier list and matches none of the seven; cts-14 builds 20 of the 21 SRAM clock pins inside their
-tolerance with placement estimates.
+The offsets are inside the block and change nothing at the ports, whose registers stay at the mean. In signoff-4 six
+of the seven lie inside their tolerance. The phase 1 feedback read clock is built at +95.2 ps at SS (+67.8 ps at FF),
+outside +75 +- 15 ps, and stays open in the pending list.
 
 In scan shift, ``test_mode`` selects scan_clk at every clock mux. Buffer chains on the scan_clk inputs of the fb_clk
 and apb_clk muxes bring those domains to the core_clk registers' mean under scan_clk (439.7 ps at SS at the clock
@@ -111,9 +114,8 @@ apb        ``apb_pready``, ``apb_pslverr``, ``apb_prdata``       an access held 
 ========== ===================================================== ==================================================
 
 From power-up no output of a domain is defined until its internal reset has risen, three cycles of its clock after
-power-up. The four-state simulation of signoff-2's final netlist still left ``cap_trigger``, ``cap_phase`` and
-``irq`` unknown after the power-up sequence with each pin held eight cycles of its own clock; the reset controller of
-reset-2 passes both sequences on its synthesized netlist, and signoff-4 is the first final netlist of it.
+power-up. The four-state simulation of signoff-4's final netlist, the first with the reset controller of reset-2,
+passes both power-up sequences: each pin held eight cycles of its own clock, and all three held eight apb_clk cycles.
 
 Scan
 ----
@@ -121,7 +123,7 @@ Scan
 There are 16 chains, balanced within each domain: 14 on core_clk registers (721 flops in chains 0 to 6 and 720 in
 chains 7 to 13), one of 82 on fb_clk and one of 104 on apb_clk (place-5; later RTL changes the counts by a few flops).
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and each chain inverts, because the scan flops have only an
-inverted output. The shift simulation of signoff-2's final netlist passed all 16 chains in 785 cycles.
+inverted output. The shift simulation of signoff-4's final netlist passed all 16 chains.
 
 - ``test_mode`` is static: 0 in functional operation, 1 for the whole of a test. The chip must drive it from a test
   controller register or pin and never from logic that toggles in function.
@@ -149,36 +151,62 @@ skew check passed in every mode and corner.
 
 ``make integration_check`` reads the abstract and the timing models through a port-for-port wrapper with these budgets
 (``scripts/integration/``) and prints the setup and hold slack of each port group at SS and FF beside the block's own.
-It ran once, on views of signoff-4's placed database (integration-1), so no release slack is given here yet.
+It ran once, on views of signoff-4's placed database with placement estimates (integration-1). It has not run on the
+views of signoff-4's final database, so no release slack is given here. It reads the functional models only, so the
+scan shift ports are not checked through the views.
 
 Hand-off views
 --------------
 
 ``make views`` writes every view from the final database into ``build/flow/views``, each in a session of its own.
+``make handoff RUN=<run>`` then gathers the hand-off folder, ``build/flow/handoff``, and writes its manifest, and
+``make signoff`` does the same before its signoff run. The folder holds exactly the files below. The DEF stays in
+``build/flow/views`` and is not handed off.
 
-============================== ==============================================================================
-file                           contents
-============================== ==============================================================================
-``lomond_dpdo.gds``            the stream of the final layout (``build/flow/6_final.gds``); the SRAM models have
-                               no layout of their own, so their cells are left empty
-``lomond_dpdo.lef``            the abstract: the L as an OVERLAP polygon, pins on its boundary, obstructions cut
-                               back to the L on M1 to M7, none in the notch
-``lomond_dpdo.v``              the netlist without taps, fillers and decaps
-``lomond_dpdo.pg.v``           the netlist with supply pins and every cell, for LVS
-``lomond_dpdo.def``            the placed and routed design
-``lomond_dpdo.spef``           extracted parasitics; the kit has one set of extraction rules, so the one file
-                               serves the slow and the fast corner
-``lomond_dpdo.func.sdc``       the functional constraints as read on the final layout, port delays resolved
-``lomond_dpdo.shift.sdc``      the same for scan shift
-``lomond_dpdo_slow.lib``,      timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written with only
-``lomond_dpdo_fast.lib``       its corner loaded, functional mode only; they list VDD and VSS as inputs
-                               without arcs
-``lomond_dpdo.offsets.csv``    the scheduled core_clk offsets, with the slack of their paths
-============================== ==============================================================================
+================================ ============================================================== =============
+file                             contents                                                       committed
+================================ ============================================================== =============
+``lomond_dpdo.gds``              the stream of the final layout; the SRAM models have no        never
+                                 layout of their own, so their cells are left empty
+``lomond_dpdo.v``                the netlist without taps, fillers and decaps                   never
+``lomond_dpdo.pg.v``             the netlist with supply pins and every cell, for LVS           never
+``lomond_dpdo.spef``             extracted parasitics; the kit has one set of extraction        never
+                                 rules, so the slow and the fast corner read this same SPEF
+``lomond_dpdo.lef``              the abstract: the L as an OVERLAP polygon, pins on its         ``handoff/``
+                                 boundary, obstructions on M1 to M7 cut back to the L, none
+                                 in the notch
+``lomond_dpdo.func.sdc``         the functional constraints as read on the final layout, port   ``handoff/``
+                                 delays resolved
+``lomond_dpdo.shift.sdc``        the same for scan shift                                        ``handoff/``
+``lomond_dpdo_slow.lib``         timing model, functional mode, SS (0.63 V, 100 C)              ``handoff/``
+``lomond_dpdo_fast.lib``         timing model, functional mode, FF (0.77 V, 0 C)                ``handoff/``
+``lomond_dpdo_shift_slow.lib``   timing model, scan shift, SS (0.63 V, 100 C)                   ``handoff/``
+``lomond_dpdo_shift_fast.lib``   timing model, scan shift, FF (0.77 V, 0 C)                     ``handoff/``
+``lomond_dpdo.offsets.csv``      the scheduled core_clk offsets with the paths they serve,      ``handoff/``
+                                 headed by the core_clk mean register latency at SS and FF
+                                 that the offsets count from, measured on the final database
+``manifest.txt``                 run, commit, checksum of the final database, the clock tree    never
+                                 check's verdict, and the size and checksum of every file
+================================ ============================================================== =============
 
-The SRAM models are typical only and carry a 10% derate at every corner. Every arc of the timing models that passes
-through a macro, and every power and IR figure, is therefore an estimate. There is no TT model and no scan-mode
-model.
+``make handoff_commit`` copies the eight text views into ``handoff/``, and signoff compares them with the views that
+its run rebuilds. The GDS, netlists and SPEF are never committed, and neither is the manifest. The views now under
+``handoff/`` were written from signoff-4's final database after that run, because the shift models, the area and
+leakage in the models and the hand-off script came later (commit 70554b0). No manifest of them is kept, so their
+checksums against that database are not on record.
+
+Each model was written with its own corner alone loaded. The functional models hold no scan_clk arcs, because
+``test_mode`` and scan_clk are held at 0 in that mode, and the shift models hold the scan_clk arcs alone. Every model
+lists VDD and VSS as plain inputs without arcs. There is no TT model.
+
+The following are estimates and must be read as such:
+
+- every arc of the timing models that passes through an SRAM macro, because the SRAM models are typical only and
+  carry a 10% derate at every corner
+- the area in the models, which is the area of the L (39,741.6 um2)
+- the leakage in the models, which is that of the standard cells alone at the model's corner, because the SRAM
+  models carry no power: 4.36 mW at SS and 1.82 mW at FF in the functional models from signoff-4's final database
+- every power and IR drop figure, which rests on the macros' estimated power
 
 Figures at release
 ------------------
@@ -186,14 +214,20 @@ Figures at release
 ======================== ================================================================ ============
 figure                   value                                                            run
 ======================== ================================================================ ============
-power, bench workload    103.7 mW at 1.0 GHz (macros 74.1 mW, estimated; clock 7.4 mW;    signoff-2
-                         leakage 2.1 mW)
+setup, functional, SS    -117.1 ps on 46 of 21,660 endpoints (TNS -1,575 ps): missed      signoff-4
+hold, scan shift, SS     -7.4 ps on 10 endpoints (TNS -33 ps): missed; functional hold    signoff-4
+                         met
+core_clk skew, SS        74.5 ps, limit 80 ps                                             signoff-4
+power, bench workload    107.0 mW at 1.0 GHz                                              signoff-4
+power split              macros 74.1 mW (estimated), clock 7.4 mW, leakage 2.1 mW of      signoff-2
+                         103.7 mW
 static IR drop           VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), limit 2% per rail       signoff-2
-hold-buffer share        2.04% of cell area (4,753 buffers), limit 10%                    signoff-2
-SLVT share               28.34% of cells (37,446 of 132,134), limit 35%                   signoff-2
-utilization of the L     52.0% at the floorplan, 55.43% final                             signoff-2
-throughput               109.11 cycles per feedback sample at four lanes; 112,082 cycles  signoff-2,
-                         for a four-phase fit (112,154 with the reset hold of reset-2)    bench-5
+hold-buffer share        2.35% of cell area, limit 10%                                    signoff-4
+SLVT share               28.58% of cells, limit 35%                                       signoff-4
+utilization of the L     52.0% at the floorplan (signoff-2), 55.27% final (signoff-4)     signoff-2,
+                                                                                          signoff-4
+throughput               109.11 cycles per feedback sample at four lanes; 112,154 cycles  signoff-4
+                         for a four-phase fit
 ======================== ================================================================ ============
 
-Every value here will be replaced by signoff-4's once its record is written.
+The next whole run's figures replace these once its record is written.
