@@ -105,7 +105,8 @@ Open (the four rows of `signoff/pending`, with signoff-4's figures):
   pins of the bank's entry clock gate copies), all in the regressor bank and repaired with estimated wires only
 - offset match: the phase 1 feedback read clock is built at +95.2 ps at SS for +75 +- 15 ps (+67.8 ps at FF). The tree
   stage builds each SRAM clock to the list with placement estimates, and no trim runs on extracted wires.
-  `flow/scripts/offset_trim.tcl` moves drifted pins back on a routed database (trim-1), but no stage calls it yet
+  `offset_trim` in `flow/scripts/offset_trim.tcl` moves drifted pins back on a routed database (trim-1), but no stage
+  calls it yet
 
 The ECO stage (`make eco`) would repair slew, capacitance and hold against extracted wires, but no run has passed its
 detailed route: eco-3 left 18,164 violations after the first pass, and eco-4 stopped on a moved cell's pin without an
