@@ -777,6 +777,40 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - not run
      -
+   * - signoff-5
+     - bca049c, clean checkout, 12 threads
+     - as synth-7
+     - whole make signoff with make handoff: SIGNOFF FAIL (electrical: one capacitance pin at FF; rebuilt: the
+       committed views were signoff-4's); detailed route 2 h, ends with no violation; offset_match passes
+     - -120.3
+     - -967
+     - -8.6 (shift, SS)
+     - 0
+     - 0
+     - 16,740
+   * - eco-5
+     - 52eda83 on a copy of signoff-5's rerouted database
+     - as synth-7
+     - ECO stage with setup repair and held cells: 353 electrical and 2 setup buffers, 30 resized, 4 + 78 hold
+       buffers; the detailed route passed pin access on its second try (DRT-1231 on an untouched flop); see the record
+       for how far it got
+     - +10.0 (estimated)
+     -
+     - +4.3 (estimated)
+     - guide overflow 4,982
+     - 28,934 after the first pass
+     -
+   * - integration-2
+     - bca049c, signoff-5's build folder
+     - as synth-7
+     - make integration_check on signoff-5's final views: passes; the wrapper reads every port group better than the
+       block, in hold too (open)
+     -
+     -
+     -
+     -
+     - not run
+     -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
@@ -785,6 +819,7 @@ The records of the runs that decided something are ``synth-5.rst``, ``place-1.rs
 ``reset-1.rst``, ``cts-8.rst``, ``signoff-2.rst``, ``bank-2.rst``, ``cts-9.rst`` (cts-9, route-8 and
 route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``bench-3.rst``, ``bench-4.rst``,
 ``reset-2.rst``, ``bench-5.rst``, ``offsets-cts-11.rst`` (cts-11 and trim-1), ``bank-3.rst`` (place-9 to route-11),
-``synth-7.rst`` (synth-7 to route-12), ``eco-2.rst``, ``eco-3.rst``, ``signoff-4.rst`` (signoff-4 and eco-4) and
-``integration-1.rst``. ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
+``synth-7.rst`` (synth-7 to route-12), ``eco-2.rst``, ``eco-3.rst``, ``signoff-4.rst`` (signoff-4 and eco-4),
+``integration-1.rst``, ``signoff-5.rst``, ``eco-5.rst`` and ``integration-2.rst``.
+``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
 ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list against those trees.
