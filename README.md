@@ -10,7 +10,8 @@ chosen four lanes.
 
 ![Routed layout, final database of run signoff-2](runs/6_final.png)
 
-*Final database of run signoff-2. signoff-4, the release run, made no new picture, so this one predates it.*
+*Final database of run signoff-2. Neither signoff-4 nor signoff-5, the release run, made a new picture, so this one
+predates both.*
 
 The picture shows the L outline with the notch at the northeast corner, the capture column on the west edge, lanes on
 the north edge of the west arm and the south edge of the south arm, the reference macros under the notch and the
@@ -19,44 +20,45 @@ the west arm is the regressor bank. The placed design of run place-8 is in `runs
 
 ## Targets and results
 
-The release run is signoff-4: `make signoff` from a clean checkout of commit 483751d with an empty build folder, on 12
-threads, in 2 h 37 min (`runs/signoff-4.rst`, with its figures in `runs/signoff.csv`). Its verdict is SIGNOFF FAIL, and
-release 1.0 is **not signed off**. Every figure below is signoff-4's unless another run is named.
+The release run is signoff-5: `make signoff` from a clean checkout of commit bca049c with an empty build folder, on 12
+threads, from 18:39 to about 23:45 UTC (its figures in `runs/signoff.csv`). Its verdict is SIGNOFF FAIL, and release
+1.0 is **not signed off**. Every figure below is signoff-5's unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lanes | 4 to 6 | 4 | signoff-4, bench workload |
-| cycles per feedback sample | 434 / LANES + 1 = 109.5 | 109.11 | signoff-4, bench workload |
-| cycles of a four-phase fit | recorded | 112,154; the reset hold's later power-up release delays the first arm (`runs/bench-5.rst`) | signoff-4, bench workload |
-| instances at synthesis | about 50,000 planned, 150,000 at most | 119,253 cells (signoff's count) | signoff-4 |
-| line and branch coverage | 90% each | 100% of lines (1,093 of 1,093) and 99.8% of branches (426 of 427) with the runs of each reset alone; 99.6% and 99.3% by the twelve runs of `design.json` alone, which bind at a release | bench-5, ca2385a |
-| bench, mutants | pass | pass: the twelve runs and the three runs of each reset alone; 27 of 30 and 19 of 20 mutants, four survivors (`doc/release.rst`) | bench-5, ca2385a |
-| equivalence, rtl, crossings, structure, size | signoff | pass on the final netlist (signoff-2); none of them is among signoff-4's failed checks | signoff-2, signoff-4 |
-| gate-level bench (gatesim) | signoff | pass (24 of 24) on the synthesized and the final netlist (signoff-2); not among signoff-4's failed checks | signoff-2, signoff-4 |
-| setup at SS, extracted | met | func: -117.1 ps on 46 of 21,660 endpoints, TNS -1,575 ps: **missed**, the regressor bank's operand select on extracted wires; shift: +258.7 ps (signoff-2) | signoff-4, signoff-2 |
-| hold at SS, TT and FF, extracted | met | func: met; shift: -7.4 ps at SS on 10 endpoints, TNS -33 ps: **missed**, the APB write data inputs under scan_clk | signoff-4 |
-| clock slew | 60 ps at TT | met | signoff-4 |
-| slew and capacitance | Liberty's and the SDC's | slew: 617 pins over the 320 ps limit at SS (worst 465.9 ps), 60 at TT, 58 at FF (worst 432.3 ps): **missed**, all in the regressor bank; capacitance: met | signoff-4 |
-| port buffers | every digital port | met: all 33 scan ports buffered | signoff-2 |
-| power | recorded | 107.0 mW on the bench workload; the split was recorded only in signoff-2 (macros 74.1 mW, clock 7.4 mW, leakage 2.1 mW of 103.7 mW) | signoff-4, signoff-2 |
-| core_clk insertion and skew at SS | 350 ps, 80 ps | 334.4 ps mean, 74.5 ps skew: met | signoff-4, `scripts/clock_tree.py` |
-| fb_clk insertion and skew at SS | 350 ps, 80 ps | 179.4 ps mean, 30.6 ps skew; apb_clk 160.4 ps mean, 5.8 ps skew | signoff-2, `scripts/clock_tree.py` |
-| scheduled offsets | core_clk only, within 100 ps of the mean | 6 of the 7 listed SRAM clock pins inside their tolerance; the phase 1 feedback read clock at +95.2 ps for +75 +- 15 ps (+67.8 ps at FF): **missed** | signoff-4, `scripts/clock_tree.py` |
-| four-state reset simulation | no control output unknown after reset | both power-up sequences pass on the final netlist | signoff-4, `scripts/reset_sim.py` |
-| scan chains | 16, shift through every chain | 16 chains pass the shift simulation of the final netlist | signoff-4, `scripts/scan_shift_sim.py` |
-| hold-buffer share | under 10% of cell area | 2.35% | signoff-4, `scripts/measure_design.py` |
-| SLVT share | at most 35% of cells | 28.58% | signoff-4, as above |
-| utilization of the L | 52% at the floorplan | 52.0% at the floorplan (signoff-2), 55.27% final (signoff-4); signoff records 16,740 um2 of cell area | signoff-2, signoff-4 |
-| routing overflow | none | 0 at global route | signoff-4 |
-| detailed routing, DRC | no violation | none after the detailed route (1 h 16 min), so the reroute found no net to route; the routing check failed only on its stale pending row, and drc is not among the failed checks | signoff-4 |
-| static IR drop | 2% per rail | VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), both worst at the coefficient macro: met (signoff-2); signoff-4 records no figure and lists no IR failure | signoff-2, signoff-4 |
-| GDS, LVS | signoff | GDS streamed; LVS, a trace of the GDS's metal to the cells' pins (the kit has no LVS deck, so no device is extracted), finds no short, and the check failed only on its stale pending row | signoff-4 |
-| hand-off views | built | netlists, DEF, SPEF, LEF abstract, both SDCs and the functional models written, and the abstract check passes; the text views under `handoff/` were written from its final database after the run (`doc/integration.rst`) | signoff-4 |
-| whole signoff run | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, lvs, slack, clocks and electrical fail, each on pending rows with nothing left under them, besides the four open misses below | signoff-4 |
+| lanes | 4 to 6 | 4 | signoff-5, bench workload |
+| cycles per feedback sample | 434 / LANES + 1 = 109.5 | 109.11 | signoff-5, bench workload |
+| cycles of a four-phase fit | recorded | 112,154; the reset hold's later power-up release delays the first arm (`runs/bench-5.rst`) | signoff-5, bench workload |
+| instances at synthesis | about 50,000 planned, 150,000 at most | 119,253 cells (signoff's count) | signoff-5 |
+| line and branch coverage | 90% each | 100% of lines (1,093 of 1,093) and 99.8% of branches (426 of 427) with the runs of each reset alone; 99.6% and 99.3% by the twelve runs of `design.json` alone, which bind at a release | signoff-5 |
+| bench, mutants | pass | pass: the twelve runs and the three runs of each reset alone; 27 of 30 and 19 of 20 mutants, four survivors (`doc/release.rst`) | signoff-5 |
+| equivalence, rtl, crossings, structure, size | signoff | pass on the final netlist | signoff-5 |
+| gate-level bench (gatesim) | signoff | pass (24 of 24) on the synthesized and the final netlist | signoff-5 |
+| setup at SS, extracted | met | func: -120.3 ps on 33 of 21,660 endpoints, TNS -967 ps: **missed**, the residual's term index (`u_residual/res_index`) into the regressor bank's `res_phi` on extracted wires; shift: +127.3 ps | signoff-5 |
+| hold at SS, TT and FF, extracted | met | func: met at every corner; shift: -8.6 ps at SS on 27 of 32,237 endpoints, TNS -97 ps: **missed**, data inputs under scan_clk (worst `obs_data[55]` into `u_obs_capture/pin_data[55]`) | signoff-5 |
+| clock slew | 60 ps at TT | 59.0 ps: met | signoff-5 |
+| slew and capacitance | Liberty's and the SDC's | slew: 606 pins over the 320 ps limit at SS (worst 506.6 ps), 62 at TT, 50 at FF (worst 456 ps): **missed**, all but two of them in the regressor bank; capacitance: one pin at FF (23.11 fF for 23.04 fF) in both modes: **missed** | signoff-5 |
+| port buffers | every digital port | met: no port meets logic without a buffer | signoff-5 |
+| power | recorded | 107.0 mW on the bench workload: macros 74.1 mW (estimated), clock 8.6 mW, leakage 2.1 mW | signoff-5 |
+| core_clk insertion and skew at SS | 350 ps, 80 ps | 334.2 ps mean, 71.3 ps skew: met | signoff-5, `scripts/clock_tree.py` |
+| fb_clk insertion and skew at SS | 350 ps, 80 ps | 167.8 ps mean, 16.6 ps skew: met; apb_clk 182.9 ps mean, 8.9 ps skew | signoff-5, `scripts/clock_tree.py` |
+| scheduled offsets | core_clk only, within 100 ps of the mean | all 7 listed SRAM clock pins inside their tolerance; the phase 1 feedback read clock at +89.0 ps for +75 +- 15 ps (+61.6 ps at FF): met | signoff-5, `scripts/clock_tree.py` |
+| four-state reset simulation | no control output unknown after reset | both power-up sequences pass on the final netlist; signoff-5's simulation had not finished when these figures were read | signoff-4, `scripts/reset_sim.py` |
+| scan chains | 16, shift through every chain | 16 chains pass the shift simulation of the final netlist; signoff-5's had not finished when these figures were read | signoff-4, `scripts/scan_shift_sim.py` |
+| hold-buffer share | under 10% of cell area | 2.34% | signoff-5, `scripts/measure_design.py` |
+| SLVT share | at most 35% of cells | 28.56% | signoff-5, as above |
+| utilization of the L | 52% at the floorplan | 52.0% at the floorplan (signoff-2), 55.26% final (signoff-5); signoff records 16,740 um2 of cell area | signoff-2, signoff-5 |
+| routing overflow | none | 0 at global route | signoff-5 |
+| detailed routing, DRC | no violation | none after the detailed route (about 2 h, from 75,505 violations at its first iteration), so the reroute found no net to route; routing and drc pass | signoff-5 |
+| static IR drop | 2% per rail | VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), both worst at the coefficient macro: met | signoff-5 |
+| GDS, LVS | signoff | GDS streamed; LVS, a trace of the GDS's metal to the cells' pins (the kit has no LVS deck, so no device is extracted), passes with no short or open | signoff-5 |
+| hand-off views | built | netlists, DEF, SPEF, LEF abstract, both SDCs, the functional and shift models and the offset list written, the hand-off folder gathered with its manifest, and the abstract check passes; the rebuilt check failed because the views committed under `handoff/` are signoff-4's (`doc/integration.rst`) | signoff-5 |
+| whole signoff run | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; electrical (slew and capacitance) and rebuilt fail, and slack stays open on its two pending rows | signoff-5 |
 
-Earlier whole runs (signoff-1 to signoff-3) and every run between them are listed in `runs/runs.rst` with their
-records. Against signoff-2 and signoff-3, signoff-4 closed the route's shorts, functional hold, clock slew,
-capacitance, core_clk skew and the reset simulation.
+Earlier whole runs (signoff-1 to signoff-4) and every run between them are listed in `runs/runs.rst` with their
+records. Against signoff-4, signoff-5 closed the offset match, and its routing, lvs and clocks checks pass, because
+it is the first run with the pending list cut to its four open rows. Setup misses on fewer endpoints but by a little more, hold in shift misses on more
+endpoints, and one pin at FF is over its capacitance limit, which signoff-4 had met.
 
 ## RTL freeze
 
@@ -76,13 +78,20 @@ bench, coverage and mutant checks pass on both (bench-5), and signoff-4 is the f
 
 ## Status
 
-Release 1.0 is run signoff-4 at commit 483751d. It is **not signed off**: four misses stay open in `signoff/pending`.
-The release note is `doc/release.rst`, and the hand-off views are described in `doc/integration.rst`.
+Release 1.0 is run signoff-5 at commit bca049c. It is **not signed off** (SIGNOFF FAIL): setup, hold in scan shift,
+slew and capacitance stay open. The release note is `doc/release.rst`, and the hand-off views are described in
+`doc/integration.rst`.
+
+signoff's rebuilt check compares the views committed under `handoff/` with the ones that its run builds. The committed
+views are signoff-4's, so signoff-5 failed the check on six of the eight, and they are being replaced by signoff-5's.
+Each run's detailed route comes out a little different, so two runs of the same flow do not give the same views.
+signoff-4 and signoff-5 differ by a few ps in their worst slacks and model arcs and by 11 to 17 pins or endpoints in
+their slew and hold counts. The committed views are therefore always replaced from the run they name.
 
 Closed:
 - specification, interface, integration notes, release note and the design review table (`doc/`)
 - the full RTL at four lanes, with the bit-exact reference model (`model/`) and the self-checking testbench (`tb/`),
-  which passes all twelve runs in signoff, with line and branch coverage and mutants over their bars (bench-5)
+  which passes all twelve runs in signoff, with line and branch coverage and mutants over their bars (signoff-5)
 - constraints for the functional and scan shift modes (`constraints/`), with the crossings and the unread APB
   protection inputs listed in the signoff configuration
 - the flow from synthesis to the GDS (`flow/`): Booth-encoded multipliers, the L floorplan, macro and pin placement,
@@ -91,30 +100,32 @@ Closed:
   routing, the reroute, finishing, the views and the hand-off folder (`make handoff`)
 - our own scripts for utilization, SLVT and hold-buffer shares, clock insertion and skew and the offset list, the
   shift simulation, the four-state reset simulation and the abstract check, each seen to fail on bad inputs in `tests/`
-- in signoff-4: a detailed route with no violation, routing and LVS, clock slew, capacitance, functional hold at every
-  corner, core_clk skew (74.5 ps), the reset simulation, the 16 scan chains and the abstract check; the port buffers
-  and IR drop met in signoff-2, and signoff-4 lists no failure for them
+- in signoff-5: a detailed route with no violation, routing and LVS, IR drop, port buffers, clock slew, functional
+  hold at every corner, core_clk skew (71.3 ps), the offset match (all seven listed SRAM clock pins inside their
+  tolerance) and the abstract check; the 16 scan chains and the reset simulation passed in signoff-4
 
-Open (the four rows of `signoff/pending`, with signoff-4's figures):
-- setup at SS in the functional mode: -117.1 ps on 46 of 21,660 endpoints (TNS -1,575 ps). The regressor bank's
-  operand select (`gen_lane[3].pair[5]` into `a_value`) fans out through BUFx2 and INVx2 stages of ten pins each on 22
-  to 41 fF of extracted wire. Repair ran on estimated wires only
-- hold in the scan shift mode: -7.4 ps at SS on 10 endpoints (TNS -33 ps), the APB write data inputs into
-  `u_apb_bridge/req_wdata` under scan_clk. Hold repair ran on estimated wires only
-- slew: 617 pins over the 320 ps limit at SS (worst 465.9 ps), 60 at TT and 58 at FF (worst 432.3 ps, the scan enable
-  pins of the bank's entry clock gate copies), all in the regressor bank and repaired with estimated wires only
-- offset match: the phase 1 feedback read clock is built at +95.2 ps at SS for +75 +- 15 ps (+67.8 ps at FF). The tree
-  stage builds each SRAM clock to the list with placement estimates, and no trim runs on extracted wires.
-  `offset_trim` in `flow/scripts/offset_trim.tcl` moves drifted pins back on a routed database (trim-1), but no stage
-  calls it yet
+Open, with signoff-5's figures (setup, shift hold and slew are rows of `signoff/pending`; capacitance is not):
+- setup at SS in the functional mode: -120.3 ps on 33 of 21,660 endpoints (TNS -967 ps), worst from
+  `u_residual/res_index[0]` to `u_regressor_bank/res_phi[14]`. The index fans out into the bank through BUFx6f and
+  BUFx2 stages of ten pins each on 38 to 54 fF of extracted wire. Repair ran on estimated wires only
+- hold in the scan shift mode: -8.6 ps at SS on 27 of 32,237 endpoints (TNS -97 ps), data inputs under scan_clk, worst
+  `obs_data[55]` into `u_obs_capture/pin_data[55]`, with APB write data and strobes into `u_apb_bridge` among the
+  others. Hold repair ran on estimated wires only
+- slew: 606 pins over the 320 ps limit at SS (worst 506.6 ps at `u_regressor_bank/_31208_/A`), 62 at TT and 50 at FF
+  (worst 456 ps, the scan enable pins of the bank's entry clock gate copies `u_icg_clone3`). All but two are in the
+  regressor bank (the other two are multiplier operand inputs in `u_basis`), repaired with estimated wires only
+- capacitance: one pin at FF in both modes, `u_regressor_bank/_24573_/Y` at 23.11 fF for 23.04 fF. It is new in
+  signoff-5 and has no pending row, so it fails the electrical check outright
 
 The ECO stage (`make eco`) would repair slew, capacitance and hold against extracted wires, but no run has passed its
 detailed route: eco-3 left 18,164 violations after the first pass, and eco-4 stopped on a moved cell's pin without an
-access point (DRT-1231). The final database does not use it, and it does not repair setup or clock slew.
+access point (DRT-1231). The final database does not use it, and it does not repair setup or clock slew. The offset
+trim `offset_trim` in `flow/scripts/offset_trim.tcl` moves drifted SRAM clock pins back on a routed database (trim-1),
+but no stage calls it. signoff-5's offsets were met without it.
 
 Known limits:
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
-- four mutants survive the bench (bench-5, `runs/bench-5.rst`). The specification's Verification section gives the
+- four mutants survive the bench (signoff-5, as in bench-5, `runs/bench-5.rst`). The specification's Verification section gives the
   reason for each, and none changes what the ports show
 - coverage misses one branch, the test clock mux's scan branch (no bench run sets `test_mode`). The twelve runs of
   `design.json`, which alone count at a release, also miss four lines and two branches of the register file's access
@@ -168,7 +179,8 @@ fails if any did. `SIGNOFF_CORES` sets the signoff run's cores, and `SIGNOFF_FLA
 the detailed route 4 h 36 min, the final database, GDS and views 20 minutes, the signoff run 49 minutes on 14 cores (its
 routing check last) and our own scripts 16 minutes (`runs/signoff-2.rst`), about seven hours in all. signoff-4, with
 `NUM_CORES=12 SIGNOFF_CORES=12` on an otherwise idle machine, took 2 h 37 min, of which the detailed route took 1 h 16
-min (`runs/signoff-4.rst`).
+min (`runs/signoff-4.rst`). signoff-5, with the same settings, ran from 18:39 to about 23:45 UTC: the detailed route
+took about 2 h (19:49 to 21:48) and the signoff run about 57 minutes.
 
 | target | what it builds or runs |
 |---|---|
