@@ -2,92 +2,101 @@ Release 1.0
 ===========
 
 Release 1.0 hands ``lomond_dpdo``, the band-limited Volterra covariance engine of the predistortion observer, to chip
-integration. It comes from the whole run signoff-4, and it is **not signed off**: signoff-4's verdict is SIGNOFF FAIL,
-and four misses stay open in ``signoff/pending``. How the views are placed, powered, clocked and timed is in the
-integration notes.
+integration. It comes from the whole run signoff-5, and it is **not signed off**: signoff-5's verdict is SIGNOFF FAIL,
+with setup, hold in scan shift, slew and capacitance open. How the views are placed, powered, clocked and timed is in
+the integration notes.
 
 Contents
 --------
 
-- RTL, testbench, reference model and constraints at commit 483751d: the RTL frozen at cc774b5 with the bank select
+- RTL, testbench, reference model and constraints at commit bca049c: the RTL frozen at cc774b5 with the bank select
   copies (bank-2) and the reset hold (reset-2), at four lanes with 12 SRAM macros.
 - The flow of the same commit: ORFS synthesis with Booth-encoded multipliers, then our own floorplan, power grid,
-  placement with scan, clock tree with the offset list, global and detailed routing, the reroute, the final database
-  and the GDS. The ECO stage is in the flow but does not feed the final database.
-- The text views of signoff-4's final database under ``handoff/``, and ``make handoff`` to rebuild the whole hand-off
-  folder.
-- The view and hand-off scripts as changed after 483751d (shift-mode models, area and leakage in the models, the
-  hand-off folder) and the integration check. No whole run has been made with them.
+  placement with scan, clock tree with the offset list, global and detailed routing, the reroute, the final database,
+  the GDS, the views and the hand-off folder (``make handoff``). The ECO stage is in the flow but does not feed the
+  final database.
+- The text views of signoff-5's final database under ``handoff/``, which replace signoff-4's, and the integration
+  check.
 
 Release run
 -----------
 
-signoff-4 is ``make signoff`` from a clean checkout of commit 483751d with an empty build folder, on 12 threads, in
-2 h 37 min. Its verdict::
+signoff-5 is ``make signoff NUM_CORES=12 SIGNOFF_CORES=12`` from a clean checkout of commit bca049c with an empty build
+folder, from 18:39 to about 23:45 UTC. The detailed route took about 2 h and went from 75,505 violations at its first
+iteration to none, so the reroute had nothing to do. signoff's own run took about 57 minutes. Its verdict::
 
-   SIGNOFF FAIL lomond_dpdo (not signed off): 22 passed; failed: routing, lvs, slack, clocks, electrical
+   SIGNOFF FAIL lomond_dpdo (not signed off): 25 passed; failed: electrical, rebuilt; open: slack
 
 We read it as follows:
 
-- Five pending rows had nothing left to cover: routing rules and shorts, the LVS shorts, capacitance, clock slew and
-  functional hold. The five checks failed on those stale rows, so these failures mark items that signoff-4 closed.
-  The rows were removed after the run, and no run has been made with the shorter list.
-- The detailed route ended with no violation, and the reroute found no net to route.
-- core_clk skew is 74.5 ps at SS (limit 80 ps), and the four-state reset simulation passes both power-up sequences.
-- Our own scripts pass, except the offset match: utilization 55.27% of the L, SLVT 28.58% of cells, hold buffers
-  2.35% of cell area, 16 scan chains shifted, and the abstract check.
-- The four rows below stay open.
+- It is the first run with the pending list cut to its four open rows, and routing, lvs and clocks, which failed in
+  signoff-4 on stale rows, pass.
+- slack is open on its two pending rows, setup at SS and hold in scan shift.
+- electrical fails on slew, which has a pending row, and on one pin over its capacitance limit at FF, which has none.
+- rebuilt fails because the views committed under ``handoff/`` were signoff-4's and the run rebuilt its own. Six of
+  the eight differ (the functional SDC, the four timing models and the offset list).
+- core_clk skew is 71.3 ps at SS (limit 80 ps), and the offset match passes, with the phase 1 feedback read clock
+  built at +89.0 ps at SS and +61.6 ps at FF for +75 +- 15 ps.
+- Our own scripts pass: utilization 55.26% of the L, SLVT 28.56% of cells, hold buffers 2.34% of cell area, the
+  clock tree check and the abstract check. The shift simulation and the four-state reset simulation of
+  signoff-5 had not finished when these figures were read. Both passed in signoff-4.
 
 ============================ ========================================================= ==========================
-pending row                  figure (signoff-4)                                        cause
+open item                    figure (signoff-5)                                        cause
 ============================ ========================================================= ==========================
-setup, functional, SS        -117.1 ps on 46 of 21,660 endpoints (TNS -1,575 ps)       the regressor bank's
-                                                                                       operand select into
-                                                                                       ``a_value``, ten pins per
-                                                                                       buffer stage on extracted
-                                                                                       wire
-hold, scan shift             -7.4 ps at SS on 10 endpoints (TNS -33 ps)                APB write data into
-                                                                                       ``u_apb_bridge/req_wdata``
-                                                                                       under scan_clk
-slew                         617 pins over 320 ps at SS (worst 465.9 ps), 60 at TT,    the bank's select nets and
-                             58 at FF (worst 432.3 ps)                                 the scan enable of its
+setup, functional, SS        -120.3 ps on 33 of 21,660 endpoints (TNS -967 ps)         the residual's term index
+                                                                                       ``res_index`` into the
+                                                                                       bank's ``res_phi``, ten
+                                                                                       pins per buffer stage on
+                                                                                       extracted wire
+hold, scan shift, SS         -8.6 ps on 27 of 32,237 endpoints (TNS -97 ps)            data inputs under
+                                                                                       scan_clk, worst
+                                                                                       ``obs_data[55]`` into
+                                                                                       ``u_obs_capture``
+slew                         606 pins over 320 ps at SS (worst 506.6 ps), 62 at TT,    the bank's select nets and
+                             50 at FF (worst 456 ps)                                   the scan enable of its
                                                                                        entry gate copies
-offset match                 phase 1 feedback read clock at +95.2 ps at SS for         tree built to the list
-                             +75 +- 15 ps (+67.8 ps at FF)                             with placement estimates
+capacitance, FF              one pin, ``u_regressor_bank/_24573_/Y``, 23.11 fF for     a regressor bank output
+                             23.04 fF in both modes                                    on extracted wire; new in
+                                                                                       signoff-5
 ============================ ========================================================= ==========================
 
-Setup, hold and slew were repaired on estimated wires only. The ECO stage would repair them on extracted wires, but
-eco-4 stopped in its detailed route on a moved cell's pin without an access point (DRT-1231) and was not adopted. No
-trim of the offsets runs on extracted wires.
+Setup, hold, slew and capacitance were repaired on estimated wires only. The ECO stage would repair all but setup on
+extracted wires, but eco-4 stopped in its detailed route on a moved cell's pin without an access point (DRT-1231) and
+was not adopted. The offset match, open in signoff-4, is closed in signoff-5 without a trim.
 
 Hand-off views
 --------------
 
 The hand-off folder holds the GDS, the netlist with and without supply pins, one SPEF for both corners, the LEF
 abstract, the functional and shift SDCs, four timing models (functional and scan shift, each at SS 0.63 V 100 C and
-FF 0.77 V 0 C), the offset list headed by the core_clk mean latency (334.4 ps at SS and 211.0 ps at FF in signoff-4)
+FF 0.77 V 0 C), the offset list headed by the core_clk mean latency (334.2 ps at SS and 210.9 ps at FF in signoff-5)
 and a manifest. The LEF, both SDCs, the four models and the offset list are committed under ``handoff/``. The GDS,
 netlists, SPEF and manifest are never committed. The integration notes list each file.
 
 Known limits
 ------------
 
-- The block is not signed off.
-- The views under ``handoff/`` were written from signoff-4's final database after that run, by the later view and
-  hand-off scripts. signoff-4 itself built no hand-off folder, and no manifest of these views is kept.
+- The block is not signed off: signoff-5 ends in SIGNOFF FAIL with four items open.
+- signoff's rebuilt check compares the views committed under ``handoff/`` with the ones that its run builds. Each
+  run's detailed route comes out a little different, so two runs of the same flow do not give the same views:
+  signoff-4 and signoff-5 differ by a few ps in their worst slacks and model arcs and by 11 to 17 pins or endpoints in
+  their slew and hold counts. The committed views are therefore replaced from the run they name, and signoff-5 failed
+  the check because they were still signoff-4's.
+- signoff-5's manifest gives the checksums of its views and of its final database. Its GDS, netlists, SPEF and
+  manifest stay in its build folder and are not committed.
 - The SRAM models are typical only and carry no power. Every model arc through a macro, the area and leakage in the
   models, and every power and IR drop figure are estimates.
 - There is no TT timing model.
 - The integration check reads the functional models only, so the scan shift timing at the ports is not checked
-  through the views. It has run once, on views of signoff-4's placed database (integration-1), and not on the
-  released views.
-- signoff-4 recorded no IR drop, no split of its 107.0 mW, no fb_clk or apb_clk insertion and no port skew figure.
-  The integration notes give signoff-2's for these.
-- The block has more than twice the planned instance count: 119,253 cells at synthesis in signoff-4, for about 50,000
+  through the views. It has run once, on views of signoff-4's placed database (integration-1), and not on
+  signoff-5's views.
+- The block has more than twice the planned instance count: 119,253 cells at synthesis in signoff-5, for about 50,000
   planned.
-- Coverage misses the test clock mux's scan branch, because no bench run sets ``test_mode`` (bench-5).
+- Coverage misses the test clock mux's scan branch, because no bench run sets ``test_mode`` (signoff-5, as in
+  bench-5).
 
-Four of signoff's mutants survive every run of bench-5 (27 of 30 and 19 of 20 caught at commit ca2385a). The
+Four of signoff's mutants survive in signoff-5 (27 of 30 and 19 of 20 caught), the same four as in bench-5. The
 specification (Verification, Mutants that no test catches) gives the reason for each, and none of them changes what
 the ports show:
 
