@@ -5,9 +5,9 @@ Lomond-DPDO is delivered as one flat hard block, ``lomond_dpdo``, for the transm
 The chip carries two of them, each shared by four transmit chains. These notes give what the chip team needs to place,
 power, clock, reset, test and time the block. The port list and the register map are in the interface document.
 
-Figures measured on a layout name their run. The release run is signoff-4, a whole ``make signoff`` from a clean
-checkout of commit 483751d. Where signoff-4 recorded no figure, the latest one that was recorded is given with its own
-run, usually signoff-2.
+Figures measured on a layout name their run. The release run is signoff-5, a whole ``make signoff`` from a clean
+checkout of commit bca049c. Where signoff-5 recorded no figure, the latest one that was recorded is given with its own
+run.
 
 Outline and pins
 ----------------
@@ -48,9 +48,8 @@ The supply pins are the M7 straps themselves. The chip's straps must run on M8 a
 them by vias along their length over the whole L; a connection at the edge only would leave the block's centre fed
 through M7.
 
-Static IR drop adds across the levels. signoff-2 measured 1.70% on VDD (11.9 mV) and 1.60% on VSS (11.2 mV) inside the
-block, both worst at the coefficient macro, with the macros' estimated power. signoff-4's record gives no IR figure, so
-signoff-2's is the latest. Of the 2% limit per rail, the chip's grid therefore has 0.30% (2.1 mV) on VDD and 0.40% (2.8
+Static IR drop adds across the levels. signoff-5 measured 1.70% on VDD (11.9 mV) and 1.60% on VSS (11.2 mV) inside the
+block, both worst at the coefficient macro, with the macros' estimated power. Of the 2% limit per rail, the chip's grid therefore has 0.30% (2.1 mV) on VDD and 0.40% (2.8
 mV) on VSS between its bumps and the block's M7 pins at the block's workload current. The SRAM models carry no power, so
 these drops rest on the estimates of 2.0 mW for each two-port 128x64 macro, 2.5 mW for each 256x64 and 0.6 mW for the
 64x28.
@@ -61,15 +60,16 @@ Clocks
 ============ ======== ============== ============== ========== ==================================
 clock        period   mean at SS     mean at FF     run        note
 ============ ======== ============== ============== ========== ==================================
-core_clk     1.0 ns   334.4 ps       211.0 ps       signoff-4  the reference and ``cap_trigger``
-fb_clk       4.0 ns   179.4 ps       not recorded   signoff-2  asynchronous to core_clk
-apb_clk      10.0 ns  160.4 ps       not recorded   signoff-2  asynchronous to both
+core_clk     1.0 ns   334.2 ps       210.9 ps       signoff-5  the reference and ``cap_trigger``
+fb_clk       4.0 ns   167.8 ps       102.8 ps       signoff-5  asynchronous to core_clk
+apb_clk      10.0 ns  182.9 ps       111.8 ps       signoff-5  asynchronous to both
 scan_clk     10.0 ns  as built       as built                  shift only, every register
 ============ ======== ============== ============== ========== ==================================
 
 Insertion is the mean arrival at the block's registers, measured from the clock pin on the extracted final database
-(``scripts/clock_tree.py``). signoff-4's record and the head of its hand-off offset list give core_clk alone: 334.4 ps
-at SS and 211.0 ps at FF over 10,088 registers, with a skew of 74.5 ps at SS against the 80 ps limit. The port budgets
+(``scripts/clock_tree.py``). In signoff-5 core_clk is at 334.2 ps at SS and 210.9 ps at FF over 10,088 registers (the
+head of its offset list), with a skew of 71.3 ps at SS against the 80 ps limit. fb_clk has a skew of 16.6 ps and
+apb_clk 8.9 ps at SS. The port budgets
 count from that mean arrival. The chip must therefore clock the registers that drive and take the block's ports at the
 same latency: the chip's clock at those registers must arrive one mean insertion later than at the block's clock pin.
 The timing models carry the insertion as their clock tree path, and a timer with ideal clocks subtracts it from each arc
@@ -81,13 +81,14 @@ core_clk has scheduled offsets at seven SRAM clock pins, each within 100 ps of t
 - the four lanes' accumulator read clocks at -85 ps, for the read-and-add path
 - the feedback capture read clocks of phases 1, 2 and 3 at +75, +85 and +75 ps, for the read enable
 
-The offsets are inside the block and change nothing at the ports, whose registers stay at the mean. In signoff-4 six
-of the seven lie inside their tolerance. The phase 1 feedback read clock is built at +95.2 ps at SS (+67.8 ps at FF),
-outside +75 +- 15 ps, and stays open in the pending list.
+The offsets are inside the block and change nothing at the ports, whose registers stay at the mean. In signoff-5 all
+seven lie inside their tolerance at SS, the phase 1 feedback read clock at +89.0 ps (+61.6 ps at FF) for +75 +- 15 ps.
+In signoff-4 that pin was built at +95.2 ps, so the margin depends on each run's route.
 
 In scan shift, ``test_mode`` selects scan_clk at every clock mux. Buffer chains on the scan_clk inputs of the fb_clk
-and apb_clk muxes bring those domains to the core_clk registers' mean under scan_clk (439.7 ps at SS at the clock
-tree stage of signoff-2, with placement estimates), so the chip need balance scan_clk against nothing else.
+and apb_clk muxes bring those domains to the core_clk registers' mean under scan_clk, so the chip need balance scan_clk
+against nothing else. In signoff-5 scan_clk arrives at its 10,278 registers at a mean of 441.8 ps at SS, with a port
+skew of 39.5 ps against signoff's 500 ps limit.
 
 Resets
 ------
@@ -146,13 +147,13 @@ reset pins                          own clock           800 ps, asynchronous, no
 every data port in scan shift       scan_clk            4.0 ns in and out
 =================================== =================== ==========================================
 
-Every input is modeled as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. signoff-2's port
-skew check passed in every mode and corner.
+Every input is modeled as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. signoff-5's port
+skew check passed in every mode and corner (core_clk 16.1 ps at SS against 50 ps).
 
 ``make integration_check`` reads the abstract and the timing models through a port-for-port wrapper with these budgets
 (``scripts/integration/``) and prints the setup and hold slack of each port group at SS and FF beside the block's own.
 It ran once, on views of signoff-4's placed database with placement estimates (integration-1). It has not run on the
-views of signoff-4's final database, so no release slack is given here. It reads the functional models only, so the
+views of signoff-5's final database, so no release slack is given here. It reads the functional models only, so the
 scan shift ports are not checked through the views.
 
 Hand-off views
@@ -190,10 +191,15 @@ file                             contents                                       
 ================================ ============================================================== =============
 
 ``make handoff_commit`` copies the eight text views into ``handoff/``, and signoff compares them with the views that
-its run rebuilds. The GDS, netlists and SPEF are never committed, and neither is the manifest. The views now under
-``handoff/`` were written from signoff-4's final database after that run, because the shift models, the area and
-leakage in the models and the hand-off script came later (commit 70554b0). No manifest of them is kept, so their
-checksums against that database are not on record.
+its run rebuilds. The GDS, netlists and SPEF are never committed, and neither is the manifest. signoff-5 is the first
+whole run to gather the folder itself (run signoff-5, commit bca049c, clock tree check with no failure in its
+manifest), and its text views replace signoff-4's under ``handoff/``. signoff-5's rebuilt check failed because the
+committed views were still signoff-4's, and six of the eight differed from its own.
+
+Each run's detailed route comes out a little different, so two runs of the same flow do not give the same views.
+signoff-4 and signoff-5 differ by a few ps in their worst slacks and model arcs and by 11 to 17 pins or endpoints in
+their slew and hold counts. The committed views are therefore replaced from the run they name, and a figure taken from
+them belongs to that run.
 
 Each model was written with its own corner alone loaded. The functional models hold no scan_clk arcs, because
 ``test_mode`` and scan_clk are held at 0 in that mode, and the shift models hold the scan_clk arcs alone. Every model
@@ -205,7 +211,7 @@ The following are estimates and must be read as such:
   carry a 10% derate at every corner
 - the area in the models, which is the area of the L (39,741.6 um2)
 - the leakage in the models, which is that of the standard cells alone at the model's corner, because the SRAM
-  models carry no power: 4.36 mW at SS and 1.82 mW at FF in the functional models from signoff-4's final database
+  models carry no power: 4.36 mW at SS and 1.82 mW at FF in the functional models from signoff-5's final database
 - every power and IR drop figure, which rests on the macros' estimated power
 
 Figures at release
@@ -214,20 +220,22 @@ Figures at release
 ======================== ================================================================ ============
 figure                   value                                                            run
 ======================== ================================================================ ============
-setup, functional, SS    -117.1 ps on 46 of 21,660 endpoints (TNS -1,575 ps): missed      signoff-4
-hold, scan shift, SS     -7.4 ps on 10 endpoints (TNS -33 ps): missed; functional hold    signoff-4
-                         met
-core_clk skew, SS        74.5 ps, limit 80 ps                                             signoff-4
-power, bench workload    107.0 mW at 1.0 GHz                                              signoff-4
-power split              macros 74.1 mW (estimated), clock 7.4 mW, leakage 2.1 mW of      signoff-2
-                         103.7 mW
-static IR drop           VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), limit 2% per rail       signoff-2
-hold-buffer share        2.35% of cell area, limit 10%                                    signoff-4
-SLVT share               28.58% of cells, limit 35%                                       signoff-4
-utilization of the L     52.0% at the floorplan (signoff-2), 55.27% final (signoff-4)     signoff-2,
-                                                                                          signoff-4
-throughput               109.11 cycles per feedback sample at four lanes; 112,154 cycles  signoff-4
+setup, functional, SS    -120.3 ps on 33 of 21,660 endpoints (TNS -967 ps): missed        signoff-5
+hold, scan shift, SS     -8.6 ps on 27 of 32,237 endpoints (TNS -97 ps): missed;          signoff-5
+                         functional hold met at every corner
+slew                     606 pins over 320 ps at SS, 62 at TT, 50 at FF: missed           signoff-5
+capacitance              one pin at FF, 23.11 fF for 23.04 fF: missed                     signoff-5
+core_clk skew, SS        71.3 ps, limit 80 ps                                             signoff-5
+scheduled offsets        all seven inside their tolerance at SS                           signoff-5
+power, bench workload    107.0 mW at 1.0 GHz: macros 74.1 mW (estimated), clock 8.6 mW,   signoff-5
+                         leakage 2.1 mW
+static IR drop           VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), limit 2% per rail       signoff-5
+hold-buffer share        2.34% of cell area, limit 10%                                    signoff-5
+SLVT share               28.56% of cells, limit 35%                                       signoff-5
+utilization of the L     52.0% at the floorplan (signoff-2), 55.26% final (signoff-5)     signoff-2,
+                                                                                          signoff-5
+throughput               109.11 cycles per feedback sample at four lanes; 112,154 cycles  signoff-5
                          for a four-phase fit
 ======================== ================================================================ ============
 
-The next whole run's figures replace these once its record is written.
+A later whole run's figures replace these once its record is written.
