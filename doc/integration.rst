@@ -49,10 +49,10 @@ them by vias along their length over the whole L; a connection at the edge only 
 through M7.
 
 Static IR drop adds across the levels. signoff-5 measured 1.70% on VDD (11.9 mV) and 1.60% on VSS (11.2 mV) inside the
-block, both worst at the coefficient macro, with the macros' estimated power. Of the 2% limit per rail, the chip's grid therefore has 0.30% (2.1 mV) on VDD and 0.40% (2.8
-mV) on VSS between its bumps and the block's M7 pins at the block's workload current. The SRAM models carry no power, so
-these drops rest on the estimates of 2.0 mW for each two-port 128x64 macro, 2.5 mW for each 256x64 and 0.6 mW for the
-64x28.
+block, both worst at the coefficient macro, with the macros' estimated power. Of the 2% limit per rail, the chip's grid
+therefore has 0.30% (2.1 mV) on VDD and 0.40% (2.8 mV) on VSS between its bumps and the block's M7 pins at the block's
+workload current. The SRAM models carry no power, so these drops rest on the estimates of 2.0 mW for each two-port
+128x64 macro, 2.5 mW for each 256x64 and 0.6 mW for the 64x28.
 
 Clocks
 ------
@@ -68,12 +68,11 @@ scan_clk     10.0 ns  as built       as built                  shift only, every
 
 Insertion is the mean arrival at the block's registers, measured from the clock pin on the extracted final database
 (``scripts/clock_tree.py``). In signoff-5 core_clk is at 334.2 ps at SS and 210.9 ps at FF over 10,088 registers (the
-head of its offset list), with a skew of 71.3 ps at SS against the 80 ps limit. fb_clk has a skew of 16.6 ps and
-apb_clk 8.9 ps at SS. The port budgets
-count from that mean arrival. The chip must therefore clock the registers that drive and take the block's ports at the
-same latency: the chip's clock at those registers must arrive one mean insertion later than at the block's clock pin.
-The timing models carry the insertion as their clock tree path, and a timer with ideal clocks subtracts it from each arc
-(integration-1).
+head of its offset list), with a skew of 71.3 ps at SS against the 80 ps limit. fb_clk has a skew of 16.6 ps and apb_clk
+8.9 ps at SS. The port budgets count from that mean arrival. The chip must therefore clock the registers that drive and
+take the block's ports at the same latency: the chip's clock at those registers must arrive one mean insertion later
+than at the block's clock pin. The timing models carry the insertion as their clock tree path, and a timer with ideal
+clocks subtracts it from each arc (integration-1).
 
 core_clk has scheduled offsets at seven SRAM clock pins, each within 100 ps of the mean and held to 15 ps either side
 (``constraints/lomond_dpdo.offsets.csv``):
