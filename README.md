@@ -55,10 +55,10 @@ threads, from 18:39 to about 23:45 UTC (its figures in `runs/signoff.csv`). Its 
 | hand-off views | built | netlists, DEF, SPEF, LEF abstract, both SDCs, the functional and shift models and the offset list written, the hand-off folder gathered with its manifest, and the abstract check passes; the rebuilt check failed because the views committed under `handoff/` are signoff-4's (`doc/integration.rst`) | signoff-5 |
 | whole signoff run | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; electrical (slew and capacitance) and rebuilt fail, and slack stays open on its two pending rows | signoff-5 |
 
-Earlier whole runs (signoff-1 to signoff-4) and every run between them are listed in `runs/runs.rst` with their
-records. Against signoff-4, signoff-5 closed the offset match, and its routing, lvs and clocks checks pass, because
-it is the first run with the pending list cut to its four open rows. Setup misses on fewer endpoints but by a little more, hold in shift misses on more
-endpoints, and one pin at FF is over its capacitance limit, which signoff-4 had met.
+Earlier whole runs (signoff-1 to signoff-4) and every run between them are listed in `runs/runs.rst` with their records.
+Against signoff-4, signoff-5 closed the offset match, and its routing, lvs and clocks checks pass, because it is the
+first run with the pending list cut to its four open rows. Setup misses on fewer endpoints but by a little more, hold in
+shift misses on more endpoints, and one pin at FF is over its capacitance limit, which signoff-4 had met.
 
 ## RTL freeze
 
@@ -78,8 +78,8 @@ bench, coverage and mutant checks pass on both (bench-5), and signoff-4 is the f
 
 ## Status
 
-Release 1.0 is run signoff-5 at commit bca049c. It is **not signed off** (SIGNOFF FAIL): setup, hold in scan shift,
-slew and capacitance stay open. The release note is `doc/release.rst`, and the hand-off views are described in
+Release 1.0 is run signoff-5 at commit bca049c. It is **not signed off** (SIGNOFF FAIL): setup, hold in scan shift, slew
+and capacitance stay open. The release note is `doc/release.rst`, and the hand-off views are described in
 `doc/integration.rst`.
 
 signoff's rebuilt check compares the views committed under `handoff/` with the ones that its run builds. The committed
