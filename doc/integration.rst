@@ -114,16 +114,17 @@ apb        ``apb_pready``, ``apb_pslverr``, ``apb_prdata``       an access held 
 ========== ===================================================== ==================================================
 
 From power-up no output of a domain is defined until its internal reset has risen, three cycles of its clock after
-power-up. The four-state simulation of signoff-4's final netlist, the first with the reset controller of reset-2,
-passes both power-up sequences: each pin held eight cycles of its own clock, and all three held eight apb_clk cycles.
+power-up. The four-state simulation of signoff-5's final netlist passes both power-up sequences: each pin held eight
+cycles of its own clock, and all three held eight apb_clk cycles.
 
 Scan
 ----
 
-There are 16 chains, balanced within each domain: 14 on core_clk registers (721 flops in chains 0 to 6 and 720 in
-chains 7 to 13), one of 82 on fb_clk and one of 104 on apb_clk (place-5; later RTL changes the counts by a few flops).
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and each chain inverts, because the scan flops have only an
-inverted output. The shift simulation of signoff-4's final netlist passed all 16 chains.
+There are 16 chains, balanced within each domain. In signoff-5's final netlist, 14 are on core_clk registers (721
+flops in chains 0 to 7 and 720 in chains 8 to 13), chain 14 holds the 84 fb_clk flops and chain 15 the 106 apb_clk
+flops. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flops have only an inverted output, so a chain of
+odd length (chains 0 to 7) inverts and a chain of even length passes its data true. The shift simulation of
+signoff-5's final netlist passed all 16 chains with these polarities.
 
 - ``test_mode`` is static: 0 in functional operation, 1 for the whole of a test. The chip must drive it from a test
   controller register or pin and never from logic that toggles in function.

@@ -38,8 +38,8 @@ We read it as follows:
 - core_clk skew is 71.3 ps at SS (limit 80 ps), and the offset match passes, with the phase 1 feedback read clock
   built at +89.0 ps at SS and +61.6 ps at FF for +75 +- 15 ps.
 - Our own scripts pass: utilization 55.26% of the L, SLVT 28.56% of cells, hold buffers 2.34% of cell area, the
-  clock tree check and the abstract check. The shift simulation and the four-state reset simulation of
-  signoff-5 had not finished when these figures were read. Both passed in signoff-4.
+  clock tree check, 16 scan chains shifted, both power-up sequences of the four-state reset simulation and the
+  abstract check.
 
 ============================ ========================================================= ==========================
 open item                    figure (signoff-5)                                        cause

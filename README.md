@@ -43,8 +43,8 @@ threads, from 18:39 to about 23:45 UTC (its figures in `runs/signoff.csv`). Its 
 | core_clk insertion and skew at SS | 350 ps, 80 ps | 334.2 ps mean, 71.3 ps skew: met | signoff-5, `scripts/clock_tree.py` |
 | fb_clk insertion and skew at SS | 350 ps, 80 ps | 167.8 ps mean, 16.6 ps skew: met; apb_clk 182.9 ps mean, 8.9 ps skew | signoff-5, `scripts/clock_tree.py` |
 | scheduled offsets | core_clk only, within 100 ps of the mean | all 7 listed SRAM clock pins inside their tolerance; the phase 1 feedback read clock at +89.0 ps for +75 +- 15 ps (+61.6 ps at FF): met | signoff-5, `scripts/clock_tree.py` |
-| four-state reset simulation | no control output unknown after reset | both power-up sequences pass on the final netlist; signoff-5's simulation had not finished when these figures were read | signoff-4, `scripts/reset_sim.py` |
-| scan chains | 16, shift through every chain | 16 chains pass the shift simulation of the final netlist; signoff-5's had not finished when these figures were read | signoff-4, `scripts/scan_shift_sim.py` |
+| four-state reset simulation | no control output unknown after reset | both power-up sequences pass on the final netlist | signoff-5, `scripts/reset_sim.py` |
+| scan chains | 16, shift through every chain | 16 chains pass the shift simulation of the final netlist | signoff-5, `scripts/scan_shift_sim.py` |
 | hold-buffer share | under 10% of cell area | 2.34% | signoff-5, `scripts/measure_design.py` |
 | SLVT share | at most 35% of cells | 28.56% | signoff-5, as above |
 | utilization of the L | 52% at the floorplan | 52.0% at the floorplan (signoff-2), 55.26% final (signoff-5); signoff records 16,740 um2 of cell area | signoff-2, signoff-5 |
@@ -102,7 +102,7 @@ Closed:
   shift simulation, the four-state reset simulation and the abstract check, each seen to fail on bad inputs in `tests/`
 - in signoff-5: a detailed route with no violation, routing and LVS, IR drop, port buffers, clock slew, functional
   hold at every corner, core_clk skew (71.3 ps), the offset match (all seven listed SRAM clock pins inside their
-  tolerance) and the abstract check; the 16 scan chains and the reset simulation passed in signoff-4
+  tolerance), the 16 scan chains, the reset simulation and the abstract check
 
 Open, with signoff-5's figures (setup, shift hold and slew are rows of `signoff/pending`; capacitance is not):
 - setup at SS in the functional mode: -120.3 ps on 33 of 21,660 endpoints (TNS -967 ps), worst from
