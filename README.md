@@ -8,10 +8,9 @@ also applies the current coefficients to the same regressors and accumulates the
 one flat ASAP7 block, `lomond_dpdo`, with core_clk at 1.0 GHz, fb_clk, apb_clk and scan_clk, and 12 SRAM macros at the
 chosen four lanes.
 
-![Routed layout, final database of run signoff-2](runs/6_final.png)
+![Routed layout, final database of run signoff-5](runs/6_final.png)
 
-*Final database of run signoff-2. Neither signoff-4 nor signoff-5, the release run, made a new picture, so this one
-predates both.*
+*Final database of run signoff-5 (`make routed_image` on its build folder).*
 
 The picture shows the L outline with the notch at the northeast corner, the capture column on the west edge, lanes on
 the north edge of the west arm and the south edge of the south arm, the reference macros under the notch and the
