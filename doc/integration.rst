@@ -152,9 +152,10 @@ skew check passed in every mode and corner (core_clk 16.1 ps at SS against 50 ps
 
 ``make integration_check`` reads the abstract and the timing models through a port-for-port wrapper with these budgets
 (``scripts/integration/``) and prints the setup and hold slack of each port group at SS and FF beside the block's own.
-It ran once, on views of signoff-4's placed database with placement estimates (integration-1). It has not run on the
-views of signoff-5's final database, so no release slack is given here. It reads the functional models only, so the
-scan shift ports are not checked through the views.
+On the views of signoff-5's final database it passes (integration-2), but the wrapper reads every port group better
+than the block's own timing, in hold as well as setup (by 24 to 144 ps of hold), and the cause is not found yet. Until
+it is, the block's own port slack is the figure to use, and the models should not be used to sign off hold at the
+top. The check reads the functional models only, so the scan shift ports are not checked through the views.
 
 Hand-off views
 --------------

@@ -89,8 +89,8 @@ Known limits
   models, and every power and IR drop figure are estimates.
 - There is no TT timing model.
 - The integration check reads the functional models only, so the scan shift timing at the ports is not checked
-  through the views. It has run once, on views of signoff-4's placed database (integration-1), and not on
-  signoff-5's views.
+  through the views. On signoff-5's views it passes, but the wrapper reads every port group better than the block,
+  in hold too (integration-2), so the models are not yet fit to sign off hold at the top.
 - The block has more than twice the planned instance count: 119,253 cells at synthesis in signoff-5, for about 50,000
   planned.
 - Coverage misses the test clock mux's scan branch, because no bench run sets ``test_mode`` (signoff-5, as in
