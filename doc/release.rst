@@ -13,8 +13,8 @@ Contents
   copies (bank-2) and the reset hold (reset-2), at four lanes with 12 SRAM macros.
 - The flow of the same commit: ORFS synthesis with Booth-encoded multipliers, then our own floorplan, power grid,
   placement with scan, clock tree with the offset list, global and detailed routing, the reroute, the final database,
-  the GDS, the views and the hand-off folder (``make handoff``). The ECO stage is in the flow but does not feed the
-  final database.
+  the GDS, the views and the hand-off folder (``make handoff``). signoff-5 was made before the ECO stage fed the
+  final database, so its final database is the reroute stage's.
 - The text views of signoff-5's final database under ``handoff/``, which replace signoff-4's, and the integration
   check.
 
@@ -61,9 +61,9 @@ capacitance, FF              one pin, ``u_regressor_bank/_24573_/Y``, 23.11 fF f
                                                                                        signoff-5
 ============================ ========================================================= ==========================
 
-Setup, hold, slew and capacitance were repaired on estimated wires only. The ECO stage would repair all but setup on
-extracted wires, but eco-4 stopped in its detailed route on a moved cell's pin without an access point (DRT-1231) and
-was not adopted. The offset match, open in signoff-4, is closed in signoff-5 without a trim.
+Setup, hold, slew and capacitance were repaired on estimated wires only. The ECO stage, which now repairs all four on
+extracted wires and feeds the final database, has not finished a run yet: eco-5 repaired setup to +10.0 ps by its own
+estimate, but its detailed route was stopped before it ended, so no figure after the ECO is measured. The offset match, open in signoff-4, is closed in signoff-5 without a trim.
 
 Hand-off views
 --------------

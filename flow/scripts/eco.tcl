@@ -286,12 +286,13 @@ if {$step eq "access"} {
 
 # DETAILED ROUTE
 # The router keeps the wires that it finds and routes the nets without wires in their guides, but its first passes
-# still check the whole block. It is bounded as the reroute stage is.
+# still check the whole block. It has the detailed route stage's bound of 40 iterations, because eco-5 was still at 82
+# violations after 10 of 20 and the stage's last violations took past the 30th iteration in signoff-5.
 if {$step eq "detail"} {
   read_db $build_dir/5_4_eco_guided.odb
   set block [ord::get_db_block]
   set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route -droute_end_iter 20 -or_seed 1 -verbose 1 -output_drc $build_dir/5_4_eco_drc.rpt
+  detailed_route -droute_end_iter 40 -or_seed 1 -verbose 1 -output_drc $build_dir/5_4_eco_drc.rpt
   set violations [drt::detailed_route_num_drvs]
   puts "eco: router violations after the bound: $violations"
   if {![design_is_routed]} {

@@ -114,13 +114,14 @@ Open, with signoff-5's figures (setup, shift hold and slew are rows of `signoff/
   (worst 456 ps, the scan enable pins of the bank's entry clock gate copies `u_icg_clone3`). All but two are in the
   regressor bank (the other two are multiplier operand inputs in `u_basis`), repaired with estimated wires only
 - capacitance: one pin at FF in both modes, `u_regressor_bank/_24573_/Y` at 23.11 fF for 23.04 fF. It is new in
-  signoff-5 and has no pending row, so it fails the electrical check outright
+  signoff-5, which therefore failed the electrical check; the row is now in `signoff/pending`
 
-The ECO stage (`make eco`) would repair slew, capacitance and hold against extracted wires, but no run has passed its
-detailed route: eco-3 left 18,164 violations after the first pass, and eco-4 stopped on a moved cell's pin without an
-access point (DRT-1231). The final database does not use it, and it does not repair setup or clock slew. The offset
-trim `offset_trim` in `flow/scripts/offset_trim.tcl` moves drifted SRAM clock pins back on a routed database (trim-1),
-but no stage calls it. signoff-5's offsets were met without it.
+The ECO stage (`make eco`) now feeds the final database: on the extracted wires of the rerouted database it trims
+drifted SRAM clock pins, repairs slew and capacitance with a 10% margin, setup with a 10 ps margin and hold in both
+modes, holds every unchanged cell in place, and routes what changed. No whole run has been made with it. Its trial on
+signoff-5's rerouted database (eco-5, `runs/eco-5.rst`) repaired setup to +10.0 ps by its own estimate and passed pin
+access on its second try, but its detailed route had not ended when the trial was stopped, so no figure after the ECO
+is measured. If its detailed route leaves a violation, `make signoff` stops at the ECO stage.
 
 Known limits:
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
@@ -188,7 +189,7 @@ took about 2 h (19:49 to 21:48) and the signoff run about 57 minutes.
 | `make cts` | clock trees, SRAM clock offsets, setup and hold repair |
 | `make route`, `make detail_route` | global route with repair, then fill and detailed routing |
 | `make reroute` | routes again the nets that detailed routing left in violation (`build/flow/5_3_reroute.odb`) |
-| `make eco` | slew, capacitance and hold repair in both modes at SS, TT and FF against the extracted wires of the rerouted database, guides for the changed nets alone from an incremental global route in each session that changes cells, then a detailed route bounded at 20 iterations (`build/flow/5_4_eco.odb`, figures before and after in `build/flow/5_4_eco.rpt`); it fails if the router leaves a violation. No run has passed its detailed route yet (eco-3: 18,164 violations after its first pass; eco-4: stopped on DRT-1231), and the final database does not use it |
+| `make eco` | SRAM clock offset trim, slew, capacitance, setup and hold repair against the extracted wires of the rerouted database, with unchanged cells held, guides for the changed nets alone from an incremental global route in each session that changes cells, then a detailed route bounded at 40 iterations and retried on DRT-1231 (`build/flow/5_4_eco.odb`, figures before and after in `build/flow/5_4_eco.rpt`); it fails if the router leaves a violation. The final database is made from it. No run has passed its detailed route yet (eco-5 was stopped in it, `runs/eco-5.rst`) |
 | `make finish`, `make gds` | the final database, made from the reroute stage's, with its DEF, netlist and extracted timing report; the GDS |
 | `make views` | the hand-off views in `build/flow/views` (`doc/integration.rst`) |
 | `make handoff`, `make handoff_commit` | the hand-off folder `build/flow/handoff` with its manifest; the text views copied into `handoff/` |
