@@ -58,4 +58,18 @@ Two faults stand:
 - The guides of the changed nets are long. The functional session's incremental route put 135,026 um of guides on 674
   nets (200 um a net) with 4,982 gcells of overflow, and took 35 minutes of the session's 52. As eco-3 found, the
   incremental route counts every kept wire against its capacity, so in the bank it detours.
-- The figures after the ECO are not yet read, since they need the routed database; see below.
+
+Where it stopped
+----------------
+
+The detailed route's violations after each iteration, 12 threads, about 3 minutes an iteration from the fourth on::
+
+    28,934  ->  ...  3,588 (2nd)  ...  388 (6th)  ...  235 (8th)  146 (9th)  82 (10th)  58 (11th)
+
+The trial was stopped in its twelfth iteration, ahead of the stage's bound of 20, to leave the session's end free, so
+no figure after the ECO is measured and the stage's report table was not written. At that rate the bound of 20 would
+not have been enough: signoff-5's own detailed route needed its 32nd iteration for the last violation. The stage now
+has the detailed route stage's bound of 40.
+
+Not checked: whether the repaired nets stay inside the limits once routed along the long guides, and whether setup
+holds its +10.0 ps once the ECO's nets are extracted. Both need the figures after.
