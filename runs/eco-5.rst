@@ -64,12 +64,12 @@ Where it stopped
 
 The detailed route's violations after each iteration, 12 threads, about 3 minutes an iteration from the fourth on::
 
-    28,934  ->  ...  3,588 (2nd)  ...  388 (6th)  ...  235 (8th)  146 (9th)  82 (10th)  58 (11th)
+    28,934  ->  ...  3,588 (2nd)  ...  388 (6th)  ...  235 (8th)  146 (9th)  82 (10th)  58 (11th)  58 (12th)
 
-The trial was stopped in its twelfth iteration, ahead of the stage's bound of 20, to leave the session's end free, so
-no figure after the ECO is measured and the stage's report table was not written. At that rate the bound of 20 would
-not have been enough: signoff-5's own detailed route needed its 32nd iteration for the last violation. The stage now
-has the detailed route stage's bound of 40.
+The trial was stopped in its 13th iteration, ahead of the stage's bound of 20, so no figure after the ECO is measured
+and the stage's report table was not written. At that rate the bound of 20 would not have been enough: signoff-5's own
+detailed route needed its 32nd iteration for the last violation. The stage now has the detailed route stage's bound of
+40.
 
 Not checked: whether the repaired nets stay inside the limits once routed along the long guides, and whether setup
 holds its +10.0 ps once the ECO's nets are extracted. Both need the figures after.

@@ -798,7 +798,7 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - +4.3 (estimated)
      - guide overflow 4,982
-     - 28,934 after the first pass, 58 after the 11th; stopped
+     - 28,934 after the first pass, 58 after the 12th; stopped
      -
    * - integration-2
      - bca049c, signoff-5's build folder
