@@ -138,7 +138,59 @@ switch $view {
     read_libraries [list $corner]
     read_timing [list $corner] $model_sdc
     set raw $build_dir/views_liberty_$model.lib
+    # The tool leaves out set_timing_derate, so every arc is nominal and carries neither the 5% OCV nor the SRAM derate.
     write_timing_model -library_name ${design}_$model -cell_name $design $raw
+
+    # CLOCK INSERTION
+    # The tool gives each clock pin the nominal arrival at its earliest and its latest sink, which on core_clk are SRAM
+    # clock pins with scheduled offsets. A timer with ideal clocks takes the earliest off setup arcs and early output
+    # arrivals and the latest off hold arcs and late output arrivals, so every port read better than the block in setup
+    # and in hold. Both paths are set to the latency of the register that the port delays count from, midway between
+    # early and late, as the arcs are nominal.
+    set insertion {}
+    foreach clock [all_clocks] {
+      set reference [lindex [at_mean_arrival $clock] 3]
+      if {$reference eq ""} {
+        continue
+      }
+      set vertex [lindex [$reference vertices] 0]
+      set latency {}
+      foreach edge {rise fall} {
+        set sides [lmap side {min max} {
+          set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+          expr {[sta::time_sta_ui [$path arrival]] - [sta::time_sta_ui [$clock time $edge]]}
+        }]
+        lappend latency [format %.5f [expr {([lindex $sides 0] + [lindex $sides 1]) / 2}]]
+      }
+      foreach source [get_property $clock sources] {
+        dict set insertion [get_full_name $source] $latency
+      }
+    }
+
+    set file [open $raw]
+    set text [read $file]
+    close $file
+    set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[-0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[-0-9.]+}
+    foreach {match name} [regexp -all -inline {pin\("(\w+)"\) \{\s*direction : input;\s*clock : true;} $text] {
+      set start [string first $match $text]
+      set end [string first "\n    \}" $text $start]
+      set body [string range $text $start $end]
+      if {![string match *_clock_tree_path* $body]} {
+        continue
+      }
+      if {![dict exists $insertion $name]} {
+        error "views: $raw has a clock tree path on $name, which has no reference register"
+      }
+      lassign [dict get $insertion $name] rise fall
+      if {[regsub -all $pattern $body "\\1$rise\\2$fall" body] != 2} {
+        error "views: $raw has no min and max clock tree path on $name in the form expected"
+      }
+      set text [string replace $text $start $end $body]
+      puts "views: clock tree path of $name set to $rise ps rise, $fall ps fall"
+    }
+    set file [open $raw w]
+    puts -nonewline $file $text
+    close $file
 
     # AREA AND LEAKAGE
     # The tool writes the standard-cell area without a closing semicolon and no leakage. The area is replaced by that
