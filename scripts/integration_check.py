@@ -61,14 +61,14 @@ def liberty_ports(path, block):
 
 
 def clock_tree_paths(path):
-    """Insertion delay of each clock pin in the model: the larger of rise and fall of max_clock_tree_path."""
+    """Rising-edge min_clock_tree_path and max_clock_tree_path of each clock pin in the model."""
     text = path.read_text()
     found = {}
     for pin, body in re.findall(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\n    \}", text, re.S):
-        for arc in re.findall(r"timing_type\s*:\s*max_clock_tree_path\s*;(.*?)\n      \}", body, re.S):
-            values = [float(value) for value in re.findall(r"values\(\"([-\d.]+)\"\)", arc)]
-            if values:
-                found[pin] = max(values)
+        for side, arc in re.findall(r"timing_type\s*:\s*(min|max)_clock_tree_path\s*;(.*?)\n      \}", body, re.S):
+            rise = re.search(r"cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\(\"([-\d.]+)\"\)", arc)
+            if rise:
+                found.setdefault(pin, {})[side] = float(rise.group(1))
     return found
 
 
@@ -180,10 +180,13 @@ def main():
         return 1
 
     # REPORT
+    # A timer with ideal clocks takes the min path off setup arcs and the max path off hold arcs, so the two should
+    # be equal.
     insertion = {corner: clock_tree_paths(path) for corner, path in liberty.items()}
     for corner, pins in insertion.items():
-        figures = ", ".join(f"{pin} {value:.1f} ps" for pin, value in sorted(pins.items()))
-        print(f"model insertion {CORNERS[corner]}: {figures or 'none'}")
+        figures = ", ".join(f"{pin} {sides.get('min', float('nan')):.1f}/{sides.get('max', float('nan')):.1f} ps"
+                            for pin, sides in sorted(pins.items()))
+        print(f"model clock tree path {CORNERS[corner]} (min/max, rise): {figures or 'none'}")
     print(f"{'group':<10} {'corner':<6} {'wrapper setup':>14} {'wrapper hold':>13} {'block setup':>12} {'block hold':>11}")
     for (corner, group), (setup, hold) in wrapper.items():
         own_setup, own_hold = block.get((corner, group), ("-", "-"))
