@@ -811,6 +811,18 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - not run
      -
+   * - integration-3
+     - be429bf and 971cd27, on signoff-5's final database and SPEF
+     - as synth-7
+     - make integration_check on signoff-5's models rewritten with one clock tree path (the reference register's
+       latency): passes; the wrapper's lead in hold falls from 21 to 144 ps to 13 to 41 ps, the rest from models
+       without OCV (open)
+     -
+     -
+     -
+     -
+     - not run
+     -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
@@ -820,6 +832,6 @@ The records of the runs that decided something are ``synth-5.rst``, ``place-1.rs
 route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``bench-3.rst``, ``bench-4.rst``,
 ``reset-2.rst``, ``bench-5.rst``, ``offsets-cts-11.rst`` (cts-11 and trim-1), ``bank-3.rst`` (place-9 to route-11),
 ``synth-7.rst`` (synth-7 to route-12), ``eco-2.rst``, ``eco-3.rst``, ``signoff-4.rst`` (signoff-4 and eco-4),
-``integration-1.rst``, ``signoff-5.rst``, ``eco-5.rst`` and ``integration-2.rst``.
+``integration-1.rst``, ``signoff-5.rst``, ``eco-5.rst``, ``integration-2.rst`` and ``integration-3.rst``.
 ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
 ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list against those trees.
