@@ -71,8 +71,15 @@ Insertion is the mean arrival at the block's registers, measured from the clock 
 head of its offset list), with a skew of 71.3 ps at SS against the 80 ps limit. fb_clk has a skew of 16.6 ps and apb_clk
 8.9 ps at SS. The port budgets count from that mean arrival. The chip must therefore clock the registers that drive and
 take the block's ports at the same latency: the chip's clock at those registers must arrive one mean insertion later
-than at the block's clock pin. The timing models carry the insertion as their clock tree path, and a timer with ideal
-clocks subtracts it from each arc (integration-1).
+than at the block's clock pin.
+
+Each timing model gives every clock pin one clock tree path, as its min and its max: the nominal latency of the
+register that the port budgets count from, read at the clock pin without a driving cell. On signoff-5's database this
+is 317.6 ps for core_clk at SS and 204.3 ps at FF (integration-3). A timer with ideal clocks subtracts the min path
+from setup checks and early output arrivals and the max path from hold checks and late output arrivals, so with one
+value the budgets count from the clock at the block's registers. The models committed under ``handoff/`` are
+signoff-5's and were written before this, so they still carry the earliest and the latest sink of each tree (core_clk
+214.9 and 421.2 ps at SS), and an ideal-clock timer reads them up to 159 ps too well in setup and 144 ps in hold.
 
 core_clk has scheduled offsets at seven SRAM clock pins, each within 100 ps of the mean and held to 15 ps either side
 (``constraints/lomond_dpdo.offsets.csv``):
@@ -152,10 +159,22 @@ skew check passed in every mode and corner (core_clk 16.1 ps at SS against 50 ps
 
 ``make integration_check`` reads the abstract and the timing models through a port-for-port wrapper with these budgets
 (``scripts/integration/``) and prints the setup and hold slack of each port group at SS and FF beside the block's own.
-On the views of signoff-5's final database it passes (integration-2), but the wrapper reads every port group better
-than the block's own timing, in hold as well as setup (by 24 to 144 ps of hold), and the cause is not found yet. Until
-it is, the block's own port slack is the figure to use, and the models should not be used to sign off hold at the
-top. The check reads the functional models only, so the scan shift ports are not checked through the views.
+The check passes on signoff-5's final database with its models rewritten by the current view script (integration-3).
+The wrapper still reads the ports 13 to 41 ps better than the block in hold, and by up to 56 ps in setup on the inputs,
+for these reasons:
+
+- OpenSTA writes the model without ``set_timing_derate``, so every arc is nominal and carries none of the 5% OCV or
+  the SRAM derate. On ``ref_data[11]`` at SS that is 25 ps of setup and of hold.
+- The block's own reading derates the clock latency of the register that its port delays count from, late for setup
+  on the inputs and early for hold, which the ideal clocks of the wrapper do not.
+- The model's constraints are scalars taken at zero input slew, which is about 5 ps at the reference inputs.
+
+The block's own port slack is therefore the figure to use, and the models should not be used to sign off hold at the
+top. The reset rows of the check are two different readings of the 800 ps bound. The block counts the release from its
+reference register's clock, which ``-ignore_clock_latency`` leaves in the arrival. The model gives a setup arc to each
+capture clock with that clock's latency already taken off, and a latency-free bound at the top never adds it back. The
+block's figure is the stricter and is the one to use for the resets. The check reads the functional models only, so the
+scan shift ports are not checked through the views.
 
 Hand-off views
 --------------

@@ -88,9 +88,14 @@ Known limits
 - The SRAM models are typical only and carry no power. Every model arc through a macro, the area and leakage in the
   models, and every power and IR drop figure are estimates.
 - There is no TT timing model.
-- The integration check reads the functional models only, so the scan shift timing at the ports is not checked
-  through the views. On signoff-5's views it passes, but the wrapper reads every port group better than the block,
-  in hold too (integration-2), so the models are not yet fit to sign off hold at the top.
+- The integration check reads the functional models only, so the scan shift timing at the ports is not checked through
+  the views. On signoff-5's views it passes, but the wrapper read every port group better than the block, because the
+  models' clock tree paths were the earliest and the latest sink of each tree (integration-2). The view script now
+  writes the latency of the register that the port budgets count from, and on models rewritten from signoff-5's database
+  the wrapper leads the block by 13 to 41 ps of hold (integration-3). That lead comes from the models' arcs, which
+  OpenSTA writes without the 5% OCV, and from the derate that the block's own reading puts on the clock of its reference
+  register, so the models are not yet fit to sign off hold at the top. The models committed under ``handoff/`` are still
+  signoff-5's, with the old clock tree paths.
 - The block has more than twice the planned instance count: 119,253 cells at synthesis in signoff-5, for about 50,000
   planned.
 - Coverage misses the test clock mux's scan branch, because no bench run sets ``test_mode`` (signoff-5, as in
