@@ -18,6 +18,26 @@ set_case_analysis 0 [get_ports {test_mode scan_en scan_clk scan_in[*]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# BLOCK MODEL OCV
+# The model's arcs are nominal, so the block's own 5% derate goes on its clock-to-output arcs. Its check arcs are the
+# data path less the clock path inside the block, mostly clock, and a derate on them loosens setup and hold, so they
+# keep 1.0.
+set block_model [get_lib_cells */lomond_dpdo]
+set_timing_derate -early 0.95 -cell_delay $block_model
+set_timing_derate -late 1.05 -cell_delay $block_model
+set_timing_derate -early 1.0 -cell_check $block_model
+set_timing_derate -late 1.0 -cell_check $block_model
+
+# The checks at the inputs still miss 5% of the data path and of the clock path to the port register, which together
+# are about two clock tree paths. The model's clock pins therefore get 10% of the clock tree path at SS on top of each
+# clock's own uncertainty (signoff-5: 317.6, 158.1 and 170.1 ps), and the same figures are kept at FF.
+set_clock_uncertainty -setup 62 [get_pins u_block/core_clk]
+set_clock_uncertainty -hold 42 [get_pins u_block/core_clk]
+set_clock_uncertainty -setup 136 [get_pins u_block/fb_clk]
+set_clock_uncertainty -hold 26 [get_pins u_block/fb_clk]
+set_clock_uncertainty -setup 317 [get_pins u_block/apb_clk]
+set_clock_uncertainty -hold 27 [get_pins u_block/apb_clk]
+
 # REFERENCE AND TRIGGER
 set_input_delay -clock core_clk -max 400 [get_ports {ref_valid ref_data[*]}]
 set_input_delay -clock core_clk -min 60 [get_ports {ref_valid ref_data[*]}]
