@@ -12,6 +12,12 @@ SESSION = ROOT / "scripts/integration/integration_check.tcl"
 CORNERS = {"slow": "SS", "fast": "FF"}
 KIT_LIBERTY = {"slow": "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz", "fast": "asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz"}
 CELL_LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"]
+# The block counts its port delays from its reference register's clock with the 5% derate on it (about 17 ps on
+# core_clk at SS), which the wrapper's ideal clocks leave out and a chip run carries on its own tree, and the scalar
+# checks leave out about 6 ps of input slew. A lead beyond 30 ps is a fault of the models or of their reading.
+LEAD_TOLERANCE = 30.0
+# The reset rows are two readings of one latency-free bound and are compared by eye (integration-3).
+LEAD_EXEMPT = {"resets"}
 
 
 class CheckError(Exception):
@@ -87,6 +93,29 @@ def chip_technology(work):
     return path
 
 
+def slack_lines(text, mode):
+    slacks = {}
+    for line in text.splitlines():
+        fields = line.split()
+        if fields[:2] == ["SLACK", mode] and len(fields) == 6:
+            slacks[(fields[2], fields[3])] = (fields[4], fields[5])
+    return slacks
+
+
+def leads(wrapper, block):
+    found = []
+    for (corner, group), figures in wrapper.items():
+        if group in LEAD_EXEMPT or (corner, group) not in block:
+            continue
+        for side, mine, own in zip(("setup", "hold"), figures, block[(corner, group)]):
+            if "none" in (mine, own):
+                continue
+            lead = float(mine) - float(own)
+            if lead > LEAD_TOLERANCE:
+                found.append(f"{group} {CORNERS[corner]} {side} {lead:.1f} ps")
+    return found
+
+
 def run_session(environment, log):
     command = ["openroad", "-no_init", "-threads", "2", "-exit", str(SESSION)]
     try:
@@ -100,11 +129,7 @@ def run_session(environment, log):
             raise CheckError(f"{log.name}: {line.strip()}")
     if result.returncode:
         raise CheckError(f"{log.name}: openroad exited {result.returncode}")
-    slacks = {}
-    for line in result.stdout.splitlines():
-        fields = line.split()
-        if fields[:1] == ["SLACK"]:
-            slacks[(fields[2], fields[3])] = (fields[4], fields[5])
+    slacks = slack_lines(result.stdout, environment["CHECK_MODE"])
     if not slacks:
         raise CheckError(f"{log.name}: no slack reported")
     return slacks
@@ -125,6 +150,7 @@ def main():
     parser.add_argument("--spef", type=pathlib.Path, help="extracted parasitics of the database")
     parser.add_argument("--libraries", type=pathlib.Path, help="libraries.tcl of the build")
     parser.add_argument("--block-sdc", type=pathlib.Path, default=ROOT / "constraints/lomond_dpdo.func.sdc")
+    parser.add_argument("--block-log", type=pathlib.Path, help="a block session's log, in place of --database")
     options = parser.parse_args()
     options.work.mkdir(parents=True, exist_ok=True)
     liberty = {"slow": options.liberty_slow, "fast": options.liberty_fast}
@@ -175,6 +201,12 @@ def main():
                 "PLATFORM_DIR": str(PLATFORM), "PROJECT_ROOT": str(ROOT),
             }
             block = run_session(environment, options.work / "block.log")
+        elif options.block_log:
+            if not options.block_log.is_file():
+                raise CheckError(f"{options.block_log}: no such file")
+            block = slack_lines(options.block_log.read_text(), "block")
+            if not block:
+                raise CheckError(f"{options.block_log.name}: no slack reported")
     except CheckError as error:
         print(f"integration_check: FAIL: {error}")
         return 1
@@ -191,6 +223,11 @@ def main():
     for (corner, group), (setup, hold) in wrapper.items():
         own_setup, own_hold = block.get((corner, group), ("-", "-"))
         print(f"{group:<10} {CORNERS[corner]:<6} {setup:>14} {hold:>13} {own_setup:>12} {own_hold:>11}")
+    ahead = leads(wrapper, block)
+    if ahead:
+        print(f"integration_check: FAIL: the wrapper reads better than the block by more than {LEAD_TOLERANCE:.0f} ps: "
+              + ", ".join(ahead))
+        return 1
     print("integration_check: PASS")
     return 0
 

@@ -9,11 +9,13 @@ CASES = ROOT / "tests/cases"
 
 
 def run_check(work, lef=CASES / "integration_tiny.lef", slow=CASES / "integration_tiny_slow.lib",
-              fast=CASES / "integration_tiny_fast.lib"):
+              fast=CASES / "integration_tiny_fast.lib", block_log=None):
     command = [sys.executable, str(ROOT / "scripts/integration_check.py"), "--lef", str(lef), "--liberty-slow",
                str(slow), "--liberty-fast", str(fast), "--work", str(work), "--wrapper",
                str(CASES / "integration_tiny_wrapper.v"), "--sdc", str(CASES / "integration_tiny.sdc"), "--top",
                "tiny_wrapper", "--block", "tiny_block", "--groups", "data in {data_in[*]} result out data_out"]
+    if block_log:
+        command += ["--block-log", str(block_log)]
     return subprocess.run(command, capture_output=True, text=True, timeout=300)
 
 
@@ -49,3 +51,18 @@ def test_missing_view(tmp_path, missing):
     result = run_check(tmp_path / "work", **arguments)
     assert result.returncode == 1
     assert "no such file" in result.stdout
+
+
+def test_wrapper_within_tolerance_of_the_block(tmp_path):
+    result = run_check(tmp_path, block_log=CASES / "integration_tiny_block.log")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "data       SS              550.0          50.0        530.0        40.0" in result.stdout
+
+
+def test_wrapper_reads_better_than_the_block(tmp_path):
+    block_log = tmp_path / "block.log"
+    block_log.write_text((CASES / "integration_tiny_block.log").read_text().replace("fast data 560.0 30.0",
+                                                                                      "fast data 560.0 12.0"))
+    result = run_check(tmp_path / "work", block_log=block_log)
+    assert result.returncode == 1
+    assert "better than the block by more than 30 ps: data FF hold 38.0 ps" in result.stdout
