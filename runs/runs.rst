@@ -823,6 +823,18 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - not run
      -
+   * - integration-4
+     - 1dbffd0 and 7aa8941, on integration-3's material
+     - as synth-7
+     - make integration_check with the block's derates on the model: the inputs lead by more (check arcs loosen); with
+       delay derates only and 10% of the clock tree path as uncertainty at the model's clock pins, passes, leads at most
+       26 ps in setup and 14 ps in hold
+     -
+     -
+     -
+     -
+     - not run
+     -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
@@ -832,6 +844,7 @@ The records of the runs that decided something are ``synth-5.rst``, ``place-1.rs
 route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``bench-3.rst``, ``bench-4.rst``,
 ``reset-2.rst``, ``bench-5.rst``, ``offsets-cts-11.rst`` (cts-11 and trim-1), ``bank-3.rst`` (place-9 to route-11),
 ``synth-7.rst`` (synth-7 to route-12), ``eco-2.rst``, ``eco-3.rst``, ``signoff-4.rst`` (signoff-4 and eco-4),
-``integration-1.rst``, ``signoff-5.rst``, ``eco-5.rst``, ``integration-2.rst`` and ``integration-3.rst``.
+``integration-1.rst``, ``signoff-5.rst``, ``eco-5.rst``, ``integration-2.rst``, ``integration-3.rst`` and
+``integration-4.rst``.
 ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
 ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list against those trees.
