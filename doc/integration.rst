@@ -157,20 +157,36 @@ every data port in scan shift       scan_clk            4.0 ns in and out
 Every input is modeled as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. signoff-5's port
 skew check passed in every mode and corner (core_clk 16.1 ps at SS against 50 ps).
 
+The models' arcs are nominal, because OpenSTA writes them without ``set_timing_derate``. The chip's timing run must
+read the model cell (``lomond_dpdo``) as follows, and the wrapper of the integration check does the same
+(integration-4):
+
+- Derate its delay arcs, which are the clock-to-output arcs, by 0.95 early and 1.05 late with ``-cell_delay``, as
+  the block's own constraints do.
+- Keep its check arcs at 1.0 (``set_timing_derate -cell_check`` early and late on the model). These arcs are the data
+  path less the clock path inside the block, and at every input the clock path is the larger part, so a derate on
+  them loosens setup and hold.
+- Add setup and hold uncertainty at its clock pins for the OCV that the check arcs lack, 5% of the data path and of
+  the clock path to the port register. We take 10% of the model's clock tree path at SS, on top of the clock's own
+  uncertainty, and keep it at FF. From signoff-5's database that is 32 ps on core_clk, 16 ps on fb_clk and 17 ps on
+  apb_clk.
+
 ``make integration_check`` reads the abstract and the timing models through a port-for-port wrapper with these budgets
-(``scripts/integration/``) and prints the setup and hold slack of each port group at SS and FF beside the block's own.
-The check passes on signoff-5's final database with its models rewritten by the current view script (integration-3).
-The wrapper still reads the ports 13 to 41 ps better than the block in hold, and by up to 56 ps in setup on the inputs,
-for these reasons:
+and this reading (``scripts/integration/``), and prints the setup and hold slack of each port group at SS and FF
+beside the block's own. It fails when the wrapper reads a group more than 30 ps better than the block, which allows
+for the block's 5% derate on the latency of its reference register and for input slew. On signoff-5's final database
+with its models rewritten by the current view script, it passes (integration-4). The wrapper then leads the block by
+at most 26 ps in setup (APB inputs at SS) and 14 ps in hold (APB outputs at SS), and by at most 7 ps at FF. It
+reads the outputs 14 to 39 ps worse than the block in setup.
 
-- OpenSTA writes the model without ``set_timing_derate``, so every arc is nominal and carries none of the 5% OCV or
-  the SRAM derate. On ``ref_data[11]`` at SS that is 25 ps of setup and of hold.
-- The block's own reading derates the clock latency of the register that its port delays count from, late for setup
-  on the inputs and early for hold, which the ideal clocks of the wrapper do not.
-- The model's constraints are scalars taken at zero input slew, which is about 5 ps at the reference inputs.
+- On the inputs, the remaining lead is the block's own late or early derate on its reference register (24 ps on
+  ``ref_data[11]`` at SS) and about 6 ps of input slew that the scalar checks leave out. A chip run puts its own OCV
+  on its own launch tree in place of the former.
+- On the outputs, the model's arcs are longer than the block's earliest path to the same port (on ``cap_trigger`` at
+  SS about 35 ps at nominal), so the outputs keep a small hold lead. The block's own figures are the ones to use for
+  output hold.
 
-The block's own port slack is therefore the figure to use, and the models should not be used to sign off hold at the
-top. The reset rows of the check are two different readings of the 800 ps bound. The block counts the release from its
+The reset rows of the check are two different readings of the 800 ps bound. The block counts the release from its
 reference register's clock, which ``-ignore_clock_latency`` leaves in the arrival. The model gives a setup arc to each
 capture clock with that clock's latency already taken off, and a latency-free bound at the top never adds it back. The
 block's figure is the stricter and is the one to use for the resets. The check reads the functional models only, so the

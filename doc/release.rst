@@ -91,11 +91,12 @@ Known limits
 - The integration check reads the functional models only, so the scan shift timing at the ports is not checked through
   the views. On signoff-5's views it passes, but the wrapper read every port group better than the block, because the
   models' clock tree paths were the earliest and the latest sink of each tree (integration-2). The view script now
-  writes the latency of the register that the port budgets count from, and on models rewritten from signoff-5's database
-  the wrapper leads the block by 13 to 41 ps of hold (integration-3). That lead comes from the models' arcs, which
-  OpenSTA writes without the 5% OCV, and from the derate that the block's own reading puts on the clock of its reference
-  register, so the models are not yet fit to sign off hold at the top. The models committed under ``handoff/`` are still
-  signoff-5's, with the old clock tree paths.
+  writes the latency of the register that the port budgets count from (integration-3). The models' arcs carry no OCV,
+  and the block's own derates on the model loosen its input checks. The integration notes give the reading that the
+  chip must use instead: the delay derate on the model, its check arcs at 1.0 and extra uncertainty at its clock pins.
+  With that reading, on models rewritten from signoff-5's database, the wrapper still leads the block by up to 26 ps
+  in setup and 14 ps in hold at SS (integration-4), so the block's own port slack stays the figure for hold at the
+  outputs. The models committed under ``handoff/`` are still signoff-5's, with the old clock tree paths.
 - The block has more than twice the planned instance count: 119,253 cells at synthesis in signoff-5, for about 50,000
   planned.
 - Coverage misses the test clock mux's scan branch, because no bench run sets ``test_mode`` (signoff-5, as in
