@@ -1,5 +1,6 @@
 """Reads the block's LEF abstract and Liberty models as a chip team would, through a wrapper, and reports port slack."""
 import argparse
+import math
 import os
 import pathlib
 import re
@@ -18,6 +19,9 @@ CELL_LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef
 LEAD_TOLERANCE = 30.0
 # The reset rows are two readings of one latency-free bound and are compared by eye (integration-3).
 LEAD_EXEMPT = {"resets"}
+# A timer with ideal clocks takes the min path off setup arcs and the max path off hold arcs, so the two must be equal
+# for the budgets to count from one clock.
+PATH_SPREAD = 0.1
 
 
 class CheckError(Exception):
@@ -67,14 +71,27 @@ def liberty_ports(path, block):
 
 
 def clock_tree_paths(path):
-    """Rising-edge min_clock_tree_path and max_clock_tree_path of each clock pin in the model."""
+    """Rising-edge min_clock_tree_path and max_clock_tree_path of each clock pin in the model, which needs both."""
     text = path.read_text()
     found = {}
     for pin, body in re.findall(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\n    \}", text, re.S):
+        if not re.search(r"\bclock\s*:\s*true\s*;", body):
+            continue
+        sides = found.setdefault(pin, {})
         for side, arc in re.findall(r"timing_type\s*:\s*(min|max)_clock_tree_path\s*;(.*?)\n      \}", body, re.S):
-            rise = re.search(r"cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\(\"([-\d.]+)\"\)", arc)
-            if rise:
-                found.setdefault(pin, {})[side] = float(rise.group(1))
+            rise = re.search(r"cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*\"([^\"]*)\"", arc)
+            try:
+                sides[side] = float(rise.group(1))
+            except (AttributeError, ValueError):
+                raise CheckError(f"{path.name}: {side}_clock_tree_path of {pin} has no rising value that reads")
+    if not found:
+        raise CheckError(f"{path.name}: no clock pin")
+    for pin, sides in found.items():
+        if set(sides) != {"min", "max"} or not all(math.isfinite(value) for value in sides.values()):
+            raise CheckError(f"{path.name}: clock pin {pin} has no min and max clock tree path")
+        if abs(sides["max"] - sides["min"]) > PATH_SPREAD:
+            raise CheckError(f"{path.name}: clock pin {pin} has min and max clock tree paths "
+                             f"{sides['min']:.1f} and {sides['max']:.1f} ps")
     return found
 
 
@@ -173,10 +190,15 @@ def main():
                 raise CheckError(f"{name}: ports missing {missing[:8]}, not in the wrapper {extra[:8]}")
             print(f"ports {name}: {len(ports & expected)} match the wrapper")
 
+        # CLOCK TREE PATHS
+        insertion = {corner: clock_tree_paths(path) for corner, path in liberty.items()}
+
         # WRAPPER AT EACH CORNER
+        # The wrapper SDC takes 10% of each clock pin's max path, from the model of the corner read, as uncertainty.
         technology = chip_technology(options.work)
         wrapper = {}
         for corner in CORNERS:
+            paths = " ".join(f"{pin} {sides['max']!r}" for pin, sides in sorted(insertion[corner].items()))
             environment = {
                 "CHECK_MODE": "wrapper", "CHECK_CORNERS": corner, "CHECK_TECH_LEF": str(technology),
                 "CHECK_CELL_LEFS": " ".join(str(PLATFORM / "lef" / name) for name in CELL_LEFS),
@@ -184,6 +206,7 @@ def main():
                 "CHECK_CELL_LIBERTY": str(PLATFORM / "lib/NLDM" / KIT_LIBERTY[corner]),
                 "CHECK_BLOCK_LIBERTY": str(liberty[corner].resolve()), "CHECK_WRAPPER": str(options.wrapper.resolve()),
                 "CHECK_TOP": options.top, "CHECK_GROUPS": options.groups, "CHECK_SDC": str(options.sdc.resolve()), "PLATFORM_DIR": str(PLATFORM),
+                "CHECK_CLOCK_TREE_PATHS": paths,
             }
             wrapper.update(run_session(environment, options.work / f"wrapper_{corner}.log"))
 
@@ -212,13 +235,9 @@ def main():
         return 1
 
     # REPORT
-    # A timer with ideal clocks takes the min path off setup arcs and the max path off hold arcs, so the two should
-    # be equal.
-    insertion = {corner: clock_tree_paths(path) for corner, path in liberty.items()}
     for corner, pins in insertion.items():
-        figures = ", ".join(f"{pin} {sides.get('min', float('nan')):.1f}/{sides.get('max', float('nan')):.1f} ps"
-                            for pin, sides in sorted(pins.items()))
-        print(f"model clock tree path {CORNERS[corner]} (min/max, rise): {figures or 'none'}")
+        figures = ", ".join(f"{pin} {sides['min']:.1f}/{sides['max']:.1f} ps" for pin, sides in sorted(pins.items()))
+        print(f"model clock tree path {CORNERS[corner]} (min/max, rise): {figures}")
     print(f"{'group':<10} {'corner':<6} {'wrapper setup':>14} {'wrapper hold':>13} {'block setup':>12} {'block hold':>11}")
     for (corner, group), (setup, hold) in wrapper.items():
         own_setup, own_hold = block.get((corner, group), ("-", "-"))

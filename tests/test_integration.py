@@ -23,7 +23,9 @@ def test_tiny_block_passes(tmp_path):
     result = run_check(tmp_path)
     assert result.returncode == 0, result.stdout + result.stderr
     assert "integration_check: PASS" in result.stdout
-    assert "data       SS              550.0" in result.stdout
+    assert "model clock tree path FF (min/max, rise): clk 60.0/60.0 ps" in result.stdout
+    assert "data       SS              510.0          30.0" in result.stdout
+    assert "data       FF              534.0          34.0" in result.stdout
 
 
 def test_port_missing_from_the_model(tmp_path):
@@ -45,6 +47,39 @@ def test_model_that_does_not_read(tmp_path):
     assert "READ FAIL read_liberty" in result.stdout
 
 
+@pytest.mark.parametrize("sides", [("min", "max"), ("max",)])
+def test_clock_pin_without_clock_tree_path(tmp_path, sides):
+    text = (CASES / "integration_tiny_fast.lib").read_text()
+    for side in sides:
+        arc = text.index(f"timing_type : {side}_clock_tree_path;")
+        start = text.rindex("      timing () {", 0, arc)
+        end = text.index("      }\n", arc) + len("      }\n")
+        text = text[:start] + text[end:]
+    broken = tmp_path / "tiny_fast.lib"
+    broken.write_text(text)
+    result = run_check(tmp_path / "work", fast=broken)
+    assert result.returncode == 1
+    assert "tiny_fast.lib: clock pin clk has no min and max clock tree path" in result.stdout
+
+
+def test_clock_tree_paths_apart(tmp_path):
+    text = (CASES / "integration_tiny_slow.lib").read_text()
+    arc = text.index("timing_type : max_clock_tree_path;")
+    broken = tmp_path / "tiny_slow.lib"
+    broken.write_text(text[:arc] + text[arc:].replace('values ("100.0")', 'values ("100.2")', 1))
+    result = run_check(tmp_path / "work", slow=broken)
+    assert result.returncode == 1
+    assert "clock pin clk has min and max clock tree paths 100.0 and 100.2 ps" in result.stdout
+
+
+def test_clock_tree_path_that_does_not_read(tmp_path):
+    broken = tmp_path / "tiny_slow.lib"
+    broken.write_text((CASES / "integration_tiny_slow.lib").read_text().replace('values ("100.0")', 'values ("")', 1))
+    result = run_check(tmp_path / "work", slow=broken)
+    assert result.returncode == 1
+    assert "min_clock_tree_path of clk has no rising value that reads" in result.stdout
+
+
 @pytest.mark.parametrize("missing", ["lef", "slow"])
 def test_missing_view(tmp_path, missing):
     arguments = {missing: tmp_path / "absent"}
@@ -56,13 +91,13 @@ def test_missing_view(tmp_path, missing):
 def test_wrapper_within_tolerance_of_the_block(tmp_path):
     result = run_check(tmp_path, block_log=CASES / "integration_tiny_block.log")
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "data       SS              550.0          50.0        530.0        40.0" in result.stdout
+    assert "data       SS              510.0          30.0        490.0        20.0" in result.stdout
 
 
 def test_wrapper_reads_better_than_the_block(tmp_path):
     block_log = tmp_path / "block.log"
-    block_log.write_text((CASES / "integration_tiny_block.log").read_text().replace("fast data 560.0 30.0",
-                                                                                      "fast data 560.0 12.0"))
+    block_log.write_text((CASES / "integration_tiny_block.log").read_text().replace("fast data 514.0 14.0",
+                                                                                      "fast data 514.0 -4.0"))
     result = run_check(tmp_path / "work", block_log=block_log)
     assert result.returncode == 1
     assert "better than the block by more than 30 ps: data FF hold 38.0 ps" in result.stdout

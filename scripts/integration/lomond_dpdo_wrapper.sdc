@@ -6,10 +6,12 @@ create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name fb_clk -period 4000 [get_ports fb_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
-set_clock_uncertainty -setup 30 [get_clocks core_clk]
-set_clock_uncertainty -setup 120 [get_clocks fb_clk]
-set_clock_uncertainty -setup 300 [get_clocks apb_clk]
-set_clock_uncertainty -hold 10 [all_clocks]
+set setup_uncertainty {core_clk 30 fb_clk 120 apb_clk 300}
+set hold_uncertainty 10
+dict for {clock figure} $setup_uncertainty {
+  set_clock_uncertainty -setup $figure [get_clocks $clock]
+}
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # MODE
 set_case_analysis 0 [get_ports {test_mode scan_en scan_clk scan_in[*]}]
@@ -29,14 +31,15 @@ set_timing_derate -early 1.0 -cell_check $block_model
 set_timing_derate -late 1.0 -cell_check $block_model
 
 # The checks at the inputs still miss 5% of the data path and of the clock path to the port register, which together
-# are about two clock tree paths. The model's clock pins therefore get 10% of the clock tree path at SS on top of each
-# clock's own uncertainty (signoff-5: 317.6, 158.1 and 170.1 ps), and the same figures are kept at FF.
-set_clock_uncertainty -setup 62 [get_pins u_block/core_clk]
-set_clock_uncertainty -hold 42 [get_pins u_block/core_clk]
-set_clock_uncertainty -setup 136 [get_pins u_block/fb_clk]
-set_clock_uncertainty -hold 26 [get_pins u_block/fb_clk]
-set_clock_uncertainty -setup 317 [get_pins u_block/apb_clk]
-set_clock_uncertainty -hold 27 [get_pins u_block/apb_clk]
+# are about two clock tree paths. Each clock pin of the model therefore gets its clock's uncertainty plus 10% of the
+# model's clock tree path, in one figure because an uncertainty on a pin replaces that of its clock. The integration
+# check passes each clock pin's max rising path, from the model of the corner read, in CHECK_CLOCK_TREE_PATHS.
+set clock_tree_paths $::env(CHECK_CLOCK_TREE_PATHS)
+dict for {clock figure} $setup_uncertainty {
+  set margin [expr {0.1 * [dict get $clock_tree_paths $clock]}]
+  set_clock_uncertainty -setup [expr {$figure + $margin}] [get_pins u_block/$clock]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $margin}] [get_pins u_block/$clock]
+}
 
 # REFERENCE AND TRIGGER
 set_input_delay -clock core_clk -max 400 [get_ports {ref_valid ref_data[*]}]

@@ -21,6 +21,18 @@ library (tiny_fast) {
       direction : input;
       clock : true;
       capacitance : 1.0;
+      timing () {
+        timing_sense : positive_unate;
+        timing_type : min_clock_tree_path;
+        cell_rise (scalar) { values ("60.0"); }
+        cell_fall (scalar) { values ("60.0"); }
+      }
+      timing () {
+        timing_sense : positive_unate;
+        timing_type : max_clock_tree_path;
+        cell_rise (scalar) { values ("60.0"); }
+        cell_fall (scalar) { values ("60.0"); }
+      }
     }
     bus (data_in) {
       bus_type : data_in_bus;
