@@ -824,11 +824,11 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - not run
      -
    * - integration-4
-     - 1dbffd0 and 7aa8941, on integration-3's material
+     - 1dbffd0, 7aa8941 and 9d5b9c3, on integration-3's material
      - as synth-7
      - make integration_check with the block's derates on the model: the inputs lead by more (check arcs loosen); with
-       delay derates only and 10% of the clock tree path as uncertainty at the model's clock pins, passes, leads at most
-       26 ps in setup and 14 ps in hold
+       delay derates only and 10% of the clock tree path of the model read at each corner as uncertainty at the
+       model's clock pins, passes, leads at most 26 ps in setup and 14 ps in hold (13 and 7 ps at FF)
      -
      -
      -
