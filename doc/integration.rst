@@ -167,17 +167,22 @@ read the model cell (``lomond_dpdo``) as follows, and the wrapper of the integra
   path less the clock path inside the block, and at every input the clock path is the larger part, so a derate on
   them loosens setup and hold.
 - Add setup and hold uncertainty at its clock pins for the OCV that the check arcs lack, 5% of the data path and of
-  the clock path to the port register. We take 10% of the model's clock tree path at SS, on top of the clock's own
-  uncertainty, and keep it at FF. From signoff-5's database that is 32 ps on core_clk, 16 ps on fb_clk and 17 ps on
-  apb_clk.
+  the clock path to the port register. The figure is 10% of the clock tree path (``max_clock_tree_path``, rising) that
+  the model being read gives that clock pin, at the corner being read, on top of the clock's own uncertainty. It is
+  not a fixed figure, because every model is written from its own run's database. An uncertainty set on a pin
+  replaces that of its clock, so the pin gets the sum. On the models rewritten from signoff-5's database the added
+  part is 31.8 ps at SS and 20.4 ps at FF on core_clk, 15.8 and 10.0 ps on fb_clk, and 17.0 and 10.6 ps on apb_clk
+  (integration-4).
 
 ``make integration_check`` reads the abstract and the timing models through a port-for-port wrapper with these budgets
 and this reading (``scripts/integration/``), and prints the setup and hold slack of each port group at SS and FF
-beside the block's own. It fails when the wrapper reads a group more than 30 ps better than the block, which allows
-for the block's 5% derate on the latency of its reference register and for input slew. On signoff-5's final database
-with its models rewritten by the current view script, it passes (integration-4). The wrapper then leads the block by
-at most 26 ps in setup (APB inputs at SS) and 14 ps in hold (APB outputs at SS), and by at most 7 ps at FF. It
-reads the outputs 14 to 39 ps worse than the block in setup.
+beside the block's own. The wrapper takes the clock tree paths from the models that it reads, and the check fails
+when a clock pin has no min and max path, when the two differ by more than 0.1 ps or when a value does not read. It
+also fails when the wrapper reads a group more than 30 ps better than the block, which allows for the block's 5%
+derate on the latency of its reference register and for input slew. On signoff-5's final database with its models
+rewritten by the current view script, it passes (integration-4). The wrapper then leads the block by at most 26 ps in
+setup (APB inputs at SS) and 14 ps in hold (APB outputs at SS), and at FF by at most 13 ps in setup and 7 ps in hold.
+It reads the outputs 14 to 39 ps worse than the block in setup.
 
 - On the inputs, the remaining lead is the block's own late or early derate on its reference register (24 ps on
   ``ref_data[11]`` at SS) and about 6 ps of input slew that the scalar checks leave out. A chip run puts its own OCV

@@ -93,8 +93,8 @@ Known limits
   models' clock tree paths were the earliest and the latest sink of each tree (integration-2). The view script now
   writes the latency of the register that the port budgets count from (integration-3). The models' arcs carry no OCV,
   and the block's own derates on the model loosen its input checks. The integration notes give the reading that the
-  chip must use instead: the delay derate on the model, its check arcs at 1.0 and extra uncertainty at its clock pins.
-  With that reading, on models rewritten from signoff-5's database, the wrapper still leads the block by up to 26 ps
+  chip must use instead: the delay derate on the model, its check arcs at 1.0 and extra uncertainty at its clock pins
+  of 10% of the clock tree path of the model read, at the corner read. With that reading, on models rewritten from signoff-5's database, the wrapper still leads the block by up to 26 ps
   in setup and 14 ps in hold at SS (integration-4), so the block's own port slack stays the figure for hold at the
   outputs. The models committed under ``handoff/`` are still signoff-5's, with the old clock tree paths.
 - The block has more than twice the planned instance count: 119,253 cells at synthesis in signoff-5, for about 50,000
