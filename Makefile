@@ -121,9 +121,9 @@ $(BUILD)/5_3_reroute_drc.rpt: $(BUILD)/5_3_reroute.odb
 # SRAM clock offset trim, electrical, setup and hold repair against the extracted wires of the rerouted database, then
 # routing of only what changed (runs/eco-3.rst, runs/eco-5.rst). Each step is a session of its own (flow/scripts/eco.tcl,
 # one log each): the first extraction, because extraction drops the router's patches from the database in memory, and
-# each mode, because the shift constraints replace the functional ones. Every session that changes cells makes the
-# guides of the nets it changed, and the detailed route reads them. The sessions that only read run beside another
-# one. When the detailed route stops on a pin without access point (DRT-1231), the nets of that pin's cell lose their
+# each mode, because the shift constraints replace the functional ones. The changed nets lose their wires and get
+# guides from a global route of the whole block without wires, and the detailed route reads them. The sessions that
+# only read run beside another one. When the detailed route stops on a pin without access point (DRT-1231), the nets of that pin's cell lose their
 # wires and it runs again, twice at most. The database takes its final name only once every step has passed, and the
 # final database is made from it.
 ECO_CORES := 6
@@ -134,13 +134,15 @@ eco_session = cd $(BUILD) && $(STAGE_ENV) ECO_STEP=$(1) ECO_MODE=$(2) ECO_WHEN=$
 eco: $(BUILD)/5_4_eco.odb
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/eco.stamp
-	cd $(BUILD) && rm -f 5_4_eco*.log 5_4_eco*.tsv 5_4_eco_*.odb 5_4_eco.rpt 5_4_eco_signatures.tcl 5_4_eco_access.txt
+	cd $(BUILD) && rm -f 5_4_eco*.log 5_4_eco*.tsv 5_4_eco_*.odb 5_4_eco.rpt 5_4_eco_signatures.tcl 5_4_eco_*.txt
 	cd $(BUILD) && $(STAGE_ENV) EXTRACT_DB=5_3_reroute.odb EXTRACT_SPEF=5_4_eco_input.spef $(OPENROAD) \
 	  $(PROJECT_ROOT)/flow/scripts/extract.tcl > 5_4_eco_extract.log 2>&1
 	( $(call eco_session,report,shift,before) ) & before=$$!; \
 	  ( $(call eco_session,repair,func) ); repair=$$?; wait $$before && test $$repair -eq 0
 	$(call eco_session,repair,shift)
 	$(call eco_session,route)
+	$(call eco_session,guides)
+	$(call eco_session,attach)
 	for attempt in 1 2 3; do \
 	  ( $(call eco_session,detail) ) && break; \
 	  cp $(BUILD)/5_4_eco_detail.log $(BUILD)/5_4_eco_detail_$$attempt.log; \

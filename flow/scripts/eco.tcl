@@ -44,35 +44,18 @@ proc changed_nets {block before} {
   return $changed
 }
 
-# GUIDES FOR CHANGED NETS
-# The incremental global route collects the nets that the session's edits touch and routes only those when it ends, so
-# it has to span every edit of the session. In a later session it finds no net to route. The other nets keep their
-# guides and wires, and their wires take the router's capacity, so in the regressor bank the new guides overflow and
-# detour. Its maze passes are bounded and congestion is allowed, because unbounded they ran for over 20 minutes on 598
-# nets (eco-3).
-proc start_guides {} {
-  set_global_routing_layer_adjustment M2-M7 0.15
-  global_route -start_incremental -verbose
-}
-
-proc end_guides {block nets} {
+# WIRES OF CHANGED NETS
+# A net whose pins, cells or places changed in any session of the stage loses its wires. Its new guides come from a
+# global route of the whole block without wires (the guides step), because an incremental global route on the routed
+# database counts every kept wire as a blockage. In eco-6 that left half the resources, 4,982 overflows in the
+# regressor bank and guides of 400 to 1,000 um for nets that had been routed in 150 um, and the routed block lost
+# 570 ps of setup and gained 370 slew misses.
+proc drop_wires {block nets} {
   foreach name $nets {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-  }
-  global_route -end_incremental -verbose -allow_congestion -congestion_iterations 5
-  set missing {}
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-      lappend missing $name
-    }
-  }
-  puts "eco: [llength $nets] changed nets lost their wires, [llength $missing] of them have no guides"
-  if {[llength $missing]} {
-    error "eco: changed nets without guides: [join [lrange $missing 0 9] {, }]"
   }
 }
 
@@ -145,13 +128,12 @@ if {$step eq "table"} {
 }
 
 # ROUTING
-# Cells around the input's violations are spread and every changed net gets guides in one session. The detailed route
-# follows in a session of its own.
+# Cells around the input's violations are spread, every changed net loses its wires and the fillers go back. The guides
+# of the changed nets and the detailed route follow in sessions of their own.
 if {$step eq "route"} {
   read_db $build_dir/5_4_eco_repair.odb
   set block [ord::get_db_block]
   set_routing_layers -signal M2-M7 -clock M4-M7
-  start_guides
 
   # INPUT VIOLATIONS
   # The reroute stage left two shorts between pins in a patch of crowded entry clock gates, where routing their nets
@@ -213,15 +195,18 @@ if {$step eq "route"} {
   check_placement -verbose
 
   # CHANGED NETS
-  # A net whose pins, cells or places changed in any session of the stage loses its wires, and so do the nets of the
-  # input's violations. The repair sessions already removed the wires of theirs.
+  # The nets of the input's violations are routed again with the changed ones.
   set nets [changed_nets $block [read_signatures]]
   foreach name $violation_nets {
     if {$name ni $nets} {
       lappend nets $name
     }
   }
-  end_guides $block $nets
+  drop_wires $block $nets
+  set stream [open $build_dir/5_4_eco_changed.txt w]
+  puts $stream [join $nets "\n"]
+  close $stream
+  puts "eco: changed nets that lost their wires: [llength $nets]"
 
   # FILL
   set fillers {}
@@ -234,11 +219,93 @@ if {$step eq "route"} {
   global_connect
   check_placement -verbose
 
+  write_db $build_dir/5_4_eco_placed.odb
+  exit
+}
+
+proc read_changed {block} {
+  set stream [open $::build_dir/5_4_eco_changed.txt]
+  set names [string trim [read $stream]]
+  close $stream
+  if {![llength $names]} {
+    error "eco: no changed net is listed"
+  }
+  set nets {}
+  foreach name [split $names "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: changed net $name is not in the database"
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+# GUIDES
+# The whole block is routed globally with no wires, with the settings of the global route stage, so that the changed
+# nets share the tracks with every other net as they did there. Only the changed nets' guides are kept.
+if {$step eq "guides"} {
+  read_db $build_dir/5_4_eco_placed.odb
+  set block [ord::get_db_block]
+  set changed [read_changed $block]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.15
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_4_eco_congestion.rpt -allow_congestion \
+    -verbose
+
+  set stream [open $build_dir/5_4_eco_guides.txt w]
+  set span 0
+  foreach net $changed {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      puts $stream [list [$net getName] [[$guide getLayer] getName] [expr {$via eq "NULL" ? "-" : [$via getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] \
+        [$guide isJumper]]
+      incr span [expr {[$box dx] + [$box dy]}]
+    }
+  }
+  close $stream
+  puts "eco: guides of [llength $changed] changed nets, [format %.0f [expr {$span / 1000.0}]] um of guide span"
+  exit
+}
+
+# The changed nets take the new guides in place of their old ones, and every other net keeps its wires and guides.
+if {$step eq "attach"} {
+  read_db $build_dir/5_4_eco_placed.odb
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  foreach net [read_changed $block] {
+    $net clearGuides
+  }
+  set stream [open $build_dir/5_4_eco_guides.txt]
+  while {[gets $stream line] >= 0} {
+    lassign $line name layer via x0 y0 x1 y1 congested terminal jumper
+    set net [$block findNet $name]
+    set via_layer [expr {$via eq "-" ? "NULL" : [$tech findLayer $via]}]
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsConnectedToTerm $terminal
+    $guide setIsJumper $jumper
+  }
+  close $stream
+
   set unrouted 0
+  set unguided {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       incr unrouted
+      if {![llength [$net getGuides]]} {
+        lappend unguided [$net getName]
+      }
     }
+  }
+  if {[llength $unguided]} {
+    error "eco: nets without wires or guides: [join [lrange $unguided 0 9] {, }]"
   }
   puts "eco: nets without wires for the detailed route: $unrouted"
   write_db $build_dir/5_4_eco_guided.odb
@@ -416,7 +483,6 @@ if {$mode eq "func"} {
   set masters [master_names $block]
   remove_fillers
   unset_case_analysis [get_ports scan_en]
-  start_guides
 
   # SRAM CLOCK OFFSETS
   # A listed pin that the routed tree put outside its tolerance gets its last buffer resized, or a delay buffer added
@@ -440,7 +506,6 @@ if {$mode eq "func"} {
 } else {
   set session_start [net_signatures $block]
   set masters [master_names $block]
-  start_guides
 }
 
 # HOLD REPAIR
@@ -451,6 +516,5 @@ repair_timing -hold -hold_margin 4
 puts "eco: hold buffers added in the $mode mode: [expr {[llength [$block getInsts]] - $before_hold}]"
 
 legalize_changed $block $masters
-end_guides $block [changed_nets $block $session_start]
 
 write_db $build_dir/[dict get {func 5_4_eco_func.odb shift 5_4_eco_repair.odb} $mode]

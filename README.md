@@ -189,7 +189,7 @@ took about 2 h (19:49 to 21:48) and the signoff run about 57 minutes.
 | `make cts` | clock trees, SRAM clock offsets, setup and hold repair |
 | `make route`, `make detail_route` | global route with repair, then fill and detailed routing |
 | `make reroute` | routes again the nets that detailed routing left in violation (`build/flow/5_3_reroute.odb`) |
-| `make eco` | SRAM clock offset trim, slew, capacitance, setup and hold repair against the extracted wires of the rerouted database, with unchanged cells held, guides for the changed nets alone from an incremental global route in each session that changes cells, then a detailed route bounded at 40 iterations and retried on DRT-1231 (`build/flow/5_4_eco.odb`, figures before and after in `build/flow/5_4_eco.rpt`); it fails if the router leaves a violation. The final database is made from it. No run has passed its detailed route yet (eco-5 was stopped in it, `runs/eco-5.rst`) |
+| `make eco` | SRAM clock offset trim, slew, capacitance, setup and hold repair against the extracted wires of the rerouted database, with unchanged cells held, guides for the changed nets from a global route of the whole block without wires, then a detailed route bounded at 40 iterations and retried on DRT-1231 (`build/flow/5_4_eco.odb`, figures before and after in `build/flow/5_4_eco.rpt`); it fails if the router leaves a violation. The final database is made from it (`runs/eco-6.rst`) |
 | `make finish`, `make gds` | the final database, made from the reroute stage's, with its DEF, netlist and extracted timing report; the GDS |
 | `make views` | the hand-off views in `build/flow/views` (`doc/integration.rst`) |
 | `make handoff`, `make handoff_commit` | the hand-off folder `build/flow/handoff` with its manifest; the text views copied into `handoff/` |
