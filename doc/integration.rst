@@ -77,9 +77,10 @@ Each timing model gives every clock pin one clock tree path, as its min and its 
 register that the port budgets count from, read at the clock pin without a driving cell. On signoff-5's database this
 is 317.6 ps for core_clk at SS and 204.3 ps at FF (integration-3). A timer with ideal clocks subtracts the min path
 from setup checks and early output arrivals and the max path from hold checks and late output arrivals, so with one
-value the budgets count from the clock at the block's registers. The models committed under ``handoff/`` are
-signoff-5's and were written before this, so they still carry the earliest and the latest sink of each tree (core_clk
-214.9 and 421.2 ps at SS), and an ideal-clock timer reads them up to 159 ps too well in setup and 144 ps in hold.
+value the budgets count from the clock at the block's registers. The models committed under ``handoff/`` were
+written again from signoff-5's final database with this value. Written before it, they carried the earliest and the
+latest sink of each tree (core_clk 214.9 and 421.2 ps at SS), and an ideal-clock timer read them up to 159 ps too well
+in setup and 144 ps in hold.
 
 core_clk has scheduled offsets at seven SRAM clock pins, each within 100 ps of the mean and held to 15 ps either side
 (``constraints/lomond_dpdo.offsets.csv``):
@@ -231,11 +232,12 @@ file                             contents                                       
                                  check's verdict, and the size and checksum of every file
 ================================ ============================================================== =============
 
-``make handoff_commit`` copies the eight text views into ``handoff/``, and signoff compares them with the views that
-its run rebuilds. The GDS, netlists and SPEF are never committed, and neither is the manifest. signoff-5 is the first
-whole run to gather the folder itself (run signoff-5, commit bca049c, clock tree check with no failure in its
-manifest), and its text views replace signoff-4's under ``handoff/``. signoff-5's rebuilt check failed because the
-committed views were still signoff-4's, and six of the eight differed from its own.
+``make handoff_commit`` copies the eight text views into ``handoff/``, and signoff compares them with the views that its
+run rebuilds. The GDS, netlists and SPEF are never committed, and neither is the manifest. signoff-5 is the first whole
+run to gather the folder itself (run signoff-5, commit bca049c, clock tree check with no failure in its manifest), and
+its text views replace signoff-4's under ``handoff/``. signoff-5's rebuilt check failed because the committed views were
+still signoff-4's, and six of the eight differed from its own. Its four timing models were later written again from its
+final database by the current view script, which changes only their clock tree paths.
 
 Each run's detailed route comes out a little different, so two runs of the same flow do not give the same views.
 signoff-4 and signoff-5 differ by a few ps in their worst slacks and model arcs and by 11 to 17 pins or endpoints in

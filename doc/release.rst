@@ -61,9 +61,11 @@ capacitance, FF              one pin, ``u_regressor_bank/_24573_/Y``, 23.11 fF f
                                                                                        signoff-5
 ============================ ========================================================= ==========================
 
-Setup, hold, slew and capacitance were repaired on estimated wires only. The ECO stage, which now repairs all four on
-extracted wires and feeds the final database, has not finished a run yet: eco-5 repaired setup to +10.0 ps by its own
-estimate, but its detailed route was stopped before it ended, so no figure after the ECO is measured. The offset match, open in signoff-4, is closed in signoff-5 without a trim.
+Setup, hold, slew and capacitance were repaired on estimated wires only. The ECO stage now repairs all four on
+extracted wires and feeds the final database. In its first whole run (signoff-6) it met hold in both modes, but its
+incremental global routes detoured the changed nets, setup fell to -690.1 ps and slew rose to 976 pins at SS, and the
+run was stopped before signoff (eco-6). Its guides now come from a global route of the whole block without wires,
+which has not been through a whole run. The offset match, open in signoff-4, is closed in signoff-5 without a trim.
 
 Hand-off views
 --------------
@@ -92,11 +94,12 @@ Known limits
   the views. On signoff-5's views it passes, but the wrapper read every port group better than the block, because the
   models' clock tree paths were the earliest and the latest sink of each tree (integration-2). The view script now
   writes the latency of the register that the port budgets count from (integration-3). The models' arcs carry no OCV,
-  and the block's own derates on the model loosen its input checks. The integration notes give the reading that the
-  chip must use instead: the delay derate on the model, its check arcs at 1.0 and extra uncertainty at its clock pins
-  of 10% of the clock tree path of the model read, at the corner read. With that reading, on models rewritten from signoff-5's database, the wrapper still leads the block by up to 26 ps
-  in setup and 14 ps in hold at SS (integration-4), so the block's own port slack stays the figure for hold at the
-  outputs. The models committed under ``handoff/`` are still signoff-5's, with the old clock tree paths.
+  and the block's own derates on the model loosen its input checks. The integration notes give the reading that the chip
+  must use instead: the delay derate on the model, its check arcs at 1.0 and extra uncertainty at its clock pins of 10%
+  of the clock tree path of the model read, at the corner read. With that reading, on models rewritten from signoff-5's
+  database, the wrapper still leads the block by up to 26 ps in setup and 14 ps in hold at SS (integration-4), so the
+  block's own port slack stays the figure for hold at the outputs. The models committed under ``handoff/`` are
+  signoff-5's, written again with the current view script.
 - The block has more than twice the planned instance count: 119,253 cells at synthesis in signoff-5, for about 50,000
   planned.
 - Coverage misses the test clock mux's scan branch, because no bench run sets ``test_mode`` (signoff-5, as in

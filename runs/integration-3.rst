@@ -136,9 +136,8 @@ Still open
 - The reset rows compare two readings of one bound. signoff's reading, which counts the release from the reference
   register, is the stricter one and stands. A reading of the reset pins through the model that counts the capture
   latency has not been worked out.
-- The views committed under ``handoff/`` are still signoff-5's, with the old clock tree paths. The next whole run
-  writes them with the fixed script, and its rebuilt check will then find that the four models differ from the
-  committed ones.
+- The views committed under ``handoff/`` were still signoff-5's, with the old clock tree paths, when this record was
+  written. They have since been written again from signoff-5's final database with the fixed script.
 
 Not run: ``make views`` through the Makefile and ``make signoff``. The models were written by running
 ``flow/scripts/views.tcl`` on a build folder linked to signoff-5's database and SPEF. Of the shift models only the SS
