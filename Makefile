@@ -300,7 +300,7 @@ signoff: $(BUILD)/6_final.gds views
 	$(MAKE) --no-print-directory -k final_checks || status=1; \
 	exit $$status
 
-final_checks: measure clock_tree final_scan_sim reset_sim abstract_check
+final_checks: measure clock_tree final_scan_sim reset_sim abstract_check integration_check
 
 measure: $(FINAL)
 	openroad -python -no_init -exit scripts/measure_design.py -- $(FINAL)
