@@ -835,6 +835,30 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - not run
      -
+   * - signoff-6
+     - 6e33ad9, signoff-5's clean checkout and build folder, 12 threads
+     - as synth-7
+     - make signoff: synthesis identical to signoff-5's, floorplan to reroute kept by their stamps, ECO stage passed
+       (detailed route 1 h 11 min, no violation) and made the block worse; stopped by hand in the final database's
+       extraction, no verdict
+     - -690.1 (after the ECO)
+     - -57,303
+     - +3.0 (FF); shift +13.7
+     -
+     - 0
+     -
+   * - eco-6
+     - b14b070 on copies of signoff-6's repaired database
+     - as synth-7
+     - ECO guides from a global route of the whole block without wires: no overflow, 78,067 um of guides on 940 nets
+       (135,026 um on 674 with 4,982 overflows before); the detailed route at 7,082 violations after six
+       iterations (28,934 to 667 with the old guides); stopped
+     -
+     -
+     -
+     - 0
+     - 7,082 after six iterations; stopped
+     -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
@@ -844,7 +868,7 @@ The records of the runs that decided something are ``synth-5.rst``, ``place-1.rs
 route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``bench-3.rst``, ``bench-4.rst``,
 ``reset-2.rst``, ``bench-5.rst``, ``offsets-cts-11.rst`` (cts-11 and trim-1), ``bank-3.rst`` (place-9 to route-11),
 ``synth-7.rst`` (synth-7 to route-12), ``eco-2.rst``, ``eco-3.rst``, ``signoff-4.rst`` (signoff-4 and eco-4),
-``integration-1.rst``, ``signoff-5.rst``, ``eco-5.rst``, ``integration-2.rst``, ``integration-3.rst`` and
-``integration-4.rst``.
+``integration-1.rst``, ``signoff-5.rst``, ``eco-5.rst``, ``integration-2.rst``, ``integration-3.rst``,
+``integration-4.rst`` and ``eco-6.rst`` (signoff-6 and eco-6).
 ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
 ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list against those trees.

@@ -490,19 +490,10 @@ if {$mode eq "func"} {
   source $project_root/flow/scripts/offset_trim.tcl
   offset_trim $block $project_root/constraints/lomond_dpdo.offsets.csv
 
-  # ELECTRICAL REPAIR
-  # The repair at global route kept a 20% margin and still left 617 slew misses at SS on the extracted wires of the
-  # regressor bank (signoff-4). Here the repaired nets are estimated from placement again, so a 10% margin covers
-  # their step to extracted wires.
-  set before_repair [llength [$block getInsts]]
-  repair_design -slew_margin 10 -cap_margin 10
-  puts "eco: cells added by electrical repair: [expr {[llength [$block getInsts]] - $before_repair}]"
-
-  # SETUP REPAIR
-  # The worst paths run through the bank select's buffers, which drive ten pins each on extracted wires of 22 to
-  # 41 fF (signoff-4). The margin covers the repaired nets' own step from placement estimates to extracted wires.
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning
-  puts "eco: setup at SS after repair: [format %.1f [sta::worst_slack -max -corner slow]] ps"
+  # Slew, capacitance and setup are not repaired here. Their misses lie in the regressor bank, where the ECO's buffers
+  # could only be routed along detours: in eco-6 the repair's +10.0 ps estimate became -690.1 ps and 976 slew pins
+  # once routed, with incremental guides, and guides from a global route without wires left the detailed route at
+  # 7,082 violations after six iterations. They have to be met before the detailed route.
 } else {
   set session_start [net_signatures $block]
   set masters [master_names $block]

@@ -81,8 +81,10 @@ Release 1.0 is run signoff-5 at commit bca049c. It is **not signed off** (SIGNOF
 and capacitance stay open. The release note is `doc/release.rst`, and the hand-off views are described in
 `doc/integration.rst`.
 
-signoff's rebuilt check compares the views committed under `handoff/` with the ones that its run builds. The committed
-views are signoff-4's, so signoff-5 failed the check on six of the eight, and they are being replaced by signoff-5's.
+signoff's rebuilt check compares the views committed under `handoff/` with the ones that its run builds. signoff-5
+failed it on six of the eight because the committed views were signoff-4's. The committed views are now signoff-5's,
+and its four timing models were written again from its final database once the models' clock tree paths were set to
+the reference register's latency (`runs/integration-3.rst`).
 Each run's detailed route comes out a little different, so two runs of the same flow do not give the same views.
 signoff-4 and signoff-5 differ by a few ps in their worst slacks and model arcs and by 11 to 17 pins or endpoints in
 their slew and hold counts. The committed views are therefore always replaced from the run they name.
@@ -116,12 +118,15 @@ Open, with signoff-5's figures (setup, shift hold and slew are rows of `signoff/
 - capacitance: one pin at FF in both modes, `u_regressor_bank/_24573_/Y` at 23.11 fF for 23.04 fF. It is new in
   signoff-5, which therefore failed the electrical check; the row is now in `signoff/pending`
 
-The ECO stage (`make eco`) now feeds the final database: on the extracted wires of the rerouted database it trims
-drifted SRAM clock pins, repairs slew and capacitance with a 10% margin, setup with a 10 ps margin and hold in both
-modes, holds every unchanged cell in place, and routes what changed. No whole run has been made with it. Its trial on
-signoff-5's rerouted database (eco-5, `runs/eco-5.rst`) repaired setup to +10.0 ps by its own estimate and passed pin
-access on its second try, but its detailed route had not ended when the trial was stopped, so no figure after the ECO
-is measured. If its detailed route leaves a violation, `make signoff` stops at the ECO stage.
+The ECO stage (`make eco`) feeds the final database. Its first whole run, signoff-6 at 6e33ad9, repaired slew,
+capacitance, setup and hold on the extracted wires of the rerouted database and met hold in both modes at every
+corner, but setup fell to -690.1 ps and 976 pins missed slew at SS, because the incremental global routes on the
+routed database had detoured the changed nets in the bank to 400 to 1,000 um. Guides from a global route of the whole
+block without wires (commit b14b070) are short, but with them the detailed route stood at 7,082 violations after six
+iterations and was stopped (`runs/eco-6.rst`). signoff-6 was stopped before signoff, so signoff-5 stays the release
+run. The bank has no room for new buffers once routed, so the ECO stage now trims the SRAM clock offsets and repairs
+hold only, and slew, capacitance and setup in the bank have to be met before the detailed route. No whole run has been
+made with the hold-only ECO.
 
 Known limits:
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
@@ -189,11 +194,11 @@ took about 2 h (19:49 to 21:48) and the signoff run about 57 minutes.
 | `make cts` | clock trees, SRAM clock offsets, setup and hold repair |
 | `make route`, `make detail_route` | global route with repair, then fill and detailed routing |
 | `make reroute` | routes again the nets that detailed routing left in violation (`build/flow/5_3_reroute.odb`) |
-| `make eco` | SRAM clock offset trim, slew, capacitance, setup and hold repair against the extracted wires of the rerouted database, with unchanged cells held, guides for the changed nets from a global route of the whole block without wires, then a detailed route bounded at 40 iterations and retried on DRT-1231 (`build/flow/5_4_eco.odb`, figures before and after in `build/flow/5_4_eco.rpt`); it fails if the router leaves a violation. The final database is made from it (`runs/eco-6.rst`) |
+| `make eco` | SRAM clock offset trim and hold repair in both modes against the extracted wires of the rerouted database, with unchanged cells held, guides for the changed nets from a global route of the whole block without wires, then a detailed route bounded at 40 iterations and retried on DRT-1231 (`build/flow/5_4_eco.odb`, figures before and after in `build/flow/5_4_eco.rpt`); it fails if the router leaves a violation. The final database is made from it (`runs/eco-6.rst`) |
 | `make finish`, `make gds` | the final database, made from the reroute stage's, with its DEF, netlist and extracted timing report; the GDS |
 | `make views` | the hand-off views in `build/flow/views` (`doc/integration.rst`) |
 | `make handoff`, `make handoff_commit` | the hand-off folder `build/flow/handoff` with its manifest; the text views copied into `handoff/` |
-| `make integration_check` | the abstract and the functional models read under a port-for-port wrapper with the interface's budgets |
+| `make integration_check` | the abstract and the functional models read under a port-for-port wrapper with the interface's budgets, against the block's own port slack on the final database; it fails when the wrapper reads a port group more than 30 ps better than the block (part of `make final_checks`) |
 | `make image`, `make routed_image` | `runs/3_place.png` and `runs/6_final.png` |
 | `make test` | the pytest suites of the model and of our check scripts |
 | `make bench` | signoff's function checks |
