@@ -859,6 +859,18 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - 0
      - 7,082 after six iterations; stopped
      -
+   * - eco-7
+     - 3700dc2 on copies of signoff-6's rerouted database
+     - as synth-7
+     - ECO stage with the offset trim and hold repair only: 4 + 78 hold buffers, 164 changed nets with 2,200 um of
+       guides, detailed route with no violation after 4 iterations (one DRT-1231 retry), 67 minutes in all; shift
+       hold at SS -9.3 ps on 37 endpoints to -1.6 ps on one, nothing else changed
+     - -120.3
+     - -965
+     - -1.6 (shift, SS)
+     - 0
+     - 0
+     -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
@@ -869,6 +881,6 @@ route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``bench-3
 ``reset-2.rst``, ``bench-5.rst``, ``offsets-cts-11.rst`` (cts-11 and trim-1), ``bank-3.rst`` (place-9 to route-11),
 ``synth-7.rst`` (synth-7 to route-12), ``eco-2.rst``, ``eco-3.rst``, ``signoff-4.rst`` (signoff-4 and eco-4),
 ``integration-1.rst``, ``signoff-5.rst``, ``eco-5.rst``, ``integration-2.rst``, ``integration-3.rst``,
-``integration-4.rst`` and ``eco-6.rst`` (signoff-6 and eco-6).
+``integration-4.rst``, ``eco-6.rst`` (signoff-6 and eco-6) and ``eco-7.rst``.
 ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
 ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list against those trees.

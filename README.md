@@ -125,8 +125,9 @@ routed database had detoured the changed nets in the bank to 400 to 1,000 um. Gu
 block without wires (commit b14b070) are short, but with them the detailed route stood at 7,082 violations after six
 iterations and was stopped (`runs/eco-6.rst`). signoff-6 was stopped before signoff, so signoff-5 stays the release
 run. The bank has no room for new buffers once routed, so the ECO stage now trims the SRAM clock offsets and repairs
-hold only, and slew, capacitance and setup in the bank have to be met before the detailed route. No whole run has been
-made with the hold-only ECO.
+hold only, and slew, capacitance and setup in the bank have to be met before the detailed route. Its trial on the
+same rerouted database (eco-7, `runs/eco-7.rst`) took 67 minutes, routed with no violation and took shift hold at SS
+from -9.3 ps on 37 endpoints to -1.6 ps on one, with nothing else changed. No whole run has been made with it.
 
 Known limits:
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
