@@ -500,10 +500,11 @@ if {$mode eq "func"} {
 }
 
 # HOLD REPAIR
-# Hold is repaired over SS, TT and FF together, with 4 ps kept for the new nets' step from placement estimates to
-# extracted wires.
+# Hold is repaired over SS, TT and FF together, with 8 ps kept for the new nets' step from placement estimates to
+# extracted wires: with 4 ps (eco-7) the repair's own +4.3 ps in the shift mode at SS became -1.6 ps on one endpoint
+# once the buffers were legalized, routed and extracted, a step of 5.9 ps.
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 4
+repair_timing -hold -hold_margin 8
 puts "eco: hold buffers added in the $mode mode: [expr {[llength [$block getInsts]] - $before_hold}]"
 
 legalize_changed $block $masters
