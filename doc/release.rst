@@ -15,8 +15,8 @@ Contents
   placement with scan, clock tree with the offset list, global and detailed routing, the reroute, the final database,
   the GDS, the views and the hand-off folder (``make handoff``). signoff-5 was made before the ECO stage fed the
   final database, so its final database is the reroute stage's.
-- The text views of signoff-5's final database under ``handoff/``, which replace signoff-4's, and the integration
-  check.
+- The text views under ``handoff/`` and the integration check. The committed views are now those of signoff-7, the
+  later run described below, which replace signoff-5's.
 
 Release run
 -----------
@@ -67,6 +67,13 @@ incremental global routes detoured the changed nets, setup fell to -690.1 ps and
 run was stopped before signoff (eco-6). Its guides now come from a global route of the whole block without wires,
 which has not been through a whole run. The offset match, open in signoff-4, is closed in signoff-5 without a trim.
 
+Since the release run, the ECO stage repairs hold only, with an 8 ps margin. signoff-7 (``make signoff`` at commit
+b24e378 in signoff-5's build folder, where synthesis to the reroute were kept by their content stamps) met hold in
+both modes at every corner (worst +8.0 ps), and the shift hold row is removed from ``signoff/pending``. Its setup,
+slew and capacitance are signoff-5's. It did not start from an empty build folder, so it is not a release run. The
+cause of the bank's misses is measured in rc-1: the bank's long nets read 1.35 times their global-route capacitance
+once extracted, and the route stage's repairs now use that capacitance (route-16); no whole run has used it yet.
+
 Hand-off views
 --------------
 
@@ -99,7 +106,7 @@ Known limits
   of the clock tree path of the model read, at the corner read. With that reading, on models rewritten from signoff-5's
   database, the wrapper still leads the block by up to 26 ps in setup and 14 ps in hold at SS (integration-4), so the
   block's own port slack stays the figure for hold at the outputs. The models committed under ``handoff/`` are
-  signoff-5's, written again with the current view script.
+  signoff-7's; the integration check passes on them in signoff-7's final checks.
 - The block has more than twice the planned instance count: 119,253 cells at synthesis in signoff-5, for about 50,000
   planned.
 - Coverage misses the test clock mux's scan branch, because no bench run sets ``test_mode`` (signoff-5, as in

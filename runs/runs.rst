@@ -871,6 +871,64 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - 0
      - 0
      -
+   * - rc-1
+     - 02a7145 on signoff-5's global-route database and the extraction of its rerouted database
+     - as synth-7
+     - scripts/rc_correlation.py: the regressor bank's nets over 10 fF read 1.35 times their global-route
+       capacitance once extracted (1.20 to 1.44 from p10 to p90) and 1.07 times their resistance; such nets elsewhere
+       0.97 to 1.01
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-7
+     - b24e378, signoff-5's clean checkout and build folder, 12 threads
+     - as synth-7
+     - make signoff: synthesis to reroute kept by their stamps, ECO stage (hold only, 8 ps margin) 53 min with 65 + 94
+       hold buffers and no violation left; SIGNOFF FAIL (slack: the shift hold row has nothing left to hold; rebuilt:
+       the committed views were signoff-5's); electrical and setup open
+     - -120.3
+     - -966
+     - +8.0 (func, FF)
+     - 0
+     - 0
+     - 16,751
+   * - route-14
+     - 02a7145 with the route stage's repairs at 1.35 times the layer capacitance, on signoff-5's clock tree database,
+       3 threads
+     - as synth-7
+     - global route: 1,173 + 572 repair buffers, 2,416 resized, 161 hold buffers; with the scaled capacitance setup
+       -27.0 ps (lanes' multipliers) and 71 slew pins, 61 of them in the bank
+     - +6.2
+     - 0
+     - +10.0 (FF)
+     - 0
+     - see rc-1
+     - 21,170 (design area)
+   * - route-15
+     - as route-14, with a second electrical repair after hold repair
+     - as synth-7
+     - global route: 146 more buffers in 80 nets; with the scaled capacitance 32 slew pins, but setup -51.8 ps on the
+       bank's select path through the new BUFx2 and BUFx3 stages
+     - +5.6
+     - 0
+     - -0.4 (FF)
+     - 0
+     -
+     - 21,209 (design area)
+   * - route-16
+     - as route-14, with a second electrical repair and a second setup repair ahead of hold repair
+     - as synth-7
+     - global route: 146 + 11 more buffers; with the scaled capacitance setup -29.2 ps (filter's and lanes'
+       multipliers, where the scale is pessimistic) and 25 slew pins; adopted
+     - +5.6
+     - 0
+     - +10.0 (FF)
+     - 0
+     -
+     - 21,211 (design area)
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
@@ -881,6 +939,7 @@ route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``bench-3
 ``reset-2.rst``, ``bench-5.rst``, ``offsets-cts-11.rst`` (cts-11 and trim-1), ``bank-3.rst`` (place-9 to route-11),
 ``synth-7.rst`` (synth-7 to route-12), ``eco-2.rst``, ``eco-3.rst``, ``signoff-4.rst`` (signoff-4 and eco-4),
 ``integration-1.rst``, ``signoff-5.rst``, ``eco-5.rst``, ``integration-2.rst``, ``integration-3.rst``,
-``integration-4.rst``, ``eco-6.rst`` (signoff-6 and eco-6) and ``eco-7.rst``.
+``integration-4.rst``, ``eco-6.rst`` (signoff-6 and eco-6), ``eco-7.rst``, ``rc-1.rst`` (rc-1, route-14 to
+route-16 and droute-7) and ``signoff-7.rst``.
 ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
 ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list against those trees.

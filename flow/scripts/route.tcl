@@ -17,11 +17,37 @@ unset_case_analysis [get_ports scan_en]
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_1_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 
+# WIRE CAPACITANCE OF THE REPAIRS
+# On signoff-5's route the regressor bank's nets of more than 10 fF at global route (2,721 nets) read a median 1.35
+# times their estimated capacitance once extracted (1.20 to 1.44 from the tenth to the ninetieth percentile) and 1.07
+# times their resistance; such nets elsewhere read 0.97 to 1.01 times their capacitance (rc-1). The bank's wires lie
+# at its pin density and are little longer than their global routes, so the excess is coupling. The electrical and
+# setup repairs run with each routing layer's capacitance at 1.35 times the kit's figure; hold repair and the reports
+# use the kit's figures.
+proc set_layer_caps {factor} {
+  set stream [open $::platform_dir/setRC.tcl]
+  set layers 0
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+      set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $factor}]
+      incr layers
+    }
+  }
+  close $stream
+  if {$layers != 6} {
+    error "route: setRC.tcl gives $layers of the six routing layers M2 to M7"
+  }
+}
+set repair_cap_factor 1.35
+
 # ELECTRICAL REPAIR
 # Global routes read one slew miss (-59 ps) in the regressor bank after repair, where the extracted wires of the
-# detailed route read 2,701 at SS and 25 capacitance misses (signoff-1): the bank's detours are longer than its global
-# routes. Repair keeps 20% of each limit in hand.
-repair_design -slew_margin 20 -cap_margin 20
+# detailed route read 2,701 at SS and 25 capacitance misses (signoff-1). With the bank's capacitance scaled, repair
+# keeps 15% of each limit for the spread of that ratio above its median (1.44 against 1.35) and the bank's 7% of
+# extra resistance.
+set_layer_caps $repair_cap_factor
+estimate_parasitics -global_routing
+repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
@@ -32,6 +58,17 @@ global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_
 # Hold is repaired over SS and FF together, with 10 ps kept for the step from global route to extracted wires.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 200
+
+# SECOND ELECTRICAL AND SETUP REPAIR
+# Setup repair resizes and buffers after the electrical repair: on route-14's database 71 pins read over the slew
+# limit with the scaled capacitance (61 of them in the bank), where its electrical repair had found 611. A second
+# electrical repair alone (route-15) took that to 32 pins but put BUFx2 and BUFx3 stages on the bank's select paths
+# (-51.8 ps with the scaled capacitance, against -27.0 ps), so a second setup repair follows it.
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -repair_tns 100 -max_passes 200
+
+set_layer_caps 1.0
+estimate_parasitics -global_routing
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 10
 puts "hold buffers added at global route: [expr {[llength [$block getInsts]] - $before_hold}]"
@@ -54,6 +91,15 @@ foreach corner {slow fast} {
 report_check_types -max_slew -max_capacitance -max_fanout
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+set_layer_caps $repair_cap_factor
+estimate_parasitics -global_routing
+set scaled_wns [format %.1f [sta::worst_slack -max -corner slow]]
+set scaled_tns [format %.1f [sta::total_negative_slack -max -corner slow]]
+puts "\nwith the repairs' capacitance (x$repair_cap_factor): setup SS WNS $scaled_wns ps, TNS $scaled_tns ps,\
+  slew pins [sta::max_slew_violation_count], capacitance pins [sta::max_capacitance_violation_count]"
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+set_layer_caps 1.0
+estimate_parasitics -global_routing
 utl::teeFileEnd
 
 write_stage 5_1_grt.odb

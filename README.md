@@ -8,9 +8,9 @@ also applies the current coefficients to the same regressors and accumulates the
 one flat ASAP7 block, `lomond_dpdo`, with core_clk at 1.0 GHz, fb_clk, apb_clk and scan_clk, and 12 SRAM macros at the
 chosen four lanes.
 
-![Routed layout, final database of run signoff-5](runs/6_final.png)
+![Routed layout, final database of run signoff-7](runs/6_final.png)
 
-*Final database of run signoff-5 (`make routed_image` on its build folder).*
+*Final database of run signoff-7 (`make routed_image` on its build folder).*
 
 The picture shows the L outline with the notch at the northeast corner, the capture column on the west edge, lanes on
 the north edge of the west arm and the south edge of the south arm, the reference macros under the notch and the
@@ -23,6 +23,13 @@ The release run is signoff-5: `make signoff` from a clean checkout of commit bca
 threads, from 18:39 to about 23:45 UTC (its figures in `runs/signoff.csv`). Its verdict is SIGNOFF FAIL, and release
 1.0 is **not signed off**. Every figure below is signoff-5's unless another run is named.
 
+The best run since is signoff-7 (`runs/signoff-7.rst`): `make signoff` at commit b24e378 in signoff-5's build folder,
+where the content stamps kept synthesis through the reroute and the ECO stage (hold repair on extracted wires) and
+everything after it ran again. It met hold in both modes at every corner (worst +8.0 ps), and its verdict is SIGNOFF
+FAIL only because the shift hold row of `signoff/pending` had nothing left to hold and the committed views were
+signoff-5's; both are now replaced. Setup, slew and capacitance are as in signoff-5. It did not start from an empty
+build folder, so it is not a release run.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | lanes | 4 to 6 | 4 | signoff-5, bench workload |
@@ -34,7 +41,7 @@ threads, from 18:39 to about 23:45 UTC (its figures in `runs/signoff.csv`). Its 
 | equivalence, rtl, crossings, structure, size | signoff | pass on the final netlist | signoff-5 |
 | gate-level bench (gatesim) | signoff | pass (24 of 24) on the synthesized and the final netlist | signoff-5 |
 | setup at SS, extracted | met | func: -120.3 ps on 33 of 21,660 endpoints, TNS -967 ps: **missed**, the residual's term index (`u_residual/res_index`) into the regressor bank's `res_phi` on extracted wires; shift: +127.3 ps | signoff-5 |
-| hold at SS, TT and FF, extracted | met | func: met at every corner; shift: -8.6 ps at SS on 27 of 32,237 endpoints, TNS -97 ps: **missed**, data inputs under scan_clk (worst `obs_data[55]` into `u_obs_capture/pin_data[55]`) | signoff-5 |
+| hold at SS, TT and FF, extracted | met | func: met at every corner; shift: -8.6 ps at SS on 27 of 32,237 endpoints, TNS -97 ps: **missed**, data inputs under scan_clk (worst `obs_data[55]` into `u_obs_capture/pin_data[55]`). signoff-7: met in both modes at every corner, worst +8.0 ps (func, FF), shift +9.0 ps at SS | signoff-5, signoff-7 |
 | clock slew | 60 ps at TT | 59.0 ps: met | signoff-5 |
 | slew and capacitance | Liberty's and the SDC's | slew: 606 pins over the 320 ps limit at SS (worst 506.6 ps), 62 at TT, 50 at FF (worst 456 ps): **missed**, all but two of them in the regressor bank; capacitance: one pin at FF (23.11 fF for 23.04 fF) in both modes: **missed** | signoff-5 |
 | port buffers | every digital port | met: no port meets logic without a buffer | signoff-5 |
@@ -44,7 +51,7 @@ threads, from 18:39 to about 23:45 UTC (its figures in `runs/signoff.csv`). Its 
 | scheduled offsets | core_clk only, within 100 ps of the mean | all 7 listed SRAM clock pins inside their tolerance; the phase 1 feedback read clock at +89.0 ps for +75 +- 15 ps (+61.6 ps at FF): met | signoff-5, `scripts/clock_tree.py` |
 | four-state reset simulation | no control output unknown after reset | both power-up sequences pass on the final netlist | signoff-5, `scripts/reset_sim.py` |
 | scan chains | 16, shift through every chain | 16 chains pass the shift simulation of the final netlist | signoff-5, `scripts/scan_shift_sim.py` |
-| hold-buffer share | under 10% of cell area | 2.34% | signoff-5, `scripts/measure_design.py` |
+| hold-buffer share | under 10% of cell area | 2.34%; 2.41% in signoff-7 | signoff-5, signoff-7, `scripts/measure_design.py` |
 | SLVT share | at most 35% of cells | 28.56% | signoff-5, as above |
 | utilization of the L | 52% at the floorplan | 52.0% at the floorplan (signoff-2), 55.26% final (signoff-5); signoff records 16,740 um2 of cell area | signoff-2, signoff-5 |
 | routing overflow | none | 0 at global route | signoff-5 |
@@ -52,7 +59,7 @@ threads, from 18:39 to about 23:45 UTC (its figures in `runs/signoff.csv`). Its 
 | static IR drop | 2% per rail | VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), both worst at the coefficient macro: met | signoff-5 |
 | GDS, LVS | signoff | GDS streamed; LVS, a trace of the GDS's metal to the cells' pins (the kit has no LVS deck, so no device is extracted), passes with no short or open | signoff-5 |
 | hand-off views | built | netlists, DEF, SPEF, LEF abstract, both SDCs, the functional and shift models and the offset list written, the hand-off folder gathered with its manifest, and the abstract check passes; the rebuilt check failed because the views committed under `handoff/` are signoff-4's (`doc/integration.rst`) | signoff-5 |
-| whole signoff run | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; electrical (slew and capacitance) and rebuilt fail, and slack stays open on its two pending rows | signoff-5 |
+| whole signoff run | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; electrical (slew and capacitance) and rebuilt fail, and slack stays open on its two pending rows. signoff-7: 25 pass; slack fails on the shift hold row that nothing fails under (removed since), rebuilt on signoff-5's views (replaced since, and `--only rebuilt` then passes 8 of 8), electrical open | signoff-5, signoff-7 |
 
 Earlier whole runs (signoff-1 to signoff-4) and every run between them are listed in `runs/runs.rst` with their records.
 Against signoff-4, signoff-5 closed the offset match, and its routing, lvs and clocks checks pass, because it is the
@@ -78,13 +85,13 @@ bench, coverage and mutant checks pass on both (bench-5), and signoff-4 is the f
 ## Status
 
 Release 1.0 is run signoff-5 at commit bca049c. It is **not signed off** (SIGNOFF FAIL): setup, hold in scan shift, slew
-and capacitance stay open. The release note is `doc/release.rst`, and the hand-off views are described in
+and capacitance stay open. The later signoff-7 met hold in scan shift; setup, slew and capacitance stay open. The release note is `doc/release.rst`, and the hand-off views are described in
 `doc/integration.rst`.
 
 signoff's rebuilt check compares the views committed under `handoff/` with the ones that its run builds. signoff-5
-failed it on six of the eight because the committed views were signoff-4's. The committed views are now signoff-5's,
-and its four timing models were written again from its final database once the models' clock tree paths were set to
-the reference register's latency (`runs/integration-3.rst`).
+failed it on six of the eight because the committed views were signoff-4's, and signoff-7 because they were
+signoff-5's. The committed views are now signoff-7's (`make handoff_commit RUN=signoff-7`), and `signoff run --only
+rebuilt` on its build folder passes 8 of 8.
 Each run's detailed route comes out a little different, so two runs of the same flow do not give the same views.
 signoff-4 and signoff-5 differ by a few ps in their worst slacks and model arcs and by 11 to 17 pins or endpoints in
 their slew and hold counts. The committed views are therefore always replaced from the run they name.
@@ -105,18 +112,19 @@ Closed:
   hold at every corner, core_clk skew (71.3 ps), the offset match (all seven listed SRAM clock pins inside their
   tolerance), the 16 scan chains, the reset simulation and the abstract check
 
-Open, with signoff-5's figures (setup, shift hold and slew are rows of `signoff/pending`; capacitance is not):
+Open, with signoff-5's figures, which signoff-7 repeats except for hold (setup, slew and capacitance are rows of
+`signoff/pending`):
 - setup at SS in the functional mode: -120.3 ps on 33 of 21,660 endpoints (TNS -967 ps), worst from
   `u_residual/res_index[0]` to `u_regressor_bank/res_phi[14]`. The index fans out into the bank through BUFx6f and
   BUFx2 stages of ten pins each on 38 to 54 fF of extracted wire. Repair ran on estimated wires only
-- hold in the scan shift mode: -8.6 ps at SS on 27 of 32,237 endpoints (TNS -97 ps), data inputs under scan_clk, worst
-  `obs_data[55]` into `u_obs_capture/pin_data[55]`, with APB write data and strobes into `u_apb_bridge` among the
-  others. Hold repair ran on estimated wires only
+- hold in the scan shift mode: -8.6 ps at SS on 27 of 32,237 endpoints (TNS -97 ps) in signoff-5, data inputs under
+  scan_clk, worst `obs_data[55]` into `u_obs_capture/pin_data[55]`. Met in signoff-7 by the ECO stage's hold repair on
+  extracted wires (+9.0 ps at SS), so its pending row is removed
 - slew: 606 pins over the 320 ps limit at SS (worst 506.6 ps at `u_regressor_bank/_31208_/A`), 62 at TT and 50 at FF
   (worst 456 ps, the scan enable pins of the bank's entry clock gate copies `u_icg_clone3`). All but two are in the
   regressor bank (the other two are multiplier operand inputs in `u_basis`), repaired with estimated wires only
-- capacitance: one pin at FF in both modes, `u_regressor_bank/_24573_/Y` at 23.11 fF for 23.04 fF. It is new in
-  signoff-5, which therefore failed the electrical check; the row is now in `signoff/pending`
+- capacitance: one pin at FF in both modes, `u_regressor_bank/_24573_/Y` at 23.11 fF for 23.04 fF (signoff-5 and
+  signoff-7)
 
 The ECO stage (`make eco`) feeds the final database. Its first whole run, signoff-6 at 6e33ad9, repaired slew,
 capacitance, setup and hold on the extracted wires of the rerouted database and met hold in both modes at every
@@ -127,7 +135,17 @@ iterations and was stopped (`runs/eco-6.rst`). signoff-6 was stopped before sign
 run. The bank has no room for new buffers once routed, so the ECO stage now trims the SRAM clock offsets and repairs
 hold only, and slew, capacitance and setup in the bank have to be met before the detailed route. Its trial on the
 same rerouted database (eco-7, `runs/eco-7.rst`) took 67 minutes, routed with no violation and took shift hold at SS
-from -9.3 ps on 37 endpoints to -1.6 ps on one, with nothing else changed. No whole run has been made with it.
+from -9.3 ps on 37 endpoints to -1.6 ps on one, with nothing else changed. With an 8 ps hold margin in place of 4
+(commit b24e378) the stage ran in signoff-7 in 53 minutes, routed its 315 changed nets with no violation, and met hold
+in both modes at every corner.
+
+The cause of the bank's misses is measured in rc-1 (`runs/rc-1.rst`, `scripts/rc_correlation.py`): the bank's nets of
+more than 10 fF read 1.35 times their global-route capacitance once extracted, at 1.07 times their resistance, while
+such nets elsewhere read their estimate to within a few percent. The route stage's electrical and setup repairs now
+run with every routing layer's capacitance at 1.35 times the kit's figure, with a second electrical and setup repair
+ahead of hold repair (route-16): at global route setup is +5.6 ps on the kit's figures and 25 pins are left over the
+slew limit with the scaled capacitance, against 611 found by the first repair. No detailed route or whole run has been
+made with this stage yet, so whether the extracted bank meets slew and setup is not known.
 
 Known limits:
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
