@@ -102,7 +102,15 @@ droute-7
 The detailed route of route-14's database (``flow/scripts/detail_route.tcl``), started at 08:12 UTC on 8 threads
 beside signoff-7's signoff run: 76,816 violations after its first pass (signoff-5: 75,505) and 33,398 at 30% of the
 second, when the kernel's out-of-memory killer stopped it at 09:45 (23.7 GB resident, with two of signoff's routing
-tiles at 7 and 9 GB beside it). Started again at 10:03 on 11 threads. No detailed route of route-16 has been made.
+tiles at 7 and 9 GB beside it). Started again at 10:03 on 11 threads, beside a CI run for its first hour. Violations
+after each iteration::
+
+    76,816  33,398  35,098  9,394  5,303  3,687  2,657  2,136  1,409  1,106  695  490  333
+
+(13 iterations by 12:07 UTC; signoff-5: 75,505 after its first and none after about two hours on 12 threads). The
+first pass is 1.7% above signoff-5's, with about 1,200 more buffers from the repairs. The route had not ended when this
+record was written, so there is no extraction of it and no extracted setup or slew figure. No detailed route of
+route-16 has been made.
 
 What follows
 ------------
