@@ -929,6 +929,18 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - 0
      -
      - 21,211 (design area)
+   * - release-1
+     - ba9d69e, clean checkout, empty build folder, 12 threads
+     - as synth-7
+     - make signoff with --record --release: global route as route-16 (setup -29.5 ps and 20 slew pins with the
+       scaled capacitance); the detailed route converged slowly in the regressor bank (122 violations at the end of
+       iteration 14, 2 h 41 min in, against 23 in signoff-5) and had not ended at the time of this row
+     - +5.4
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 122 (iteration 14)
+     - 21,220 (design area)
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
@@ -940,6 +952,6 @@ route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``bench-3
 ``synth-7.rst`` (synth-7 to route-12), ``eco-2.rst``, ``eco-3.rst``, ``signoff-4.rst`` (signoff-4 and eco-4),
 ``integration-1.rst``, ``signoff-5.rst``, ``eco-5.rst``, ``integration-2.rst``, ``integration-3.rst``,
 ``integration-4.rst``, ``eco-6.rst`` (signoff-6 and eco-6), ``eco-7.rst``, ``rc-1.rst`` (rc-1, route-14 to
-route-16 and droute-7) and ``signoff-7.rst``.
+route-16 and droute-7), ``signoff-7.rst`` and ``release-1.rst``.
 ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
 ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list against those trees.

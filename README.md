@@ -144,8 +144,15 @@ more than 10 fF read 1.35 times their global-route capacitance once extracted, a
 such nets elsewhere read their estimate to within a few percent. The route stage's electrical and setup repairs now
 run with every routing layer's capacitance at 1.35 times the kit's figure, with a second electrical and setup repair
 ahead of hold repair (route-16): at global route setup is +5.6 ps on the kit's figures and 25 pins are left over the
-slew limit with the scaled capacitance, against 611 found by the first repair. No detailed route or whole run has been
-made with this stage yet, so whether the extracted bank meets slew and setup is not known.
+slew limit with the scaled capacitance, against 611 found by the first repair.
+
+The first whole run with this stage, release-1 (`runs/release-1.rst`), started from a clean checkout of commit
+ba9d69e with an empty build folder and `--record --release`, as the candidate for release 1.0. Its global route
+repeats route-16 (setup +5.4 ps on the kit's figures, -29.5 ps and 20 slew pins with the scaled capacitance, no
+overflow), but its detailed route converges slowly in the regressor bank: 122 violations at the end of iteration 14,
+2 h 41 min in, where signoff-5 had 23 and ended with none after 2 h. The scaled repairs put 379 more cells and 9.5%
+more cell area into the bank, which was already the block's limit for routing. The run had not ended when this was
+written, so whether the extracted bank meets slew and setup is still not known, and release 1.0 is still signoff-5.
 
 Known limits:
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
