@@ -74,7 +74,8 @@ slew and capacitance are signoff-5's. It did not start from an empty build folde
 cause of the bank's misses is measured in rc-1: the bank's long nets read 1.35 times their global-route capacitance
 once extracted, and the route stage's repairs now use that capacitance (route-16). The first whole run with it,
 release-1 from an empty build folder at commit ba9d69e, had not ended when this note was written: its detailed route
-converged slowly in the bank (122 violations at the end of iteration 14, 2 h 41 min in; ``runs/release-1.rst``).
+converged slowly in the bank and ended after 40 iterations (3 h 46 min) with 4 violations at one place there
+(``runs/release-1.rst``).
 
 Hand-off views
 --------------

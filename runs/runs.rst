@@ -934,13 +934,26 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - as synth-7
      - make signoff with --record --release: global route as route-16 (setup -29.5 ps and 20 slew pins with the
        scaled capacitance); the detailed route converged slowly in the regressor bank (122 violations at the end of
-       iteration 14, 2 h 41 min in, against 23 in signoff-5) and had not ended at the time of this row
+       iteration 14, 2 h 41 min in, against 23 in signoff-5) and ended after iteration 40 (3 h 46 min) with 4
+       violations at one place in the bank; the reroute had not ended at the time of this row
      - +5.4
      - 0
      - +10.0 (FF)
      - 0
-     - 122 (iteration 14)
+     - 4 (iteration 40)
      - 21,220 (design area)
+   * - place-13
+     - ba9d69e with the bank's placement blockage at 60% of the room in place of 70% (not committed)
+     - as synth-7
+     - placement on release-1's grid database, 3 threads: the bank's hot 10 um squares fall from about 1,240 to 1,130
+       signal pins (9% fewer) with setup still met at placement; the clock tree and route stage had not ended at
+       the time of this row
+     - 0.0
+     - 0
+     -
+     -
+     - not run
+     - 19,863 (design area)
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,

@@ -150,9 +150,11 @@ The first whole run with this stage, release-1 (`runs/release-1.rst`), started f
 ba9d69e with an empty build folder and `--record --release`, as the candidate for release 1.0. Its global route
 repeats route-16 (setup +5.4 ps on the kit's figures, -29.5 ps and 20 slew pins with the scaled capacitance, no
 overflow), but its detailed route converges slowly in the regressor bank: 122 violations at the end of iteration 14,
-2 h 41 min in, where signoff-5 had 23 and ended with none after 2 h. The scaled repairs put 379 more cells and 9.5%
-more cell area into the bank, which was already the block's limit for routing. The run had not ended when this was
-written, so whether the extracted bank meets slew and setup is still not known, and release 1.0 is still signoff-5.
+2 h 41 min in, where signoff-5 had 23 and ended with none after 2 h. It ended after its 40 iterations, in 3 h 46 min,
+with 4 violations at one place in the bank, which the reroute stage routes again. The scaled repairs put 379 more
+cells and 9.5% more cell area into the bank, which was already the block's limit for routing. The run had not ended
+when this was written, so whether the extracted bank meets slew and setup is still not known, and release 1.0 is
+still signoff-5.
 
 Known limits:
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
