@@ -44,6 +44,8 @@ module lomond_apb_bridge
   logic        busy_prev;
   logic        core_reset_prev;
   logic        request;
+  logic        request_cut;    // the access that issued the request has left the bus
+  logic        held_done;      // request finished in reset, its access still held
   logic        ready;
   logic        error;
   logic [31:0] read_data;
@@ -88,6 +90,7 @@ module lomond_apb_bridge
   logic local_select;
   logic write_allowed;
   logic start;
+  logic access_held;
   logic local_access;
   logic local_error;
   logic local_write;
@@ -96,10 +99,14 @@ module lomond_apb_bridge
   logic core_issue;
   logic core_abort;
   logic core_done;
+  logic core_finish;
+  logic answer;
+  logic held_answer;
 
   assign local_select  = apb_paddr[13:2] == RESET_STATUS_WORD;
   assign write_allowed = apb_pstrb == 4'hF;
-  assign start         = apb_psel && !ready && !request;
+  assign start         = apb_psel && !apb_rst && !ready && !request && !held_done;
+  assign access_held   = apb_psel && apb_penable;
 
   assign local_access  = start && local_select;
   assign local_error   = local_access && apb_pwrite && !write_allowed;
@@ -114,21 +121,29 @@ module lomond_apb_bridge
   // A core reset wins over an acknowledge seen in the same cycle, because the reset may already have ended the access.
   assign core_abort    = request && core_rst_seen_apb;
   assign core_done     = request && !core_rst_seen_apb && ack_seen;
+  assign core_finish   = core_abort || core_done;
+
+  // An apb reset never cuts the request, so the core performs every access it has taken exactly once and always
+  // acknowledges it. The answer goes to the access that issued the request only while that access is still on the
+  // bus, and waits for the end of the reset when the request finishes inside it.
+  assign answer        = core_finish && !apb_rst && !request_cut && access_held;
+  assign held_answer   = held_done && !apb_rst && access_held;
 
   // TRANSFER CONTROL
+  // The request clears whenever the core domain is in reset, which also defines it from power-up.
+  always_ff @(posedge apb_clk) begin
+    request     <= !core_rst_seen_apb && (core_issue || (request && !ack_seen));
+    request_cut <= request && !core_finish && (request_cut || !access_held);
+    held_done   <= apb_rst && access_held && ((core_finish && !request_cut) || (held_done && !core_rst_seen_apb));
+  end
+
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
-      request <= 1'b0;
-      ready   <= 1'b0;
-      error   <= 1'b0;
+      ready <= 1'b0;
+      error <= 1'b0;
     end else begin
-      if (core_issue) begin
-        request <= 1'b1;
-      end else if (core_abort || core_done) begin
-        request <= 1'b0;
-      end
-      ready <= local_access || core_refused || core_abort || core_done;
-      error <= local_error || core_refused || core_abort || (core_done && ack_error);
+      ready <= local_access || core_refused || answer || held_answer;
+      error <= local_error || core_refused || (answer && (core_abort || ack_error)) || (held_answer && ack_error);
     end
   end
 
@@ -149,9 +164,9 @@ module lomond_apb_bridge
       read_data <= '0;
     end else if (local_access && !apb_pwrite) begin
       read_data <= {15'd0, core_rst_seen_apb, 7'd0, core_reset_enable, 7'd0, core_reset_flag};
-    end else if (core_done) begin
+    end else if ((answer && core_done) || held_answer) begin
       read_data <= ack_rdata;
-    end else if (local_access || core_refused || core_abort) begin
+    end else if (local_access || core_refused || answer) begin
       read_data <= '0;
     end
   end

@@ -153,10 +153,8 @@ module lomond_csr
 
   // ACCESS SEQUENCE
   // Reset leaves the sequence in ST_RELEASE, so a request that was already high is never served, because the bridge
-  // has answered it with an error. A request that falls before its access ends (a bridge reset) gets no acknowledge,
-  // so that the next request cannot take it as its own.
+  // has answered it with an error. The bridge holds every other request until its acknowledge.
   logic                   access_error;
-  logic                   request_lost;
   logic [10:0]            write_select;   // one per register word 0..10, for one cycle in ST_REGISTER
   logic [WORDS-1:0]       read_select;    // one-hot, held through the access
   logic                   read_coef;
@@ -177,14 +175,10 @@ module lomond_csr
       acc_rd_en    <= '0;
       cap_rd_en    <= 1'b0;
       access_error <= 1'b0;
-      request_lost <= 1'b0;
     end else begin
       write_select <= '0;
       acc_rd_en    <= '0;
       cap_rd_en    <= 1'b0;
-      if (state != ST_IDLE && state != ST_RELEASE && !req) begin
-        request_lost <= 1'b1;
-      end
       case (state)
         ST_RELEASE: begin
           if (!req) begin
@@ -192,7 +186,6 @@ module lomond_csr
           end
         end
         ST_IDLE: begin
-          request_lost <= 1'b0;
           if (req) begin
             state <= ST_DECODE;
           end
@@ -237,9 +230,7 @@ module lomond_csr
         default: begin
         end
       endcase
-      if (finish && (request_lost || !req)) begin
-        state <= ST_IDLE;
-      end else if (finish) begin
+      if (finish) begin
         state <= ST_RELEASE;
       end
     end
@@ -460,7 +451,7 @@ module lomond_csr
     if (rst) begin
       ack <= 1'b0;
     end else if (finish) begin
-      ack <= !request_lost && req;
+      ack <= 1'b1;
     end else if (!req) begin
       ack <= 1'b0;
     end

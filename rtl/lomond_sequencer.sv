@@ -216,8 +216,12 @@ module lomond_sequencer
   // QUIET TIME AND TIME-OUT
   // The watch counts down to TIMEOUT cycles after the last trigger. During a fit it is the
   // time-out of the launched phase, afterwards it is the wait before the next arm. Its zero
-  // flag is kept in a register, one cycle ahead of the count. A reset loads TIMEOUT, which holds
-  // the first arm back while a burst of the interrupted fit may still arrive.
+  // flag is kept in a register, one cycle ahead of the count.
+  // A reset loads the longest wait that any fit can leave (TIMEOUT 65535 and k0 = -512), because the
+  // reset also clears TIMEOUT and the fit it cut may have run with a longer one. A late burst of that
+  // fit has then risen before the first arm.
+  localparam logic [WATCH_W-1:0] WATCH_RESET = WATCH_W'(65535 + 512);
+
   logic [7:0]         watch_low;
   logic [WATCH_W-9:0] watch_high;     // WATCH_W - 8 bits
   logic               watch_low_zero;
@@ -226,10 +230,10 @@ module lomond_sequencer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      watch_high     <= {1'b0, cfg_timeout[15:8]};
-      watch_low      <= cfg_timeout[7:0];
-      watch_low_zero <= (cfg_timeout[7:0] == 8'd0);
-      watch_zero     <= (cfg_timeout == 16'd0);
+      watch_high     <= WATCH_RESET[WATCH_W-1:8];
+      watch_low      <= WATCH_RESET[7:0];
+      watch_low_zero <= (WATCH_RESET[7:0] == 8'd0);
+      watch_zero     <= 1'b0;
     end else if (launch) begin
       watch_high     <= timeout_load[WATCH_W-1:8];
       watch_low      <= timeout_load[7:0];

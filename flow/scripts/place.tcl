@@ -79,15 +79,17 @@ unset_case_analysis [get_ports scan_en]
 # demand on tiles without tracks, and it spent most of a 45 minute run there without change. Timing mode rebuffers the
 # whole netlist at each of its iterations, about 20 minutes each.
 # The regressor bank's operand multiplexers are the densest logic in pins and local wires, and detailed routing stalled
-# there at the density of the rest of the L. A partial blockage takes 30% of the room over the bank's area, so the
-# bank is spread to about 0.42 while the rest of the L takes 0.60, and cell padding is left off to make that room. The
+# there at the density of the rest of the L. A partial blockage takes 40% of the room over the bank's area, so the
+# bank is spread to about 0.36 while the rest of the L takes 0.60, and cell padding is left off to make that room. The
 # blockage is removed once the cells are spread, because the legalizer stalled on it in a trial (run bank-1).
+# At 0.42 the route stage's repairs for the bank's extracted wires added 9.5% to its cell area, and the detailed route
+# converged there slowly (release-1, place-13).
 # The blockage reaches down to y = 30 um. Ending at 60 um, it left the bank's entry registers packed below it at 17 to
 # 18 pins per um2, where the detailed route of signoff-2 still had half of its violations after ten iterations
 # (place-9). The placer ignores padding on single instances, so a padded bank was not spread at all (place-10).
 set unit [$block getDbUnitsPerMicron]
 set blockage [odb::dbBlockage_create $block [expr {10 * $unit}] [expr {30 * $unit}] [expr {100 * $unit}] [expr {160 * $unit}]]
-$blockage setMaxDensity 70
+$blockage setMaxDensity 60
 global_placement -density 0.60
 odb::dbBlockage_destroy $blockage
 source $project_root/flow/scripts/stitch.tcl
