@@ -68,8 +68,8 @@ address                name             access function
 0x0020                 STATUS           RO     bit 0 BUSY, bits 5:4 PHASE, bits 11:8 ERROR, bit 12 SATURATED
 0x0024                 IRQ_STATUS       W1C    bit 0 DONE, bit 1 ERROR, bit 2 SATURATION
 0x0028                 IRQ_ENABLE       RW     bits 2:0, as IRQ_STATUS
-0x002C                 FIT_CYCLES       RO     core_clk cycles from START to the end of the last fit, both included (specification, Fit end)
-0x0030                 COMPUTE_CYCLES   RO     slot cycles of the last fit
+0x002C                 FIT_CYCLES       RO     core_clk cycles from START to the end of the last fit, both included (specification, Fit end); while BUSY, it counts the running fit; START clears it
+0x0030                 COMPUTE_CYCLES   RO     slot cycles of the last fit; while BUSY, it counts the running fit; START clears it
 0x0040 + 8p            RESIDUAL_LO(p)   RO     residual power of phase p, bits 31:0
 0x0044 + 8p            RESIDUAL_HI(p)   RO     residual power of phase p, bits 47:32 in bits 15:0
 0x0080                 RESET_STATUS     RW     bit 0 CORE_RESET (W1C), bit 8 CORE_RESET_ENABLE, bit 16 CORE_IN_RESET (RO)
@@ -80,12 +80,12 @@ address                name             access function
 0x2004 + 0x400p + 8w   CAP_HI(p,w)      RO     bits 55:32 in bits 23:0; bits 31:24 read as zero
 ====================== ================ ====== ===================================================================
 
-Reset values are zero except TIMEOUT (4096) and TAPS01 (tap 0 = 0x7FFF, so the filter passes the terms through).
-STATUS.PHASE is the phase of the instant that the basis is working on and keeps its value after a fit ends, so it reads
-3 after a fit that completed. STATUS.ERROR holds the end code of the last fit and is cleared by START. START does not
-clear IRQ_STATUS. STATUS.SATURATED is set when any accumulator
-part is clipped and is cleared by START. RESET_STATUS lives in the apb_clk domain, so a core reset does not clear it.
-Every other register lives in the core_clk domain.
+Reset values are zero except TIMEOUT (4096) and TAPS01 (tap 0 = 0x7FFF, so the filter passes the terms through). COEF,
+ACC and CAP are macro words, unknown after power-up and kept through a core reset. STATUS.PHASE is the phase of the
+instant that the basis is working on and keeps its value after a fit ends, so it reads 3 after a fit that completed.
+START sets it to 0. STATUS.ERROR holds the end code of the last fit and is cleared by START. START does not clear
+IRQ_STATUS. STATUS.SATURATED is set when any accumulator part is clipped and is cleared by START. RESET_STATUS lives in
+the apb_clk domain, so a core reset does not clear it. Every other register lives in the core_clk domain.
 
 A capture word holds 56 bits: the older sample in bits 27:0 of the word (I in 13:0, Q in 27:14), the newer in bits
 55:28.
@@ -137,9 +137,12 @@ core reset during a core_clk access         ``apb_pslverr``; a write may or may 
 any access, apb_clk domain in reset         not accepted, ``apb_pready`` stays low
 =========================================== =====================================================================
 
+APB coefficient accesses take any cycle in which the residual reads no coefficient: slot cycles 28..SLOT-1 of an
+accumulated slot, and every cycle outside one.
+
 The active bank is CTRL.COEF_BANK, which cannot change while BUSY. A START while the sequencer still waits out the
-time-out after an ended fit or a core reset is accepted: BUSY is set at once and the first arm follows when the wait
-is over.
+time-out after an ended fit, or the wait after a core reset (66,047 cycles, specification, Resets and errors), is
+accepted: BUSY is set at once and the first arm follows when the wait is over.
 
 Resets
 ------
@@ -164,8 +167,8 @@ fb           feedback words dropped; a running fit ends with FB_RESET;    the wr
              APB accesses are not affected                                with ``obs_valid`` low as at every arm
 apb          ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``irq``  an access held through the reset, or started
              low, an access is not accepted; a running fit ends with      in the first cycle after ``apb_rst_n`` rises,
-             APB_RESET                                                    is accepted once the domain has left reset;
-                                                                          RESET_STATUS reads zero
+             APB_RESET                                                    is accepted once the domain has left reset
+                                                                          and performed once; RESET_STATUS reads zero
 ============ ============================================================ ===============================================
 
 From power-up no control output is defined until its domain's internal reset has risen, three cycles of its clock
@@ -180,5 +183,6 @@ Receiver and reference rules
   (512 port words, or 513 for an odd ALIGN) and starts ALIGN samples after the trigger's sample 0, which is the low
   sample of the word at the port in the trigger cycle.
 - ``obs_valid`` must be low when the writer is armed and must stay high for at least 128 fb_clk cycles. The burst must
-  rise early enough that its 128th word arrives within TIMEOUT cycles of ``cap_trigger``, else the fit ends with
-  TIMEOUT, and it must never rise later than TIMEOUT cycles after its trigger.
+  rise early enough that its 128th word arrives at least 16 cycles before TIMEOUT cycles after ``cap_trigger`` have
+  passed; a later 128th word may end the fit with TIMEOUT, and one after that time always does. The burst must never
+  rise later than TIMEOUT cycles after its trigger.

@@ -174,7 +174,8 @@ The fb_clk writer of phase p is armed by the sequencer with a four-phase level h
 
 1. the sequencer raises ``arm`` with the tag held stable
 2. the writer, in fb_clk, samples ``obs_valid``: if it is low it raises ``ack``; if it is high it raises ``ack`` and
-   ``done`` at once with status EARLY_BURST
+   ``done`` at once with status EARLY_BURST. The trigger of a phase refused with EARLY_BURST may still
+   appear.
 3. the writer waits for the rising edge of ``obs_valid`` and writes 128 words into the phase's macro, one per fb_clk cycle
 4. after the last word it raises ``done`` with status OK, or at once with status BURST_GAP if ``obs_valid`` fell earlier
 5. the sequencer takes a ``done`` whose tag is its own, and withdraws ``arm``; a done with another tag is dropped
@@ -229,8 +230,10 @@ Fit end
 The last slot (j = 1024) carries lane instant 1023 alone. In the cycle after its last cycle the sequencer loads the
 drain count with ``DRAIN + 1`` = 17 and counts it down by one a cycle, and the fit ends in the cycle in which the count
 reads 1. The end cycle is therefore exactly 17 cycles after the last slot cycle, and ``busy`` falls and ``fit_done``
-pulses in the cycle after it. FIT_CYCLES counts the cycles from the START cycle (the cycle in which the sequencer
-takes START) to the end cycle, both included. With S the START cycle and L the last slot cycle::
+pulses in the cycle after it. An error lets a running slot finish; the end cycle is then 17 cycles after its last cycle,
+or 18 cycles after the sequencer sees the error when no slot runs. FIT_CYCLES counts the cycles from the START cycle
+(the cycle in which the sequencer takes START) to the end cycle, both included. With S the START cycle and L the last
+slot cycle::
 
     FIT_CYCLES = L - S + 18
 
@@ -295,7 +298,8 @@ Lanes (slot of lane instant n):
 
 Residual (slot of lane instant n, accumulated instants only): coefficient c_k is read in cycle k (k = 0..27) from word
 k of bank 0 or word 32 + k of bank 1; the power of the phase is updated before the slot ends. APB coefficient accesses
-use slot cycles 28..SLOT-1, or any cycle when no fit runs.
+take any cycle in which the residual reads no coefficient: slot cycles 28..SLOT-1 of an accumulated slot, and every
+cycle outside one.
 
 The sequencer ends the fit 17 cycles after the last slot (Fit end); it then withdraws the arm, sets STATUS and the DONE
 interrupt status.
@@ -346,20 +350,27 @@ core         the core domain leaves reset only once           clears every core 
 fb           the fb domain leaves reset only once             clears the writer; a running fit ends with error
              ``core_rst_n`` is high too; feedback words are   FB_RESET; captured words stay
              dropped until both domains have left reset
-apb          the apb domain leaves reset only once            clears the bridge and RESET_STATUS; a running fit ends
-             ``core_rst_n`` is high too, and does not wait    with error APB_RESET; an access in flight is either
-             for ``fb_rst_n``; ``apb_pready`` stays low       completed with its own address and data or not
-             until then                                       performed, because the bridge's address, data and write
-                                                              registers are never reset
+apb          the apb domain leaves reset only once            clears RESET_STATUS and the bridge's answer; a running
+             ``core_rst_n`` is high too, and does not wait    fit ends with error APB_RESET; an access in flight is
+             for ``fb_rst_n``; ``apb_pready`` stays low       either performed once and, if still held, completed with
+             until then                                       its own data after the reset, or not performed, because
+                                                              the apb reset clears neither the bridge's request nor its
+                                                              address, data and write registers
 ============ =============================================== ==========================================================
+
+An access whose answer waits through an apb reset while a core reset also falls is issued again after both, to the
+reset core.
 
 No port takes a transfer while the logic behind it is in reset: reference and feedback words are dropped, an APB access
 to a core resource returns ``apb_pslverr`` while core_clk's domain is in reset, and the APB port holds ``apb_pready`` low
 while its own domain is in reset.
 
-After a fit that ended with an error, and after a core reset, the sequencer arms no writer until ``TIMEOUT`` cycles have
-passed since the last trigger (or since the reset ended). A late burst from the ended fit has then risen, so it is
-either over, or still high at the arm, which gives EARLY_BURST; it is never taken as the next fit's feedback.
+After a fit that ended with an error, the sequencer arms no writer until ``TIMEOUT`` cycles have passed since the last
+trigger. The wait after an error fit uses the TIMEOUT with which that fit started. After a core reset it arms no writer
+until 66,047 cycles have passed since the reset ended, the largest TIMEOUT (65,535) plus the largest max(-k0, 0)
+(512), because the reset sets TIMEOUT to 4096 and the fit or wait that it cut may have used a longer one. A late burst
+from the ended fit has then risen, so it is either over, or still high at the arm, which gives EARLY_BURST; it is
+never taken as the next fit's feedback.
 
 Clocks and scan
 ---------------

@@ -91,10 +91,13 @@ Residual
 Register file and bridge
 ------------------------
 
-- ``req`` is the bridge's request after ``lomond_sync`` in core_clk; ``req_write``, ``req_addr``, ``req_wdata`` and
-  ``req_strb`` are apb_clk registers held while the request is high, and are never reset.
-- ``ack`` is a core_clk level raised once the access is done, with ``ack_rdata`` and ``ack_error`` held while it is high;
-  it falls after ``req`` falls.
+- ``req`` is the bridge's request after ``lomond_sync`` in core_clk. It falls only once its acknowledge is seen or while
+  the core domain is in reset, never on an apb reset. ``req_write``, ``req_addr``, ``req_wdata`` and ``req_strb`` are
+  apb_clk registers held while the request is high, and are never reset.
+- the bridge answers an access only while it is still on the bus, and a request that ends inside an apb reset is
+  answered once the reset is over.
+- ``ack`` is a core_clk level raised once the access is done; it falls after ``req`` falls. ``ack_rdata`` and
+  ``ack_error`` are held until the next access is done.
 - ``irq_core`` is the OR of the enabled core interrupt status bits; the bridge synchronizes it and ORs in
   RESET_STATUS.CORE_RESET when enabled.
 - ``busy`` is synchronized into apb_clk, so the bridge knows whether a core reset ended a fit.

@@ -20,7 +20,7 @@ the west arm is the regressor bank. The placed design of run place-8 is in `runs
 ## Targets and results
 
 The release run is signoff-5: `make signoff` from a clean checkout of commit bca049c with an empty build folder, on 12
-threads, from 18:39 to about 23:45 UTC (its figures in `runs/signoff.csv`). Its verdict is SIGNOFF FAIL, and release
+threads, from 18:39 to about 23:45 UTC. Its verdict is SIGNOFF FAIL, and release
 1.0 is **not signed off**. Every figure below is signoff-5's unless another run is named.
 
 The best run since is signoff-7 (`runs/signoff-7.rst`): `make signoff` at commit b24e378 in signoff-5's build folder,
@@ -28,12 +28,12 @@ where the content stamps kept synthesis through the reroute and the ECO stage (h
 everything after it ran again. It met hold in both modes at every corner (worst +8.0 ps), and its verdict is SIGNOFF
 FAIL only because the shift hold row of `signoff/pending` had nothing left to hold and the committed views were
 signoff-5's; both are now replaced. Setup, slew and capacitance are as in signoff-5. It did not start from an empty
-build folder, so it is not a release run.
+build folder, so it is not a release run. The figures in `runs/signoff.csv` are signoff-7's.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lanes | 4 to 6 | 4 | signoff-5, bench workload |
-| cycles per feedback sample | 434 / LANES + 1 = 109.5 | 109.11 | signoff-5, bench workload |
+| slot cycles per feedback sample, COMPUTE_CYCLES / 1024 | 434 / LANES + 1 = 109.5 | 109.11 | signoff-5, bench workload |
 | cycles of a four-phase fit | recorded | 112,154; the reset hold's later power-up release delays the first arm (`runs/bench-5.rst`) | signoff-5, bench workload |
 | instances at synthesis | about 50,000 planned, 150,000 at most | 119,253 cells (signoff's count) | signoff-5 |
 | line and branch coverage | 90% each | 100% of lines (1,093 of 1,093) and 99.8% of branches (426 of 427) with the runs of each reset alone; 99.6% and 99.3% by the twelve runs of `design.json` alone, which bind at a release | signoff-5 |
