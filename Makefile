@@ -293,11 +293,17 @@ OFFSETS := constraints/lomond_dpdo.offsets.csv
 FINAL := $(BUILD)/6_final.odb
 CHECKS_OUT := $(BUILD)/checks
 
-signoff: $(BUILD)/6_final.gds views
+# The GDS and the view sessions run side by side, and so do our own scripts and the signoff run, each of which reads
+# only the final database and the views.
+signoff: $(FINAL)
+	$(MAKE) --no-print-directory -j 6 -O $(BUILD)/6_final.gds views
+	@mkdir -p $(CHECKS_OUT)
 	status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory -k -O final_checks > $(CHECKS_OUT)/final_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) --no-print-directory -k final_checks || status=1; \
+	wait $$checks || status=1; \
+	cat $(CHECKS_OUT)/final_checks.log; \
 	exit $$status
 
 final_checks: measure clock_tree final_scan_sim reset_sim abstract_check integration_check
