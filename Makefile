@@ -344,27 +344,30 @@ integration_check:
 
 # HAND-OFF
 # The folder that chip integration takes (build/flow/handoff), with a manifest naming the commit and the run (make
-# handoff RUN=signoff-5). The offset list goes with the core_clk mean latency that its offsets refer to, measured by
-# the clock tree check on the final database. That check also judges the offsets against the built tree, and its
-# verdict goes into the manifest. Only its exit status 2, a measurement that did not run, stops the hand-off.
+# handoff RUN=signoff-5). The offset list goes with the core_clk mean latency that its offsets refer to and the
+# worst slack of the paths that each offset serves, both measured by the clock tree check on the final database. That
+# check also judges the offsets against the built tree, and its verdict goes into the manifest. Only its exit status
+# 2, a measurement that did not run or left a listed pin without its slack, stops the hand-off.
 RUN ?= unnamed
 HANDOFF := $(BUILD)/handoff
 HANDOFF_VIEWS := $(addprefix $(VIEWS)/lomond_dpdo,.v .pg.v .spef .lef .func.sdc .shift.sdc $(VIEW_MODELS:%=_%.lib))
 LATENCY := $(CHECKS_OUT)/clock_latency.csv
+SLACK := $(CHECKS_OUT)/clock_slack.csv
 
 .PHONY: handoff handoff_commit
 
-handoff: $(BUILD)/6_final.gds $(HANDOFF_VIEWS) $(LATENCY) abstract_check
-	python3 scripts/handoff.py assemble --build $(BUILD) --out $(HANDOFF) --latency $(LATENCY) \
+handoff: $(BUILD)/6_final.gds $(HANDOFF_VIEWS) $(LATENCY) $(SLACK) abstract_check
+	python3 scripts/handoff.py assemble --build $(BUILD) --out $(HANDOFF) --latency $(LATENCY) --slack $(SLACK) \
 	  --clock-tree-verdict "$$(tail -1 $(CHECKS_OUT)/clock_latency.txt)" --run '$(RUN)'
 
-$(LATENCY): $(FINAL) $(BUILD)/6_final.spef $(OFFSETS) scripts/clock_tree.py scripts/clock_tree.tcl
+$(LATENCY) $(SLACK) &: $(FINAL) $(BUILD)/6_final.spef $(OFFSETS) scripts/clock_tree.py scripts/clock_tree.tcl
 	@mkdir -p $(CHECKS_OUT)
-	rm -f $@
+	rm -f $(LATENCY) $(SLACK)
 	python3 scripts/clock_tree.py $(FINAL) --offsets $(OFFSETS) --libraries $(BUILD)/libraries.tcl \
-	  --spef-slow $(BUILD)/6_final.spef --spef-fast $(BUILD)/6_final.spef --latency $@.new \
-	  --log $(CHECKS_OUT)/clock_latency.log > $(CHECKS_OUT)/clock_latency.txt; \
-	  status=$$?; tail -1 $(CHECKS_OUT)/clock_latency.txt; test $$status -le 1 && mv $@.new $@
+	  --spef-slow $(BUILD)/6_final.spef --spef-fast $(BUILD)/6_final.spef --latency $(LATENCY).new \
+	  --slack $(SLACK).new --log $(CHECKS_OUT)/clock_latency.log > $(CHECKS_OUT)/clock_latency.txt; \
+	  status=$$?; tail -1 $(CHECKS_OUT)/clock_latency.txt; \
+	  test $$status -le 1 && mv $(LATENCY).new $(LATENCY) && mv $(SLACK).new $(SLACK)
 
 # The text views that integration reads are committed under handoff/, and signoff compares them with the rebuilt
 # ones.

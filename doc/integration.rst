@@ -92,6 +92,28 @@ The offsets are inside the block and change nothing at the ports, whose register
 seven lie inside their tolerance at SS, the phase 1 feedback read clock at +89.0 ps (+61.6 ps at FF) for +75 +- 15 ps.
 In signoff-4 that pin was built at +95.2 ps, so the margin depends on each run's route.
 
+The hand-off copy of the list, ``lomond_dpdo.offsets.csv``, gives each offset with the worst slack of the paths that
+its pin serves, measured with the extracted parasitics on the final database that the hand-off is made from. Its head
+names the run, the database and its sha256, and the core_clk mean register latency at SS and FF. The hand-off is not
+made while a listed pin lacks any of the figures below. Slack is in ps.
+
+=================================== ================================================================================
+column                              contents
+=================================== ================================================================================
+``pin``                             the SRAM clock pin
+``clock``                           core_clk
+``offset_ps``, ``tolerance_ps``     the scheduled offset from the core_clk mean register latency at SS, and its
+                                    tolerance
+``reason``                          the paths that the offset serves
+``launched_setup_ss_ps``            worst setup slack at SS of the paths that the pin launches (macro outputs into
+                                    registers)
+``launched_hold_ff_ps``             worst hold slack at FF of the same paths
+``captured_setup_ss_ps``            worst setup slack at SS of the paths that the pin captures (registers into the
+                                    macro's inputs)
+``captured_hold_ff_ps``             worst hold slack at FF of the same paths
+``..._start``, ``..._end``          start and end pin of the worst path behind the slack column of the same prefix
+=================================== ================================================================================
+
 In scan shift, ``test_mode`` selects scan_clk at every clock mux. Buffer chains on the scan_clk inputs of the fb_clk
 and apb_clk muxes bring those domains to the core_clk registers' mean under scan_clk, so the chip need balance scan_clk
 against nothing else. In signoff-5 scan_clk arrives at its 10,278 registers at a mean of 441.8 ps at SS, with a port
@@ -225,9 +247,10 @@ file                             contents                                       
 ``lomond_dpdo_fast.lib``         timing model, functional mode, FF (0.77 V, 0 C)                ``handoff/``
 ``lomond_dpdo_shift_slow.lib``   timing model, scan shift, SS (0.63 V, 100 C)                   ``handoff/``
 ``lomond_dpdo_shift_fast.lib``   timing model, scan shift, FF (0.77 V, 0 C)                     ``handoff/``
-``lomond_dpdo.offsets.csv``      the scheduled core_clk offsets with the paths they serve,      ``handoff/``
-                                 headed by the core_clk mean register latency at SS and FF
-                                 that the offsets count from, measured on the final database
+``lomond_dpdo.offsets.csv``      the scheduled core_clk offsets with the paths they serve and   ``handoff/``
+                                 their worst setup slack at SS and hold slack at FF, headed by
+                                 the run, the final database and the core_clk mean register
+                                 latency that the offsets count from (see Clocks)
 ``manifest.txt``                 run, commit, checksum of the final database, the clock tree    never
                                  check's verdict, and the size and checksum of every file
 ================================ ============================================================== =============

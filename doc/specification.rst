@@ -464,132 +464,15 @@ only, so the four fb_clk write clocks are never listed. The rules for the list a
   buffer work; the hold slack of the launched paths (about 190 ps at FF) is checked at the offset
 - the reason column names the paths that the pin serves
 
-The figures below were measured on the final database of run signoff-2 with its extracted parasitics, with that run's
-list, which put every core_clk SRAM clock pin at -50 +- 20 ps (``runs/offsets-signoff-2.rst``). "At the mean" is the
-worse setup slack of the two sides with the pin moved to the mean.
+The measured setup and hold slack of the paths that each offset serves is given in the hand-off offset list
+(``handoff/lomond_dpdo.offsets.csv``), which is written from the final database.
 
-.. list-table::
-   :header-rows: 1
-
-   * - pin (``u_macro`` clock)
-     - built (ps)
-     - launched: setup SS / hold FF (ps)
-     - captured: setup SS / hold FF (ps)
-     - at the mean (ps)
-     - balance (ps)
-     - listed (ps)
-   * - lane 0 ``rclk``
-     - -52.5
-     - 47.3 / 198.2
-     - 434.2 / 16.1
-     - -5.2
-     - -245.9
-     - -85
-   * - lane 1 ``rclk``
-     - -69.8
-     - 34.2 / 189.9
-     - 429.1 / 19.3
-     - -35.6
-     - -267.2
-     - -85
-   * - lane 2 ``rclk``
-     - -23.3
-     - 15.8 / 193.4
-     - 535.9 / 11.0
-     - -7.4
-     - -283.3
-     - -85
-   * - lane 3 ``rclk``
-     - -39.3
-     - 49.3 / 186.3
-     - 515.2 / 42.1
-     - 10.0
-     - -272.3
-     - -85
-   * - lanes 0 to 3 ``wclk``
-     - -23.1 to -69.6
-     - none
-     - 608.3 to 643.1 / 8.4 to 17.6
-     - 649.7
-     - none
-     - none
-   * - filter history ``rclk``
-     - -54.6
-     - 575.6 / 152.4
-     - 424.1 / 43.4
-     - 478.7
-     - +21.1
-     - none
-   * - filter history ``wclk``
-     - -55.7
-     - none
-     - 444.3 / 15.1
-     - 499.9
-     - none
-     - none
-   * - feedback phase 0 ``rclk``
-     - -52.1
-     - 345.4 / 231.0
-     - 119.0 / 81.9
-     - 171.1
-     - +61.1
-     - none
-   * - feedback phase 1 ``rclk``
-     - -40.7
-     - 302.2 / 271.5
-     - 72.4 / 86.2
-     - 113.1
-     - +74.2
-     - +75
-   * - feedback phase 2 ``rclk``
-     - -62.5
-     - 374.1 / 232.2
-     - 49.2 / 130.3
-     - 111.8
-     - +99.9
-     - +85
-   * - feedback phase 3 ``rclk``
-     - -73.3
-     - 347.9 / 249.7
-     - 47.6 / 145.4
-     - 120.9
-     - +76.8
-     - +75
-   * - feedback phases 0 to 3 ``wclk`` (fb_clk)
-     - -10.5 to -25.2
-     - none
-     - 3,423 or more / 13.4 to 18.4
-     - 3,448
-     - none
-     - none
-   * - reference ``u_ram_hi`` ``clk``
-     - -26.6
-     - 552.9 / 190.9
-     - 377.7 / 13.3
-     - 404.2
-     - +61.0
-     - none
-   * - reference ``u_ram_lo`` ``clk``
-     - -36.0
-     - 501.0 / 198.7
-     - 259.0 / 17.7
-     - 295.0
-     - +85.0
-     - none
-   * - coefficient ``clk``
-     - -46.3
-     - 684.8 / 155.8
-     - 385.0 / 20.7
-     - 431.3
-     - +103.6
-     - none
-
-The lanes' read clocks balance more than 240 ps early, where the accumulator read meets the 32-bit add, so they are
-listed at the 85 ps limit. The feedback read clocks of phases 1 to 3 balance 74 to 100 ps late, because the
-sequencer's read enable (``slot_cycle`` to ``ren_in``) is their tightest path; phase 0 keeps 171 ps at the mean and is
-not listed. Every other pin keeps 295 ps or more at the mean and runs there. The write clocks launch nothing and have
-nothing to balance; at the mean their inputs lose about 25 ps of hold at FF to the earlier list, which hold repair
-buys back with buffers.
+On the final database of run signoff-2, the lanes' read clocks balanced more than 240 ps early, where the accumulator
+read meets the 32-bit add, so they are listed at the 85 ps limit. The feedback read clocks of phases 1 to 3 balanced 74
+to 100 ps late, because the sequencer's read enable (``slot_cycle`` to ``ren_in``) is their tightest path; phase 0 kept
+171 ps at the mean and is not listed. Every other pin kept 295 ps or more at the mean and runs there. The write clocks
+launch nothing and have nothing to balance; at the mean their inputs lose about 25 ps of hold at FF to the earlier list,
+which hold repair buys back with buffers.
 
 The tree builder puts all macro clock pins on one tree of their own, which in the first trial (run cts-1) clocked the
 SRAMs far from their registers and cost 8,588 hold buffers. The clock tree stage therefore drives each SRAM clock pin
@@ -598,8 +481,8 @@ with placement estimates: delay buffers in series while it is early, its tap mov
 on its own buffer, and then the size and Vt of the buffer next to the pin chosen to bring it nearest the target. Masters
 that leave the pin's slew above 60 ps at SS are not used, so that the pin keeps the 60 ps clock slew limit at TT. After
 routing, ``flow/scripts/offset_trim.tcl`` measures every pin again on the extracted wires, and for a pin outside its
-tolerance resizes or swaps the Vt of that last buffer, or adds or removes one delay buffer. It is written for the ECO
-stage, which does not call it yet. ``scripts/clock_tree.py`` holds the built tree to the list: a listed pin outside its
+tolerance resizes or swaps the Vt of that last buffer, or adds or removes one delay buffer. The ECO stage runs it
+on the rerouted database. ``scripts/clock_tree.py`` holds the built tree to the list: a listed pin outside its
 tolerance, an offset more than 100 ps from the mean, and an SRAM clock pin that is neither listed nor within 40 ps of
 its clock's mean each fail it.
 
@@ -663,6 +546,15 @@ run                        checks
 ``test=alone,reset=apb``   power-up with the apb pin alone and an access in its first cycle, held until the core pin
                            is released; an idle reset that cuts a request inside the core, then an access to another
                            address in the first cycle after; a reset in mid-fit that cuts a held coefficient read
+``test=late_burst``        a core reset 84 cycles after the phase 2 trigger of a fit with TIMEOUT 8000 whose bursts
+                           rise 6,000 cycles after their triggers, then a restart with TIMEOUT 4096; the same in the
+                           wait after a REF_GAP fit; no trigger within 66,047 cycles of either reset, and each new fit
+                           matches the model with its own bursts
+``test=apb_held``          START and an IRQ_STATUS write held through an apb reset that falls 6.5 to 9.5 ns before
+                           the setup edge, at four core_clk phases: each is performed once before the reset and
+                           completed with OKAY after it, the fit ends with APB_RESET and no other follows, and the
+                           ERROR status set by that end stays set; a read cut in the reset gives nothing to the next
+                           access
 ========================== =========================================================================================
 
 Every pin is low from time zero. The pin under test is released after three cycles of its own clock, the shortest

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import hashlib
 import os
 import pathlib
 import subprocess
@@ -19,6 +20,8 @@ TOLERANCE_LIMIT_PS = 20.0
 COLUMNS = ["pin", "clock", "offset_ps", "tolerance_ps", "reason"]
 CORNERS = {"slow": "SS", "fast": "FF"}
 SIDES = {"launch": "launched", "capture": "captured"}
+CHECKS = ("setup", "hold")
+SLACK_COLUMNS = ["pin", "side", "check", "corner", "slack_ps", "start", "end"]
 
 
 class Report:
@@ -151,7 +154,8 @@ class Measurement:
             else:
                 midway = (float(early) + float(late)) / 2
                 self.arrivals.setdefault(clock, {}).setdefault(corner, {})[pin] = midway
-        elif kind == "SLACK" and len(fields) == 8 and fields[2] in SIDES:
+        elif kind == "SLACK" and len(fields) == 8 and fields[2] in SIDES and fields[3] in CHECKS and \
+                fields[4] in CORNERS:
             _, pin, side, check, corner, slack, start, end = fields
             value = None if slack == "-" else float(slack)
             self.slacks.setdefault(plain(pin), []).append((side, check, corner, value, plain(start), plain(end)))
@@ -371,6 +375,52 @@ def write_latency(path, measurement, database):
     path.write_text("\n".join(lines) + "\n")
 
 
+# SLACK FILE
+def slack_rows(measurement, offsets):
+    rows = []
+    problems = []
+    for offset in offsets:
+        figures = {}
+        for side, check, corner, slack, start, end in measurement.slacks.get(offset.pin, []):
+            if (side, check, corner) in figures:
+                problems.append(f"{offset.pin}: {side} {check} at {CORNERS[corner]} is measured twice")
+            figures[(side, check, corner)] = (slack, start, end)
+        if not figures:
+            problems.append(f"{offset.pin}: no slack measured")
+            continue
+        for side in SIDES:
+            for check in CHECKS:
+                for corner, label in CORNERS.items():
+                    if (side, check, corner) not in figures:
+                        problems.append(f"{offset.pin}: no {check} slack at {label} of the {SIDES[side]} paths")
+                        continue
+                    slack, start, end = figures[(side, check, corner)]
+                    if slack is None:
+                        rows.append([offset.pin, side, check, label, "none", "none", "none"])
+                    else:
+                        rows.append([offset.pin, side, check, label, f"{slack:.1f}", start, end])
+    return rows, problems
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with path.open("rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def write_slack(path, rows, database, parasitics):
+    with path.open("w", newline="") as file:
+        file.write("# Worst slack in ps of the paths that each listed offset pin launches and captures, measured by\n"
+                   "# scripts/clock_tree.py. A slack of none means that the timer found no constrained path.\n"
+                   f"# database {database.name} sha256 {sha256(database)}\n"
+                   f"# parasitics {parasitics}\n")
+        writer = csv.writer(file, lineterminator="\n")
+        writer.writerow(SLACK_COLUMNS)
+        writer.writerows(rows)
+
+
 def main(arguments):
     parser = argparse.ArgumentParser(prog="clock_tree.py")
     parser.add_argument("database", nargs="?", default=str(ROOT / "build/flow/4_cts.odb"))
@@ -387,6 +437,7 @@ def main(arguments):
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--log", help="file for the openroad output")
     parser.add_argument("--latency", help="CSV of each clock's mean register latency at each corner")
+    parser.add_argument("--slack", help="CSV of the worst slack at each listed offset pin, for the hand-off")
     options = parser.parse_args(arguments)
 
     if (options.spef_slow is None) != (options.spef_fast is None):
@@ -435,7 +486,23 @@ def main(arguments):
     if options.report:
         write_report(pathlib.Path(options.report), rows, database, measurement.parasitics)
         print(f"clock_tree: slack table written to {options.report}")
-    print(f"clock_tree: {len(report.failed)} failed" + (f" ({', '.join(report.failed)})" if report.failed else ""))
+
+    # A listed pin without every figure would leave a gap in the hand-off list, so no slack file is written then.
+    slack_written = True
+    if options.slack:
+        slack, problems = slack_rows(measurement, offsets)
+        if file_problems:
+            problems.insert(0, f"{options.offsets} does not read cleanly")
+        for problem in problems:
+            print(f"clock_tree: {problem}")
+        slack_written = not problems
+        if slack_written:
+            write_slack(pathlib.Path(options.slack), slack, database, measurement.parasitics)
+            print(f"clock_tree: slack of {len(offsets)} listed pins written to {options.slack}")
+    print(f"clock_tree: {len(report.failed)} failed" + (f" ({', '.join(report.failed)})" if report.failed else "")
+          + ("" if slack_written else ", no slack file written"))
+    if not slack_written:
+        return 2
     return 1 if report.failed else 0
 
 

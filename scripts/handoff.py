@@ -2,11 +2,14 @@
 import argparse
 import csv
 import hashlib
+import io
 import pathlib
 import re
 import shutil
 import subprocess
 import sys
+
+from clock_tree import CHECKS, SIDES, SLACK_COLUMNS, read_offsets
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 DESIGN = "lomond_dpdo"
@@ -30,6 +33,8 @@ FILES = [
     for model in MODELS
 ]
 OFFSETS = f"{DESIGN}.offsets.csv"
+# Setup at SS and hold at FF of each side, as they stand in the hand-off list.
+FIGURES = [(side, check, corner) for side in SIDES for check, corner in (("setup", "SS"), ("hold", "FF"))]
 
 # The small text views that are committed under handoff/ and compared with the rebuilt ones.
 COMMITTED = [f"{DESIGN}.lef", f"{DESIGN}.func.sdc", f"{DESIGN}.shift.sdc", OFFSETS] + \
@@ -44,8 +49,9 @@ NOTES = [
     "from the timer with the mode's case settings, because the SRAM models carry no power. It is an estimate.",
     "The functional models hold no scan_clk arcs, because test_mode and scan_clk are held at 0 in that mode. The shift "
     "models hold the scan_clk arcs alone.",
-    "The offset list gives each scheduled offset from the core_clk mean register latency at SS, which is stated at its "
-    "head as measured on the final database.",
+    "The offset list gives each scheduled offset from the core_clk mean register latency at SS, and the worst setup "
+    "slack at SS and hold slack at FF of the paths that it serves. Its head names the run and the database they were "
+    "measured on.",
 ]
 
 
@@ -95,17 +101,101 @@ def read_latency(path):
     return latency
 
 
-def offsets_with_latency(offsets, latency_file, database):
+def read_slack(path):
+    database = None
+    parasitics = None
+    header = None
+    figures = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip():
+            continue
+        if line.startswith("#"):
+            match = re.fullmatch(r"# database (\S+) sha256 ([0-9a-f]{64})", line)
+            if match:
+                database = match.groups()
+            match = re.fullmatch(r"# parasitics (\S+)", line)
+            if match:
+                parasitics = match.group(1)
+            continue
+        fields = next(csv.reader([line]))
+        if header is None:
+            if fields != SLACK_COLUMNS:
+                raise ValueError(f"{path} line {number}: header is {','.join(fields)}, expected "
+                                 f"{','.join(SLACK_COLUMNS)}")
+            header = fields
+            continue
+        if len(fields) != len(SLACK_COLUMNS):
+            raise ValueError(f"{path} line {number}: {len(fields)} fields, expected {len(SLACK_COLUMNS)}")
+        pin, side, check, corner, slack, start, end = fields
+        if side not in SIDES or check not in CHECKS or corner not in ("SS", "FF"):
+            raise ValueError(f"{path} line {number}: unknown side, check or corner {side} {check} {corner}")
+        if slack != "none" and not (re.fullmatch(r"-?\d+(\.\d+)?", slack) and start and end):
+            raise ValueError(f"{path} line {number}: slack {slack} from {start or '?'} to {end or '?'} does not read")
+        value = None if slack == "none" else float(slack)
+        if (pin, side, check, corner) in figures:
+            raise ValueError(f"{path} line {number}: {pin} {side} {check} {corner} is given twice")
+        figures[(pin, side, check, corner)] = (value, start, end)
+    if header is None:
+        raise ValueError(f"{path}: no header {','.join(SLACK_COLUMNS)}")
+    if database is None:
+        raise ValueError(f"{path}: no line naming the database and its sha256")
+    if parasitics is None:
+        raise ValueError(f"{path}: no line naming the parasitics")
+    return database, parasitics, figures
+
+
+def offset_list(offsets_file, latency_file, slack_file, database, digest, run):
     latency = read_latency(latency_file)
     if ("core_clk", "SS") not in latency:
         raise ValueError(f"{latency_file}: no core_clk mean at SS")
-    lines = [f"# Written by scripts/handoff.py from constraints/{DESIGN}.offsets.csv and the mean latencies that",
-             f"# scripts/clock_tree.py measured on {database} with its extracted parasitics."]
+    offsets, problems = read_offsets(offsets_file)
+    if problems:
+        raise ValueError("\n".join(f"{offsets_file}: {problem}" for problem in problems))
+    (measured_name, measured_digest), parasitics, figures = read_slack(slack_file)
+    if measured_digest != digest:
+        raise ValueError(f"{slack_file}: measured on {measured_name} sha256 {measured_digest}, not on the final "
+                         f"database {database.name}")
+    if parasitics != "spef":
+        raise ValueError(f"{slack_file}: measured with {parasitics} parasitics, not the extracted ones")
+
+    # Every listed pin needs all four figures, because a blank would read as a path that needs no margin.
+    columns = []
+    for side, check, corner in FIGURES:
+        columns += [f"{SIDES[side]}_{check}_{corner.lower()}_{field}" for field in ("ps", "start", "end")]
+    rows = []
+    missing = []
+    measured_pins = {key[0] for key in figures}
+    for offset in offsets:
+        if offset.pin not in measured_pins:
+            missing.append(f"{offset.pin}: no slack in {slack_file.name}")
+            continue
+        row = [offset.pin, offset.clock, f"{offset.offset:g}", f"{offset.tolerance:g}", offset.reason]
+        for side, check, corner in FIGURES:
+            slack, start, end = figures.get((offset.pin, side, check, corner), (None, None, None))
+            if slack is None:
+                reason = "no constrained path" if start == "none" else f"not in {slack_file.name}"
+                missing.append(f"{offset.pin}: {check} slack at {corner} of the {SIDES[side]} paths, {reason}")
+                continue
+            row += [f"{slack:.1f}", start, end]
+        rows.append(row)
+    if missing:
+        raise ValueError("\n".join(missing))
+
+    lines = [f"# Written by scripts/handoff.py from constraints/{DESIGN}.offsets.csv and what scripts/clock_tree.py",
+             f"# measured with extracted parasitics on the final database of run {run}:",
+             f"# {database.name} sha256 {digest}"]
     for corner in ("SS", "FF"):
         if ("core_clk", corner) in latency:
             registers, mean = latency[("core_clk", corner)]
             lines.append(f"# core_clk mean register latency at {corner}: {mean:.1f} ps over {registers} registers.")
-    return "\n".join(lines) + "\n" + offsets.read_text()
+    lines += ["# Slack in ps is the worst of the paths that the pin launches or captures, setup at SS and hold at FF,",
+              "# each with the start and end of its worst path."]
+    lines += [line for line in offsets_file.read_text().splitlines() if line.startswith("#")]
+    table = io.StringIO()
+    writer = csv.writer(table, lineterminator="\n")
+    writer.writerow(["pin", "clock", "offset_ps", "tolerance_ps", "reason"] + columns)
+    writer.writerows(rows)
+    return "\n".join(lines) + "\n" + table.getvalue()
 
 
 # HAND-OFF FOLDER
@@ -122,13 +212,17 @@ def assemble(options):
         if source.is_file():
             problems += check_model(source)
     database = build / "6_final.odb"
-    if not database.is_file():
-        problems.append(f"{database} is missing")
+    digest = None
     offsets = None
-    try:
-        offsets = offsets_with_latency(pathlib.Path(options.offsets), pathlib.Path(options.latency), database.name)
-    except (OSError, ValueError) as error:
-        problems.append(f"{OFFSETS}: {error}")
+    if database.is_file():
+        digest = sha256(database)
+        try:
+            offsets = offset_list(pathlib.Path(options.offsets), pathlib.Path(options.latency),
+                                  pathlib.Path(options.slack), database, digest, options.run)
+        except (OSError, ValueError) as error:
+            problems += [f"{OFFSETS}: {line}" for line in str(error).splitlines()]
+    else:
+        problems.append(f"{database} is missing")
     commit = commit_of(ROOT)
     if commit is None:
         problems.append("the commit cannot be read from git")
@@ -147,10 +241,10 @@ def assemble(options):
     (out / OFFSETS).write_text(offsets)
 
     descriptions = {name: what for name, _, what in FILES}
-    descriptions[OFFSETS] = "scheduled core_clk offsets with the mean latency they refer to"
+    descriptions[OFFSETS] = "scheduled core_clk offsets with their mean latency and the slack of their paths"
     lines = [f"Hand-off views of {DESIGN}", "",
              f"run          {options.run}", f"commit       {commit}",
-             f"database     {database.name} sha256 {sha256(database)}",
+             f"database     {database.name} sha256 {digest}",
              f"clock tree   {options.clock_tree_verdict or 'no verdict given'}", "",
              f"{'file':<28} {'bytes':>12}  sha256 / contents"]
     for name in [name for name, _, _ in FILES] + [OFFSETS]:
@@ -184,12 +278,13 @@ def main(arguments):
     parser.add_argument("--out", default=str(ROOT / "build/flow/handoff"))
     parser.add_argument("--offsets", default=str(ROOT / f"constraints/{DESIGN}.offsets.csv"))
     parser.add_argument("--latency", help="mean latencies written by scripts/clock_tree.py --latency")
+    parser.add_argument("--slack", help="worst slack at the listed pins written by scripts/clock_tree.py --slack")
     parser.add_argument("--clock-tree-verdict", help="last line of the clock tree check that measured the latency")
     parser.add_argument("--run", default="unnamed")
     options = parser.parse_args(arguments)
     if options.action == "assemble":
-        if not options.latency:
-            parser.error("assemble needs --latency")
+        if not options.latency or not options.slack:
+            parser.error("assemble needs --latency and --slack")
         return assemble(options)
     return commit_views(options)
 

@@ -1,10 +1,14 @@
+import csv
+import hashlib
 import os
 import pathlib
 import re
+import shutil
 import subprocess
 import sys
 
 import pytest
+from test_handoff import assemble, build_folder
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 LIBRARIES = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
@@ -99,13 +103,13 @@ def timing(tmp_path_factory):
     return folder
 
 
-def clock_tree(database, timing, rows, tmp_path, *extra):
+def clock_tree(database, timing, rows, tmp_path, *extra, header=HEADER, environment=None):
     offsets = tmp_path / "offsets.csv"
-    offsets.write_text(HEADER + "".join(row + "\n" for row in rows))
+    offsets.write_text(header + "".join(row + "\n" for row in rows))
     command = [sys.executable, str(ROOT / "scripts/clock_tree.py"), str(database), "--offsets", str(offsets),
                "--libraries", str(timing / "libraries.tcl"), "--sdc", str(timing / "func.sdc"), "--threads", "1",
                "--timeout", "120", *[str(item) for item in extra]]
-    result = subprocess.run(command, capture_output=True, text=True, timeout=180, cwd=ROOT)
+    result = subprocess.run(command, capture_output=True, text=True, timeout=180, cwd=ROOT, env=environment)
     return result, verdicts_of(result.stdout)
 
 
@@ -239,3 +243,87 @@ def test_clock_tree_spef_naming_absent_nets(databases, timing, tmp_path):
     assert result.returncode != 0
     assert "the SPEF files do not read cleanly" in result.stdout
     assert not verdicts
+
+
+# SLACK FILE
+# The slack file of the listed pins, which the hand-off reads, and its way through scripts/handoff.py.
+def slack_rows(path):
+    return list(csv.DictReader(line for line in path.read_text().splitlines() if not line.startswith("#")))
+
+
+def test_clock_tree_slack_file(databases, timing, tmp_path):
+    slack = tmp_path / "slack.csv"
+    result, verdicts = clock_tree(databases / "tree.odb", timing, [LATE.format(offset=58, tolerance=10)], tmp_path,
+                                  "--slack", slack)
+    assert result.returncode == 0, result.stdout
+    text = slack.read_text()
+    digest = hashlib.sha256((databases / "tree.odb").read_bytes()).hexdigest()
+    assert f"# database tree.odb sha256 {digest}\n# parasitics placement\n" in text
+    rows = slack_rows(slack)
+    assert len(rows) == 8 and {row["pin"] for row in rows} == {"gen_late[0].u_late/CLK"}
+    figures = {(row["side"], row["check"], row["corner"]): row for row in rows}
+    launched = figures[("launch", "setup", "SS")]
+    assert (launched["start"], launched["end"]) == ("gen_late[0].u_late/QN", "u_core_1/D")
+    captured = figures[("capture", "hold", "FF")]
+    assert (captured["start"], captured["end"]) == ("u_core_0/QN", "gen_late[0].u_late/D")
+    assert all(re.fullmatch(r"-?\d+\.\d", row["slack_ps"]) for row in rows), text
+
+
+def test_clock_tree_slack_missing_pin(databases, timing, tmp_path):
+    slack = tmp_path / "slack.csv"
+    rows = [LATE.format(offset=58, tolerance=10), 'u_absent/CLK,core_clk,20,10,"no such register"']
+    result, _ = clock_tree(databases / "tree.odb", timing, rows, tmp_path, "--slack", slack)
+    assert result.returncode == 2, result.stdout
+    assert "u_absent/CLK: no slack measured" in result.stdout
+    assert not slack.exists()
+
+
+def test_clock_tree_slack_missing_column(databases, timing, tmp_path):
+    slack = tmp_path / "slack.csv"
+    result, _ = clock_tree(databases / "tree.odb", timing, ['gen_late[0].u_late/CLK,core_clk,58,"late capture"'],
+                           tmp_path, "--slack", slack, header="pin,clock,offset_ps,reason\n")
+    assert result.returncode == 2, result.stdout
+    assert "offsets.csv does not read cleanly" in result.stdout
+    assert not slack.exists()
+
+
+# A stand-in for openroad replays a measurement in which one SLACK line has lost its end.
+def test_clock_tree_slack_unparsed_line(timing, tmp_path):
+    folder = tmp_path / "bin"
+    folder.mkdir()
+    replay = folder / "openroad"
+    replay.write_text(f"#!/bin/sh\ncat {ROOT / 'tests/cases/clock_tree_unparsed.log'}\n")
+    replay.chmod(0o755)
+    database = tmp_path / "6_final.odb"
+    database.write_bytes(b"database")
+    slack = tmp_path / "slack.csv"
+    environment = dict(os.environ, PATH=f"{folder}:{os.environ['PATH']}")
+    result, verdicts = clock_tree(database, timing, ['u_ram/u_macro/clk,core_clk,80,10,"test macro read, late"'],
+                                  tmp_path, "--slack", slack, environment=environment)
+    assert result.returncode == 2, result.stdout
+    assert "unparsed line: SLACK u_ram/u_macro/clk capture setup slow 500.000 u_core_0/QN" in result.stdout
+    assert not verdicts
+    assert not slack.exists()
+
+
+def test_clock_tree_slack_in_the_handoff_list(databases, timing, tmp_path):
+    build = build_folder(tmp_path / "build")
+    shutil.copyfile(databases / "tree.odb", build / "6_final.odb")
+    spef = ROOT / "tests/cases/tiny_tree.spef"
+    latency = tmp_path / "latency.csv"
+    slack = tmp_path / "slack.csv"
+    result, _ = clock_tree(build / "6_final.odb", timing, [LATE.format(offset=58, tolerance=10)], tmp_path,
+                           "--spef-slow", spef, "--spef-fast", spef, "--latency", latency, "--slack", slack)
+    assert result.returncode == 0, result.stdout
+
+    result = assemble(build, tmp_path / "handoff", latency=latency, slack=slack, offsets=tmp_path / "offsets.csv")
+    assert result.returncode == 0, result.stdout
+    measured = {(row["side"], row["check"], row["corner"]): row for row in slack_rows(slack)}
+    (listed,) = slack_rows(tmp_path / "handoff/lomond_dpdo.offsets.csv")
+    assert listed["pin"] == "gen_late[0].u_late/CLK"
+    for side, prefix in (("launch", "launched"), ("capture", "captured")):
+        for check, corner in (("setup", "SS"), ("hold", "FF")):
+            row = measured[(side, check, corner)]
+            column = f"{prefix}_{check}_{corner.lower()}"
+            assert listed[f"{column}_ps"] == row["slack_ps"]
+            assert (listed[f"{column}_start"], listed[f"{column}_end"]) == (row["start"], row["end"])
