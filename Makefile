@@ -294,12 +294,13 @@ FINAL := $(BUILD)/6_final.odb
 CHECKS_OUT := $(BUILD)/checks
 
 # The GDS and the view sessions run side by side, and so do our own scripts and the signoff run, each of which reads
-# only the final database and the views.
+# only the final database and the views. The run's text views replace the ones under handoff/ before the signoff run,
+# whose rebuilt check then holds them to this run's build, and are committed with its record.
 signoff: $(FINAL)
 	$(MAKE) --no-print-directory -j 6 -O $(BUILD)/6_final.gds views
 	@mkdir -p $(CHECKS_OUT)
 	status=0; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff_commit || status=1; \
 	$(MAKE) --no-print-directory -k -O final_checks > $(CHECKS_OUT)/final_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	wait $$checks || status=1; \
