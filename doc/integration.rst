@@ -300,8 +300,8 @@ hold-buffer share        2.34% of cell area, limit 10%                          
 SLVT share               28.56% of cells, limit 35%                                       signoff-5
 utilization of the L     52.0% at the floorplan (signoff-2), 55.26% final (signoff-5)     signoff-2,
                                                                                           signoff-5
-throughput               109.11 cycles per feedback sample at four lanes; 112,154 cycles  signoff-5
-                         for a four-phase fit
+throughput               109.11 slot cycles per feedback sample at four lanes             signoff-5,
+                         (signoff-5); 112,040 cycles for a four-phase fit (bench-6)       bench-6
 ======================== ================================================================ ============
 
 A later whole run's figures replace these once its record is written.

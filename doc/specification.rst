@@ -265,11 +265,9 @@ edge, and cycles numbered by the rising edge that begins them::
 
     FIT_CYCLES = T3 - c0 + 28,389 + k0, or one less
 
-Firmware and the testbench can rely on this value. In run bench-5 (``test=workload``, ALIGN 33, so k0 = 16), c0 is
-4,107 and T3 is 87,856, which gives 112,154, the value read. The START write comes before the wait of ``TIMEOUT``
-cycles after the power-up reset is over (Resets and errors), so the first arm waits for it. Since the reset hold of
-run reset-2 waits for the partners' pins, the core domain leaves reset 70 cycles later in that run, and T3 and
-FIT_CYCLES are 72 cycles later than in run bench-4 (87,784 and 112,082).
+Firmware and the testbench can rely on this value. In run bench-6 (``test=workload``, ALIGN 33, so k0 = 16) FIT_CYCLES
+reads 112,040, the value that this rule gives from the bench's c0 and T3. The START write comes after the wait that
+follows the power-up reset (Resets and errors), so the first arm follows it at once.
 
 Datapath timing
 ---------------

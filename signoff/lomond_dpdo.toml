@@ -40,7 +40,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[extra_bench]]
 top = "lomond_dpdo_tb"
 files = ["tb/lomond_dpdo_tb.sv"]
-plusargs = ["+test=alone +reset=core +seed=21", "+test=alone +reset=fb +seed=22", "+test=alone +reset=apb +seed=23"]
+plusargs = ["+test=alone +reset=core +seed=21", "+test=alone +reset=fb +seed=22", "+test=alone +reset=apb +seed=23",
+            "+test=late_burst +seed=12", "+test=apb_held +seed=13"]
 
 # POWER
 [power]

@@ -68,6 +68,7 @@ module lomond_dpdo_tb;
   localparam int STREAM_CLOCK     = 6;
 
   localparam int APB_WAIT_LIMIT = 1000;             // apb_clk cycles an access may take
+  localparam int RESET_WAIT     = 66047;            // no arm for this long after a core reset, 65,535 + 512
   localparam int VECTOR_WORDS   = 6033;
   localparam int VECTOR_COEF    = 8;
   localparam int VECTOR_REF     = 36;
@@ -187,6 +188,7 @@ module lomond_dpdo_tb;
   real   scan_period = 10.0;
   real   fb_phase = 0.0;
   real   apb_phase = 0.0;
+  real   apb_slip = 0.0;                            // phase still to be added to apb_clk
   real   watchdog_ns = 2.0e6;
   bit    bench_ready = 1'b0;
   bit    outputs_live = 1'b0;                       // set once the power-up reset has acted
@@ -207,16 +209,22 @@ module lomond_dpdo_tb;
 
   // COUNTERS AND LOGS
   longint      core_cycle = 0;
+  realtime     core_edge_time = 0;
   longint      fb_edge = 0;
   logic [47:0] ref_log[$];                          // word at the port in each core cycle
   int          core_reset_cycles = 0;
   bit          core_pin_risen = 1'b0;
+  bit          core_reset_open = 1'b1;              // core_rst_n has been low since the pins were last all high
+  longint      core_release_cycle = 0;              // cycle in which the pins were all high again after it
   int          apb_reset_cycles = 0;
   bit          trigger_last = 1'b0;
   int          irq_rises = 0;
   bit          irq_last = 1'b0;
   realtime     irq_rise_time = 0;
   realtime     apb_setup_time = 0;
+  realtime     apb_setup_phase = 0;                 // time from the last core_clk edge to the setup edge
+  int          triggers_at_apb_release = 0;
+  longint      apb_held_cycles = 0;                 // core cycles from the setup edge to the rise of apb_rst_n
   longint      apb_setup_cycle = 0;                 // last core_clk edge at or before the setup edge
   realtime     apb_aligned_time = -1.0;             // time just past an apb_clk edge, where an access may start at once
 
@@ -439,6 +447,10 @@ module lomond_dpdo_tb;
       if (core_reset_cycles > 4) begin
         fail($sformatf("cap_trigger high while core_rst_n is low, cycle %0d", core_cycle));
       end
+      if (core_cycle < core_release_cycle + RESET_WAIT) begin
+        fail($sformatf("cap_trigger at cycle %0d, %0d cycles after the core reset pins were all high at cycle %0d",
+                       core_cycle, core_cycle - core_release_cycle, core_release_cycle));
+      end
       if (!fit_open) begin
         fail($sformatf("cap_trigger outside a fit at cycle %0d (phase %0d)", core_cycle, phase));
       end else if (trigger_count > 3 || phase != trigger_count) begin
@@ -465,9 +477,14 @@ module lomond_dpdo_tb;
       bit          valid;
       if (!core_rst_n) begin
         core_reset_cycles++;
+        core_reset_open = 1'b1;
       end else begin
         core_reset_cycles = 0;
         core_pin_risen = 1'b1;
+      end
+      if (core_reset_open && core_rst_n && fb_rst_n && apb_rst_n) begin
+        core_reset_open = 1'b0;
+        core_release_cycle = core_cycle;
       end
       if (outputs_live && cap_trigger) begin
         take_trigger();
@@ -666,13 +683,39 @@ module lomond_dpdo_tb;
       repeat (cycles) @(posedge core_clk);
     endtask
 
+    // A limit for an arm or trigger runs from the end of the wait after the last core reset, because no writer is
+    // armed before it. While the core pin is low the wait has not begun, and the limit runs from now.
+    static function automatic longint deadline_after_wait(input longint limit);
+      longint first_arm;
+      first_arm = core_release_cycle + RESET_WAIT;
+      if (core_reset_open || first_arm < core_cycle) begin
+        first_arm = core_cycle;
+      end
+      return first_arm + limit;
+    endfunction
+
+    // The core domain leaves reset a few cycles after its pins are all high, which the 64 cycles cover.
+    static task automatic wait_reset_wait_over();
+      while (core_reset_open || core_cycle < core_release_cycle + RESET_WAIT + 64) begin
+        @(posedge core_clk);
+      end
+    endtask
+
+    // A fit started in the wait after a core reset is still waiting for its first arm shortly before the wait ends.
+    static task automatic expect_busy_in_wait(input string what);
+      while (core_reset_open || core_cycle < core_release_cycle + RESET_WAIT - 300) begin
+        @(posedge apb_clk);
+      end
+      expect_read(ADDR_STATUS, 32'h1, STATUS_CHECKED, $sformatf("%s: STATUS 300 cycles before the wait ends", what));
+    endtask
+
     static task automatic wait_apb(input int cycles);
       repeat (cycles) @(posedge apb_clk);
     endtask
 
     static task automatic wait_trigger(input int count, input longint limit, input string what);
       longint deadline;
-      deadline = core_cycle + limit;
+      deadline = deadline_after_wait(limit);
       while (trigger_count < count && core_cycle < deadline) begin
         @(posedge apb_clk);
       end
@@ -683,7 +726,7 @@ module lomond_dpdo_tb;
 
     static task automatic wait_burst(input int phase, input int words, input longint limit, input string what);
       longint deadline;
-      deadline = core_cycle + limit;
+      deadline = deadline_after_wait(limit);
       while (burst_words[phase] < words && core_cycle < deadline) begin
         @(posedge fb_clk);
       end
@@ -698,7 +741,7 @@ module lomond_dpdo_tb;
       int     rises;
       int     polls;
       int     phase;
-      deadline = core_cycle + limit;
+      deadline = deadline_after_wait(limit);
       status = 32'h1;
       phase = 0;
       while (status[0] && core_cycle < deadline) begin
@@ -1319,6 +1362,9 @@ module lomond_dpdo_tb;
       program_config(pick(0, 40), pick(5, 7), 4096);
       set_irq_enable(IRQ_DONE | IRQ_ERROR);
       clear_irq_status();
+
+      // START once the wait after the power-up reset is over, so FIT_CYCLES is the fit's own length
+      wait_reset_wait_over();
       start_accepted(0, "workload");
       wait_fit_end(300000, status);
       check_fit_success(32'h7, "workload");
@@ -1653,9 +1699,10 @@ module lomond_dpdo_tb;
       program_config(-200, 6, 1500);
       set_irq_enable(IRQ_DONE | IRQ_ERROR);
 
-      // EARLY_BURST at the first arm
+      // EARLY_BURST at the first arm, which comes only after the wait
       rx_force_high = 1'b1;
       start_fit(0);
+      expect_busy_in_wait("EARLY_BURST phase 0");
       check_fit_error(CODE_EARLY_BURST, "EARLY_BURST phase 0");
       rx_force_high = 1'b0;
       if (trigger_count != 0) begin
@@ -2024,7 +2071,7 @@ module lomond_dpdo_tb;
 
     static task automatic wait_trigger_exact(input int count, input string what);
       longint deadline;
-      deadline = core_cycle + 1100 * slot;
+      deadline = deadline_after_wait(1100 * slot);
       while (trigger_count < count && core_cycle < deadline) begin
         @(posedge core_clk);
       end
@@ -2348,6 +2395,231 @@ module lomond_dpdo_tb;
       endcase
     endtask
 
+    // LATE BURST AFTER A CORE RESET
+    // R4: a core reset cuts a fit or the wait after an error fit while a burst that TIMEOUT 8000 allows is still on
+    // its way, 6,000 cycles after its trigger. The reset sets TIMEOUT to 4096, and firmware restarts at once with a
+    // receiver that answers in 3,000 cycles. The new fit must not arm before the wait ends, and must take its own
+    // bursts.
+    static task automatic restart_after_core_reset(input string what, input int failures_before);
+      logic [31:0] status;
+      fit_open = 1'b0;
+      core_registers_reset();
+      wait_core_ready(what);
+      expect_read(ADDR_RESET_STATUS, RESET_CORE | RESET_CORE_ENABLE, 32'h0001_0101,
+                  $sformatf("%s: RESET_STATUS", what));
+      apb_write(ADDR_RESET_STATUS, RESET_CORE | RESET_CORE_ENABLE);
+
+      plan_bursts(745, 755);
+      program_taps_random();
+      program_config(10, 6, 4096);
+      set_irq_enable(IRQ_DONE | IRQ_ERROR);
+      clear_irq_status();
+      start_accepted(0, what);
+      note($sformatf("%s: START %0d cycles after the core reset pins were all high", what,
+                     fit_start_cycle - core_release_cycle));
+      expect_busy_in_wait(what);
+      wait_trigger(1, 8000, what);
+      note($sformatf("%s: phase 0 trigger %0d cycles after the core reset pins were all high", what,
+                     fit_trigger[0] - core_release_cycle));
+      wait_fit_end(300000, status);
+      check_fit_success(32'h7, what);
+      check_capture_words(0, 0, WORDS, what);
+      note($sformatf("%s: %0d failed checks", what, failures - failures_before));
+    endtask
+
+    static task automatic test_late_burst();
+      logic [31:0] status;
+      longint      last_trigger;
+      int          failures_before;
+      program_coefficients_random();
+      program_taps_random();
+      program_config(10, 6, 8000);
+      set_irq_enable(IRQ_DONE | IRQ_ERROR);
+      apb_write(ADDR_RESET_STATUS, RESET_CORE_ENABLE);
+      clear_irq_status();
+
+      // a core reset 84 cycles after the phase 2 trigger, with a START written in the wait after power-up
+      plan_bursts(1495, 1505);
+      failures_before = failures;
+      start_accepted(0, "late burst");
+      wait_trigger_exact(3, "late burst");
+      last_trigger = fit_trigger[2];
+      while (core_cycle < last_trigger + 83) begin
+        @(posedge core_clk);
+      end
+      pulse_core_reset(10);
+      note($sformatf("late burst: core reset from cycle %0d, the burst of phase 2 is due at cycle %0d",
+                     last_trigger + 84, last_trigger + 4 * plan_latency[2]));
+      restart_after_core_reset("late burst", failures_before);
+
+      // a core reset in the wait after an error fit, with a START written in that wait
+      plan_bursts(1495, 1505);
+      program_config(10, 6, 8000);
+      clear_irq_status();
+      failures_before = failures;
+      ref_gap_phase = 0;
+      ref_gap_offset = 8;
+      start_accepted(0, "late burst after REF_GAP");
+      status = 32'h1;
+      for (int polls = 0; status[0] && polls < 100; polls++) begin
+        apb_read(ADDR_STATUS, status);
+      end
+      if (status[0] || int'(status[11:8]) != CODE_REF_GAP) begin
+        fail($sformatf("late burst after REF_GAP: STATUS expected %0d in ERROR, read %08h", CODE_REF_GAP, status));
+      end
+      ref_gap_phase = -1;
+      last_trigger = fit_trigger[0];
+      start_fit(0);
+      wait_core(pick(300, 1500));
+      pulse_core_reset(10);
+      note($sformatf("late burst after REF_GAP: core reset %0d cycles after the last trigger, its burst is due %0d %s",
+                     core_cycle - last_trigger, 4 * plan_latency[0], "cycles after it"));
+      restart_after_core_reset("late burst after REF_GAP", failures_before);
+    endtask
+
+    // HELD ACCESS THROUGH AN APB RESET
+    // R4: apb_rst_n falls the given time before the apb_clk edge that samples the setup phase, inside the same apb_clk
+    // cycle, and rises 50.7 ns after it. The write reaches the core 5 or 6 core_clk edges after that edge, and the apb
+    // domain enters reset on its third edge after the fall, so the write must be performed before the reset and
+    // completed after it, once. The requester holds the access through the reset, or drops it in the reset if cut is
+    // set.
+    static task automatic apb_held_access(input bit write, input logic [13:0] address, input logic [31:0] data,
+                                          input real lead, input bit cut, output logic [31:0] read_data,
+                                          output bit error);
+      int waits;
+      @(posedge apb_clk);
+      fork
+        begin
+          #(apb_period - lead);
+          apb_rst_n = 1'b0;
+        end
+        begin
+          #1;
+          apb_psel = 1'b1;
+          apb_penable = 1'b0;
+          apb_pwrite = write;
+          apb_paddr = address;
+          apb_pwdata = data;
+          apb_pstrb = write ? 4'hF : 4'h0;
+        end
+      join
+      @(posedge apb_clk);
+      apb_setup_time = $realtime;
+      apb_setup_cycle = core_cycle;
+      apb_setup_phase = $realtime - core_edge_time;
+      #1;
+      apb_penable = 1'b1;
+      if (cut) begin
+        wait_apb(2);
+        #1;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+      #(50.7 - lead - 1.0 - (cut ? 2.0 * apb_period : 0.0));
+      apb_rst_n = 1'b1;
+      triggers_at_apb_release = trigger_count;
+      apb_held_cycles = core_cycle - apb_setup_cycle;
+      read_data = '0;
+      error = 1'b0;
+      if (cut) begin
+        apb_aligned_time = -1.0;
+        return;
+      end
+      waits = 0;
+      forever begin
+        @(negedge apb_clk);
+        if (apb_pready || waits == APB_WAIT_LIMIT) begin
+          break;
+        end
+        waits++;
+      end
+      if (!apb_pready) begin
+        fail($sformatf("no apb_pready for the access to %04h held through an apb reset", address));
+      end
+      read_data = apb_prdata;
+      error = apb_pslverr;
+      @(posedge apb_clk);
+      #1;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_aligned_time = $realtime;
+    endtask
+
+    static task automatic test_apb_held();
+      logic [31:0] data;
+      bit          error;
+      int          triggers;
+      real         lead;
+      real         phase;
+      int          failures_before;
+      string       what;
+      program_coefficients_random();
+      program_taps_random();
+      program_config(pick(0, 40), 6, 300);
+      set_irq_enable(IRQ_DONE | IRQ_ERROR);
+      for (int p = 0; p < 4; p++) begin
+        plan_kind[p] = BURST_NONE;
+      end
+      wait_reset_wait_over();
+
+      // falls 6.5 to 9.5 ns before the edge, at four phases of apb_clk against core_clk
+      for (int step = 0; step < 52; step++) begin
+        lead = 6.5 + 0.25 * real'(step % 13);
+        if (step % 13 == 0 && step > 0) begin
+          apb_slip = core_period / 4.0;
+          wait_apb(12);
+        end
+
+        // START held through the reset: one fit, ended by the reset, and none after it
+        what = $sformatf("START held, reset %0.3f ns before the setup edge", lead);
+        failures_before = failures;
+        clear_irq_status();
+        open_fit_record(0);
+        apb_held_access(1'b1, ADDR_CTRL, 32'h1, lead, 1'b0, data, error);
+        phase = apb_setup_phase;
+        if (error) begin
+          fail($sformatf("%s: apb_pslverr", what));
+        end
+        expect_read(ADDR_CONFIG, {5'h0, 11'(shadow_align), 12'h0, 4'(shadow_shift)}, 32'hFFFF_FFFF, what);
+        expect_read(ADDR_STATUS, 32'(CODE_APB_RESET) << 8, STATUS_CHECKED, $sformatf("%s: STATUS", what));
+        expect_read(ADDR_IRQ_STATUS, IRQ_ERROR, IRQ_DONE | IRQ_ERROR, $sformatf("%s: IRQ_STATUS", what));
+        // the fit of a START taken before the reset has ended before the apb domain leaves reset
+        apb_read(ADDR_FIT_CYCLES, data);
+        if (longint'(data) >= apb_held_cycles + 20) begin
+          fail($sformatf("%s: FIT_CYCLES %0d, more than the fit of a START taken before the reset", what, data));
+        end
+        triggers = triggers_at_apb_release;
+        wait_core(shadow_timeout + 1000);
+        expect_read(ADDR_STATUS, 32'(CODE_APB_RESET) << 8, STATUS_CHECKED,
+                    $sformatf("%s: STATUS after the wait", what));
+        if (trigger_count != triggers || trigger_count > 1) begin
+          fail($sformatf("%s: %0d triggers, %0d of them after the reset", what, trigger_count,
+                         trigger_count - triggers));
+        end
+        fit_open = 1'b0;
+
+        // W1C of IRQ_STATUS.ERROR held through a reset that ends a running fit: the clear comes before the fit's end
+        what = $sformatf("IRQ_STATUS write held, reset %0.3f ns before the setup edge", lead);
+        start_accepted(0, what);
+        apb_held_access(1'b1, ADDR_IRQ_STATUS, IRQ_ERROR, lead, 1'b0, data, error);
+        if (error) begin
+          fail($sformatf("%s: apb_pslverr", what));
+        end
+        expect_read(ADDR_IRQ_STATUS, IRQ_ERROR, IRQ_DONE | IRQ_ERROR, $sformatf("%s: IRQ_STATUS", what));
+        expect_read(ADDR_STATUS, 32'(CODE_APB_RESET) << 8, STATUS_CHECKED, $sformatf("%s: STATUS", what));
+        fit_open = 1'b0;
+
+        // a read cut in the reset gives nothing to the access after it
+        what = $sformatf("TIMEOUT read cut, reset %0.3f ns before the setup edge", lead);
+        apb_held_access(1'b0, ADDR_TIMEOUT, '0, lead, 1'b1, data, error);
+        expect_read(ADDR_CONFIG, {5'h0, 11'(shadow_align), 12'h0, 4'(shadow_shift)}, 32'hFFFF_FFFF, what);
+        note($sformatf("apb held: reset %0.3f ns before a setup edge %0.3f ns after core_clk, %0d %s, %0d %s", lead,
+                       phase, triggers, "phase 0 trigger of the held START", failures - failures_before,
+                       "failed checks"));
+        wait_core(shadow_timeout + 1000);
+      end
+    endtask
+
     // COLLISIONS
     // R9: coefficient writes to the inactive bank during a fit, with the stored words and the residual powers checked.
     static task automatic collision_batch(input int round);
@@ -2466,7 +2738,7 @@ module lomond_dpdo_tb;
       clear_irq_status();
       rises = irq_rises;
       start_accepted(0, "saturation");
-      deadline = core_cycle + 200000;
+      deadline = deadline_after_wait(200000);
       while (irq_rises == rises && core_cycle < deadline) begin
         @(posedge apb_clk);
       end
@@ -2525,6 +2797,7 @@ module lomond_dpdo_tb;
       #(core_period / 2.0);
       core_clk = 1'b1;
       core_cycle++;
+      core_edge_time = $realtime;
       #(core_period * 0.1);
       Bench::core_cycle_step();
       #(core_period * 0.4);
@@ -2547,7 +2820,9 @@ module lomond_dpdo_tb;
     end
   end
 
+  // A slip delays the phase of apb_clk over several cycles, each at most 0.5% longer than the period.
   initial begin : apb_clock
+    real slip;
     wait (bench_ready);
     #(apb_phase);
     forever begin
@@ -2560,7 +2835,9 @@ module lomond_dpdo_tb;
       #(apb_period / 2.0);
       apb_clk = 1'b0;
       Bench::apb_monitor_step();
-      #(apb_period / 2.0);
+      slip = apb_slip > apb_period / 200.0 ? apb_period / 200.0 : apb_slip;
+      apb_slip -= slip;
+      #(apb_period / 2.0 + slip);
     end
   end
 
@@ -2628,6 +2905,8 @@ module lomond_dpdo_tb;
       "collisions": Bench::test_collisions();
       "saturation": Bench::test_saturation();
       "alone": Bench::test_alone();
+      "late_burst": Bench::test_late_burst();
+      "apb_held": Bench::test_apb_held();
       default: Bench::fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -34,7 +34,7 @@ build folder, so it is not a release run. The figures in `runs/signoff.csv` are 
 |---|---|---|---|
 | lanes | 4 to 6 | 4 | signoff-5, bench workload |
 | slot cycles per feedback sample, COMPUTE_CYCLES / 1024 | 434 / LANES + 1 = 109.5 | 109.11 | signoff-5, bench workload |
-| cycles of a four-phase fit | recorded | 112,154; the reset hold's later power-up release delays the first arm (`runs/bench-5.rst`) | signoff-5, bench workload |
+| cycles of a four-phase fit | recorded | 112,040, with the START after the wait that follows power-up (`runs/bench-6.rst`) | bench-6, bench workload |
 | instances at synthesis | about 50,000 planned, 150,000 at most | 119,253 cells (signoff's count) | signoff-5 |
 | line and branch coverage | 90% each | 100% of lines (1,093 of 1,093) and 99.8% of branches (426 of 427) with the runs of each reset alone; 99.6% and 99.3% by the twelve runs of `design.json` alone, which bind at a release | signoff-5 |
 | bench, mutants | pass | pass: the twelve runs and the three runs of each reset alone; 27 of 30 and 19 of 20 mutants, four survivors (`doc/release.rst`) | signoff-5 |
@@ -81,6 +81,14 @@ the setup miss in the bank select's buffer tree that signoff-1 (-124.0 ps) and s
 controller now holds a domain in reset until the pins of its partner domains are high, for the four-state reset
 simulation that failed from power-up (reset-1). It adds 21 cells, 8 of them flip-flops (`runs/reset-2.rst`). signoff's
 bench, coverage and mutant checks pass on both (bench-5), and signoff-4 is the first whole pass with both.
+
+A third change mends two reset faults. A core reset loaded the wait before the first arm with TIMEOUT, which the
+same reset sets to 4096, so a late burst of the fit that it cut could be taken as the next fit's phase 0 feedback.
+The wait after a core reset is now 66,047 cycles, the longest that any TIMEOUT and ALIGN can give. An apb reset
+cleared the bridge's request while the core could already have taken it, so an access held through the reset was
+performed twice. The request now clears only on its acknowledge or in a core reset, and the answer waits for the end
+of the apb reset. The bench has a run for each fault (`late_burst`, `apb_held`), and the layout is run again from
+synthesis (release-2). No functional ECO or metal patch was ever made on an earlier database, so none is kept.
 
 ## Status
 
