@@ -954,6 +954,18 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - not run
      - 19,863 (design area)
+   * - bench-6
+     - 7de868b (7ef1f89's RTL; 466a30d's RTL for the failing runs)
+     - the reset faults mended (7ef1f89)
+     - signoff ``--only lock,design,bench`` then ``coverage,mutants``: the new late_burst and apb_held runs fail on
+       466a30d's RTL (540 and 260 failed checks) and pass on 7ef1f89; 18 of 18 bench items, workload FIT_CYCLES
+       112,040 with START after the wait, 100% of lines, 420 of 421 branches, 27 of 30 and 19 of 20 mutants
+     -
+     -
+     -
+     -
+     - not run
+     -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
@@ -965,6 +977,6 @@ route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``bench-3
 ``synth-7.rst`` (synth-7 to route-12), ``eco-2.rst``, ``eco-3.rst``, ``signoff-4.rst`` (signoff-4 and eco-4),
 ``integration-1.rst``, ``signoff-5.rst``, ``eco-5.rst``, ``integration-2.rst``, ``integration-3.rst``,
 ``integration-4.rst``, ``eco-6.rst`` (signoff-6 and eco-6), ``eco-7.rst``, ``rc-1.rst`` (rc-1, route-14 to
-route-16 and droute-7), ``signoff-7.rst`` and ``release-1.rst``.
+route-16 and droute-7), ``signoff-7.rst``, ``release-1.rst`` and ``bench-6.rst``.
 ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
 ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list against those trees.
