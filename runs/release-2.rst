@@ -22,6 +22,9 @@ placement          02:17         design area 19,895 um2, setup met (+1.2 ps), id
 clock tree         02:37         with the SRAM clock offsets and the scan shift hold repair
 route stage        03:05         28 minutes on 12 threads, against 54 in release-1
 detailed route     04:14         1 h 9 min on 12 threads (peak 24.3 GB), 2 violations left
+reroute            04:35         the nets of those violations, 1 violation left
+ECO                05:15         hold repair in both modes on extracted wires (94 and 70 buffers), offset trim,
+                                 detailed route of the changed nets to no violation
 ================== ============= ==========================================================================
 
 Global route
@@ -66,3 +69,35 @@ iteration release-2   release-1 signoff-5
 
 The two that are left are M2 shorts between bank nets at (51.1, 110.0) and (51.4, 109.7) um, and the reroute stage
 routes those nets again. Spreading the bank to 0.36 took its detailed route from 3 h 46 min to 1 h 9 min.
+
+The reroute took the two shorts to one, between ``u_regressor_bank/_20123_`` and ``_24754_`` at (51.4, 109.7) um. The
+ECO stage spreads the cells around it and routes its nets again with the ones it changes, and its detailed route
+ended with no violation after its tenth iteration.
+
+Extracted wires
+---------------
+
+The ECO stage's report on the extracted wires of the rerouted database (before) and of its own routed database
+(after):
+
+====== ========================= ========== ==========
+mode   figure                    before     after
+====== ========================= ========== ==========
+func   setup SS WNS              +21.4 ps   +14.7 ps
+func   hold SS, TT, FF WNS       +23.8,     +27.8,
+                                 +7.6,      +15.6,
+                                 -0.1 ps    +7.7 ps
+shift  setup SS WNS              +153.2 ps  +153.1 ps
+shift  hold SS, TT, FF WNS       -18.2,     +9.7,
+                                 -0.9,      +10.5,
+                                 -0.1 ps    +7.7 ps
+both   slew pins SS, TT, FF      2, 0, 4    2, 0, 4
+both   capacitance pins          0          0
+====== ========================= ========== ==========
+
+signoff-5 missed setup at SS by 120.3 ps on extracted wires and had 606, 62 and 50 pins over the slew limit. With the
+route stage's repairs at 1.35 times the capacitance and the bank spread to 0.36, setup is met before the ECO, and the
+slew misses are down to four scan enable pins of bank flops, all on the net of the route stage's wire buffer
+``wire1146`` (BUFx16f, 327.3 ps at FF and 321.1 ps at SS for 320 ps). Their slew is in the net's wire: on the
+rerouted database the same buffer in SLVT still left all four over at FF (324.4 ps). The pending list now holds only
+this slew row, and the setup and capacitance rows are removed before the signoff run.
