@@ -250,7 +250,8 @@ clean_flow:
 SIGNOFF_CONFIG := signoff/lomond_dpdo.toml
 SIGNOFF_OUT := build/signoff
 # The whole run may take more cores than the flow's stages, whose results do not depend on it. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv.
+# writes the run's figures to runs/signoff.csv. --release compares the figures with that file, so signoff refuses both
+# in one run: a release is a run with --record, the file committed, and a run with --release on the same build.
 SIGNOFF_CORES ?= $(NUM_CORES)
 SIGNOFF_FLAGS ?=
 BENCH_CORES ?= $(NUM_CORES)

@@ -593,7 +593,7 @@ interface note fixes:
 mutant                                       why no test can catch it
 ============================================ =========================================================================
 sequencer ``count_full`` set by reset        A flag enters a carry only ANDed with its count's step (``busy`` for
-(``rtl/lomond_sequencer.sv`` line 501)       FIT_CYCLES, ``slot_run`` for COMPUTE_CYCLES). The same reset clears
+(``rtl/lomond_sequencer.sv`` line 505)       FIT_CYCLES, ``slot_run`` for COMPUTE_CYCLES). The same reset clears
                                              both, ``busy`` rises only after the START cycle and ``slot_run`` only
                                              while ``busy`` is high, and that START cycle clears every flag. A set
                                              flag never reaches a carry. Equivalent.
@@ -631,5 +631,5 @@ workload. Every output was the same in every run, and in five of them the fb res
 bench-5).
 
 The drain mutant that survived run bench-3 (bit 3 of the drain count's decrement stuck at 0, ``rtl/lomond_sequencer.sv``
-line 476) ends a fit 8 cycles sooner. Since Fit end fixes the drain, the fit length check catches it in every run that
+line 480) ends a fit 8 cycles sooner. Since Fit end fixes the drain, the fit length check catches it in every run that
 completes a fit and applies the rule (13 of the 15 runs, all but the two vectors runs).

@@ -168,10 +168,11 @@ Known limits:
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
 - four mutants survive the bench (signoff-5, as in bench-5, `runs/bench-5.rst`). The specification's Verification section gives the
   reason for each, and none changes what the ports show
-- coverage misses one branch, the test clock mux's scan branch (no bench run sets `test_mode`). The twelve runs of
-  `design.json`, which alone count at a release, also miss four lines and two branches of the register file's access
-  state machine that run only when the APB request falls during an access (`rtl/lomond_csr.sv` lines 185 and 240);
-  only the apb run of each reset alone, an extra bench, reaches them (bench-5)
+- coverage misses one branch, the test clock mux's scan branch (no bench run sets `test_mode`), by the twelve runs of
+  `design.json` alone as by all the runs (bench-6)
+- signoff's bench check runs the twelve runs of `design.json` only, its limit. The runs of each reset alone and the
+  runs for the two reset faults (`late_burst`, `apb_held`) are extra runs, which signoff's coverage and mutant checks
+  run
 - a second pulse of a reset pin that starts within about two partner clock cycles after its domain left reset can
   still end before the partner's copy has carried it (reset-2)
 - the regressor bank's operand-step assertion fires when registers start random, before reset has acted; signoff's RTL
@@ -216,7 +217,9 @@ signoff/lomond_dpdo.toml` (both modes, at SS, TT and FF), and then our own scrip
 SLVT and hold-buffer shares, clock insertion and skew with the offset list, the shift simulation through every chain,
 the four-state reset simulation and the abstract check. Every check runs even when an earlier one fails, and the target
 fails if any did. `SIGNOFF_CORES` sets the signoff run's cores, and `SIGNOFF_FLAGS=--record` writes its figures to
-`runs/signoff.csv`. In signoff-2, from an empty build folder, the stages took about 1 h 10 min up to detailed routing,
+`runs/signoff.csv`. signoff's release bars (`--release`) compare the run's figures with that file and refuse
+`--record` in the same run, so a release needs a second signoff run with `--release` on the same build once the
+recorded figures are committed. In signoff-2, from an empty build folder, the stages took about 1 h 10 min up to detailed routing,
 the detailed route 4 h 36 min, the final database, GDS and views 20 minutes, the signoff run 49 minutes on 14 cores (its
 routing check last) and our own scripts 16 minutes (`runs/signoff-2.rst`), about seven hours in all. signoff-4, with
 `NUM_CORES=12 SIGNOFF_CORES=12` on an otherwise idle machine, took 2 h 37 min, of which the detailed route took 1 h 16
