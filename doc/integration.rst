@@ -5,9 +5,11 @@ Lomond-DPDO is delivered as one flat hard block, ``lomond_dpdo``, for the transm
 The chip carries two of them, each shared by four transmit chains. These notes give what the chip team needs to place,
 power, clock, reset, test and time the block. The port list and the register map are in the interface document.
 
-Figures measured on a layout name their run. The release run is signoff-5, a whole ``make signoff`` from a clean
-checkout of commit bca049c. Where signoff-5 recorded no figure, the latest one that was recorded is given with its own
-run.
+Figures measured on a layout name their run. The hand-off views are those of run release-2, a whole ``make signoff``
+from a clean checkout of commit 7ef1f89 with an empty build folder. The make was started again at the detailed route on
+commit ae9e498, and the views were gathered at commit c61ffca, which their manifest names. Neither commit changes an
+input of a layout stage. Its whole signoff run was made by hand on its build (commit c61ffca). Any figure that
+release-2 did not record is given with its own run.
 
 Outline and pins
 ----------------
@@ -48,7 +50,7 @@ The supply pins are the M7 straps themselves. The chip's straps must run on M8 a
 them by vias along their length over the whole L; a connection at the edge only would leave the block's centre fed
 through M7.
 
-Static IR drop adds across the levels. signoff-5 measured 1.70% on VDD (11.9 mV) and 1.60% on VSS (11.2 mV) inside the
+Static IR drop adds across the levels. release-2 measured 1.70% on VDD (11.9 mV) and 1.60% on VSS (11.2 mV) inside the
 block, both worst at the coefficient macro, with the macros' estimated power. Of the 2% limit per rail, the chip's grid
 therefore has 0.30% (2.1 mV) on VDD and 0.40% (2.8 mV) on VSS between its bumps and the block's M7 pins at the block's
 workload current. The SRAM models carry no power, so these drops rest on the estimates of 2.0 mW for each two-port
@@ -60,27 +62,24 @@ Clocks
 ============ ======== ============== ============== ========== ==================================
 clock        period   mean at SS     mean at FF     run        note
 ============ ======== ============== ============== ========== ==================================
-core_clk     1.0 ns   334.2 ps       210.9 ps       signoff-5  the reference and ``cap_trigger``
-fb_clk       4.0 ns   167.8 ps       102.8 ps       signoff-5  asynchronous to core_clk
-apb_clk      10.0 ns  182.9 ps       111.8 ps       signoff-5  asynchronous to both
+core_clk     1.0 ns   329.9 ps       207.6 ps       release-2  the reference and ``cap_trigger``
+fb_clk       4.0 ns   215.3 ps       129.5 ps       release-2  asynchronous to core_clk
+apb_clk      10.0 ns  180.4 ps       110.6 ps       release-2  asynchronous to both
 scan_clk     10.0 ns  as built       as built                  shift only, every register
 ============ ======== ============== ============== ========== ==================================
 
 Insertion is the mean arrival at the block's registers, measured from the clock pin on the extracted final database
-(``scripts/clock_tree.py``). In signoff-5 core_clk is at 334.2 ps at SS and 210.9 ps at FF over 10,088 registers (the
-head of its offset list), with a skew of 71.3 ps at SS against the 80 ps limit. fb_clk has a skew of 16.6 ps and apb_clk
-8.9 ps at SS. The port budgets count from that mean arrival. The chip must therefore clock the registers that drive and
-take the block's ports at the same latency: the chip's clock at those registers must arrive one mean insertion later
-than at the block's clock pin.
+(``scripts/clock_tree.py``). In release-2 core_clk is at 329.9 ps at SS and 207.6 ps at FF over 10,094 registers (the
+head of its offset list), with a skew of 79.4 ps at SS against the 80 ps limit. fb_clk has a skew of 22.5 ps and
+apb_clk 19.0 ps at SS. The port budgets count from that mean arrival. The chip must therefore clock the registers
+that drive and take the block's ports at the same latency: the chip's clock at those registers must arrive one mean
+insertion later than at the block's clock pin.
 
 Each timing model gives every clock pin one clock tree path, as its min and its max: the nominal latency of the
-register that the port budgets count from, read at the clock pin without a driving cell. On signoff-5's database this
-is 317.6 ps for core_clk at SS and 204.3 ps at FF (integration-3). A timer with ideal clocks subtracts the min path
+register that the port budgets count from, read at the clock pin without a driving cell (integration-3). In release-2's
+models this is 312.0 ps for core_clk at SS and 200.6 ps at FF, rising. A timer with ideal clocks subtracts the min path
 from setup checks and early output arrivals and the max path from hold checks and late output arrivals, so with one
-value the budgets count from the clock at the block's registers. The models committed under ``handoff/`` were
-written again from signoff-5's final database with this value. Written before it, they carried the earliest and the
-latest sink of each tree (core_clk 214.9 and 421.2 ps at SS), and an ideal-clock timer read them up to 159 ps too well
-in setup and 144 ps in hold.
+value the budgets count from the clock at the block's registers.
 
 core_clk has scheduled offsets at seven SRAM clock pins, each within 100 ps of the mean and held to 15 ps either side
 (``constraints/lomond_dpdo.offsets.csv``):
@@ -88,9 +87,9 @@ core_clk has scheduled offsets at seven SRAM clock pins, each within 100 ps of t
 - the four lanes' accumulator read clocks at -85 ps, for the read-and-add path
 - the feedback capture read clocks of phases 1, 2 and 3 at +75, +85 and +75 ps, for the read enable
 
-The offsets are inside the block and change nothing at the ports, whose registers stay at the mean. In signoff-5 all
-seven lie inside their tolerance at SS, the phase 1 feedback read clock at +89.0 ps (+61.6 ps at FF) for +75 +- 15 ps.
-In signoff-4 that pin was built at +95.2 ps, so the margin depends on each run's route.
+The offsets are inside the block and change nothing at the ports, whose registers stay at the mean. In release-2 all
+seven lie inside their tolerance at SS, the nearest to its edge being the phase 1 feedback read clock at +86.0 ps
+(+59.5 ps at FF) for +75 +- 15 ps. The margin moves with each run's route (signoff-4 built that pin at +95.2 ps).
 
 The hand-off copy of the list, ``lomond_dpdo.offsets.csv``, gives each offset with the worst slack of the paths that
 its pin serves, measured with the extracted parasitics on the final database that the hand-off is made from. Its head
@@ -116,8 +115,9 @@ column                              contents
 
 In scan shift, ``test_mode`` selects scan_clk at every clock mux. Buffer chains on the scan_clk inputs of the fb_clk
 and apb_clk muxes bring those domains to the core_clk registers' mean under scan_clk, so the chip need balance scan_clk
-against nothing else. In signoff-5 scan_clk arrives at its 10,278 registers at a mean of 441.8 ps at SS, with a port
-skew of 39.5 ps against signoff's 500 ps limit.
+against nothing else. In release-2 scan_clk arrives at its registers at a mean of 432.1 ps at SS, with a port skew of
+43.8 ps against signoff's 500 ps limit. Its shift models give scan_clk a clock tree path of 427.0 ps at SS and 265.4 ps
+at FF, rising.
 
 Resets
 ------
@@ -144,17 +144,17 @@ apb        ``apb_pready``, ``apb_pslverr``, ``apb_prdata``       an access held 
 ========== ===================================================== ==================================================
 
 From power-up no output of a domain is defined until its internal reset has risen, three cycles of its clock after
-power-up. The four-state simulation of signoff-5's final netlist passes both power-up sequences: each pin held eight
+power-up. The four-state simulation of release-2's final netlist passes both power-up sequences: each pin held eight
 cycles of its own clock, and all three held eight apb_clk cycles.
 
 Scan
 ----
 
-There are 16 chains, balanced within each domain. In signoff-5's final netlist, 14 are on core_clk registers (721
-flops in chains 0 to 7 and 720 in chains 8 to 13), chain 14 holds the 84 fb_clk flops and chain 15 the 106 apb_clk
-flops. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flops have only an inverted output, so a chain of
-odd length (chains 0 to 7) inverts and a chain of even length passes its data true. The shift simulation of
-signoff-5's final netlist passed all 16 chains with these polarities.
+There are 16 chains, balanced within each domain. In release-2's final netlist, 14 are on core_clk registers (721
+flops in each of chains 0 to 13), chain 14 holds the 84 fb_clk flops and chain 15 the 108 apb_clk flops. Chain n runs
+from ``scan_in[n]`` to ``scan_out[n]``. The scan flops have only an inverted output, so a chain of odd length (chains
+0 to 13) inverts and a chain of even length (chains 14 and 15) passes its data true. The shift simulation of
+release-2's final netlist passed all 16 chains with these polarities.
 
 - ``test_mode`` is static: 0 in functional operation, 1 for the whole of a test. The chip must drive it from a test
   controller register or pin and never from logic that toggles in function.
@@ -177,8 +177,8 @@ reset pins                          own clock           800 ps, asynchronous, no
 every data port in scan shift       scan_clk            4.0 ns in and out
 =================================== =================== ==========================================
 
-Every input is modeled as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. signoff-5's port
-skew check passed in every mode and corner (core_clk 16.1 ps at SS against 50 ps).
+Every input is modeled as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. release-2's port
+skew check passed in every mode and corner (core_clk 31.2 ps at SS against 50 ps).
 
 The models' arcs are nominal, because OpenSTA writes them without ``set_timing_derate``. The chip's timing run must
 read the model cell (``lomond_dpdo``) as follows, and the wrapper of the integration check does the same
@@ -193,26 +193,28 @@ read the model cell (``lomond_dpdo``) as follows, and the wrapper of the integra
   the clock path to the port register. The figure is 10% of the clock tree path (``max_clock_tree_path``, rising) that
   the model being read gives that clock pin, at the corner being read, on top of the clock's own uncertainty. It is
   not a fixed figure, because every model is written from its own run's database. An uncertainty set on a pin
-  replaces that of its clock, so the pin gets the sum. On the models rewritten from signoff-5's database the added
-  part is 31.8 ps at SS and 20.4 ps at FF on core_clk, 15.8 and 10.0 ps on fb_clk, and 17.0 and 10.6 ps on apb_clk
-  (integration-4).
+  replaces that of its clock, so the pin gets the sum. On release-2's models the added part is 31.2 ps at SS and
+  20.1 ps at FF on core_clk, 18.9 and 12.0 ps on fb_clk, and 17.2 and 10.7 ps on apb_clk.
 
 ``make integration_check`` reads the abstract and the timing models through a port-for-port wrapper with these budgets
 and this reading (``scripts/integration/``), and prints the setup and hold slack of each port group at SS and FF
 beside the block's own. The wrapper takes the clock tree paths from the models that it reads, and the check fails
 when a clock pin has no min and max path, when the two differ by more than 0.1 ps or when a value does not read. It
 also fails when the wrapper reads a group more than 30 ps better than the block, which allows for the block's 5%
-derate on the latency of its reference register and for input slew. On signoff-5's final database with its models
-rewritten by the current view script, it passes (integration-4). The wrapper then leads the block by at most 26 ps in
-setup (APB inputs at SS) and 14 ps in hold (APB outputs at SS), and at FF by at most 13 ps in setup and 7 ps in hold.
-It reads the outputs 14 to 39 ps worse than the block in setup.
+derate on the latency of its reference register and for input slew.
 
-- On the inputs, the remaining lead is the block's own late or early derate on its reference register (24 ps on
-  ``ref_data[11]`` at SS) and about 6 ps of input slew that the scalar checks leave out. A chip run puts its own OCV
-  on its own launch tree in place of the former.
+On release-2's final database and views the check fails. The wrapper reads the APB inputs 32.7 ps better than the
+block in setup at SS (4,778.3 against 4,745.6 ps), beyond the 30 ps allowed. The cause of that lead was not analysed.
+Every other group is inside the tolerance. The wrapper leads the block by at most 27.9 ps in setup at SS (reference)
+and 16.6 ps in hold (APB outputs at SS), and at FF by at most 14.4 ps in setup (APB inputs) and 7.2 ps in hold
+(reference). It reads the outputs 14 to 40 ps worse than the block in setup.
+
+- On the inputs, integration-4 traced the lead on signoff-5's database to the block's own late or early derate on its
+  reference register (24 ps on ``ref_data[11]`` at SS) and about 6 ps of input slew that the scalar checks leave
+  out. A chip run puts its own OCV on its own launch tree in place of the former.
 - On the outputs, the model's arcs are longer than the block's earliest path to the same port (on ``cap_trigger`` at
-  SS about 35 ps at nominal), so the outputs keep a small hold lead. The block's own figures are the ones to use for
-  output hold.
+  SS about 35 ps at nominal in integration-4), so the outputs keep a small hold lead. The block's own figures are the
+  ones to use for output hold.
 
 The reset rows of the check are two different readings of the 800 ps bound. The block counts the release from its
 reference register's clock, which ``-ignore_clock_latency`` leaves in the arrival. The model gives a setup arc to each
@@ -256,16 +258,11 @@ file                             contents                                       
 ================================ ============================================================== =============
 
 ``make handoff_commit`` copies the eight text views into ``handoff/``, and signoff compares them with the views that its
-run rebuilds. The GDS, netlists and SPEF are never committed, and neither is the manifest. signoff-5 is the first whole
-run to gather the folder itself (run signoff-5, commit bca049c, clock tree check with no failure in its manifest), and
-its text views replace signoff-4's under ``handoff/``. signoff-5's rebuilt check failed because the committed views were
-still signoff-4's, and six of the eight differed from its own. Its four timing models were later written again from its
-final database by the current view script, which changes only their clock tree paths.
+run rebuilds. The GDS, netlists and SPEF are never committed, and neither is the manifest. The committed views are
+release-2's, whose manifest names run release-2, commit c61ffca and a clock tree check with no failure.
 
-Each run's detailed route comes out a little different, so two runs of the same flow do not give the same views.
-signoff-4 and signoff-5 differ by a few ps in their worst slacks and model arcs and by 11 to 17 pins or endpoints in
-their slew and hold counts. The committed views are therefore replaced from the run they name, and a figure taken from
-them belongs to that run.
+Each run's detailed route comes out a little different, so two runs of the same flow do not give the same views. The
+committed views are therefore replaced from the run they name, and a figure taken from them belongs to that run.
 
 Each model was written with its own corner alone loaded. The functional models hold no scan_clk arcs, because
 ``test_mode`` and scan_clk are held at 0 in that mode, and the shift models hold the scan_clk arcs alone. Every model
@@ -277,7 +274,7 @@ The following are estimates and must be read as such:
   carry a 10% derate at every corner
 - the area in the models, which is the area of the L (39,741.6 um2)
 - the leakage in the models, which is that of the standard cells alone at the model's corner, because the SRAM
-  models carry no power: 4.36 mW at SS and 1.82 mW at FF in the functional models from signoff-5's final database
+  models carry no power: 4.65 mW at SS and 1.85 mW at FF in release-2's functional models
 - every power and IR drop figure, which rests on the macros' estimated power
 
 Figures at release
@@ -286,22 +283,27 @@ Figures at release
 ======================== ================================================================ ============
 figure                   value                                                            run
 ======================== ================================================================ ============
-setup, functional, SS    -120.3 ps on 33 of 21,660 endpoints (TNS -967 ps): missed        signoff-5
-hold, scan shift, SS     -8.6 ps on 27 of 32,237 endpoints (TNS -97 ps): missed;          signoff-5
-                         functional hold met at every corner
-slew                     606 pins over 320 ps at SS, 62 at TT, 50 at FF: missed           signoff-5
-capacitance              one pin at FF, 23.11 fF for 23.04 fF: missed                     signoff-5
-core_clk skew, SS        71.3 ps, limit 80 ps                                             signoff-5
-scheduled offsets        all seven inside their tolerance at SS                           signoff-5
-power, bench workload    107.0 mW at 1.0 GHz: macros 74.1 mW (estimated), clock 8.6 mW,   signoff-5
+setup at SS              functional +14.7 ps, scan shift +144.5 ps: met                   release-2
+hold at SS, TT, FF       functional +27.8, +15.6 and +7.7 ps, scan shift +13.4, +15.6     release-2
+                         and +7.7 ps: met
+slew                     4 pins over 320 ps at FF (worst 327.3 ps), 2 at SS (worst        release-2
+                         321.1 ps), none at TT: missed, scan enable pins of four
+                         regressor bank flops
+capacitance              no pin over its limit at any corner                              release-2
+core_clk skew, SS        79.4 ps, limit 80 ps                                             release-2
+scheduled offsets        all seven inside their tolerance at SS                           release-2
+integration check        fails: the wrapper reads the APB inputs 32.7 ps better than the  release-2
+                         block in setup at SS, 30 ps allowed
+power, bench workload    100.8 mW at 1.0 GHz: macros 74.0 mW (estimated), clock 7.7 mW,   release-2
                          leakage 2.1 mW
-static IR drop           VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), limit 2% per rail       signoff-5
-hold-buffer share        2.34% of cell area, limit 10%                                    signoff-5
-SLVT share               28.56% of cells, limit 35%                                       signoff-5
-utilization of the L     52.0% at the floorplan (signoff-2), 55.26% final (signoff-5)     signoff-2,
-                                                                                          signoff-5
-throughput               109.11 slot cycles per feedback sample at four lanes             signoff-5,
-                         (signoff-5); 112,040 cycles for a four-phase fit (bench-6)       bench-6
+static IR drop           VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), limit 2% per rail       release-2
+hold-buffer share        2.51% of cell area, limit 10%                                    release-2
+SLVT share               30.66% of cells, limit 35%                                       release-2
+utilization of the L     51.4% at the floorplan, 55.98% final                             release-2
+throughput               109.11 slot cycles per feedback sample at four lanes; 112,040    release-2
+                         cycles for a four-phase fit
 ======================== ================================================================ ============
+
+The timing, slew and capacitance figures are signoff's, on the extracted wires of the final database.
 
 A later whole run's figures replace these once its record is written.

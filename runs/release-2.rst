@@ -25,6 +25,10 @@ detailed route     04:14         1 h 9 min on 12 threads (peak 24.3 GB), 2 viola
 reroute            04:35         the nets of those violations, 1 violation left
 ECO                05:15         hold repair in both modes on extracted wires (94 and 70 buffers), offset trim,
                                  detailed route of the changed nets to no violation
+final database     05:17         with its DEF, netlist and SPEF
+GDS and views      05:24         the GDS and the eight view sessions side by side
+hand-off           05:32         the folder with its manifest, and the text views put under ``handoff/``
+our own scripts    05:39         beside the signoff run, which signoff refused at once (below)
 ================== ============= ==========================================================================
 
 Global route
@@ -101,3 +105,55 @@ slew misses are down to four scan enable pins of bank flops, all on the net of t
 ``wire1146`` (BUFx16f, 327.3 ps at FF and 321.1 ps at SS for 320 ps). Their slew is in the net's wire: on the
 rerouted database the same buffer in SLVT still left all four over at FF (324.4 ps). The pending list now holds only
 this slew row, and the setup and capacitance rows are removed before the signoff run.
+
+Signoff
+-------
+
+The make's signoff run stopped at once::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+signoff takes ``--record`` and ``--release`` only in separate runs. The whole run was therefore made by hand on the
+run's build at c61ffca, with release-2's text views under ``handoff/``, as ``signoff run signoff/lomond_dpdo.toml -j
+14 --record`` from 05:49 to about 06:20 (its routing check last, at 1,815 s)::
+
+    SIGNOFF OPEN lomond_dpdo (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, antenna,
+    levels, faults, record
+
+- slack passes 36 of 36 items: setup at SS +14.66 ps (func) and +144.5 ps (shift), hold at worst +7.7 ps (FF, both
+  modes), +27.8 and +13.4 ps at SS
+- electrical is open on the pending slew row: 2 pins at SS (321.1 ps) and 4 at FF (327.3 ps) in each mode, none at TT
+  (worst 318.3 ps); capacitance passes at every corner (worst 18.99 fF for 23.04 fF)
+- clocks: core_clk skew 79.4 ps for 80 ps, clock slew 25.0 ps at TT, port skew within its limits (core_clk 31.2 ps at
+  SS for 50 ps, scan_clk 43.8 ps for 500 ps)
+- ir: VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), both at the coefficient macro; power 100.8 mW on the workload
+- routing, drc and lvs pass, with no router violation and 1.12 m of wire
+- bench 18 of 18, coverage 100% of lines and 99.76% of branches, mutants 27 of 30 and 19 of 20, gatesim 24 of 24,
+  equiv, rtl, crossings and rebuilt (8 of 8) pass
+
+It wrote 17 figures to ``runs/signoff.csv``. The same build under ``--release`` is reported below.
+
+Our own scripts
+---------------
+
+All pass but the integration check: utilization 55.98% of the L, SLVT 30.66% of cells, hold buffers 2.51% of cell
+area, the clock tree check (core_clk 329.9 ps mean and 79.4 ps skew at SS, all seven offsets inside their tolerance,
+the phase 1 feedback read clock at +86.0 ps for +75 +- 15 ps), the 16 scan chains, both power-up sequences of the
+four-state reset simulation and the abstract check. The integration check fails::
+
+    integration_check: FAIL: the wrapper reads better than the block by more than 30 ps: apb_in SS setup 32.7 ps
+
+The functional SS model reads the APB inputs' setup at 4,778.3 ps where the block's own port slack is 4,745.6 ps. The
+other port groups lead by at most 27.9 ps in setup and 16.6 ps in hold at SS. In integration-4 the largest lead was
+26 ps, traced to the block's own derates on its input paths, which the models do not carry. Why the APB inputs now
+lead by more has not been analysed.
+
+Open
+----
+
+- slew on four scan enable pins of the bank, one net of the route stage's wire buffer ``wire1146``. The route
+  stage's second electrical repair left 5 pins over the limit with the scaled capacitance at global route, so the
+  repair needs a margin on such nets before the detailed route. Not tried in this run.
+- the integration check on the APB inputs.
+- The run was not one make from start to end: it was started again at the detailed route on ae9e498, and its signoff
+  run was made by hand. No layout input changed between 7ef1f89 and c61ffca.

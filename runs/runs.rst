@@ -966,6 +966,19 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - not run
      -
+   * - release-2
+     - 7ef1f89, clean checkout, empty build folder, 12 threads; restarted at the detailed route on ae9e498; signoff
+       run by hand on c61ffca
+     - the reset faults mended (7ef1f89)
+     - make signoff with the bank spread to 0.36: route stage 28 minutes, detailed route 1 h 9 min to 2 violations,
+       reroute to 1, ECO to none; signoff --record SIGNOFF OPEN (27 pass, electrical open: 4 slew pins at FF, 2 at
+       SS, on one scan enable net); our integration check fails on the APB inputs (32.7 ps for 30)
+     - +14.7
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 (after the ECO stage)
+     - 17,009 (signoff's cell area)
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
@@ -977,6 +990,6 @@ route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``bench-3
 ``synth-7.rst`` (synth-7 to route-12), ``eco-2.rst``, ``eco-3.rst``, ``signoff-4.rst`` (signoff-4 and eco-4),
 ``integration-1.rst``, ``signoff-5.rst``, ``eco-5.rst``, ``integration-2.rst``, ``integration-3.rst``,
 ``integration-4.rst``, ``eco-6.rst`` (signoff-6 and eco-6), ``eco-7.rst``, ``rc-1.rst`` (rc-1, route-14 to
-route-16 and droute-7), ``signoff-7.rst``, ``release-1.rst`` and ``bench-6.rst``.
+route-16 and droute-7), ``signoff-7.rst``, ``release-1.rst``, ``bench-6.rst`` and ``release-2.rst``.
 ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
 ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list against those trees.

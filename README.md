@@ -8,63 +8,59 @@ also applies the current coefficients to the same regressors and accumulates the
 one flat ASAP7 block, `lomond_dpdo`, with core_clk at 1.0 GHz, fb_clk, apb_clk and scan_clk, and 12 SRAM macros at the
 chosen four lanes.
 
-![Routed layout, final database of run signoff-7](runs/6_final.png)
+![Routed layout, final database of run release-2](runs/6_final.png)
 
-*Final database of run signoff-7 (`make routed_image` on its build folder).*
+*Final database of run release-2 (`make routed_image` on its build folder).*
 
 The picture shows the L outline with the notch at the northeast corner, the capture column on the west edge, lanes on
 the north edge of the west arm and the south edge of the south arm, the reference macros under the notch and the
 filter history and coefficient macros in the middle, with every signal layer from M2 to M7 drawn. The dense square in
-the west arm is the regressor bank. The placed design of run place-8 is in `runs/3_place.png`.
+the west arm is the regressor bank. The placed design of release-2 is in `runs/3_place.png`.
 
 ## Targets and results
 
-The release run is signoff-5: `make signoff` from a clean checkout of commit bca049c with an empty build folder, on 12
-threads, from 18:39 to about 23:45 UTC. Its verdict is SIGNOFF FAIL, and release
-1.0 is **not signed off**. Every figure below is signoff-5's unless another run is named.
-
-The best run since is signoff-7 (`runs/signoff-7.rst`): `make signoff` at commit b24e378 in signoff-5's build folder,
-where the content stamps kept synthesis through the reroute and the ECO stage (hold repair on extracted wires) and
-everything after it ran again. It met hold in both modes at every corner (worst +8.0 ps), and its verdict is SIGNOFF
-FAIL only because the shift hold row of `signoff/pending` had nothing left to hold and the committed views were
-signoff-5's; both are now replaced. Setup, slew and capacitance are as in signoff-5. It did not start from an empty
-build folder, so it is not a release run. The figures in `runs/signoff.csv` are signoff-7's.
+The release run is release-2 (`runs/release-2.rst`): `make signoff` from a clean checkout of commit 7ef1f89 with an
+empty build folder, on 12 threads, from 02:08 to 05:39 UTC, with the make started again at the detailed route on
+ae9e498 (no layout input changed). Its `--record --release` signoff run was refused, so the whole signoff run was made
+by hand on its build with `--record` on 14 cores, from 05:49 to about 06:20 UTC. Its verdict is **SIGNOFF OPEN**: 27
+checks pass, and electrical is open on its pending row, four scan enable pins over the slew limit. The same build under
+`--release` is SIGNOFF FAIL, since nothing may be open there. Release 1.0 is therefore **not signed off**. Every
+figure below is release-2's unless another run is named, and `runs/signoff.csv` holds release-2's figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lanes | 4 to 6 | 4 | signoff-5, bench workload |
-| slot cycles per feedback sample, COMPUTE_CYCLES / 1024 | 434 / LANES + 1 = 109.5 | 109.11 | signoff-5, bench workload |
-| cycles of a four-phase fit | recorded | 112,040, with the START after the wait that follows power-up (`runs/bench-6.rst`) | bench-6, bench workload |
-| instances at synthesis | about 50,000 planned, 150,000 at most | 119,253 cells (signoff's count) | signoff-5 |
-| line and branch coverage | 90% each | 100% of lines (1,093 of 1,093) and 99.8% of branches (426 of 427) with the runs of each reset alone; 99.6% and 99.3% by the twelve runs of `design.json` alone, which bind at a release | signoff-5 |
-| bench, mutants | pass | pass: the twelve runs and the three runs of each reset alone; 27 of 30 and 19 of 20 mutants, four survivors (`doc/release.rst`) | signoff-5 |
-| equivalence, rtl, crossings, structure, size | signoff | pass on the final netlist | signoff-5 |
-| gate-level bench (gatesim) | signoff | pass (24 of 24) on the synthesized and the final netlist | signoff-5 |
-| setup at SS, extracted | met | func: -120.3 ps on 33 of 21,660 endpoints, TNS -967 ps: **missed**, the residual's term index (`u_residual/res_index`) into the regressor bank's `res_phi` on extracted wires; shift: +127.3 ps | signoff-5 |
-| hold at SS, TT and FF, extracted | met | func: met at every corner; shift: -8.6 ps at SS on 27 of 32,237 endpoints, TNS -97 ps: **missed**, data inputs under scan_clk (worst `obs_data[55]` into `u_obs_capture/pin_data[55]`). signoff-7: met in both modes at every corner, worst +8.0 ps (func, FF), shift +9.0 ps at SS | signoff-5, signoff-7 |
-| clock slew | 60 ps at TT | 59.0 ps: met | signoff-5 |
-| slew and capacitance | Liberty's and the SDC's | slew: 606 pins over the 320 ps limit at SS (worst 506.6 ps), 62 at TT, 50 at FF (worst 456 ps): **missed**, all but two of them in the regressor bank; capacitance: one pin at FF (23.11 fF for 23.04 fF) in both modes: **missed** | signoff-5 |
-| port buffers | every digital port | met: no port meets logic without a buffer | signoff-5 |
-| power | recorded | 107.0 mW on the bench workload: macros 74.1 mW (estimated), clock 8.6 mW, leakage 2.1 mW | signoff-5 |
-| core_clk insertion and skew at SS | 350 ps, 80 ps | 334.2 ps mean, 71.3 ps skew: met | signoff-5, `scripts/clock_tree.py` |
-| fb_clk insertion and skew at SS | 350 ps, 80 ps | 167.8 ps mean, 16.6 ps skew: met; apb_clk 182.9 ps mean, 8.9 ps skew | signoff-5, `scripts/clock_tree.py` |
-| scheduled offsets | core_clk only, within 100 ps of the mean | all 7 listed SRAM clock pins inside their tolerance; the phase 1 feedback read clock at +89.0 ps for +75 +- 15 ps (+61.6 ps at FF): met | signoff-5, `scripts/clock_tree.py` |
-| four-state reset simulation | no control output unknown after reset | both power-up sequences pass on the final netlist | signoff-5, `scripts/reset_sim.py` |
-| scan chains | 16, shift through every chain | 16 chains pass the shift simulation of the final netlist | signoff-5, `scripts/scan_shift_sim.py` |
-| hold-buffer share | under 10% of cell area | 2.34%; 2.41% in signoff-7 | signoff-5, signoff-7, `scripts/measure_design.py` |
-| SLVT share | at most 35% of cells | 28.56% | signoff-5, as above |
-| utilization of the L | 52% at the floorplan | 52.0% at the floorplan (signoff-2), 55.26% final (signoff-5); signoff records 16,740 um2 of cell area | signoff-2, signoff-5 |
-| routing overflow | none | 0 at global route | signoff-5 |
-| detailed routing, DRC | no violation | none after the detailed route (about 2 h, from 75,505 violations at its first iteration), so the reroute found no net to route; routing and drc pass | signoff-5 |
-| static IR drop | 2% per rail | VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), both worst at the coefficient macro: met | signoff-5 |
-| GDS, LVS | signoff | GDS streamed; LVS, a trace of the GDS's metal to the cells' pins (the kit has no LVS deck, so no device is extracted), passes with no short or open | signoff-5 |
-| hand-off views | built | netlists, DEF, SPEF, LEF abstract, both SDCs, the functional and shift models and the offset list written, the hand-off folder gathered with its manifest, and the abstract check passes; the rebuilt check failed because the views committed under `handoff/` are signoff-4's (`doc/integration.rst`) | signoff-5 |
-| whole signoff run | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; electrical (slew and capacitance) and rebuilt fail, and slack stays open on its two pending rows. signoff-7: 25 pass; slack fails on the shift hold row that nothing fails under (removed since), rebuilt on signoff-5's views (replaced since, and `--only rebuilt` then passes 8 of 8), electrical open | signoff-5, signoff-7 |
+| lanes | 4 to 6 | 4 | release-2, bench workload |
+| slot cycles per feedback sample, COMPUTE_CYCLES / 1024 | 434 / LANES + 1 = 109.5 | 109.11 | release-2, bench workload |
+| cycles of a four-phase fit | recorded | 112,040, with the START after the wait that follows power-up (`runs/bench-6.rst`) | release-2, bench workload |
+| instances at synthesis | about 50,000 planned, 150,000 at most | 121,154 cells (signoff's count) | release-2 |
+| line and branch coverage | 90% each | 100% of lines and 99.76% of branches (420 of 421), by the twelve runs of `design.json` as by all the runs | release-2, bench-6 |
+| bench, mutants | pass | pass: the twelve runs; 27 of 30 and 19 of 20 mutants, four survivors (`doc/release.rst`) | release-2 |
+| equivalence, rtl, crossings, structure, size | signoff | pass on the final netlist | release-2 |
+| gate-level bench (gatesim) | signoff | pass (24 of 24) on the synthesized and the final netlist | release-2 |
+| setup at SS, extracted | met | func +14.7 ps, shift +144.5 ps: met | release-2 |
+| hold at SS, TT and FF, extracted | met | func +27.8, +15.6, +7.7 ps; shift +13.4, +15.6, +7.7 ps: met | release-2 |
+| clock slew | 60 ps at TT | 25.0 ps: met | release-2 |
+| slew and capacitance | Liberty's and the SDC's | slew: 2 pins over the 320 ps limit at SS (worst 321.1 ps), none at TT, 4 at FF (worst 327.3 ps), in both modes: **missed**, the scan enable pins of four regressor bank flops on one net; capacitance: met (worst 18.99 fF for 23.04 fF) | release-2 |
+| port buffers | every digital port | met: no port meets logic without a buffer | release-2 |
+| power | recorded | 100.8 mW on the bench workload: macros 74.0 mW (estimated), clock 7.7 mW, leakage 2.1 mW | release-2 |
+| core_clk insertion and skew at SS | 350 ps, 80 ps | 329.9 ps mean, 79.4 ps skew: met | release-2, signoff and `scripts/clock_tree.py` |
+| fb_clk insertion and skew at SS | 350 ps, 80 ps | 215.3 ps mean, 22.5 ps skew: met; apb_clk 180.4 ps mean, 19.0 ps skew | release-2, `scripts/clock_tree.py` |
+| scheduled offsets | core_clk only, within 100 ps of the mean | all 7 listed SRAM clock pins inside their tolerance, the phase 1 feedback read clock nearest its edge at +86.0 ps for +75 +- 15 ps; the slack of the paths each serves is in `handoff/lomond_dpdo.offsets.csv` | release-2, `scripts/clock_tree.py` |
+| four-state reset simulation | no control output unknown after reset | both power-up sequences pass on the final netlist | release-2, `scripts/reset_sim.py` |
+| scan chains | 16, shift through every chain | 16 chains pass the shift simulation of the final netlist | release-2, `scripts/scan_shift_sim.py` |
+| hold-buffer share | under 10% of cell area | 2.51% | release-2, `scripts/measure_design.py` |
+| SLVT share | at most 35% of cells | 30.66% | release-2, as above |
+| utilization of the L | 52% at the floorplan | 51.4% at the floorplan, 55.98% final; signoff records 17,009 um2 of cell area | release-2 |
+| routing overflow | none | 0 at global route | release-2 |
+| detailed routing, DRC | no violation | 2 after the detailed route (1 h 9 min, from 69,017 at its first iteration), 1 after the reroute, none after the ECO stage's route; routing and drc pass | release-2 |
+| static IR drop | 2% per rail | VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), both worst at the coefficient macro: met | release-2 |
+| GDS, LVS | signoff | GDS streamed; LVS, a trace of the GDS's metal to the cells' pins (the kit has no LVS deck, so no device is extracted), passes with no short or open | release-2 |
+| hand-off views | built, and read by the integration check | built, gathered with their manifest and committed under `handoff/`; rebuilt and the abstract check pass; the integration check **fails**: the wrapper reads the APB inputs' setup at SS 32.7 ps better than the block, over its 30 ps bound | release-2 |
+| whole signoff run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, electrical open on its pending row (slew) | release-2 |
 
-Earlier whole runs (signoff-1 to signoff-4) and every run between them are listed in `runs/runs.rst` with their records.
-Against signoff-4, signoff-5 closed the offset match, and its routing, lvs and clocks checks pass, because it is the
-first run with the pending list cut to its four open rows. Setup misses on fewer endpoints but by a little more, hold in
-shift misses on more endpoints, and one pin at FF is over its capacitance limit, which signoff-4 had met.
+Earlier whole runs (signoff-1 to signoff-7, release-1) and every run between them are listed in `runs/runs.rst` with
+their records. Against signoff-5, the previous release run, release-2 meets setup (signoff-5: -120.3 ps), hold in
+scan shift and capacitance, and its slew misses fall from 606, 62 and 50 pins to 2, 0 and 4.
 
 ## RTL freeze
 
@@ -92,82 +88,53 @@ synthesis (release-2). No functional ECO or metal patch was ever made on an earl
 
 ## Status
 
-Release 1.0 is run signoff-5 at commit bca049c. It is **not signed off** (SIGNOFF FAIL): setup, hold in scan shift, slew
-and capacitance stay open. The later signoff-7 met hold in scan shift; setup, slew and capacitance stay open. The release note is `doc/release.rst`, and the hand-off views are described in
-`doc/integration.rst`.
-
-signoff's rebuilt check compares the views committed under `handoff/` with the ones that its run builds. signoff-5
-failed it on six of the eight because the committed views were signoff-4's, and signoff-7 because they were
-signoff-5's. The committed views are now signoff-7's (`make handoff_commit RUN=signoff-7`), and `signoff run --only
-rebuilt` on its build folder passes 8 of 8.
-Each run's detailed route comes out a little different, so two runs of the same flow do not give the same views.
-signoff-4 and signoff-5 differ by a few ps in their worst slacks and model arcs and by 11 to 17 pins or endpoints in
-their slew and hold counts. The committed views are therefore always replaced from the run they name.
+Release 1.0 is run release-2, at commit 7ef1f89 for its layout and c61ffca for its signoff run. It is **not signed
+off**: its whole signoff run is SIGNOFF OPEN with slew open, and our own integration check fails on its views. The
+release note is `doc/release.rst`, and the hand-off views are described in `doc/integration.rst`. The views committed
+under `handoff/` are release-2's, and signoff's rebuilt check passes 8 of 8 on them. Each run's detailed route comes
+out a little different, so the committed views are always replaced from the run they name (`make signoff` does so
+before its signoff run).
 
 Closed:
 - specification, interface, integration notes, release note and the design review table (`doc/`)
 - the full RTL at four lanes, with the bit-exact reference model (`model/`) and the self-checking testbench (`tb/`),
-  which passes all twelve runs in signoff, with line and branch coverage and mutants over their bars (signoff-5)
+  which passes all twelve runs in signoff and the extra runs of each reset alone and of the two reset faults, with
+  line and branch coverage and mutants over their bars (release-2, bench-6)
 - constraints for the functional and scan shift modes (`constraints/`), with the crossings and the unread APB
   protection inputs listed in the signoff configuration
 - the flow from synthesis to the GDS (`flow/`): Booth-encoded multipliers, the L floorplan, macro and pin placement,
   the power grid, scan flop swap and stitching by location, placement with the regressor bank spread, clock trees with
-  gate copies, a branch trim and SRAM clock pins built to a per-pin offset list, global routing with repair, detailed
-  routing, the reroute, finishing, the views and the hand-off folder (`make handoff`)
-- our own scripts for utilization, SLVT and hold-buffer shares, clock insertion and skew and the offset list, the
-  shift simulation, the four-state reset simulation and the abstract check, each seen to fail on bad inputs in `tests/`
-- in signoff-5: a detailed route with no violation, routing and LVS, IR drop, port buffers, clock slew, functional
-  hold at every corner, core_clk skew (71.3 ps), the offset match (all seven listed SRAM clock pins inside their
-  tolerance), the 16 scan chains, the reset simulation and the abstract check
+  gate copies, a branch trim and SRAM clock pins built to a per-pin offset list, global routing with repair at the
+  bank's extracted capacitance, detailed routing, the reroute, the ECO stage (offset trim and hold repair on extracted
+  wires), finishing, the views and the hand-off folder (`make handoff`)
+- our own scripts for utilization, SLVT and hold-buffer shares, clock insertion and skew and the offset list with its
+  slack, the shift simulation, the four-state reset simulation, the abstract check and the integration check, each
+  seen to fail on bad inputs in `tests/`
+- in release-2: setup and hold in both modes at every corner, capacitance, routing, DRC and LVS, IR drop, power,
+  port buffers, clock slew and skew, the offset match, the 16 scan chains, the reset simulation and the abstract check
 
-Open, with signoff-5's figures, which signoff-7 repeats except for hold (setup, slew and capacitance are rows of
-`signoff/pending`):
-- setup at SS in the functional mode: -120.3 ps on 33 of 21,660 endpoints (TNS -967 ps), worst from
-  `u_residual/res_index[0]` to `u_regressor_bank/res_phi[14]`. The index fans out into the bank through BUFx6f and
-  BUFx2 stages of ten pins each on 38 to 54 fF of extracted wire. Repair ran on estimated wires only
-- hold in the scan shift mode: -8.6 ps at SS on 27 of 32,237 endpoints (TNS -97 ps) in signoff-5, data inputs under
-  scan_clk, worst `obs_data[55]` into `u_obs_capture/pin_data[55]`. Met in signoff-7 by the ECO stage's hold repair on
-  extracted wires (+9.0 ps at SS), so its pending row is removed
-- slew: 606 pins over the 320 ps limit at SS (worst 506.6 ps at `u_regressor_bank/_31208_/A`), 62 at TT and 50 at FF
-  (worst 456 ps, the scan enable pins of the bank's entry clock gate copies `u_icg_clone3`). All but two are in the
-  regressor bank (the other two are multiplier operand inputs in `u_basis`), repaired with estimated wires only
-- capacitance: one pin at FF in both modes, `u_regressor_bank/_24573_/Y` at 23.11 fF for 23.04 fF (signoff-5 and
-  signoff-7)
+Open (the first is the row of `signoff/pending`):
+- slew: the scan enable pins of four regressor bank flops (`gen_bank[0|1].gen_entry[22|23].entry_value[17|18]`) are
+  over the 320 ps limit at FF (worst 327.3 ps) and two of them at SS (321.1 ps), in both modes. All four are on the
+  net of the route stage's wire buffer `wire1146` (BUFx16f). The slew is in the net's wire: the same buffer in SLVT
+  still leaves all four over at FF (324.4 ps on the rerouted database), so the net must be split before the detailed
+  route. The route stage's repair with the scaled capacitance left 5 pins over the limit at global route, which is
+  where the next run has to take the margin
+- the integration check: the functional SS model reads the APB inputs' setup 32.7 ps better than the block's own
+  port slack (4,778.3 against 4,745.6 ps), over the check's 30 ps bound. The other port groups lead by at most 27.9 ps
+  in setup and 16.6 ps in hold at SS. The cause has not been analysed
+- the release bars: with an open item, `--release` is SIGNOFF FAIL on the same build
 
-The ECO stage (`make eco`) feeds the final database. Its first whole run, signoff-6 at 6e33ad9, repaired slew,
-capacitance, setup and hold on the extracted wires of the rerouted database and met hold in both modes at every
-corner, but setup fell to -690.1 ps and 976 pins missed slew at SS, because the incremental global routes on the
-routed database had detoured the changed nets in the bank to 400 to 1,000 um. Guides from a global route of the whole
-block without wires (commit b14b070) are short, but with them the detailed route stood at 7,082 violations after six
-iterations and was stopped (`runs/eco-6.rst`). signoff-6 was stopped before signoff, so signoff-5 stays the release
-run. The bank has no room for new buffers once routed, so the ECO stage now trims the SRAM clock offsets and repairs
-hold only, and slew, capacitance and setup in the bank have to be met before the detailed route. Its trial on the
-same rerouted database (eco-7, `runs/eco-7.rst`) took 67 minutes, routed with no violation and took shift hold at SS
-from -9.3 ps on 37 endpoints to -1.6 ps on one, with nothing else changed. With an 8 ps hold margin in place of 4
-(commit b24e378) the stage ran in signoff-7 in 53 minutes, routed its 315 changed nets with no violation, and met hold
-in both modes at every corner.
-
-The cause of the bank's misses is measured in rc-1 (`runs/rc-1.rst`, `scripts/rc_correlation.py`): the bank's nets of
-more than 10 fF read 1.35 times their global-route capacitance once extracted, at 1.07 times their resistance, while
-such nets elsewhere read their estimate to within a few percent. The route stage's electrical and setup repairs now
-run with every routing layer's capacitance at 1.35 times the kit's figure, with a second electrical and setup repair
-ahead of hold repair (route-16): at global route setup is +5.6 ps on the kit's figures and 25 pins are left over the
-slew limit with the scaled capacitance, against 611 found by the first repair.
-
-The first whole run with this stage, release-1 (`runs/release-1.rst`), started from a clean checkout of commit
-ba9d69e with an empty build folder and `--record --release`, as the candidate for release 1.0. Its global route
-repeats route-16 (setup +5.4 ps on the kit's figures, -29.5 ps and 20 slew pins with the scaled capacitance, no
-overflow), but its detailed route converges slowly in the regressor bank: 122 violations at the end of iteration 14,
-2 h 41 min in, where signoff-5 had 23 and ended with none after 2 h. It ended after its 40 iterations, in 3 h 46 min,
-with 4 violations at one place in the bank, which the reroute stage routes again. The scaled repairs put 379 more
-cells and 9.5% more cell area into the bank, which was already the block's limit for routing. The run had not ended
-when this was written, so whether the extracted bank meets slew and setup is still not known, and release 1.0 is
-still signoff-5.
+The route stage's repairs run with every routing layer's capacitance at 1.35 times the kit's figure, because the
+bank's long nets read that much more once extracted (rc-1), and the bank's placement blockage now takes 40% of its room
+(place-13), because the scaled repairs added 9.5% to the bank's cell area and release-1's detailed route converged
+there in 3 h 46 min. In release-2 the detailed route took 1 h 9 min and setup is met on extracted wires. The earlier
+story of these misses is in `runs/rc-1.rst`, `runs/eco-6.rst`, `runs/release-1.rst` and `runs/release-2.rst`.
 
 Known limits:
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
-- four mutants survive the bench (signoff-5, as in bench-5, `runs/bench-5.rst`). The specification's Verification section gives the
-  reason for each, and none changes what the ports show
+- four mutants survive the bench (release-2, as in bench-5, `runs/bench-5.rst`). The specification's Verification
+  section gives the reason for each, and none changes what the ports show
 - coverage misses one branch, the test clock mux's scan branch (no bench run sets `test_mode`), by the twelve runs of
   `design.json` alone as by all the runs (bench-6)
 - signoff's bench check runs the twelve runs of `design.json` only, its limit. The runs of each reset alone and the
@@ -217,14 +184,16 @@ signoff/lomond_dpdo.toml` (both modes, at SS, TT and FF), and then our own scrip
 SLVT and hold-buffer shares, clock insertion and skew with the offset list, the shift simulation through every chain,
 the four-state reset simulation and the abstract check. Every check runs even when an earlier one fails, and the target
 fails if any did. `SIGNOFF_CORES` sets the signoff run's cores, and `SIGNOFF_FLAGS=--record` writes its figures to
-`runs/signoff.csv`. signoff's release bars (`--release`) compare the run's figures with that file and refuse
-`--record` in the same run, so a release needs a second signoff run with `--release` on the same build once the
-recorded figures are committed. In signoff-2, from an empty build folder, the stages took about 1 h 10 min up to detailed routing,
-the detailed route 4 h 36 min, the final database, GDS and views 20 minutes, the signoff run 49 minutes on 14 cores (its
+`runs/signoff.csv`. signoff's release bars (`--release`) compare the run's figures with that file and refuse `--record`
+in the same run, so a release needs a second signoff run with `--release` on the same build once the recorded figures
+are committed. In signoff-2, from an empty build folder, the stages took about 1 h 10 min up to detailed routing, the
+detailed route 4 h 36 min, the final database, GDS and views 20 minutes, the signoff run 49 minutes on 14 cores (its
 routing check last) and our own scripts 16 minutes (`runs/signoff-2.rst`), about seven hours in all. signoff-4, with
 `NUM_CORES=12 SIGNOFF_CORES=12` on an otherwise idle machine, took 2 h 37 min, of which the detailed route took 1 h 16
 min (`runs/signoff-4.rst`). signoff-5, with the same settings, ran from 18:39 to about 23:45 UTC: the detailed route
-took about 2 h (19:49 to 21:48) and the signoff run about 57 minutes.
+took about 2 h (19:49 to 21:48) and the signoff run about 57 minutes. release-2, on the same settings with the views
+side by side, took 3 h 31 min from an empty build folder to our own scripts' end (route stage 28 minutes, detailed route
+1 h 9 min, ECO 40 minutes, views 4 minutes), and its signoff run 31 minutes on 14 cores.
 
 | target | what it builds or runs |
 |---|---|
