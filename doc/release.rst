@@ -58,8 +58,8 @@ integration check            the functional SS model reads the APB inputs' setup
 ============================ ========================================================= ==========================
 
 The slew is in the net's wire, so a Vt swap of its driver does not meet it, and the ECO stage adds no cells in the
-bank once it is routed. The route stage's repair with the scaled capacitance left 5 pins over the limit at global
-route, and that repair needs a margin for them in the next run.
+bank once it is routed. At global route the net drives 41 pins and reads 254 ps with the scaled capacitance, inside
+the repair's target, so the next run needs a rule that splits such nets, such as a fanout limit for the repair.
 
 Hand-off views
 --------------

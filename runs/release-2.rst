@@ -151,9 +151,13 @@ lead by more has not been analysed.
 Open
 ----
 
-- slew on four scan enable pins of the bank, one net of the route stage's wire buffer ``wire1146``. The route
-  stage's second electrical repair left 5 pins over the limit with the scaled capacitance at global route, so the
-  repair needs a margin on such nets before the detailed route. Not tried in this run.
+- slew on four scan enable pins of the bank, one net of the route stage's wire buffer ``wire1146``. On the global
+  route database that net drives 41 scan enable pins over about 30 by 40 um, with 30 fF of wire at the scaled
+  capacitance, and its worst pin reads 254 ps there, inside the repair's 272 ps target (15% margin). Extracted, the
+  same pin reads 327 ps at FF, 1.29 times the scaled estimate. The 5 pins that the route stage left over the limit
+  with the scaled capacitance are the clock muxes' inputs and one scan input, not these, and a third electrical repair
+  on that database adds nothing. The net has to be split by a rule that the estimate does not hide, such as a fanout
+  limit for the repair, which has not been tried.
 - the integration check on the APB inputs.
 - The run was not one make from start to end: it was started again at the detailed route on ae9e498, and its signoff
   run was made by hand. No layout input changed between 7ef1f89 and c61ffca.

@@ -118,8 +118,8 @@ Open (the first is the row of `signoff/pending`):
   over the 320 ps limit at FF (worst 327.3 ps) and two of them at SS (321.1 ps), in both modes. All four are on the
   net of the route stage's wire buffer `wire1146` (BUFx16f). The slew is in the net's wire: the same buffer in SLVT
   still leaves all four over at FF (324.4 ps on the rerouted database), so the net must be split before the detailed
-  route. The route stage's repair with the scaled capacitance left 5 pins over the limit at global route, which is
-  where the next run has to take the margin
+  route. At global route the net drives 41 pins and reads 254 ps with the scaled capacitance, inside the repair's
+  target, so the repair needs a rule that the estimate does not hide, such as a fanout limit (not tried yet)
 - the integration check: the functional SS model reads the APB inputs' setup 32.7 ps better than the block's own
   port slack (4,778.3 against 4,745.6 ps), over the check's 30 ps bound. The other port groups lead by at most 27.9 ps
   in setup and 16.6 ps in hold at SS. The cause has not been analysed
