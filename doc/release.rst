@@ -25,10 +25,11 @@ Release run
 
 release-2 is ``make signoff NUM_CORES=12 SIGNOFF_CORES=12`` from a clean checkout of commit 7ef1f89 with an empty build
 folder, started at 02:08 UTC. At 03:05, as the detailed route started, the make was started again on ae9e498, which
-changes no input of a layout stage, so every database up to the global route was kept. The pending list of c61ffca
-was taken in before the signoff run. The flow ended at 05:39, with a detailed route of 1 h 9 min. signoff refused the
-run's ``--record --release``, so the whole signoff run was made by hand on its build with ``--record``, from 05:49 to
-about 06:20, and then with ``--release``. The verdict of the first::
+changes no input of a layout stage, so every database up to the global route was kept. The pending list of c61ffca was
+taken in before the signoff run. The flow ended at 05:39, with a detailed route of 1 h 9 min. signoff refused the run's
+``--record --release``, so the whole signoff run was made by hand on its build with ``--record``, from 05:49 to about
+06:20, and then with ``--release`` on the same build, which ends in SIGNOFF FAIL (28 passed, electrical failed). The
+verdict of the first::
 
    SIGNOFF OPEN lomond_dpdo (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, antenna,
    levels, faults, record

@@ -131,7 +131,14 @@ run's build at c61ffca, with release-2's text views under ``handoff/``, as ``sig
 - bench 18 of 18, coverage 100% of lines and 99.76% of branches, mutants 27 of 30 and 19 of 20, gatesim 24 of 24,
   equiv, rtl, crossings and rebuilt (8 of 8) pass
 
-It wrote 17 figures to ``runs/signoff.csv``. The same build under ``--release`` is reported below.
+It wrote 17 figures to ``runs/signoff.csv``. The same build was then run with ``--release`` on 10 cores, from 06:30
+to about 07:05::
+
+    SIGNOFF FAIL lomond_dpdo (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, antenna,
+    levels, faults
+
+Under the release bars the pending slew row does not hold electrical open, so it fails on the same six pins, and
+record passes 19 of 19 against the figures just written.
 
 Our own scripts
 ---------------

@@ -24,7 +24,8 @@ empty build folder, on 12 threads, from 02:08 to 05:39 UTC, with the make starte
 ae9e498 (no layout input changed). Its `--record --release` signoff run was refused, so the whole signoff run was made
 by hand on its build with `--record` on 14 cores, from 05:49 to about 06:20 UTC. Its verdict is **SIGNOFF OPEN**: 27
 checks pass, and electrical is open on its pending row, four scan enable pins over the slew limit. The same build under
-`--release` is SIGNOFF FAIL, since nothing may be open there. Release 1.0 is therefore **not signed off**. Every
+`--release` (06:30 to about 07:05) is SIGNOFF FAIL: 28 checks pass, record among them, and electrical fails on the
+same pins. Release 1.0 is therefore **not signed off**. Every
 figure below is release-2's unless another run is named, and `runs/signoff.csv` holds release-2's figures.
 
 | target | limit | measured | run |
