@@ -46,7 +46,9 @@ module lomond_apb_bridge
   logic        request;
   logic        request_cut;    // the access that issued the request has left the bus
   logic        held_done;      // request finished in reset, its access still held
+  logic        held_error;
   logic        ready;
+  logic        ready_core;     // ready carries the core's answer
   logic        error;
   logic [31:0] read_data;
   logic        core_reset_flag;
@@ -102,6 +104,8 @@ module lomond_apb_bridge
   logic core_finish;
   logic answer;
   logic held_answer;
+  logic held_finish;
+  logic held_masked;
 
   assign local_select  = apb_paddr[13:2] == RESET_STATUS_WORD;
   assign write_allowed = apb_pstrb == 4'hF;
@@ -129,21 +133,36 @@ module lomond_apb_bridge
   assign answer        = core_finish && !apb_rst && !request_cut && access_held;
   assign held_answer   = held_done && !apb_rst && access_held;
 
+  // An answer registered in the edge that raises apb_rst never reaches the port, so it is held like one that
+  // arrives in the reset. Without this the access would be issued to the core a second time after the reset.
+  assign held_finish   = apb_rst && access_held && core_finish && !request_cut;
+  assign held_masked   = apb_rst && access_held && ready && ready_core;
+
   // TRANSFER CONTROL
   // The request clears whenever the core domain is in reset, which also defines it from power-up.
   always_ff @(posedge apb_clk) begin
     request     <= !core_rst_seen_apb && (core_issue || (request && !ack_seen));
     request_cut <= request && !core_finish && (request_cut || !access_held);
-    held_done   <= apb_rst && access_held && ((core_finish && !request_cut) || (held_done && !core_rst_seen_apb));
+    held_done   <= held_finish || held_masked || (apb_rst && access_held && held_done && !core_rst_seen_apb);
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (held_finish) begin
+      held_error <= core_abort || ack_error;
+    end else if (held_masked) begin
+      held_error <= error;
+    end
   end
 
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
-      ready <= 1'b0;
-      error <= 1'b0;
+      ready      <= 1'b0;
+      ready_core <= 1'b0;
+      error      <= 1'b0;
     end else begin
-      ready <= local_access || core_refused || answer || held_answer;
-      error <= local_error || core_refused || (answer && (core_abort || ack_error)) || (held_answer && ack_error);
+      ready      <= local_access || core_refused || answer || held_answer;
+      ready_core <= answer || held_answer;
+      error      <= local_error || core_refused || (answer && (core_abort || ack_error)) || (held_answer && held_error);
     end
   end
 
