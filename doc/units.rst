@@ -94,8 +94,9 @@ Register file and bridge
 - ``req`` is the bridge's request after ``lomond_sync`` in core_clk. It falls only once its acknowledge is seen or while
   the core domain is in reset, never on an apb reset. ``req_write``, ``req_addr``, ``req_wdata`` and ``req_strb`` are
   apb_clk registers held while the request is high, and are never reset.
-- the bridge answers an access only while it is still on the bus, and a request that ends inside an apb reset is
-  answered once the reset is over.
+- the bridge answers an access only while it is still on the bus. A request that ends inside an apb reset, or whose
+  answer is registered in the edge that raises the reset, is answered once the reset is over with the error it ended
+  with, and is not issued again.
 - ``ack`` is a core_clk level raised once the access is done; it falls after ``req`` falls. ``ack_rdata`` and
   ``ack_error`` are held until the next access is done.
 - ``irq_core`` is the OR of the enabled core interrupt status bits; the bridge synchronizes it and ORs in

@@ -45,6 +45,11 @@ set repair_cap_factor 1.35
 # detailed route read 2,701 at SS and 25 capacitance misses (signoff-1). With the bank's capacitance scaled, repair
 # keeps 15% of each limit for the spread of that ratio above its median (1.44 against 1.35) and the bank's 7% of
 # extra resistance.
+# The scan enable tree's leaf nets carry up to 100 loads. One of 42 loads over 30 by 40 um in the bank read 254 ps at
+# global route with the scaled capacitance and 327 ps extracted (release-2), because its detours and vias add
+# resistance that the estimate does not see, so repair splits every net of more than 32 loads. The limit is set for
+# this stage only and is not part of the constraints.
+set_max_fanout 32 [current_design]
 set_layer_caps $repair_cap_factor
 estimate_parasitics -global_routing
 repair_design -slew_margin 15 -cap_margin 15
