@@ -187,31 +187,53 @@ read the model cell (``lomond_dpdo``) as follows, and the wrapper of the integra
 - Derate its delay arcs, which are the clock-to-output arcs, by 0.95 early and 1.05 late with ``-cell_delay``, as
   the block's own constraints do.
 - Keep its check arcs at 1.0 (``set_timing_derate -cell_check`` early and late on the model). These arcs are the data
-  path less the clock path inside the block, and at every input the clock path is the larger part, so a derate on
-  them loosens setup and hold.
+  path less the clock path inside the block, so a factor on them moves an arc by 5% of the difference of the two
+  paths instead of their sum, and where the clock path is the larger part it loosens setup and hold.
 - Add setup and hold uncertainty at its clock pins for the OCV that the check arcs lack, 5% of the data path and of
-  the clock path to the port register. The figure is 10% of the clock tree path (``max_clock_tree_path``, rising) that
-  the model being read gives that clock pin, at the corner being read, on top of the clock's own uncertainty. It is
-  not a fixed figure, because every model is written from its own run's database. An uncertainty set on a pin
-  replaces that of its clock, so the pin gets the sum. On release-2's models the added part is 31.2 ps at SS and
-  20.1 ps at FF on core_clk, 18.9 and 12.0 ps on fb_clk, and 17.2 and 10.7 ps on apb_clk.
+  the clock path to the port register. The clock path is about one clock tree path (``max_clock_tree_path``,
+  rising), so the figure is 10% of the clock tree path that the model being read gives that clock pin while the data
+  path is the shorter one. A positive setup arc means a longer data path, so the setup figure also takes 5% of the
+  largest setup arc at that clock pin when it is positive, and the hold figure 5% of the smallest hold arc when it is
+  negative. Both are read from the model of the corner being read and go on top of the clock's own uncertainty. They
+  are not fixed figures, because every model is written from its own run's database. An uncertainty set on a pin
+  replaces that of its clock, so the pin gets the sum.
+
+On release-2's models the added part is, in ps:
+
+========== ============ ============ ============ ============
+clock pin  setup at SS  hold at SS   setup at FF  hold at FF
+========== ============ ============ ============ ============
+core_clk   31.2         31.2         20.1         20.1
+fb_clk     18.9         18.9         12.0         12.0
+apb_clk    28.7         17.2         16.1         10.7
+========== ============ ============ ============ ============
+
+Only apb_clk has a positive setup arc. Its largest, 230.6 ps at SS and 109.0 ps at FF, belongs to the APB address
+inputs, whose decode to the read data register takes 372 ps at nominal at SS against a clock tree path of 171.9 ps.
+Every hold arc is positive.
 
 ``make integration_check`` reads the abstract and the timing models through a port-for-port wrapper with these budgets
 and this reading (``scripts/integration/``), and prints the setup and hold slack of each port group at SS and FF
 beside the block's own. The wrapper takes the clock tree paths from the models that it reads, and the check fails
 when a clock pin has no min and max path, when the two differ by more than 0.1 ps or when a value does not read. It
+takes the setup and hold arcs for the margins from the same models and fails when one of them does not read. It
 also fails when the wrapper reads a group more than 30 ps better than the block, which allows for the block's 5%
 derate on the latency of its reference register and for input slew.
 
-On release-2's final database and views the check fails. The wrapper reads the APB inputs 32.7 ps better than the
-block in setup at SS (4,778.3 against 4,745.6 ps), beyond the 30 ps allowed. The cause of that lead was not analysed.
-Every other group is inside the tolerance. The wrapper leads the block by at most 27.9 ps in setup at SS (reference)
-and 16.6 ps in hold (APB outputs at SS), and at FF by at most 14.4 ps in setup (APB inputs) and 7.2 ps in hold
-(reference). It reads the outputs 14 to 40 ps worse than the block in setup.
+On release-2's final database and views the check passes. The wrapper leads the block by at most 27.9 ps in setup at
+SS (reference) and 16.6 ps in hold (APB outputs at SS), and at FF by at most 12.5 ps in setup (reference) and 7.2 ps
+in hold (reference). It reads the outputs 14 to 40 ps worse than the block in setup. With 10% of the clock tree path
+alone as the apb_clk margin, the check failed there: the wrapper read the APB inputs 32.7 ps better than the block in
+setup at SS (4,778.3 against 4,745.6 ps) and 14.4 ps better at FF. Of the 26.6 ps of OCV that the worst arc
+(``apb_paddr[10]``) lacks at SS, 17.2 ps were covered. With the margin above the wrapper reads 4,766.7 ps, 21.1 ps
+ahead, and 9.0 ps ahead at FF.
 
-- On the inputs, integration-4 traced the lead on signoff-5's database to the block's own late or early derate on its
-  reference register (24 ps on ``ref_data[11]`` at SS) and about 6 ps of input slew that the scalar checks leave
-  out. A chip run puts its own OCV on its own launch tree in place of the former.
+- On the inputs, the lead is the block's own late or early reading of its reference register and about 6 ps of input
+  slew that the scalar checks leave out. On ``apb_paddr[10]`` at SS the reference register gives 17.5 ps: 9.0 ps of
+  its 5% derate, 7.4 ps by which its nominal late latency (179.3 ps, ``u_apb_bridge/req_addr[1]``) exceeds the
+  model's clock tree path, and 1.1 ps of the driving cell on ``apb_clk``. The slew gives 5.8 ps, and the margin takes
+  2.1 ps more than the arc's OCV. A chip run puts its own OCV on its own launch tree in place of the reference
+  register's derate. On ``ref_data[11]`` of signoff-5 integration-4 found 24 ps and 6 ps of the same kinds.
 - On the outputs, the model's arcs are longer than the block's earliest path to the same port (on ``cap_trigger`` at
   SS about 35 ps at nominal in integration-4), so the outputs keep a small hold lead. The block's own figures are the
   ones to use for output hold.
@@ -292,8 +314,9 @@ slew                     4 pins over 320 ps at FF (worst 327.3 ps), 2 at SS (wor
 capacitance              no pin over its limit at any corner                              release-2
 core_clk skew, SS        79.4 ps, limit 80 ps                                             release-2
 scheduled offsets        all seven inside their tolerance at SS                           release-2
-integration check        fails: the wrapper reads the APB inputs 32.7 ps better than the  release-2
-                         block in setup at SS, 30 ps allowed
+integration check        passes, the wrapper at most 27.9 ps ahead of the block (30 ps    release-2
+                         allowed). With 10% of the clock tree path alone as the apb_clk
+                         setup margin it read the APB inputs 32.7 ps ahead at SS.
 power, bench workload    100.8 mW at 1.0 GHz: macros 74.0 mW (estimated), clock 7.7 mW,   release-2
                          leakage 2.1 mW
 static IR drop           VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), limit 2% per rail       release-2

@@ -548,11 +548,15 @@ run                        checks
                            rise 6,000 cycles after their triggers, then a restart with TIMEOUT 4096; the same in the
                            wait after a REF_GAP fit; no trigger within 66,047 cycles of either reset, and each new fit
                            matches the model with its own bursts
-``test=apb_held``          START and an IRQ_STATUS write held through an apb reset that falls 6.5 to 9.5 ns before
-                           the setup edge, at four core_clk phases: each is performed once before the reset and
-                           completed with OKAY after it, the fit ends with APB_RESET and no other follows, and the
-                           ERROR status set by that end stays set; a read cut in the reset gives nothing to the next
-                           access
+``test=apb_held``          START and an IRQ_STATUS clear held through an apb reset whose pin falls every 0.5 ns from
+                           39.75 ns before to 39.75 ns after the setup edge (every 0.25 ns from 9.5 to 6.5 ns before
+                           it), at four core_clk phases. Each write is performed once and completed with OKAY. When
+                           the reset rises before the setup edge, the START gives one fit after the reset, which
+                           ends with TIMEOUT because no burst comes, and the clear is taken after the reset has
+                           ended the running fit, so IRQ_STATUS.ERROR reads 0 and STATUS.ERROR reads APB_RESET.
+                           When it rises after the setup edge, the fit ends with APB_RESET with no trigger or fit
+                           after the reset, and ERROR stays set. Either may happen when it rises in the setup edge.
+                           A read cut in the reset gives nothing to the next access
 ========================== =========================================================================================
 
 Every pin is low from time zero. The pin under test is released after three cycles of its own clock, the shortest

@@ -979,6 +979,17 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - 0
      - 0 (after the ECO stage)
      - 17,009 (signoff's cell area)
+   * - integration-5
+     - 52beebb with the margin change, on release-2's final database, SPEF and views
+     - as release-2
+     - integration check before and after the setup margin that takes 5% of the largest positive setup arc: fails on
+       the APB inputs (32.7 ps ahead at SS, 9.4 ps of their data path's OCV not covered), then passes (21.1 ps)
+     -
+     -
+     -
+     -
+     - not run
+     -
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
@@ -990,6 +1001,7 @@ route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``bench-3
 ``synth-7.rst`` (synth-7 to route-12), ``eco-2.rst``, ``eco-3.rst``, ``signoff-4.rst`` (signoff-4 and eco-4),
 ``integration-1.rst``, ``signoff-5.rst``, ``eco-5.rst``, ``integration-2.rst``, ``integration-3.rst``,
 ``integration-4.rst``, ``eco-6.rst`` (signoff-6 and eco-6), ``eco-7.rst``, ``rc-1.rst`` (rc-1, route-14 to
-route-16 and droute-7), ``signoff-7.rst``, ``release-1.rst``, ``bench-6.rst`` and ``release-2.rst``.
+route-16 and droute-7), ``signoff-7.rst``, ``release-1.rst``, ``bench-6.rst``, ``release-2.rst`` and
+``integration-5.rst``.
 ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
 ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list against those trees.

@@ -22,6 +22,10 @@ LEAD_EXEMPT = {"resets"}
 # A timer with ideal clocks takes the min path off setup arcs and the max path off hold arcs, so the two must be equal
 # for the budgets to count from one clock.
 PATH_SPREAD = 0.1
+# The model's check arcs are nominal and lack the block's 5% on the data path and on the clock path to the port
+# register.
+OCV = 0.05
+NUMBER = r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?"
 
 
 class CheckError(Exception):
@@ -92,6 +96,54 @@ def clock_tree_paths(path):
         if abs(sides["max"] - sides["min"]) > PATH_SPREAD:
             raise CheckError(f"{path.name}: clock pin {pin} has min and max clock tree paths "
                              f"{sides['min']:.1f} and {sides['max']:.1f} ps")
+    return found
+
+
+def check_arcs(path):
+    """Largest setup and smallest hold constraint of the model's input pins, by related clock pin."""
+    text = path.read_text()
+    found = {}
+    braces = re.compile(r"[{}]")
+    for start in re.finditer(r"\btiming\s*\(\s*\)\s*\{", text):
+        depth, end = 1, start.end()
+        while depth:
+            brace = braces.search(text, end)
+            if not brace:
+                raise CheckError(f"{path.name}: a timing group does not close")
+            depth += 1 if brace.group() == "{" else -1
+            end = brace.end()
+        body = text[start.end():end]
+        kind = re.search(r"timing_type\s*:\s*(setup|hold)_(?:rising|falling)\s*;", body)
+        if not kind:
+            continue
+        side = kind.group(1)
+        clock = re.search(r"related_pin\s*:\s*\"?(\w+)\"?\s*;", body)
+        tables = re.findall(r"(?:rise|fall)_constraint\s*\([^)]*\)\s*\{[^}]*?values\s*\(([^)]*)\)", body)
+        values = [[float(value) for value in re.findall(NUMBER, table)] for table in tables]
+        if not clock or not values or not all(values):
+            raise CheckError(f"{path.name}: a {side} arc has no related pin or no value that reads")
+        values = [value for table in values for value in table]
+        sides = found.setdefault(clock.group(1), {})
+        if side in sides:
+            values.append(sides[side])
+        sides[side] = max(values) if side == "setup" else min(values)
+    return found
+
+
+def clock_margins(paths, arcs):
+    """Setup and hold margin of each clock pin for the OCV that the model's check arcs lack.
+
+    The clock path to a port register is about one clock tree path. A setup arc is the data path less the clock path
+    plus the setup time, and a hold arc the clock path less the data path plus the hold time, so no data path is longer
+    than one clock tree path plus the largest setup arc, or less the smallest hold arc. Each margin is 5% of that data
+    path and of the clock path, which is 10% of the clock tree path while the data path is the shorter one.
+    """
+    found = {}
+    for pin, sides in paths.items():
+        tree = sides["max"]
+        setup = max(arcs.get(pin, {}).get("setup", 0.0), 0.0)
+        hold = max(-arcs.get(pin, {}).get("hold", 0.0), 0.0)
+        found[pin] = (OCV * (2 * tree + setup), OCV * (2 * tree + hold))
     return found
 
 
@@ -190,15 +242,17 @@ def main():
                 raise CheckError(f"{name}: ports missing {missing[:8]}, not in the wrapper {extra[:8]}")
             print(f"ports {name}: {len(ports & expected)} match the wrapper")
 
-        # CLOCK TREE PATHS
+        # CLOCK TREE PATHS AND MARGINS
         insertion = {corner: clock_tree_paths(path) for corner, path in liberty.items()}
+        margins = {corner: clock_margins(insertion[corner], check_arcs(path)) for corner, path in liberty.items()}
 
         # WRAPPER AT EACH CORNER
-        # The wrapper SDC takes 10% of each clock pin's max path, from the model of the corner read, as uncertainty.
+        # The wrapper SDC adds each clock pin's margins, from the model of the corner read, to its uncertainty.
         technology = chip_technology(options.work)
         wrapper = {}
         for corner in CORNERS:
-            paths = " ".join(f"{pin} {sides['max']!r}" for pin, sides in sorted(insertion[corner].items()))
+            figures = " ".join(f"{pin} {{{setup!r} {hold!r}}}"
+                               for pin, (setup, hold) in sorted(margins[corner].items()))
             environment = {
                 "CHECK_MODE": "wrapper", "CHECK_CORNERS": corner, "CHECK_TECH_LEF": str(technology),
                 "CHECK_CELL_LEFS": " ".join(str(PLATFORM / "lef" / name) for name in CELL_LEFS),
@@ -206,7 +260,7 @@ def main():
                 "CHECK_CELL_LIBERTY": str(PLATFORM / "lib/NLDM" / KIT_LIBERTY[corner]),
                 "CHECK_BLOCK_LIBERTY": str(liberty[corner].resolve()), "CHECK_WRAPPER": str(options.wrapper.resolve()),
                 "CHECK_TOP": options.top, "CHECK_GROUPS": options.groups, "CHECK_SDC": str(options.sdc.resolve()), "PLATFORM_DIR": str(PLATFORM),
-                "CHECK_CLOCK_TREE_PATHS": paths,
+                "CHECK_CLOCK_MARGINS": figures,
             }
             wrapper.update(run_session(environment, options.work / f"wrapper_{corner}.log"))
 
@@ -238,6 +292,9 @@ def main():
     for corner, pins in insertion.items():
         figures = ", ".join(f"{pin} {sides['min']:.1f}/{sides['max']:.1f} ps" for pin, sides in sorted(pins.items()))
         print(f"model clock tree path {CORNERS[corner]} (min/max, rise): {figures}")
+        figures = ", ".join(f"{pin} {setup:.1f}/{hold:.1f} ps"
+                            for pin, (setup, hold) in sorted(margins[corner].items()))
+        print(f"wrapper margin {CORNERS[corner]} (setup/hold): {figures}")
     print(f"{'group':<10} {'corner':<6} {'wrapper setup':>14} {'wrapper hold':>13} {'block setup':>12} {'block hold':>11}")
     for (corner, group), (setup, hold) in wrapper.items():
         own_setup, own_hold = block.get((corner, group), ("-", "-"))

@@ -223,8 +223,14 @@ module lomond_dpdo_tb;
   realtime     irq_rise_time = 0;
   realtime     apb_setup_time = 0;
   realtime     apb_setup_phase = 0;                 // time from the last core_clk edge to the setup edge
-  int          triggers_at_apb_release = 0;
-  longint      apb_held_cycles = 0;                 // core cycles from the setup edge to the rise of apb_rst_n
+  int          zero_triggers = 0;                   // phase 0 triggers of the run
+  int          zero_triggers_at_release = 0;        // the same when apb_rst_n last rose
+  longint      apb_edge = 0;                        // apb_clk rising edges
+  int          held_reset_edge = 0;                 // apb_clk edge of the apb reset's rise, from the setup edge
+  int          held_answer_edge = 0;                // apb_clk edge that completes the held access, from the setup edge
+  longint      held_setup_cycle = 0;                // core cycle of the held access's setup edge
+  longint      held_reset_cycle = 0;                // core cycle of that reset edge
+  longint      held_release_cycle = 0;              // core cycle in which apb_rst_n rose
   longint      apb_setup_cycle = 0;                 // last core_clk edge at or before the setup edge
   realtime     apb_aligned_time = -1.0;             // time just past an apb_clk edge, where an access may start at once
 
@@ -441,6 +447,9 @@ module lomond_dpdo_tb;
       int     phase;
       burst_t burst;
       phase = int'(cap_phase);
+      if (phase == 0) begin
+        zero_triggers++;
+      end
       if (trigger_last) begin
         fail($sformatf("cap_trigger high for more than one cycle at cycle %0d", core_cycle));
       end
@@ -2478,22 +2487,39 @@ module lomond_dpdo_tb;
     endtask
 
     // HELD ACCESS THROUGH AN APB RESET
-    // R4: apb_rst_n falls the given time before the apb_clk edge that samples the setup phase, inside the same apb_clk
-    // cycle, and rises 50.7 ns after it. The write reaches the core 5 or 6 core_clk edges after that edge, and the apb
-    // domain enters reset on its third edge after the fall, so the write must be performed before the reset and
-    // completed after it, once. The requester holds the access through the reset, or drops it in the reset if cut is
-    // set.
+    // R4: apb_rst_n falls at the given time from the apb_clk edge that samples the setup phase (negative before it)
+    // and rises 50.7 ns after its fall. The apb domain's reset rises on the third apb_clk edge after the fall, and
+    // held_reset_edge gives that edge counted from the setup edge. The requester holds the access until apb_pready,
+    // through the reset if it comes first, or drops it in the reset two cycles after the setup edge if cut is set.
     static task automatic apb_held_access(input bit write, input logic [13:0] address, input logic [31:0] data,
-                                          input real lead, input bit cut, output logic [31:0] read_data,
+                                          input real fall, input bit cut, output logic [31:0] read_data,
                                           output bit error);
-      int waits;
+      longint  setup_edge;
+      realtime bus_free;
+      int      waits;
       @(posedge apb_clk);
+      setup_edge = apb_edge + 4;
+      read_data = '0;
+      error = 1'b0;
+      held_answer_edge = APB_WAIT_LIMIT;
+      bus_free = 0;
       fork
         begin
-          #(apb_period - lead);
+          #(4.0 * apb_period + fall);
           apb_rst_n = 1'b0;
+          #(50.7);
+          apb_rst_n = 1'b1;
+          held_release_cycle = core_cycle;
+          zero_triggers_at_release = zero_triggers;
         end
         begin
+          #(4.0 * apb_period + fall);
+          repeat (3) @(posedge apb_clk);
+          held_reset_edge = int'(apb_edge - setup_edge);
+          held_reset_cycle = core_cycle;
+        end
+        begin
+          wait_apb(3);
           #1;
           apb_psel = 1'b1;
           apb_penable = 1'b0;
@@ -2501,58 +2527,217 @@ module lomond_dpdo_tb;
           apb_paddr = address;
           apb_pwdata = data;
           apb_pstrb = write ? 4'hF : 4'h0;
+          @(posedge apb_clk);
+          held_setup_cycle = core_cycle;
+          apb_setup_phase = $realtime - core_edge_time;
+          #1;
+          apb_penable = 1'b1;
+          if (cut) begin
+            wait_apb(2);
+            #1;
+          end else begin
+            waits = 0;
+            forever begin
+              @(negedge apb_clk);
+              if (apb_pready || waits == APB_WAIT_LIMIT) begin
+                break;
+              end
+              waits++;
+            end
+            if (!apb_pready) begin
+              fail($sformatf("no apb_pready for the access to %04h held through an apb reset", address));
+            end
+            read_data = apb_prdata;
+            error = apb_pslverr;
+            @(posedge apb_clk);
+            held_answer_edge = int'(apb_edge - setup_edge);
+            #1;
+          end
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+          bus_free = $realtime;
         end
       join
-      @(posedge apb_clk);
-      apb_setup_time = $realtime;
-      apb_setup_cycle = core_cycle;
-      apb_setup_phase = $realtime - core_edge_time;
-      #1;
-      apb_penable = 1'b1;
-      if (cut) begin
-        wait_apb(2);
-        #1;
-        apb_psel = 1'b0;
-        apb_penable = 1'b0;
+      apb_aligned_time = $realtime == bus_free ? $realtime : -1.0;
+    endtask
+
+    // Outcome of one held write, for the summary of a sweep
+    static function automatic string held_outcome(input bit after, input int failures_before);
+      if (failures != failures_before) begin
+        return "failed";
+      end else if (after) begin
+        return "after the reset";
+      end else if (held_answer_edge <= held_reset_edge) begin
+        return "completed before the reset";
       end
-      #(50.7 - lead - 1.0 - (cut ? 2.0 * apb_period : 0.0));
-      apb_rst_n = 1'b1;
-      triggers_at_apb_release = trigger_count;
-      apb_held_cycles = core_cycle - apb_setup_cycle;
-      read_data = '0;
-      error = 1'b0;
-      if (cut) begin
-        apb_aligned_time = -1.0;
-        return;
-      end
-      waits = 0;
-      forever begin
-        @(negedge apb_clk);
-        if (apb_pready || waits == APB_WAIT_LIMIT) begin
-          break;
+      return "before the reset";
+    endfunction
+
+    static function automatic string outcome_ranges(input real falls[$], input string outcomes[$]);
+      string text;
+      int    first;
+      text = "";
+      first = 0;
+      for (int i = 1; i <= outcomes.size(); i++) begin
+        if (i == outcomes.size() || outcomes[i] != outcomes[first]) begin
+          text = {text, text == "" ? "" : ", ", $sformatf("%s at %0.2f to %0.2f ns", outcomes[first], falls[first],
+                                                          falls[i - 1])};
+          first = i;
         end
-        waits++;
       end
-      if (!apb_pready) begin
-        fail($sformatf("no apb_pready for the access to %04h held through an apb reset", address));
+      return text;
+    endfunction
+
+    // START held through the reset. Taken before the reset, its fit is ended by the reset and no other follows.
+    // Taken after it, the fit runs to TIMEOUT with one phase 0 trigger, and the reset ended no fit. The reset must
+    // rise after the setup edge for the first and before it for the second; in the setup edge either may happen.
+    static task automatic held_start(input real fall, input string what, output string outcome);
+      logic [31:0] data;
+      logic [31:0] status;
+      logic [31:0] irq_status;
+      logic [31:0] fit_cycles;
+      bit          error;
+      int          failures_before;
+      longint      first_start;
+      longint      latest;
+      bit          after;
+      int          zero_first;
+      int          before_release;
+      int          fits;
+      failures_before = failures;
+      clear_irq_status();
+      open_fit_record(0);
+      zero_first = zero_triggers;
+      apb_held_access(1'b1, ADDR_CTRL, 32'h1, fall, 1'b0, data, error);
+      if (error) begin
+        fail($sformatf("%s: apb_pslverr", what));
       end
-      read_data = apb_prdata;
-      error = apb_pslverr;
-      @(posedge apb_clk);
-      #1;
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
-      apb_aligned_time = $realtime;
+      apb_read(ADDR_STATUS, status);
+      apb_read(ADDR_IRQ_STATUS, irq_status);
+      apb_read(ADDR_FIT_CYCLES, fit_cycles);
+      first_start = apb_setup_cycle - longint'(fit_cycles) + 1;
+      expect_read(ADDR_CONFIG, {5'h0, 11'(shadow_align), 12'h0, 4'(shadow_shift)}, 32'hFFFF_FFFF, what);
+
+      // taken after the reset
+      after = status[0];
+      if (after) begin
+        if (irq_status[1] || status[11:8] != 0) begin
+          fail($sformatf("%s: a fit ended by the reset and another busy after it, STATUS %08h, IRQ_STATUS %0h", what,
+                         status, irq_status[2:0]));
+        end
+        if (held_reset_edge > 0) begin
+          fail($sformatf("%s: START taken only after a reset that rose %0d apb_clk edges after the setup edge", what,
+                         held_reset_edge));
+        end
+        // FIT_CYCLES counts the running fit and the core reads it after the read's setup edge, which bounds the
+        // START cycle from below
+        if (first_start <= held_release_cycle) begin
+          fail($sformatf("%s: FIT_CYCLES %0d allows a START from cycle %0d, not after apb_rst_n rose at %0d", what,
+                         fit_cycles, first_start, held_release_cycle));
+        end
+        wait_fit_end(5000, status);
+        if (int'(status[11:8]) != CODE_TIMEOUT) begin
+          fail($sformatf("%s: the fit after the reset ended with code %0d", what, status[11:8]));
+        end
+        fits = zero_triggers - zero_first;
+        before_release = zero_triggers_at_release - zero_first;
+        if (fits != 1 || before_release != 0) begin
+          fail($sformatf("%s: %0d phase 0 triggers, %0d of them before apb_rst_n rose", what, fits, before_release));
+        end
+        expect_read(ADDR_IRQ_STATUS, IRQ_ERROR, IRQ_DONE | IRQ_ERROR, $sformatf("%s: IRQ_STATUS at the end", what));
+
+      // taken before the reset, which ends its fit
+      end else begin
+        if (int'(status[11:8]) != CODE_APB_RESET || !irq_status[1]) begin
+          fail($sformatf("%s: no fit ended by the reset, STATUS %08h, IRQ_STATUS %0h", what, status,
+                         irq_status[2:0]));
+        end
+        if (held_reset_edge < 0) begin
+          fail($sformatf("%s: START performed before a reset that rose %0d apb_clk edges before the setup edge", what,
+                         -held_reset_edge));
+        end
+        latest = held_reset_cycle - held_setup_cycle + 30;
+        if (longint'(fit_cycles) > latest) begin
+          fail($sformatf("%s: FIT_CYCLES %0d, more than the fit of a START taken before the reset (%0d)", what,
+                         fit_cycles, latest));
+        end
+        expect_read(ADDR_STATUS, 32'(CODE_APB_RESET) << 8, STATUS_CHECKED, $sformatf("%s: STATUS later", what));
+        fits = zero_triggers - zero_first;
+        before_release = zero_triggers_at_release - zero_first;
+        if (fits != before_release || fits > 1) begin
+          fail($sformatf("%s: %0d phase 0 triggers, %0d of them after apb_rst_n rose", what, fits,
+                         fits - before_release));
+        end
+      end
+      fit_open = 1'b0;
+      outcome = held_outcome(after, failures_before);
+    endtask
+
+    // W1C of IRQ_STATUS.ERROR held through a reset that ends a running fit with APB_RESET. Performed before the
+    // reset, the clear comes before the end, so ERROR reads 1. Performed after it, the clear takes the ERROR that
+    // the end set, which then reads 0 while STATUS.ERROR keeps APB_RESET.
+    static task automatic held_clear(input real fall, input string what, output string outcome);
+      logic [31:0] data;
+      logic [31:0] status;
+      logic [31:0] irq_status;
+      bit          error;
+      int          failures_before;
+      failures_before = failures;
+      start_accepted(0, what);
+      apb_held_access(1'b1, ADDR_IRQ_STATUS, IRQ_ERROR, fall, 1'b0, data, error);
+      if (error) begin
+        fail($sformatf("%s: apb_pslverr", what));
+      end
+      apb_read(ADDR_IRQ_STATUS, irq_status);
+      apb_read(ADDR_STATUS, status);
+      if ((status & STATUS_CHECKED) != 32'(CODE_APB_RESET) << 8) begin
+        fail($sformatf("%s: STATUS %08h, the running fit not ended by the reset", what, status));
+      end
+      if (irq !== irq_status[1]) begin
+        fail($sformatf("%s: irq %0d with IRQ_STATUS %0h", what, irq, irq_status[2:0]));
+      end
+      if (held_reset_edge > 0 && !irq_status[1]) begin
+        fail($sformatf("%s: ERROR of the ended fit cleared, by a clear performed again after the reset", what));
+      end
+      if (held_reset_edge < 0 && irq_status[1]) begin
+        fail($sformatf("%s: ERROR still set after a reset that rose %0d apb_clk edges before the setup edge", what,
+                       -held_reset_edge));
+      end
+      fit_open = 1'b0;
+      outcome = held_outcome(!irq_status[1], failures_before);
+    endtask
+
+    // A read and a refused write held through the reset, each completed with its own data or error
+    static task automatic held_answers(input real fall, input string where);
+      logic [31:0] data;
+      bit          error;
+      apb_held_access(1'b0, ADDR_TIMEOUT, '0, fall, 1'b0, data, error);
+      if (error || data !== 32'(shadow_timeout)) begin
+        fail($sformatf("TIMEOUT read held, %s: apb_pslverr %0d, data %08h", where, error, data));
+      end
+      apb_held_access(1'b1, ADDR_STATUS, 32'(draw(STREAM_BUS, bus_index)), fall, 1'b0, data, error);
+      bus_index++;
+      if (!error) begin
+        fail($sformatf("STATUS write held, %s: no apb_pslverr", where));
+      end
+    endtask
+
+    // A read cut in the reset gives nothing to the access after it
+    static task automatic held_read_cut(input real fall, input string what);
+      logic [31:0] data;
+      bit          error;
+      apb_held_access(1'b0, ADDR_TIMEOUT, '0, fall, 1'b1, data, error);
+      expect_read(ADDR_CONFIG, {5'h0, 11'(shadow_align), 12'h0, 4'(shadow_shift)}, 32'hFFFF_FFFF, what);
     endtask
 
     static task automatic test_apb_held();
-      logic [31:0] data;
-      bit          error;
-      int          triggers;
-      real         lead;
-      real         phase;
-      int          failures_before;
-      string       what;
+      real   falls[$];
+      string start_outcomes[$];
+      string clear_outcomes[$];
+      string outcome;
+      string where;
+      real   fall;
+      int    failures_before;
       program_coefficients_random();
       program_taps_random();
       program_config(pick(0, 40), 6, 300);
@@ -2562,61 +2747,41 @@ module lomond_dpdo_tb;
       end
       wait_reset_wait_over();
 
-      // falls 6.5 to 9.5 ns before the edge, at four phases of apb_clk against core_clk
-      for (int step = 0; step < 52; step++) begin
-        lead = 6.5 + 0.25 * real'(step % 13);
-        if (step % 13 == 0 && step > 0) begin
+      // fall times every 0.5 ns from 39.75 ns before the setup edge to 39.75 ns after it, clear of the apb_clk
+      // edges, and every 0.25 ns from 9.5 to 6.5 ns before it
+      for (int quarter = 0; quarter <= 318; quarter++) begin
+        fall = -39.75 + 0.25 * real'(quarter);
+        if (quarter % 2 == 0 || (fall >= -9.5 && fall <= -6.5)) begin
+          falls.push_back(fall);
+        end
+      end
+
+      // four phases of apb_clk against core_clk
+      for (int group = 0; group < 4; group++) begin
+        if (group > 0) begin
           apb_slip = core_period / 4.0;
           wait_apb(12);
         end
-
-        // START held through the reset: one fit, ended by the reset, and none after it
-        what = $sformatf("START held, reset %0.3f ns before the setup edge", lead);
         failures_before = failures;
-        clear_irq_status();
-        open_fit_record(0);
-        apb_held_access(1'b1, ADDR_CTRL, 32'h1, lead, 1'b0, data, error);
-        phase = apb_setup_phase;
-        if (error) begin
-          fail($sformatf("%s: apb_pslverr", what));
+        start_outcomes.delete();
+        clear_outcomes.delete();
+        foreach (falls[i]) begin
+          where = $sformatf("apb_rst_n falls %0.2f ns from the setup edge", falls[i]);
+          held_start(falls[i], {"START held, ", where}, outcome);
+          start_outcomes.push_back(outcome);
+          held_clear(falls[i], {"IRQ_STATUS clear held, ", where}, outcome);
+          clear_outcomes.push_back(outcome);
+          held_answers(falls[i], where);
+          if (falls[i] >= -9.5 && falls[i] <= -6.5) begin
+            held_read_cut(falls[i], {"TIMEOUT read cut, ", where});
+          end
         end
-        expect_read(ADDR_CONFIG, {5'h0, 11'(shadow_align), 12'h0, 4'(shadow_shift)}, 32'hFFFF_FFFF, what);
-        expect_read(ADDR_STATUS, 32'(CODE_APB_RESET) << 8, STATUS_CHECKED, $sformatf("%s: STATUS", what));
-        expect_read(ADDR_IRQ_STATUS, IRQ_ERROR, IRQ_DONE | IRQ_ERROR, $sformatf("%s: IRQ_STATUS", what));
-        // the fit of a START taken before the reset has ended before the apb domain leaves reset
-        apb_read(ADDR_FIT_CYCLES, data);
-        if (longint'(data) >= apb_held_cycles + 20) begin
-          fail($sformatf("%s: FIT_CYCLES %0d, more than the fit of a START taken before the reset", what, data));
-        end
-        triggers = triggers_at_apb_release;
-        wait_core(shadow_timeout + 1000);
-        expect_read(ADDR_STATUS, 32'(CODE_APB_RESET) << 8, STATUS_CHECKED,
-                    $sformatf("%s: STATUS after the wait", what));
-        if (trigger_count != triggers || trigger_count > 1) begin
-          fail($sformatf("%s: %0d triggers, %0d of them after the reset", what, trigger_count,
-                         trigger_count - triggers));
-        end
-        fit_open = 1'b0;
-
-        // W1C of IRQ_STATUS.ERROR held through a reset that ends a running fit: the clear comes before the fit's end
-        what = $sformatf("IRQ_STATUS write held, reset %0.3f ns before the setup edge", lead);
-        start_accepted(0, what);
-        apb_held_access(1'b1, ADDR_IRQ_STATUS, IRQ_ERROR, lead, 1'b0, data, error);
-        if (error) begin
-          fail($sformatf("%s: apb_pslverr", what));
-        end
-        expect_read(ADDR_IRQ_STATUS, IRQ_ERROR, IRQ_DONE | IRQ_ERROR, $sformatf("%s: IRQ_STATUS", what));
-        expect_read(ADDR_STATUS, 32'(CODE_APB_RESET) << 8, STATUS_CHECKED, $sformatf("%s: STATUS", what));
-        fit_open = 1'b0;
-
-        // a read cut in the reset gives nothing to the access after it
-        what = $sformatf("TIMEOUT read cut, reset %0.3f ns before the setup edge", lead);
-        apb_held_access(1'b0, ADDR_TIMEOUT, '0, lead, 1'b1, data, error);
-        expect_read(ADDR_CONFIG, {5'h0, 11'(shadow_align), 12'h0, 4'(shadow_shift)}, 32'hFFFF_FFFF, what);
-        note($sformatf("apb held: reset %0.3f ns before a setup edge %0.3f ns after core_clk, %0d %s, %0d %s", lead,
-                       phase, triggers, "phase 0 trigger of the held START", failures - failures_before,
-                       "failed checks"));
-        wait_core(shadow_timeout + 1000);
+        note($sformatf("apb held, setup edge %0.3f ns after core_clk: START %s", apb_setup_phase,
+                       outcome_ranges(falls, start_outcomes)));
+        note($sformatf("apb held, setup edge %0.3f ns after core_clk: IRQ_STATUS clear %s", apb_setup_phase,
+                       outcome_ranges(falls, clear_outcomes)));
+        note($sformatf("apb held, setup edge %0.3f ns after core_clk: %0d falls, %0d failed checks", apb_setup_phase,
+                       falls.size(), failures - failures_before));
       end
     endtask
 
@@ -2827,6 +2992,7 @@ module lomond_dpdo_tb;
     #(apb_phase);
     forever begin
       apb_clk = 1'b1;
+      apb_edge++;
       if (!apb_rst_n) begin
         apb_reset_cycles++;
       end else begin

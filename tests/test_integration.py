@@ -24,8 +24,9 @@ def test_tiny_block_passes(tmp_path):
     assert result.returncode == 0, result.stdout + result.stderr
     assert "integration_check: PASS" in result.stdout
     assert "model clock tree path FF (min/max, rise): clk 60.0/60.0 ps" in result.stdout
-    assert "data       SS              510.0          30.0" in result.stdout
-    assert "data       FF              534.0          34.0" in result.stdout
+    assert "wrapper margin SS (setup/hold): clk 12.5/10.0 ps" in result.stdout
+    assert "data       SS              507.5          30.0" in result.stdout
+    assert "data       FF              532.5          34.0" in result.stdout
 
 
 def test_port_missing_from_the_model(tmp_path):
@@ -80,6 +81,39 @@ def test_clock_tree_path_that_does_not_read(tmp_path):
     assert "min_clock_tree_path of clk has no rising value that reads" in result.stdout
 
 
+def test_check_arc_that_does_not_read(tmp_path):
+    broken = tmp_path / "tiny_slow.lib"
+    broken.write_text((CASES / "integration_tiny_slow.lib").read_text().replace('values ("50")', 'values ("")', 1))
+    result = run_check(tmp_path / "work", slow=broken)
+    assert result.returncode == 1
+    assert "tiny_slow.lib: a setup arc has no related pin or no value that reads" in result.stdout
+
+
+@pytest.mark.parametrize("block_setup, verdict", [("60.0", "PASS"), ("50.0", "FAIL")])
+def test_margin_of_a_data_path_longer_than_the_clock_tree(tmp_path, block_setup, verdict):
+    long_path = tmp_path / "tiny_slow.lib"
+    long_path.write_text((CASES / "integration_tiny_slow.lib").read_text().replace('values ("50")', 'values ("450")'))
+    block_log = tmp_path / "block.log"
+    block_log.write_text((CASES / "integration_tiny_block.log").read_text().replace("slow data 490.0",
+                                                                                      f"slow data {block_setup}"))
+    result = run_check(tmp_path / "work", slow=long_path, block_log=block_log)
+    assert result.returncode == (0 if verdict == "PASS" else 1)
+    assert "wrapper margin SS (setup/hold): clk 32.5/10.0 ps" in result.stdout
+    assert "data       SS               87.5          30.0" in result.stdout
+    assert f"integration_check: {verdict}" in result.stdout
+
+
+def test_margin_of_a_hold_arc_below_zero(tmp_path):
+    short_path = tmp_path / "tiny_fast.lib"
+    text = (CASES / "integration_tiny_fast.lib").read_text()
+    short_path.write_text(text.replace('rise_constraint (scalar) { values ("10"); }',
+                                       'rise_constraint (scalar) { values ("-40"); }'))
+    result = run_check(tmp_path / "work", fast=short_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "wrapper margin FF (setup/hold): clk 7.5/8.0 ps" in result.stdout
+    assert "data       FF              532.5          32.0" in result.stdout
+
+
 @pytest.mark.parametrize("missing", ["lef", "slow"])
 def test_missing_view(tmp_path, missing):
     arguments = {missing: tmp_path / "absent"}
@@ -91,7 +125,7 @@ def test_missing_view(tmp_path, missing):
 def test_wrapper_within_tolerance_of_the_block(tmp_path):
     result = run_check(tmp_path, block_log=CASES / "integration_tiny_block.log")
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "data       SS              510.0          30.0        490.0        20.0" in result.stdout
+    assert "data       SS              507.5          30.0        490.0        20.0" in result.stdout
 
 
 def test_wrapper_reads_better_than_the_block(tmp_path):

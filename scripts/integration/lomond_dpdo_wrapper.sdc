@@ -30,15 +30,16 @@ set_timing_derate -late 1.05 -cell_delay $block_model
 set_timing_derate -early 1.0 -cell_check $block_model
 set_timing_derate -late 1.0 -cell_check $block_model
 
-# The checks at the inputs still miss 5% of the data path and of the clock path to the port register, which together
-# are about two clock tree paths. Each clock pin of the model therefore gets its clock's uncertainty plus 10% of the
-# model's clock tree path, in one figure because an uncertainty on a pin replaces that of its clock. The integration
-# check passes each clock pin's max rising path, from the model of the corner read, in CHECK_CLOCK_TREE_PATHS.
-set clock_tree_paths $::env(CHECK_CLOCK_TREE_PATHS)
+# The checks at the inputs still miss 5% of the data path and of the clock path to the port register. Each clock pin
+# of the model therefore gets its clock's uncertainty plus a margin for them, in one figure because an uncertainty on a
+# pin replaces that of its clock. The margin is 10% of the model's clock tree path, plus 5% of the largest setup arc at
+# that pin where it is positive (the data path is then the longer one), or of the smallest hold arc where that is
+# negative. The integration check takes both from the model of the corner read and passes them in CHECK_CLOCK_MARGINS.
+set clock_margins $::env(CHECK_CLOCK_MARGINS)
 dict for {clock figure} $setup_uncertainty {
-  set margin [expr {0.1 * [dict get $clock_tree_paths $clock]}]
-  set_clock_uncertainty -setup [expr {$figure + $margin}] [get_pins u_block/$clock]
-  set_clock_uncertainty -hold [expr {$hold_uncertainty + $margin}] [get_pins u_block/$clock]
+  lassign [dict get $clock_margins $clock] setup_margin hold_margin
+  set_clock_uncertainty -setup [expr {$figure + $setup_margin}] [get_pins u_block/$clock]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $hold_margin}] [get_pins u_block/$clock]
 }
 
 # REFERENCE AND TRIGGER

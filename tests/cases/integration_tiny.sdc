@@ -1,9 +1,9 @@
 create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
-set margin [expr {0.1 * [dict get $::env(CHECK_CLOCK_TREE_PATHS) clk]}]
-set_clock_uncertainty -setup [expr {30 + $margin}] [get_pins u_block/clk]
-set_clock_uncertainty -hold [expr {10 + $margin}] [get_pins u_block/clk]
+lassign [dict get $::env(CHECK_CLOCK_MARGINS) clk] setup_margin hold_margin
+set_clock_uncertainty -setup [expr {30 + $setup_margin}] [get_pins u_block/clk]
+set_clock_uncertainty -hold [expr {10 + $hold_margin}] [get_pins u_block/clk]
 set_input_delay -clock clk -max 400 [get_ports data_in*]
 set_input_delay -clock clk -min 60 [get_ports data_in*]
 set_output_delay -clock clk -max 500 [get_ports data_out]
