@@ -979,6 +979,18 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      - 0
      - 0 (after the ECO stage)
      - 17,009 (signoff's cell area)
+   * - bench-7
+     - c7e2043 (52beebb's RTL; 7ef1f89's RTL for the failing runs)
+     - the answer masked by the apb reset is held (52beebb)
+     - apb_held sweeps the apb reset fall over 79.5 ns of a held START and IRQ_STATUS clear at four core_clk phases:
+       400 failed checks on 7ef1f89's RTL, exactly at the falls whose reset rises in the answer's edge, and a pass on
+       52beebb; signoff --only lock,design,bench,coverage,mutants passes (27 of 30 and 19 of 20 mutants)
+     -
+     -
+     -
+     -
+     - not run
+     -
    * - integration-5
      - 52beebb with the margin change, on release-2's final database, SPEF and views
      - as release-2
@@ -1001,7 +1013,7 @@ route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``bench-3
 ``synth-7.rst`` (synth-7 to route-12), ``eco-2.rst``, ``eco-3.rst``, ``signoff-4.rst`` (signoff-4 and eco-4),
 ``integration-1.rst``, ``signoff-5.rst``, ``eco-5.rst``, ``integration-2.rst``, ``integration-3.rst``,
 ``integration-4.rst``, ``eco-6.rst`` (signoff-6 and eco-6), ``eco-7.rst``, ``rc-1.rst`` (rc-1, route-14 to
-route-16 and droute-7), ``signoff-7.rst``, ``release-1.rst``, ``bench-6.rst``, ``release-2.rst`` and
-``integration-5.rst``.
+route-16 and droute-7), ``signoff-7.rst``, ``release-1.rst``, ``bench-6.rst``, ``release-2.rst``,
+``integration-5.rst`` and ``bench-7.rst``.
 ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
 ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list against those trees.

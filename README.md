@@ -84,8 +84,12 @@ same reset sets to 4096, so a late burst of the fit that it cut could be taken a
 The wait after a core reset is now 66,047 cycles, the longest that any TIMEOUT and ALIGN can give. An apb reset
 cleared the bridge's request while the core could already have taken it, so an access held through the reset was
 performed twice. The request now clears only on its acknowledge or in a core reset, and the answer waits for the end
-of the apb reset. The bench has a run for each fault (`late_burst`, `apb_held`), and the layout is run again from
-synthesis (release-2). No functional ECO or metal patch was ever made on an earlier database, so none is kept.
+of the apb reset. The bench has a run for each fault (`late_burst`, `apb_held`), and the layout was run again from
+synthesis (release-2). A fourth change mends the same fault in one edge: an answer registered in the apb_clk edge
+that raises the internal apb reset was masked at the port and lost, and the access was issued again after the reset.
+The bridge now holds such an answer, with its error, like one that arrives in the reset. `apb_held` sweeps the reset
+across the whole access (`runs/bench-7.rst`), and the layout is run again from synthesis (release-3). No functional
+ECO or metal patch was ever made on an earlier database, so none is kept.
 
 ## Status
 
