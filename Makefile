@@ -40,7 +40,8 @@ cts_inputs := flow/scripts/cts.tcl flow/scripts/clock_trim.tcl flow/scripts/clon
 route_inputs := flow/scripts/route.tcl $(STAGE_COMMON) $(BUILD)/4_cts.odb
 detail_route_inputs := flow/scripts/detail_route.tcl $(STAGE_COMMON) $(BUILD)/5_1_grt.odb
 reroute_inputs := flow/scripts/reroute.tcl $(STAGE_COMMON) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_drc.rpt
-eco_inputs := flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/offset_trim.tcl constraints/lomond_dpdo.offsets.csv \
+eco_inputs := flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/offset_trim.tcl flow/scripts/setup_swap.tcl \
+  constraints/lomond_dpdo.offsets.csv \
   $(BUILD)/libraries.tcl $(SDC) $(BUILD)/5_3_reroute.odb $(BUILD)/5_3_reroute_drc.rpt
 finish_inputs := flow/scripts/finish.tcl $(STAGE_COMMON) $(BUILD)/5_4_eco.odb
 
@@ -118,14 +119,14 @@ $(BUILD)/5_3_reroute.odb: $(BUILD)/reroute.stamp
 $(BUILD)/5_3_reroute_drc.rpt: $(BUILD)/5_3_reroute.odb
 
 # ECO
-# SRAM clock offset trim and hold repair in both modes against the extracted wires of the rerouted database, then
-# routing of only what changed (runs/eco-3.rst, runs/eco-5.rst, runs/eco-6.rst). Each step is a session of its own
-# (flow/scripts/eco.tcl, one log each): the first extraction, because extraction drops the router's patches from the
-# database in memory, and each mode, because the shift constraints replace the functional ones. The changed nets lose
-# their wires and get guides from a global route of the whole block without wires, and the detailed route reads them.
-# The sessions that only read run beside another one. When the detailed route stops on a pin without access point
-# (DRT-1231), the nets of that pin's cell lose their wires and it runs again, twice at most. The database takes its
-# final name only once every step has passed, and the final database is made from it.
+# SRAM clock offset trim, setup repair by threshold swaps and hold repair in both modes against the extracted wires of
+# the rerouted database, then routing of only what changed (runs/eco-3.rst, runs/eco-5.rst, runs/eco-6.rst). Each step
+# is a session of its own (flow/scripts/eco.tcl, one log each): the first extraction, because extraction drops the
+# router's patches from the database in memory, and each mode, because the shift constraints replace the functional
+# ones. The changed nets lose their wires and get guides from a global route of the whole block without wires, and the
+# detailed route reads them. The sessions that only read run beside another one. When the detailed route stops on a pin
+# without access point (DRT-1231), the nets of that pin's cell lose their wires and it runs again, twice at most. The
+# database takes its final name only once every step has passed, and the final database is made from it.
 ECO_CORES := 6
 eco_log = 5_4_eco_$(1)$(if $(2),_$(2))$(if $(3),_$(3)).log
 eco_threads = $(if $(filter detail,$(1)),$(ROUTE_CORES),$(ECO_CORES))

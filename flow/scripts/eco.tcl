@@ -6,8 +6,47 @@ set mode [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne "" ? $::env
 set corners {slow typical fast}
 set corner_names {slow SS typical TT fast FF}
 
+# FOOTPRINTS
+# The kit's low, regular and super-low threshold flavors of a cell have the same size, pins and routing obstructions;
+# their LEF macros differ only in the threshold implant layers. A threshold swap therefore keeps every wire of the cell's
+# nets valid. A cell's footprint is its master's name without the flavor, where the flavor's size, pin shapes and
+# obstructions on routing and cut layers equal the regular flavor's, and its master's name otherwise.
+set footprints [dict create]
+proc master_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] \
+          [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
+    lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $shapes
+}
+proc footprint {master} {
+  set name [$master getName]
+  if {[dict exists $::footprints $name]} {
+    return [dict get $::footprints $name]
+  }
+  set key $name
+  if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> base]} {
+    set regular [[ord::get_db] findMaster ${base}R]
+    if {$regular ne "NULL" && [master_shapes $regular] eq [master_shapes $master]} {
+      set key ${base}*
+    }
+  }
+  dict set ::footprints $name $key
+  return $key
+}
+
 # NET SIGNATURES
-# A net's signature lists its pins with their cells' masters, places and orientations. The functional repair writes
+# A net's signature lists its pins with their cells' footprints, places and orientations. The functional repair writes
 # the routed database's signatures, and later steps compare against them to find the nets that the ECO changed.
 proc net_signatures {block} {
   set signatures [dict create]
@@ -16,7 +55,7 @@ proc net_signatures {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]\
+      lappend pins "[$inst getName] [[$iterm getMTerm] getName] [footprint [$inst getMaster]] [$inst getLocation]\
         [$inst getOrient]"
     }
     foreach bterm [$net getBTerms] {
@@ -61,13 +100,13 @@ proc drop_wires {block nets} {
 
 # LEGALIZATION
 # Every cell that the session neither added nor resized is held while the new and resized cells are legalized, so that
-# no routed cell moves. A cell that legalization moved had pins that the router could not reach (DRT-1231, eco-4).
+# no routed cell moves. A cell whose threshold flavor alone changed keeps its footprint and is held too. A cell that legalization moved had pins that the router could not reach (DRT-1231, eco-4).
 proc legalize_changed {block masters} {
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-    if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[dict get $masters $name] eq [footprint [$inst getMaster]]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -91,10 +130,10 @@ proc legalize_changed {block masters} {
   puts "eco: cells held [llength $held], new or resized cells moved by legalization $moved"
 }
 
-proc master_names {block} {
+proc inst_footprints {block} {
   set masters [dict create]
   foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set masters [$inst getName] [footprint [$inst getMaster]]
   }
   return $masters
 }
@@ -480,7 +519,7 @@ if {$mode eq "func"} {
   set stream [open $build_dir/5_4_eco_signatures.tcl w]
   puts $stream $session_start
   close $stream
-  set masters [master_names $block]
+  set masters [inst_footprints $block]
   remove_fillers
   unset_case_analysis [get_ports scan_en]
 
@@ -490,13 +529,18 @@ if {$mode eq "func"} {
   source $project_root/flow/scripts/offset_trim.tcl
   offset_trim $block $project_root/constraints/lomond_dpdo.offsets.csv
 
-  # Slew, capacitance and setup are not repaired here. Their misses lie in the regressor bank, where the ECO's buffers
-  # could only be routed along detours: in eco-6 the repair's +10.0 ps estimate became -690.1 ps and 976 slew pins
-  # once routed, with incremental guides, and guides from a global route without wires left the detailed route at
-  # 7,082 violations after six iterations. They have to be met before the detailed route.
+  # Slew, capacitance and setup are not repaired with buffers or larger cells here. Their misses lie in the regressor
+  # bank, where the ECO's buffers could only be routed along detours: in eco-6 the repair's +10.0 ps estimate became
+  # -690.1 ps and 976 slew pins once routed, with incremental guides, and guides from a global route without wires left
+  # the detailed route at 7,082 violations after six iterations. They have to be met before the detailed route.
+  # SETUP
+  # Setup paths are mended with threshold swaps alone, which change no wire (flow/scripts/setup_swap.tcl). The target
+  # keeps 8 ps, as the hold repair does, for the step that the hold buffers' new wires bring.
+  source $project_root/flow/scripts/setup_swap.tcl
+  setup_swap $block 8.0
 } else {
   set session_start [net_signatures $block]
-  set masters [master_names $block]
+  set masters [inst_footprints $block]
 }
 
 # HOLD REPAIR
