@@ -5,11 +5,12 @@ Lomond-DPDO is delivered as one flat hard block, ``lomond_dpdo``, for the transm
 The chip carries two of them, each shared by four transmit chains. These notes give what the chip team needs to place,
 power, clock, reset, test and time the block. The port list and the register map are in the interface document.
 
-Figures measured on a layout name their run. The hand-off views are those of run release-2, a whole ``make signoff``
-from a clean checkout of commit 7ef1f89 with an empty build folder. The make was started again at the detailed route on
-commit ae9e498, and the views were gathered at commit c61ffca, which their manifest names. Neither commit changes an
-input of a layout stage. Its whole signoff run was made by hand on its build (commit c61ffca). Any figure that
-release-2 did not record is given with its own run.
+Figures measured on a layout name their run. The hand-off views are those of run release-3, a whole run from a clean
+clone of commit 6057381 with an empty build folder, built by ``make cts`` and then
+``make signoff NUM_CORES=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record RUN=release-3``. The checkout took in commit d09501c,
+which adds threshold swaps to the ECO stage, before the route stage, and commit 1cb2a3f, which empties the pending
+list, before the signoff run. The views were gathered at commit 1cb2a3f, which their manifest names. The whole signoff
+run is the make's own, with ``--record``. Any figure that release-3 did not record is given with its own run.
 
 Outline and pins
 ----------------
@@ -50,7 +51,7 @@ The supply pins are the M7 straps themselves. The chip's straps must run on M8 a
 them by vias along their length over the whole L; a connection at the edge only would leave the block's centre fed
 through M7.
 
-Static IR drop adds across the levels. release-2 measured 1.70% on VDD (11.9 mV) and 1.60% on VSS (11.2 mV) inside the
+Static IR drop adds across the levels. release-3 measured 1.70% on VDD (11.9 mV) and 1.60% on VSS (11.2 mV) inside the
 block, both worst at the coefficient macro, with the macros' estimated power. Of the 2% limit per rail, the chip's grid
 therefore has 0.30% (2.1 mV) on VDD and 0.40% (2.8 mV) on VSS between its bumps and the block's M7 pins at the block's
 workload current. The SRAM models carry no power, so these drops rest on the estimates of 2.0 mW for each two-port
@@ -62,22 +63,22 @@ Clocks
 ============ ======== ============== ============== ========== ==================================
 clock        period   mean at SS     mean at FF     run        note
 ============ ======== ============== ============== ========== ==================================
-core_clk     1.0 ns   329.9 ps       207.6 ps       release-2  the reference and ``cap_trigger``
-fb_clk       4.0 ns   215.3 ps       129.5 ps       release-2  asynchronous to core_clk
-apb_clk      10.0 ns  180.4 ps       110.6 ps       release-2  asynchronous to both
+core_clk     1.0 ns   323.6 ps       203.4 ps       release-3  the reference and ``cap_trigger``
+fb_clk       4.0 ns   212.0 ps       129.8 ps       release-3  asynchronous to core_clk
+apb_clk      10.0 ns  186.1 ps       113.7 ps       release-3  asynchronous to both
 scan_clk     10.0 ns  as built       as built                  shift only, every register
 ============ ======== ============== ============== ========== ==================================
 
 Insertion is the mean arrival at the block's registers, measured from the clock pin on the extracted final database
-(``scripts/clock_tree.py``). In release-2 core_clk is at 329.9 ps at SS and 207.6 ps at FF over 10,094 registers (the
-head of its offset list), with a skew of 79.4 ps at SS against the 80 ps limit. fb_clk has a skew of 22.5 ps and
-apb_clk 19.0 ps at SS. The port budgets count from that mean arrival. The chip must therefore clock the registers
+(``scripts/clock_tree.py``). In release-3 core_clk is at 323.6 ps at SS and 203.4 ps at FF over 10,094 registers (the
+head of its offset list), with a skew of 67.4 ps at SS against the 80 ps limit. fb_clk has a skew of 21.5 ps and
+apb_clk 15.3 ps at SS. The port budgets count from that mean arrival. The chip must therefore clock the registers
 that drive and take the block's ports at the same latency: the chip's clock at those registers must arrive one mean
 insertion later than at the block's clock pin.
 
 Each timing model gives every clock pin one clock tree path, as its min and its max: the nominal latency of the
-register that the port budgets count from, read at the clock pin without a driving cell (integration-3). In release-2's
-models this is 312.0 ps for core_clk at SS and 200.6 ps at FF, rising. A timer with ideal clocks subtracts the min path
+register that the port budgets count from, read at the clock pin without a driving cell (integration-3). In release-3's
+models this is 308.9 ps for core_clk at SS and 197.5 ps at FF, rising. A timer with ideal clocks subtracts the min path
 from setup checks and early output arrivals and the max path from hold checks and late output arrivals, so with one
 value the budgets count from the clock at the block's registers.
 
@@ -87,9 +88,9 @@ core_clk has scheduled offsets at seven SRAM clock pins, each within 100 ps of t
 - the four lanes' accumulator read clocks at -85 ps, for the read-and-add path
 - the feedback capture read clocks of phases 1, 2 and 3 at +75, +85 and +75 ps, for the read enable
 
-The offsets are inside the block and change nothing at the ports, whose registers stay at the mean. In release-2 all
-seven lie inside their tolerance at SS, the nearest to its edge being the phase 1 feedback read clock at +86.0 ps
-(+59.5 ps at FF) for +75 +- 15 ps. The margin moves with each run's route (signoff-4 built that pin at +95.2 ps).
+The offsets are inside the block and change nothing at the ports, whose registers stay at the mean. In release-3 all
+seven lie inside their tolerance at SS, the nearest to its edge being the phase 1 feedback read clock at +88.8 ps
+(+60.2 ps at FF) for +75 +- 15 ps. The margin moves with each run's route (signoff-4 built that pin at +95.2 ps).
 
 The hand-off copy of the list, ``lomond_dpdo.offsets.csv``, gives each offset with the worst slack of the paths that
 its pin serves, measured with the extracted parasitics on the final database that the hand-off is made from. Its head
@@ -115,8 +116,8 @@ column                              contents
 
 In scan shift, ``test_mode`` selects scan_clk at every clock mux. Buffer chains on the scan_clk inputs of the fb_clk
 and apb_clk muxes bring those domains to the core_clk registers' mean under scan_clk, so the chip need balance scan_clk
-against nothing else. In release-2 scan_clk arrives at its registers at a mean of 432.1 ps at SS, with a port skew of
-43.8 ps against signoff's 500 ps limit. Its shift models give scan_clk a clock tree path of 427.0 ps at SS and 265.4 ps
+against nothing else. In release-3 scan_clk arrives at its registers at a mean of 438.9 ps at SS, with a port skew of
+38.9 ps against signoff's 500 ps limit. Its shift models give scan_clk a clock tree path of 433.8 ps at SS and 270.4 ps
 at FF, rising.
 
 Resets
@@ -144,17 +145,17 @@ apb        ``apb_pready``, ``apb_pslverr``, ``apb_prdata``       an access held 
 ========== ===================================================== ==================================================
 
 From power-up no output of a domain is defined until its internal reset has risen, three cycles of its clock after
-power-up. The four-state simulation of release-2's final netlist passes both power-up sequences: each pin held eight
+power-up. The four-state simulation of release-3's final netlist passes both power-up sequences: each pin held eight
 cycles of its own clock, and all three held eight apb_clk cycles.
 
 Scan
 ----
 
-There are 16 chains, balanced within each domain. In release-2's final netlist, 14 are on core_clk registers (721
-flops in each of chains 0 to 13), chain 14 holds the 84 fb_clk flops and chain 15 the 108 apb_clk flops. Chain n runs
+There are 16 chains, balanced within each domain. In release-3's final netlist, 14 are on core_clk registers (721
+flops in each of chains 0 to 13), chain 14 holds the 84 fb_clk flops and chain 15 the 110 apb_clk flops. Chain n runs
 from ``scan_in[n]`` to ``scan_out[n]``. The scan flops have only an inverted output, so a chain of odd length (chains
 0 to 13) inverts and a chain of even length (chains 14 and 15) passes its data true. The shift simulation of
-release-2's final netlist passed all 16 chains with these polarities.
+release-3's final netlist passed all 16 chains with these polarities.
 
 - ``test_mode`` is static: 0 in functional operation, 1 for the whole of a test. The chip must drive it from a test
   controller register or pin and never from logic that toggles in function.
@@ -177,8 +178,8 @@ reset pins                          own clock           800 ps, asynchronous, no
 every data port in scan shift       scan_clk            4.0 ns in and out
 =================================== =================== ==========================================
 
-Every input is modeled as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. release-2's port
-skew check passed in every mode and corner (core_clk 31.2 ps at SS against 50 ps).
+Every input is modeled as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. release-3's port
+skew check passed in every mode and corner (core_clk 10.6 ps at SS against 50 ps).
 
 The models' arcs are nominal, because OpenSTA writes them without ``set_timing_derate``. The chip's timing run must
 read the model cell (``lomond_dpdo``) as follows, and the wrapper of the integration check does the same
@@ -198,19 +199,19 @@ read the model cell (``lomond_dpdo``) as follows, and the wrapper of the integra
   are not fixed figures, because every model is written from its own run's database. An uncertainty set on a pin
   replaces that of its clock, so the pin gets the sum.
 
-On release-2's models the added part is, in ps:
+On release-3's models the added part is, in ps:
 
 ========== ============ ============ ============ ============
 clock pin  setup at SS  hold at SS   setup at FF  hold at FF
 ========== ============ ============ ============ ============
-core_clk   31.2         31.2         20.1         20.1
-fb_clk     18.9         18.9         12.0         12.0
-apb_clk    28.7         17.2         16.1         10.7
+core_clk   30.9         30.9         19.7         19.7
+fb_clk     18.7         18.7         12.0         12.0
+apb_clk    27.5         17.6         15.7         11.1
 ========== ============ ============ ============ ============
 
-Only apb_clk has a positive setup arc. Its largest, 230.6 ps at SS and 109.0 ps at FF, belongs to the APB address
-inputs, whose decode to the read data register takes 372 ps at nominal at SS against a clock tree path of 171.9 ps.
-Every hold arc is positive.
+Only apb_clk has a positive setup arc. Its largest, 197.6 ps at SS and 92.1 ps at FF, belongs to the APB address
+inputs (``apb_paddr[10]``). In release-2 their decode to the read data register took 372 ps at nominal at SS against a
+clock tree path of 171.9 ps. Every hold arc is positive.
 
 ``make integration_check`` reads the abstract and the timing models through a port-for-port wrapper with these budgets
 and this reading (``scripts/integration/``), and prints the setup and hold slack of each port group at SS and FF
@@ -220,19 +221,19 @@ takes the setup and hold arcs for the margins from the same models and fails whe
 also fails when the wrapper reads a group more than 30 ps better than the block, which allows for the block's 5%
 derate on the latency of its reference register and for input slew.
 
-On release-2's final database and views the check passes. The wrapper leads the block by at most 27.9 ps in setup at
-SS (reference) and 16.6 ps in hold (APB outputs at SS), and at FF by at most 12.5 ps in setup (reference) and 7.2 ps
-in hold (reference). It reads the outputs 14 to 40 ps worse than the block in setup. With 10% of the clock tree path
-alone as the apb_clk margin, the check failed there: the wrapper read the APB inputs 32.7 ps better than the block in
-setup at SS (4,778.3 against 4,745.6 ps) and 14.4 ps better at FF. Of the 26.6 ps of OCV that the worst arc
-(``apb_paddr[10]``) lacks at SS, 17.2 ps were covered. With the margin above the wrapper reads 4,766.7 ps, 21.1 ps
-ahead, and 9.0 ps ahead at FF.
+On release-3's final database and views the check passes. The wrapper leads the block by at most 24.0 ps in setup at
+SS (reference) and 16.0 ps in hold (APB outputs at SS), and at FF by at most 11.1 ps in setup (APB inputs) and 8.7 ps
+in hold (APB outputs). It reads the outputs 15 to 38 ps worse than the block in setup. On release-2, with 10% of the
+clock tree path alone as the apb_clk margin, the check failed on the APB inputs: the wrapper read them 32.7 ps better
+than the block in setup at SS (4,778.3 against 4,745.6 ps) and 14.4 ps better at FF. Of the 26.6 ps of OCV that the
+worst arc (``apb_paddr[10]``) lacked at SS, 17.2 ps were covered. With the margin above, release-3's wrapper reads
+the APB inputs at 4,796.5 ps against the block's 4,779.5 ps at SS, 17.0 ps ahead, and 11.1 ps ahead at FF.
 
 - On the inputs, the lead is the block's own late or early reading of its reference register and about 6 ps of input
-  slew that the scalar checks leave out. On ``apb_paddr[10]`` at SS the reference register gives 17.5 ps: 9.0 ps of
-  its 5% derate, 7.4 ps by which its nominal late latency (179.3 ps, ``u_apb_bridge/req_addr[1]``) exceeds the
-  model's clock tree path, and 1.1 ps of the driving cell on ``apb_clk``. The slew gives 5.8 ps, and the margin takes
-  2.1 ps more than the arc's OCV. A chip run puts its own OCV on its own launch tree in place of the reference
+  slew that the scalar checks leave out. On ``apb_paddr[10]`` of release-2 at SS the reference register gives 17.5 ps:
+  9.0 ps of its 5% derate, 7.4 ps by which its nominal late latency (179.3 ps, ``u_apb_bridge/req_addr[1]``) exceeds
+  the model's clock tree path, and 1.1 ps of the driving cell on ``apb_clk``. The slew gives 5.8 ps, and the margin
+  takes 2.1 ps more than the arc's OCV. A chip run puts its own OCV on its own launch tree in place of the reference
   register's derate. On ``ref_data[11]`` of signoff-5 integration-4 found 24 ps and 6 ps of the same kinds.
 - On the outputs, the model's arcs are longer than the block's earliest path to the same port (on ``cap_trigger`` at
   SS about 35 ps at nominal in integration-4), so the outputs keep a small hold lead. The block's own figures are the
@@ -281,7 +282,7 @@ file                             contents                                       
 
 ``make handoff_commit`` copies the eight text views into ``handoff/``, and signoff compares them with the views that its
 run rebuilds. The GDS, netlists and SPEF are never committed, and neither is the manifest. The committed views are
-release-2's, whose manifest names run release-2, commit c61ffca and a clock tree check with no failure.
+release-3's, whose manifest names run release-3, commit 1cb2a3f and a clock tree check with no failure.
 
 Each run's detailed route comes out a little different, so two runs of the same flow do not give the same views. The
 committed views are therefore replaced from the run they name, and a figure taken from them belongs to that run.
@@ -296,7 +297,7 @@ The following are estimates and must be read as such:
   carry a 10% derate at every corner
 - the area in the models, which is the area of the L (39,741.6 um2)
 - the leakage in the models, which is that of the standard cells alone at the model's corner, because the SRAM
-  models carry no power: 4.65 mW at SS and 1.85 mW at FF in release-2's functional models
+  models carry no power: 4.59 mW at SS and 1.84 mW at FF in release-3's functional models
 - every power and IR drop figure, which rests on the macros' estimated power
 
 Figures at release
@@ -305,25 +306,24 @@ Figures at release
 ======================== ================================================================ ============
 figure                   value                                                            run
 ======================== ================================================================ ============
-setup at SS              functional +14.7 ps, scan shift +144.5 ps: met                   release-2
-hold at SS, TT, FF       functional +27.8, +15.6 and +7.7 ps, scan shift +13.4, +15.6     release-2
-                         and +7.7 ps: met
-slew                     4 pins over 320 ps at FF (worst 327.3 ps), 2 at SS (worst        release-2
-                         321.1 ps), none at TT: missed, scan enable pins of four
-                         regressor bank flops
-capacitance              no pin over its limit at any corner                              release-2
-core_clk skew, SS        79.4 ps, limit 80 ps                                             release-2
-scheduled offsets        all seven inside their tolerance at SS                           release-2
-integration check        passes, the wrapper at most 27.9 ps ahead of the block (30 ps    release-2
-                         allowed). With 10% of the clock tree path alone as the apb_clk
-                         setup margin it read the APB inputs 32.7 ps ahead at SS.
-power, bench workload    100.8 mW at 1.0 GHz: macros 74.0 mW (estimated), clock 7.7 mW,   release-2
+setup at SS              functional +10.4 ps, scan shift +167.3 ps: met                   release-3
+hold at SS, TT, FF       functional +24.4, +15.4 and +7.6 ps, scan shift +16.5, +15.4     release-3
+                         and +7.6 ps: met
+slew                     no pin over 320 ps at any corner (worst 302.1 ps at SS): met     release-3
+capacitance              no pin over its limit at any corner                              release-3
+core_clk skew, SS        67.4 ps, limit 80 ps                                             release-3
+scheduled offsets        all seven inside their tolerance at SS                           release-3
+integration check        passes, the wrapper at most 24.0 ps ahead of the block (30 ps    release-3
+                         allowed). In release-2, with 10% of the clock tree path alone as
+                         the apb_clk setup margin, it read the APB inputs 32.7 ps ahead
+                         at SS.
+power, bench workload    100.4 mW at 1.0 GHz: macros 74.0 mW (estimated), clock 7.4 mW,   release-3
                          leakage 2.1 mW
-static IR drop           VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), limit 2% per rail       release-2
-hold-buffer share        2.51% of cell area, limit 10%                                    release-2
-SLVT share               30.66% of cells, limit 35%                                       release-2
-utilization of the L     51.4% at the floorplan, 55.98% final                             release-2
-throughput               109.11 slot cycles per feedback sample at four lanes; 112,040    release-2
+static IR drop           VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), limit 2% per rail      release-3
+hold-buffer share        2.28% of cell area, limit 10%                                    release-3
+SLVT share               30.41% of cells, limit 35%                                       release-3
+utilization of the L     51.4% at the floorplan, 56.21% final                             release-3
+throughput               109.11 slot cycles per feedback sample at four lanes; 112,040    release-3
                          cycles for a four-phase fit
 ======================== ================================================================ ============
 

@@ -1002,6 +1002,20 @@ overflow from then on. DRC is the detailed router's count of violations at its e
      -
      - not run
      -
+   * - release-3
+     - 6057381, clean clone, empty build folder, 8 threads (detailed route 12); d09501c taken in before the route
+       stage and 1cb2a3f before the signoff run
+     - the answer masked by the apb reset is held (52beebb)
+     - make signoff with a fanout limit of 32 in the route stage's repair and threshold swaps in the ECO stage:
+       detailed route 1 h 50 min to no violation; the rerouted database read -24.2 ps at SS and no slew miss, 27 swaps
+       took it to +10.4 ps; signoff --record SIGNOFF PASS (28 checks); our own scripts all pass, the integration check among
+       them
+     - +10.4
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 17,098 (signoff's cell area)
 
 The records of the runs that decided something are ``synth-5.rst``, ``place-1.rst``, ``place-4.rst``, ``place-5.rst``,
 ``cts-1.rst``, ``cts-2.rst``, ``route-1.rst``, ``route-2.rst``, ``droute-1.rst``, ``place-6.rst``, ``cts-3.rst``,
@@ -1014,6 +1028,6 @@ route-9), ``reroute-1.rst`` (reroute-1 and cts-10), ``signoff-3.rst``, ``bench-3
 ``integration-1.rst``, ``signoff-5.rst``, ``eco-5.rst``, ``integration-2.rst``, ``integration-3.rst``,
 ``integration-4.rst``, ``eco-6.rst`` (signoff-6 and eco-6), ``eco-7.rst``, ``rc-1.rst`` (rc-1, route-14 to
 route-16 and droute-7), ``signoff-7.rst``, ``release-1.rst``, ``bench-6.rst``, ``release-2.rst``,
-``integration-5.rst`` and ``bench-7.rst``.
+``integration-5.rst``, ``bench-7.rst`` and ``release-3.rst``.
 ``3_place.rst`` describes the placed database of place-4, and ``offsets-route-2.rst``,
 ``offsets-signoff-1.rst`` and ``offsets-signoff-2.rst`` give the offset list against those trees.

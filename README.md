@@ -8,60 +8,60 @@ also applies the current coefficients to the same regressors and accumulates the
 one flat ASAP7 block, `lomond_dpdo`, with core_clk at 1.0 GHz, fb_clk, apb_clk and scan_clk, and 12 SRAM macros at the
 chosen four lanes.
 
-![Routed layout, final database of run release-2](runs/6_final.png)
+![Routed layout, final database of run release-3](runs/6_final.png)
 
-*Final database of run release-2 (`make routed_image` on its build folder).*
+*Final database of run release-3 (`make routed_image` on its build folder).*
 
 The picture shows the L outline with the notch at the northeast corner, the capture column on the west edge, lanes on
 the north edge of the west arm and the south edge of the south arm, the reference macros under the notch and the
 filter history and coefficient macros in the middle, with every signal layer from M2 to M7 drawn. The dense square in
-the west arm is the regressor bank. The placed design of release-2 is in `runs/3_place.png`.
+the west arm is the regressor bank. The placed design of release-3 is in `runs/3_place.png`.
 
 ## Targets and results
 
-The release run is release-2 (`runs/release-2.rst`): `make signoff` from a clean checkout of commit 7ef1f89 with an
-empty build folder, on 12 threads, from 02:08 to 05:39 UTC, with the make started again at the detailed route on
-ae9e498 (no layout input changed). Its `--record --release` signoff run was refused, so the whole signoff run was made
-by hand on its build with `--record` on 14 cores, from 05:49 to about 06:20 UTC. Its verdict is **SIGNOFF OPEN**: 27
-checks pass, and electrical is open on its pending row, four scan enable pins over the slew limit. The same build under
-`--release` (06:30 to about 07:05) is SIGNOFF FAIL: 28 checks pass, record among them, and electrical fails on the
-same pins. Release 1.0 is therefore **not signed off**. Every
-figure below is release-2's unless another run is named, and `runs/signoff.csv` holds release-2's figures.
+The release run is release-3 (`runs/release-3.rst`): `make cts` and then `make signoff` from a clean clone of commit
+6057381 with an empty build folder, on 8 threads (12 for the detailed route and the signoff run), from 14:29 to 19:52
+UTC. The checkout took in the ECO stage's threshold swaps (d09501c) before the route stage and the empty pending list
+(1cb2a3f) before the signoff run. Its whole signoff run, the make's own with `--record`, is **SIGNOFF PASS**: 28 checks
+pass, and lock, frozen, antenna, levels, faults and record are not applicable. The signoff run under the release bars
+(`--release`) has not been made on its build. Every figure below is release-3's unless another run is named, and
+`runs/signoff.csv` holds release-3's figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lanes | 4 to 6 | 4 | release-2, bench workload |
-| slot cycles per feedback sample, COMPUTE_CYCLES / 1024 | 434 / LANES + 1 = 109.5 | 109.11 | release-2, bench workload |
-| cycles of a four-phase fit | recorded | 112,040, with the START after the wait that follows power-up (`runs/bench-6.rst`) | release-2, bench workload |
-| instances at synthesis | about 50,000 planned, 150,000 at most | 121,154 cells (signoff's count) | release-2 |
-| line and branch coverage | 90% each | 100% of lines and 99.76% of branches (420 of 421), by the twelve runs of `design.json` as by all the runs | release-2, bench-6 |
-| bench, mutants | pass | pass: the twelve runs; 27 of 30 and 19 of 20 mutants, four survivors (`doc/release.rst`) | release-2 |
-| equivalence, rtl, crossings, structure, size | signoff | pass on the final netlist | release-2 |
-| gate-level bench (gatesim) | signoff | pass (24 of 24) on the synthesized and the final netlist | release-2 |
-| setup at SS, extracted | met | func +14.7 ps, shift +144.5 ps: met | release-2 |
-| hold at SS, TT and FF, extracted | met | func +27.8, +15.6, +7.7 ps; shift +13.4, +15.6, +7.7 ps: met | release-2 |
-| clock slew | 60 ps at TT | 25.0 ps: met | release-2 |
-| slew and capacitance | Liberty's and the SDC's | slew: 2 pins over the 320 ps limit at SS (worst 321.1 ps), none at TT, 4 at FF (worst 327.3 ps), in both modes: **missed**, the scan enable pins of four regressor bank flops on one net; capacitance: met (worst 18.99 fF for 23.04 fF) | release-2 |
-| port buffers | every digital port | met: no port meets logic without a buffer | release-2 |
-| power | recorded | 100.8 mW on the bench workload: macros 74.0 mW (estimated), clock 7.7 mW, leakage 2.1 mW | release-2 |
-| core_clk insertion and skew at SS | 350 ps, 80 ps | 329.9 ps mean, 79.4 ps skew: met | release-2, signoff and `scripts/clock_tree.py` |
-| fb_clk insertion and skew at SS | 350 ps, 80 ps | 215.3 ps mean, 22.5 ps skew: met; apb_clk 180.4 ps mean, 19.0 ps skew | release-2, `scripts/clock_tree.py` |
-| scheduled offsets | core_clk only, within 100 ps of the mean | all 7 listed SRAM clock pins inside their tolerance, the phase 1 feedback read clock nearest its edge at +86.0 ps for +75 +- 15 ps; the slack of the paths each serves is in `handoff/lomond_dpdo.offsets.csv` | release-2, `scripts/clock_tree.py` |
-| four-state reset simulation | no control output unknown after reset | both power-up sequences pass on the final netlist | release-2, `scripts/reset_sim.py` |
-| scan chains | 16, shift through every chain | 16 chains pass the shift simulation of the final netlist | release-2, `scripts/scan_shift_sim.py` |
-| hold-buffer share | under 10% of cell area | 2.51% | release-2, `scripts/measure_design.py` |
-| SLVT share | at most 35% of cells | 30.66% | release-2, as above |
-| utilization of the L | 52% at the floorplan | 51.4% at the floorplan, 55.98% final; signoff records 17,009 um2 of cell area | release-2 |
-| routing overflow | none | 0 at global route | release-2 |
-| detailed routing, DRC | no violation | 2 after the detailed route (1 h 9 min, from 69,017 at its first iteration), 1 after the reroute, none after the ECO stage's route; routing and drc pass | release-2 |
-| static IR drop | 2% per rail | VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), both worst at the coefficient macro: met | release-2 |
-| GDS, LVS | signoff | GDS streamed; LVS, a trace of the GDS's metal to the cells' pins (the kit has no LVS deck, so no device is extracted), passes with no short or open | release-2 |
-| hand-off views | built, and read by the integration check | built, gathered with their manifest and committed under `handoff/`; rebuilt and the abstract check pass; the integration check **fails**: the wrapper reads the APB inputs' setup at SS 32.7 ps better than the block, over its 30 ps bound | release-2 |
-| whole signoff run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, electrical open on its pending row (slew) | release-2 |
+| lanes | 4 to 6 | 4 | release-3, bench workload |
+| slot cycles per feedback sample, COMPUTE_CYCLES / 1024 | 434 / LANES + 1 = 109.5 | 109.11 | release-3, bench workload |
+| cycles of a four-phase fit | recorded | 112,040, with the START after the wait that follows power-up (`runs/bench-6.rst`) | release-3, bench workload |
+| instances at synthesis | about 50,000 planned, 150,000 at most | 121,087 cells (signoff's count) | release-3 |
+| line and branch coverage | 90% each | 100% of lines and 99.76% of branches (420 of 421), by the twelve runs of `design.json` as by all the runs | release-3 |
+| bench, mutants | pass | pass: the twelve runs; 28 of 30 and 19 of 20 mutants, three survivors (`doc/release.rst`) | release-3 |
+| equivalence, rtl, crossings, structure, size | signoff | pass on the final netlist | release-3 |
+| gate-level bench (gatesim) | signoff | pass (24 of 24) on the synthesized and the final netlist | release-3 |
+| setup at SS, extracted | met | func +10.4 ps, shift +167.3 ps: met | release-3 |
+| hold at SS, TT and FF, extracted | met | func +24.4, +15.4, +7.6 ps; shift +16.5, +15.4, +7.6 ps: met | release-3 |
+| clock slew | 60 ps at TT | 20.2 ps: met | release-3 |
+| slew and capacitance | Liberty's and the SDC's | met at SS, TT and FF in both modes: worst slew 302.1 ps at SS for 320 ps, worst capacitance 19.51 fF at FF for 23.04 fF | release-3 |
+| port buffers | every digital port | met: no port meets logic without a buffer | release-3 |
+| power | recorded | 100.4 mW on the bench workload: macros 74.0 mW (estimated), clock 7.4 mW, leakage 2.1 mW | release-3 |
+| core_clk insertion and skew at SS | 350 ps, 80 ps | 323.6 ps mean, 67.4 ps skew: met | release-3, signoff and `scripts/clock_tree.py` |
+| fb_clk insertion and skew at SS | 350 ps, 80 ps | 212.0 ps mean, 21.5 ps skew: met; apb_clk 186.1 ps mean, 15.3 ps skew | release-3, `scripts/clock_tree.py` |
+| scheduled offsets | core_clk only, within 100 ps of the mean | all 7 listed SRAM clock pins inside their tolerance; the slack of the paths each serves is in `handoff/lomond_dpdo.offsets.csv` | release-3, `scripts/clock_tree.py` |
+| four-state reset simulation | no control output unknown after reset | both power-up sequences pass on the final netlist | release-3, `scripts/reset_sim.py` |
+| scan chains | 16, shift through every chain | 16 chains pass the shift simulation of the final netlist | release-3, `scripts/scan_shift_sim.py` |
+| hold-buffer share | under 10% of cell area | 2.28% | release-3, `scripts/measure_design.py` |
+| SLVT share | at most 35% of cells | 30.41% | release-3, as above |
+| utilization of the L | 52% at the floorplan | 51.4% at the floorplan (release-2), 56.21% final; signoff records 17,098 um2 of cell area | release-3 |
+| routing overflow | none | 0 at global route | release-3 |
+| detailed routing, DRC | no violation | none after the detailed route (1 h 50 min, from 70,527 at its first iteration), none after the ECO stage's route; routing and drc pass | release-3 |
+| static IR drop | 2% per rail | VDD 1.70% (11.9 mV), VSS 1.60% (11.2 mV), both worst at the coefficient macro: met | release-3 |
+| GDS, LVS | signoff | GDS streamed; LVS, a trace of the GDS's metal to the cells' pins (the kit has no LVS deck, so no device is extracted), passes with no short or open | release-3 |
+| hand-off views | built, and read by the integration check | built, gathered with their manifest and committed under `handoff/`; rebuilt, the abstract check and the integration check pass | release-3 |
+| whole signoff run | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass (with `--record`); the `--release` run not made | release-3 |
 
-Earlier whole runs (signoff-1 to signoff-7, release-1) and every run between them are listed in `runs/runs.rst` with
-their records. Against signoff-5, the previous release run, release-2 meets setup (signoff-5: -120.3 ps), hold in
-scan shift and capacitance, and its slew misses fall from 606, 62 and 50 pins to 2, 0 and 4.
+Earlier whole runs (signoff-1 to signoff-7, release-1, release-2) and every run between them are listed in
+`runs/runs.rst` with their records. Against release-2, release-3 meets slew (release-2 had six scan enable pins over
+the limit), because the route stage's repair now splits every net of more than 32 loads, and it meets setup through 27
+threshold swaps in the ECO stage (`runs/release-3.rst`).
 
 ## RTL freeze
 
@@ -88,58 +88,52 @@ of the apb reset. The bench has a run for each fault (`late_burst`, `apb_held`),
 synthesis (release-2). A fourth change mends the same fault in one edge: an answer registered in the apb_clk edge
 that raises the internal apb reset was masked at the port and lost, and the access was issued again after the reset.
 The bridge now holds such an answer, with its error, like one that arrives in the reset. `apb_held` sweeps the reset
-across the whole access (`runs/bench-7.rst`), and the layout is run again from synthesis (release-3). No functional
+across the whole access (`runs/bench-7.rst`), and the layout was run again from synthesis (release-3). No functional
 ECO or metal patch was ever made on an earlier database, so none is kept.
 
 ## Status
 
-Release 1.0 is run release-2, at commit 7ef1f89 for its layout and c61ffca for its signoff run. It is **not signed
-off**: its whole signoff run is SIGNOFF OPEN with slew open, and our own integration check fails on its views. The
-release note is `doc/release.rst`, and the hand-off views are described in `doc/integration.rst`. The views committed
-under `handoff/` are release-2's, and signoff's rebuilt check passes 8 of 8 on them. Each run's detailed route comes
-out a little different, so the committed views are always replaced from the run they name (`make signoff` does so
-before its signoff run).
+Release 1.0 is run release-3, at commit 6057381 for its RTL and 1cb2a3f for its flow and signoff run. Its whole
+signoff run is SIGNOFF PASS, and our own scripts all pass on its final database and views. The release note is
+`doc/release.rst`, and the hand-off views are described in `doc/integration.rst`. The views committed under
+`handoff/` are release-3's, and signoff's rebuilt check passes 8 of 8 on them. Each run's detailed route comes out a
+little different, so the committed views are always replaced from the run they name (`make signoff` does so before its
+signoff run).
 
 Closed:
 - specification, interface, integration notes, release note and the design review table (`doc/`)
 - the full RTL at four lanes, with the bit-exact reference model (`model/`) and the self-checking testbench (`tb/`),
   which passes all twelve runs in signoff and the extra runs of each reset alone and of the two reset faults, with
-  line and branch coverage and mutants over their bars (release-2, bench-6)
+  line and branch coverage and mutants over their bars (release-3, bench-7)
 - constraints for the functional and scan shift modes (`constraints/`), with the crossings and the unread APB
   protection inputs listed in the signoff configuration
 - the flow from synthesis to the GDS (`flow/`): Booth-encoded multipliers, the L floorplan, macro and pin placement,
   the power grid, scan flop swap and stitching by location, placement with the regressor bank spread, clock trees with
   gate copies, a branch trim and SRAM clock pins built to a per-pin offset list, global routing with repair at the
-  bank's extracted capacitance, detailed routing, the reroute, the ECO stage (offset trim and hold repair on extracted
-  wires), finishing, the views and the hand-off folder (`make handoff`)
+  bank's extracted capacitance and a fanout limit, detailed routing, the reroute, the ECO stage (offset trim, setup
+  threshold swaps and hold repair on extracted wires), finishing, the views and the hand-off folder (`make handoff`)
 - our own scripts for utilization, SLVT and hold-buffer shares, clock insertion and skew and the offset list with its
   slack, the shift simulation, the four-state reset simulation, the abstract check and the integration check, each
   seen to fail on bad inputs in `tests/`
-- in release-2: setup and hold in both modes at every corner, capacitance, routing, DRC and LVS, IR drop, power,
-  port buffers, clock slew and skew, the offset match, the 16 scan chains, the reset simulation and the abstract check
+- in release-3: every check of the whole signoff run, among them setup and hold in both modes at every corner, slew
+  and capacitance, routing, DRC and LVS, IR drop, power, port buffers and clock slew and skew; and our own offset
+  match, 16 scan chains, reset simulation, abstract check and integration check
 
-Open (the first is the row of `signoff/pending`):
-- slew: the scan enable pins of four regressor bank flops (`gen_bank[0|1].gen_entry[22|23].entry_value[17|18]`) are
-  over the 320 ps limit at FF (worst 327.3 ps) and two of them at SS (321.1 ps), in both modes. All four are on the
-  net of the route stage's wire buffer `wire1146` (BUFx16f). The slew is in the net's wire: the same buffer in SLVT
-  still leaves all four over at FF (324.4 ps on the rerouted database), so the net must be split before the detailed
-  route. At global route the net drives 41 pins and reads 254 ps with the scaled capacitance, inside the repair's
-  target, so the repair needs a rule that the estimate does not hide, such as a fanout limit (not tried yet)
-- the integration check: the functional SS model reads the APB inputs' setup 32.7 ps better than the block's own
-  port slack (4,778.3 against 4,745.6 ps), over the check's 30 ps bound. The other port groups lead by at most 27.9 ps
-  in setup and 16.6 ps in hold at SS. The cause has not been analysed
-- the release bars: with an open item, `--release` is SIGNOFF FAIL on the same build
+Open:
+- the signoff run under the release bars (`--release`), which compares a build's figures with `runs/signoff.csv`, has
+  not been made on release-3's build
 
 The route stage's repairs run with every routing layer's capacitance at 1.35 times the kit's figure, because the
-bank's long nets read that much more once extracted (rc-1), and the bank's placement blockage now takes 40% of its room
-(place-13), because the scaled repairs added 9.5% to the bank's cell area and release-1's detailed route converged
-there in 3 h 46 min. In release-2 the detailed route took 1 h 9 min and setup is met on extracted wires. The earlier
-story of these misses is in `runs/rc-1.rst`, `runs/eco-6.rst`, `runs/release-1.rst` and `runs/release-2.rst`.
+bank's long nets read that much more once extracted (rc-1), and with a fanout limit of 32, because a scan enable net of
+41 loads in the bank missed the slew limit once extracted in release-2. The bank's placement blockage takes 40% of its
+room (place-13). In release-3 the rerouted database missed setup at SS by 24.2 ps in the bank's lane operand registers,
+and the ECO stage's threshold swaps met it without changing a wire. The earlier story of these misses is in
+`runs/rc-1.rst`, `runs/eco-6.rst`, `runs/release-1.rst`, `runs/release-2.rst` and `runs/release-3.rst`.
 
 Known limits:
 - the block is more than twice the planned instance count at every accepted lane count (specification, Sizes)
-- four mutants survive the bench (release-2, as in bench-5, `runs/bench-5.rst`). The specification's Verification
-  section gives the reason for each, and none changes what the ports show
+- three mutants survive the bench in release-3 (17, 25 and 107; bench-5 and release-2 also had 18). The
+  specification's Verification section gives the reason for each, and none changes what the ports show
 - coverage misses one branch, the test clock mux's scan branch (no bench run sets `test_mode`), by the twelve runs of
   `design.json` alone as by all the runs (bench-6)
 - signoff's bench check runs the twelve runs of `design.json` only, its limit. The runs of each reset alone and the
@@ -155,6 +149,8 @@ Known limits:
   be missed
 - synthesis maps every register array in its first step, so ORFS's memory size guard no longer sees an inferred
   memory; a large array added to the RTL would not be flagged
+- the ECO stage's threshold swap has been run on release-3's database alone, and it swaps only logic cells that drive
+  no clock net, so a setup miss whose path has no such cell left in LVT or RVT is not met there
 
 ## Using the repository
 
@@ -198,7 +194,9 @@ routing check last) and our own scripts 16 minutes (`runs/signoff-2.rst`), about
 min (`runs/signoff-4.rst`). signoff-5, with the same settings, ran from 18:39 to about 23:45 UTC: the detailed route
 took about 2 h (19:49 to 21:48) and the signoff run about 57 minutes. release-2, on the same settings with the views
 side by side, took 3 h 31 min from an empty build folder to our own scripts' end (route stage 28 minutes, detailed route
-1 h 9 min, ECO 40 minutes, views 4 minutes), and its signoff run 31 minutes on 14 cores.
+1 h 9 min, ECO 40 minutes, views 4 minutes), and its signoff run 31 minutes on 14 cores. release-3, with
+`NUM_CORES=8 SIGNOFF_CORES=12`, took 5 h 23 min from an empty build folder to the end of its signoff run (clock tree
+36 minutes, route stage 40 minutes, detailed route 1 h 50 min, ECO 43 minutes, signoff run 47 minutes).
 
 | target | what it builds or runs |
 |---|---|
@@ -207,8 +205,8 @@ side by side, took 3 h 31 min from an empty build folder to our own scripts' end
 | `make cts` | clock trees, SRAM clock offsets, setup and hold repair |
 | `make route`, `make detail_route` | global route with repair, then fill and detailed routing |
 | `make reroute` | routes again the nets that detailed routing left in violation (`build/flow/5_3_reroute.odb`) |
-| `make eco` | SRAM clock offset trim and hold repair in both modes against the extracted wires of the rerouted database, with unchanged cells held, guides for the changed nets from a global route of the whole block without wires, then a detailed route bounded at 40 iterations and retried on DRT-1231 (`build/flow/5_4_eco.odb`, figures before and after in `build/flow/5_4_eco.rpt`); it fails if the router leaves a violation. The final database is made from it (`runs/eco-6.rst`) |
-| `make finish`, `make gds` | the final database, made from the reroute stage's, with its DEF, netlist and extracted timing report; the GDS |
+| `make eco` | SRAM clock offset trim, threshold swaps on the setup paths below 8 ps at SS and hold repair in both modes against the extracted wires of the rerouted database, with unchanged cells held, guides for the changed nets from a global route of the whole block without wires, then a detailed route bounded at 40 iterations and retried on DRT-1231 (`build/flow/5_4_eco.odb`, figures before and after in `build/flow/5_4_eco.rpt`); it fails if the router leaves a violation. The final database is made from it (`runs/eco-6.rst`) |
+| `make finish`, `make gds` | the final database, made from the ECO stage's, with its DEF, netlist and extracted timing report; the GDS |
 | `make views` | the hand-off views in `build/flow/views` (`doc/integration.rst`) |
 | `make handoff`, `make handoff_commit` | the hand-off folder `build/flow/handoff` with its manifest; the text views copied into `handoff/` |
 | `make integration_check` | the abstract and the functional models read under a port-for-port wrapper with the interface's budgets, against the block's own port slack on the final database; it fails when the wrapper reads a port group more than 30 ps better than the block (part of `make final_checks`) |
